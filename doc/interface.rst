@@ -1,0 +1,488 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst
+.. Ports, formats, protocol and registers of u3ta
+.. ----------------------------------------------------------------------------
+
+==============================
+Snowberry-U3TA interface
+==============================
+
+The block ``u3ta`` joins the dock's internal USB3 hub to the USB4 router's
+transport. It serves four adapters (adapter 0 upstream-facing, adapters 1 to 3
+downstream-facing) over two 128-bit streams on each side. This document gives
+everything that can be seen at the ports and the registers, to the level that a
+testbench or a reference model needs.
+
+1 Ports
+=======
+
+All stream ports are synchronous to ``core_clk``. The ring ports are
+synchronous to ``ring_clk``. The table lists every port of the top module.
+
+======================== ===== ===== =============================================
+Port                     Dir   Width Function
+======================== ===== ===== =============================================
+``core_clk``             in    1     core clock, 943 ps
+``core_rst_n``           in    1     core reset, active low, asynchronous assert
+``ring_clk``             in    1     register ring clock, 10 ns
+``ring_rst_n``           in    1     ring reset, active low, asynchronous assert
+``hub_in_valid``         in    1     hub to block beat valid
+``hub_in_ready``         out   1     block can take a beat
+``hub_in_data``          in    128   beat data, byte k on bits 8k+7 to 8k
+``hub_in_adapter``       in    2     adapter of the packet
+``hub_in_last``          in    1     last beat of the packet
+``hub_in_bytes``         in    4     valid bytes of the last beat, 0 means 16
+``hub_in_header``        in    1     beat is a header packet
+``hub_in_periodic``      in    1     packet is type-2 (periodic) traffic
+``hub_out_*``            out   ...   same fields as ``hub_in_*``, block to hub
+``hub_out_ready``        in    1     hub can take a beat
+``tun_out_valid``        out   1     block to transport beat valid
+``tun_out_ready``        in    1     transport can take a beat
+``tun_out_data``         out   128   beat data
+``tun_out_adapter``      out   2     adapter of the tunneled packet
+``tun_out_last``         out   1     last beat of the tunneled packet
+``tun_out_bytes``        out   4     valid bytes of the last beat, 0 means 16
+``tun_out_error``        out   1     payload error mark (section 3.5)
+``tun_in_*``             in    ...   same fields as ``tun_out_*``, transport to block
+``tun_in_ready``         out   1     block can take a beat
+``ring_in_valid``        in    1     ring word valid
+``ring_in_data``         in    32    ring word
+``ring_out_valid``       out   1     ring word valid
+``ring_out_data``        out   32    ring word
+``scan_en``              in    1     scan shift enable
+``scan_in``              in    8     scan chain inputs
+``scan_out``             out   8     scan chain outputs
+======================== ===== ===== =============================================
+
+A transfer takes place in a cycle where valid and ready are both high. The
+fields of a beat are meaningful only in such a cycle. On ``bytes``, ``last``,
+``header`` and ``periodic`` of non-last beats the sender drives the value of
+the packet, and the receiver ignores ``bytes``. Every output is driven from a
+register. ``hub_in_ready`` and ``tun_in_ready`` do not depend on the valid or
+data inputs of the same cycle.
+
+2 Hub-side packets
+==================
+
+2.1 Format
+----------
+
+A hub-side packet is a contiguous run of beats of one adapter, ended by
+``last``. Two kinds of packet exist.
+
+* A header packet is one beat with ``header`` high. Bytes 0 to 11 hold the
+  USB3 header (three little-endian 32-bit words), bytes 12 and 13 the CRC-16
+  (low byte first) and bytes 14 and 15 the link control word.
+* A data payload has ``header`` low. It carries n payload bytes followed by
+  the 4-byte CRC-32 (low byte first), in ceil((n + 4) / 16) beats.
+
+``periodic`` is the type of the packet: low for type-1 (asynchronous), high
+for type-2 (periodic). A payload takes the type and adapter of its data packet
+header and its own ``periodic`` is ignored.
+
+A header packet is a data packet header (DPH) when the Type field of its first
+word (bits 4 to 0 of byte 0) is 8. The data length n of a DPH is bits 31 to 16
+of its second word (bytes 6 and 7, little-endian). Any other header packet has
+no payload. The payload of a DPH is the next packet on ``hub_in``.
+
+2.2 Checks
+----------
+
+The two CRCs are those of USB3. With the parameters of the usual CRC
+catalogue they are given below, with the check value over the ASCII string
+``123456789``.
+
+======== ===== ============ ======== ===== ====== ========== ==========
+CRC      Width Polynomial   Init     RefIn RefOut XorOut     Check
+======== ===== ============ ======== ===== ====== ========== ==========
+CRC-16   16    0x100B       0xFFFF   true  true   0xFFFF     0x0A3D
+CRC-32   32    0x04C11DB7   all ones true  true   all ones   0xCBF43926
+HEC      8     0x07         0x00     false false  0x00       0xF4
+======== ===== ============ ======== ===== ====== ========== ==========
+
+CRC-16 covers bytes 0 to 11 of a header packet. CRC-32 covers the n payload
+bytes. The link control word is not checked and is not tunneled.
+
+The ingress applies these rules, in this order.
+
+1. A header packet with a failed CRC-16, or a DPH with a data length above
+   1024, is dropped and counted (``IG_HEADER_ERRORS``). It takes no tag,
+   entry or credit. A payload that follows it is discarded, up to the next
+   header packet.
+2. A payload whose CRC-32 fails is forwarded and marked as errored.
+3. A payload shorter than the data length is padded with zero bytes to the
+   data length, and a longer one is cut to it. Both are marked as errored.
+   The last four bytes of the payload packet are taken as its CRC-32 in every
+   case. A payload packet of fewer than four bytes counts as zero payload
+   bytes.
+4. If the packet that follows a DPH is a header packet, the DPH's payload is
+   taken as empty under rule 3 (padded and marked), and the header packet is
+   then processed as usual.
+5. A data payload that follows no DPH is discarded and counted
+   (``IG_DISCARDS``).
+6. A packet of an adapter that is not running (section 4.4) is discarded and
+   counted (``IG_DISCARDS``).
+
+A payload marked as errored leaves the far rebuilder with an inverted CRC-32,
+so the hub on the other side sees the error.
+
+2.3 Output at hub_out
+---------------------
+
+``hub_out`` carries the same format. A header packet leaves with its CRC-16
+regenerated over bytes 0 to 11 and the link control word driven as zero. A
+payload leaves with n bytes (the data length of its DPH) and a regenerated
+CRC-32, inverted when the packet is marked as errored. A DPH is followed at
+once by its payload, with no other packet in between. ``hub_out_header``,
+``hub_out_periodic`` and ``hub_out_adapter`` give the kind, type and adapter.
+``hub_out_bytes`` is 0 on every beat but the last.
+
+Packets of one adapter and type leave ``hub_out`` in the order in which they
+entered the far adapter's ``hub_in``. The order between different adapters or
+types is free.
+
+3 Tunneled packets
+==================
+
+3.1 Tunnel header
+-----------------
+
+Every tunneled packet starts on a beat boundary. Bytes 0 to 3 of its first
+beat hold the tunnel header, a 32-bit little-endian word with the fields
+below.
+
+======= ====== ==================================================
+Field   Bits   Meaning
+======= ====== ==================================================
+kind    1:0    0 header packet, 1 data segment, 2 credit grant,
+               3 replay request
+type    2      0 type-1, 1 type-2
+tag     10:3   packet number, counted per adapter and type
+unit    13:11  0 for the header packet, 1 to 4 for data segments
+last    14     last segment of the payload
+length  23:15  payload bytes in this tunneled packet
+HEC     31:24  CRC-8 over the adapter and bits 23 to 0
+======= ====== ==================================================
+
+The HEC is the CRC-8 of section 2.2 over four bytes, in this order: the
+adapter number (0 to 3) as a byte, then header bytes 0, 1 and 2. The adapter
+is carried in ``tun_*_adapter`` and not in the beat.
+
+3.2 Header packet and data segments
+-----------------------------------
+
+A tunneled header packet is one beat: kind 0, unit 0, last 1, length 12, and
+the 12 header bytes in bytes 4 to 15. Its CRC-16 and link control word are not
+carried.
+
+The payload of a DPH with data length n is carried in
+s = max(1, ceil(n / 256)) data segments with units 1 to s and the tag of the
+DPH. Every segment but the last holds 256 bytes, and the last holds the rest
+(0 for n = 0). The last segment has ``last`` set. A segment of length L takes
+ceil((4 + L) / 16) beats, with its payload from byte 4 of the first beat, and
+``tun_*_bytes`` on its last beat is (4 + L) mod 16. The CRC-32 is not carried.
+
+Tags count from 0 after each restart, per adapter and type, and wrap at 256.
+A header packet and the segments of its payload share one tag, and the next
+header packet of that adapter and type takes the next tag.
+
+3.3 Credit grant
+----------------
+
+A credit grant is one beat of kind 2 with type, tag, unit, last and length at
+zero. Its body follows in bytes 4 to 9, and bytes 10 to 15 are zero.
+
+===== ==================================================================
+Byte  Content
+===== ==================================================================
+4     type-1 header entries freed since the restart, modulo 256
+5     type-2 header entries freed since the restart, modulo 256
+6, 7  data blocks freed since the restart, modulo 65536, low byte first
+8     flags: bit 0 restart request, bit 1 restart answer, others zero
+9     CRC-8 of section 2.2 over the adapter byte and bytes 4 to 8
+===== ==================================================================
+
+The counts are cumulative, so a lost grant is repaired by the next one. A
+grant with a failed body CRC is dropped and counted like a failed HEC.
+
+3.4 Replay request
+------------------
+
+A replay request is one beat of kind 3. Its type, tag and unit name the
+position that the sender expects, and last and length are zero. Bytes 4 to 15
+are zero.
+
+3.5 Error mark
+--------------
+
+``tun_out_error`` is high on the last beat of the last segment of a payload
+that is marked as errored (section 2.2), and low on every other beat. The
+receiver marks a packet as errored when ``tun_in_error`` is high on the last
+beat of any of its segments.
+
+4 Flow control, replay and restart
+==================================
+
+4.1 Credits
+-----------
+
+Credits are kept per adapter and per type for each direction. The figures are
+fixed.
+
+=================== ======= =============== ==============
+Pool (per adapter)  Credits Unit            Four adapters
+=================== ======= =============== ==============
+Type-1 header       24      header entry    96 entries
+Type-2 header       8       header entry    32 entries
+Data                32      64-byte block   8 KB
+=================== ======= =============== ==============
+
+A header packet needs one header credit of its type. A DPH also needs
+ceil(n / 64) data credits for its payload (none for n = 0). A packet is sent
+only when all its credits are available. Credits are consumed at the first
+transmission and never at a resend. The receiver frees a header entry, with
+the data blocks of its payload, when the packet has left ``hub_out`` or has
+been discarded. It reports the freed counts in credit grants. The available
+credits of a pool are its size less the packets sent and not yet freed.
+
+A grant is sent for an adapter when its freed counts have changed, at most
+once every 16 cycles for that adapter, and otherwise repeated after
+``GRANT_INTERVAL`` cycles without one. Credit grants and replay requests leave
+on ``tun_out`` with priority over tunneled packets, between two tunneled
+packets.
+
+4.2 Release
+-----------
+
+The receiver frees header entries in order per adapter and type, so a freed
+count names the packets that were delivered. The transmitter holds every
+packet until a grant shows it freed, and then releases its header entry and
+data blocks. The packets that a grant releases are those whose tags lie
+between the previous freed count and the new one.
+
+4.3 Expected position and replay
+--------------------------------
+
+The receiver expects one position (tag, unit) per adapter and type: (0, 0)
+after a restart, then each unit of the packet in turn, then unit 0 of the next
+tag. It acts on a tunneled packet as follows.
+
+* The expected position is accepted and the position advances.
+* A position behind it is a duplicate and is dropped silently (counted in
+  ``EG_DUPLICATES``). Behind means a tag between 1 and 127 below the expected
+  one, modulo 256, or the expected tag with a lower unit.
+* A position ahead of it is dropped (``EG_DROPS``) and answered by one replay
+  request for the expected position.
+* A failed HEC drops the packet (``EG_HEC_ERRORS``) and starts the replay
+  timers of every started stream of that adapter, because the type bit may be
+  wrong.
+* A header packet or segment beyond the receiver's free header entries or data
+  blocks for that adapter, and a DPH that finds no free reorder tracker entry,
+  is dropped (``EG_DROPS``). The expected position stays, so the packet is
+  fetched again by replay. When a tracker entry frees, a replay request is
+  sent at once for each stream that lost a DPH for want of one.
+
+A stream is started when its expected unit is not 0. While a stream is
+started, and after a drop that sent a replay request, a timer runs. It sends
+another replay request for the expected position after ``REPLAY_TIMEOUT``
+cycles without progress, and repeats until the position arrives.
+
+On a replay request the transmitter rewinds that stream to unit 0 of the
+requested tag, provided the packet is still held, and otherwise ignores the
+request. A segment already on ``tun_out`` is finished first. Resent units
+that the receiver has already taken are dropped there as duplicates. The
+transmitter also rewinds a stream to its oldest held packet when packets are
+outstanding and the freed counts have not moved for ``REWIND_TIMEOUT``
+cycles.
+
+After ``RETRY_LIMIT`` replay requests or rewinds in a row without progress for
+one adapter, the block restarts that adapter (section 4.4).
+
+4.4 Restart exchange
+--------------------
+
+After the core reset, and after an adapter is enabled in ``CONTROL``, each
+enabled adapter restarts its link with the far adapter. The exchange resets
+tags, expected positions and freed counts at both ends. Each adapter is in one
+of four link states.
+
+======== ===== ============================================================
+State    Code  Behaviour
+======== ===== ============================================================
+DOWN     0     disabled or waiting for the configuration, all traffic of the
+               adapter is discarded
+REQUEST  1     sends a grant with the request flag every
+               ``RESTART_INTERVAL`` cycles, sends no tunneled packet
+ANSWERED 2     has answered a request, sends no tunneled packet
+RUNNING  3     normal operation
+======== ===== ============================================================
+
+Entering REQUEST, and taking any request or answer that resets the link,
+clears the adapter's state in both directions. Its held and buffered packets
+are discarded and counted (``RESTART_DISCARDS``), a payload open at
+``hub_out`` is ended at once with ``last`` and an inverted CRC-32, tags and
+expected positions return to (0, 0), the freed counts and the consumed credits
+return to zero, and its remaining ``hub_in`` packet is discarded up to the
+next header packet. The transitions are given below.
+
+========== ========================== ==========================================
+State      Received                   Action and next state
+========== ========================== ==========================================
+REQUEST    restart request            clear, send answer, stay in REQUEST
+REQUEST    restart answer             clear, send a plain grant, go to RUNNING
+ANSWERED   restart request            clear, send answer, stay in ANSWERED
+ANSWERED   plain grant                go to RUNNING
+RUNNING    restart request            clear, send answer, go to ANSWERED
+RUNNING    restart answer             ignored
+ANSWERED   restart answer             ignored
+REQUEST    plain grant                ignored
+DOWN       any grant                  ignored
+any        tunneled packet            taken in ANSWERED and RUNNING only
+========== ========================== ==========================================
+
+A plain grant is one with neither flag. Because the requester sends its plain
+grant before any tunneled packet, and repeats grants after
+``GRANT_INTERVAL``, a lost confirmation is repaired. An adapter that is
+disabled goes to DOWN, which clears it in the same way. A restart caused by
+``RETRY_LIMIT`` goes to REQUEST.
+
+5 Register ring
+===============
+
+5.1 Frames
+----------
+
+The ring carries frames of two consecutive valid words. Every word that enters
+``ring_in`` leaves ``ring_out`` exactly two ``ring_clk`` cycles later, changed
+only where the frame is addressed to this block. The first word is the
+command, the second the data.
+
+========= ====================================================
+Bits      Command word
+========= ====================================================
+31:28     station, 5 for this block
+27        1 write, 0 read
+26        response, set by the station that served the frame
+25:16     zero
+15:0      byte address of the register (bits 1:0 ignored)
+========= ====================================================
+
+A frame whose station is 5 and whose response bit is low is served. A write
+stores the data word and passes it on. A read replaces the data word with the
+register's value. Both set the response bit. Other frames pass unchanged. A
+valid word that follows an invalid cycle starts a frame, and a lone valid word
+is passed on and ignored. While ``ring_rst_n`` is low, ``ring_out_valid`` is
+low and ``ring_in`` is ignored.
+
+5.2 Register map
+----------------
+
+Configuration registers live in the ring domain. The core loads all of them
+at once in a continuous transfer, so a write takes effect in the core within
+12 ``ring_clk`` cycles after its frame leaves ``ring_out``. Counters live in
+the core domain and are read from ring-domain copies, each refreshed at least
+every 256 ``ring_clk`` cycles. Undefined addresses read as zero and ignore
+writes.
+
+======== ================== ==== ============ ================================
+Address  Name               Mode Reset        Content
+======== ================== ==== ============ ================================
+0x000    ``ID``             RO   0x55335441   block identifier
+0x004    ``CONTROL``        RW   0x0000000F   bits 3:0 adapter enable
+0x008    ``REPLAY_TIMEOUT`` RW   1024         bits 15:0, cycles
+0x00C    ``REWIND_TIMEOUT`` RW   4096         bits 15:0, cycles
+0x010    ``GRANT_INTERVAL`` RW   512          bits 15:0, cycles
+0x014    ``RESTART_INTERVAL`` RW 256          bits 15:0, cycles
+0x018    ``RETRY_LIMIT``    RW   16           bits 7:0
+0x01C    ``STATUS``         RO   0            bits 2a+1:2a link state of
+                                              adapter a, bit 8 configuration
+                                              loaded
+0x100    counters           RO   0            see 5.3
+======== ================== ==== ============ ================================
+
+Timer values of zero are treated as one. Writes to read-only registers are
+ignored.
+
+5.3 Counters
+------------
+
+Each adapter has twelve 32-bit counters at address 0x100 + 0x40 a + 4 i. They
+count from zero after the core reset and wrap. A counter is not cleared by a
+restart.
+
+== ====================== ===================================================
+i  Name                   Counts
+== ====================== ===================================================
+0  ``IG_PACKETS``         header packets taken from ``hub_in``
+1  ``IG_HEADER_ERRORS``   header packets dropped at ``hub_in`` (2.2, rule 1)
+2  ``IG_PAYLOAD_ERRORS``  payloads marked as errored at ``hub_in``
+3  ``IG_DISCARDS``        packets discarded at ``hub_in`` (2.2, rules 5, 6)
+4  ``TX_REWINDS``         rewinds of the transmitter
+5  ``EG_PACKETS``         header packets sent on ``hub_out``
+6  ``EG_HEC_ERRORS``      tunneled packets dropped for a failed HEC or body CRC
+7  ``EG_DROPS``           tunneled packets dropped as ahead or for want of room
+8  ``EG_DUPLICATES``      tunneled packets dropped as duplicates
+9  ``RX_REPLAY_REQUESTS`` replay requests sent
+10 ``RESTARTS``           restart exchanges that reached RUNNING
+11 ``RESTART_DISCARDS``   packets discarded by a restart or a disable
+== ====================== ===================================================
+
+Increments that meet in one cycle are all counted.
+
+6 Resets
+========
+
+6.1 Core reset
+--------------
+
+While ``core_rst_n`` is low, every core register is reset. ``hub_in_ready``,
+``tun_in_ready``, ``hub_out_valid`` and ``tun_out_valid`` are low. The ring
+keeps running, and its configuration registers keep their values. Counter
+reads return the last copies until the core runs again.
+
+After ``core_rst_n`` rises, the core loads the configuration from the ring
+domain, and only then raises ``hub_in_ready`` and ``tun_in_ready``. The first
+``hub_in`` beats are discarded up to the next beat with ``header`` high, and
+the first ``tun_in`` beats up to and including the first beat with ``last``
+high. Every enabled adapter then enters REQUEST.
+
+6.2 Ring reset
+--------------
+
+While ``ring_rst_n`` is low, the ring station, the configuration registers and
+the counter copies are reset, and ``ring_out_valid`` is low. The core keeps
+its loaded configuration and traffic goes on. After ``ring_rst_n`` rises the
+core loads the reset values of the configuration, so a ring reset returns the
+configuration of both domains to its reset values.
+
+6.3 Both and minimum length
+---------------------------
+
+The register bridge between the domains is reset when either reset is low, so
+a transfer in flight is abandoned and restarted. Each reset must be held low
+for at least 10 ns, one ``ring_clk`` period. Both are asserted asynchronously
+and released after two cycles of their own clock. A reset of any length or
+phase above the minimum leaves the block in the state given above.
+
+7 Latency and throughput
+========================
+
+The bounds below hold in order and without contention, with credits available
+and the far side ready.
+
+======== ================================================ ================================================== ======
+Path     From                                             To                                                 Bound
+======== ================================================ ================================================== ======
+Ingress  first beat of a packet accepted at ``hub_in``    first beat of its tunneled form valid at ``tun_out`` 10
+Egress   first beat of a segment accepted at ``tun_in``   first beat holding its payload valid at ``hub_out``  12
+======== ================================================ ================================================== ======
+
+Each direction takes one beat per cycle. A DPH leaves ``hub_out`` only once
+the first segment of its payload has arrived.
+
+8 Scan
+======
+
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Eight chains
+run from ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. In
+functional mode ``scan_en`` must be low, and ``scan_out`` is then undefined.
