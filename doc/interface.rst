@@ -311,9 +311,11 @@ State    Code  Behaviour
 ======== ===== ============================================================
 DOWN     0     disabled or waiting for the configuration, all traffic of the
                adapter is discarded
-REQUEST  1     sends a grant with the request flag every
-               ``RESTART_INTERVAL`` cycles, sends no tunneled packet
-ANSWERED 2     has answered a request, sends no tunneled packet
+REQUEST  1     silent for one ``RESTART_INTERVAL``, then sends a grant with
+               the request flag every ``RESTART_INTERVAL`` cycles, sends no
+               tunneled packet
+ANSWERED 2     has answered a request, sends plain grants, sends no tunneled
+               packet
 RUNNING  3     normal operation
 ======== ===== ============================================================
 
@@ -323,28 +325,44 @@ are discarded and counted (``RESTART_DISCARDS``), a payload open at
 ``hub_out`` is ended at once with ``last`` and an inverted CRC-32, tags and
 expected positions return to (0, 0), the freed counts and the consumed credits
 return to zero, and its remaining ``hub_in`` packet is discarded up to the
-next header packet. The transitions are given below.
+next header packet.
 
-========== ========================== ==========================================
+For its first ``RESTART_INTERVAL`` cycles in REQUEST an adapter ignores every
+beat of that adapter at ``tun_in`` and sends nothing. An answer or grant that
+the far adapter sent before this end was reset is therefore never taken for
+an answer to the new request. ``RESTART_INTERVAL`` must exceed the round trip
+of the link, including the far adapter's reply, and its reset value of 256
+cycles does so for the router. The transitions are given below.
+
+========== ========================== ==============================================
 State      Received                   Action and next state
-========== ========================== ==========================================
-REQUEST    restart request            clear, send answer, stay in REQUEST
+========== ========================== ==============================================
+REQUEST    restart request            clear, send an answer and a plain grant, go
+                                      to ANSWERED
 REQUEST    restart answer             clear, send a plain grant, go to RUNNING
-ANSWERED   restart request            clear, send answer, stay in ANSWERED
-ANSWERED   plain grant                go to RUNNING
-RUNNING    restart request            clear, send answer, go to ANSWERED
-RUNNING    restart answer             ignored
-ANSWERED   restart answer             ignored
 REQUEST    plain grant                ignored
+ANSWERED   restart request            clear, send an answer and a plain grant, stay
+                                      in ANSWERED
+ANSWERED   restart answer             ignored
+ANSWERED   plain grant                take its counts, go to RUNNING
+RUNNING    restart request            clear, send an answer and a plain grant, go
+                                      to ANSWERED
+RUNNING    restart answer             ignored
+RUNNING    plain grant                release and update credits (section 4.2)
 DOWN       any grant                  ignored
+any        replay request             taken in RUNNING only
 any        tunneled packet            taken in ANSWERED and RUNNING only
-========== ========================== ==========================================
+========== ========================== ==============================================
 
-A plain grant is one with neither flag. Because the requester sends its plain
-grant before any tunneled packet, and repeats grants after
-``GRANT_INTERVAL``, a lost confirmation is repaired. An adapter that is
+A plain grant is one with neither flag, and no grant has both. Because the
+requester sends its plain grant before any tunneled packet, and grants repeat
+after ``GRANT_INTERVAL``, a lost confirmation is repaired. An adapter that is
 disabled goes to DOWN, which clears it in the same way. A restart caused by
-``RETRY_LIMIT`` goes to REQUEST.
+``RETRY_LIMIT``, and the enabling of an adapter, go to REQUEST.
+
+A packet that was on the link when its sender restarted can still be
+delivered by the far adapter before that adapter is cleared. A packet counted
+in ``RESTART_DISCARDS`` may therefore also have left the far ``hub_out``.
 
 5 Register ring
 ===============
@@ -384,21 +402,21 @@ the core domain and are read from ring-domain copies, each refreshed at least
 every 256 ``ring_clk`` cycles. Undefined addresses read as zero and ignore
 writes.
 
-======== ================== ==== ============ ================================
-Address  Name               Mode Reset        Content
-======== ================== ==== ============ ================================
-0x000    ``ID``             RO   0x55335441   block identifier
-0x004    ``CONTROL``        RW   0x0000000F   bits 3:0 adapter enable
-0x008    ``REPLAY_TIMEOUT`` RW   1024         bits 15:0, cycles
-0x00C    ``REWIND_TIMEOUT`` RW   4096         bits 15:0, cycles
-0x010    ``GRANT_INTERVAL`` RW   512          bits 15:0, cycles
-0x014    ``RESTART_INTERVAL`` RW 256          bits 15:0, cycles
-0x018    ``RETRY_LIMIT``    RW   16           bits 7:0
-0x01C    ``STATUS``         RO   0            bits 2a+1:2a link state of
-                                              adapter a, bit 8 configuration
-                                              loaded
-0x100    counters           RO   0            see 5.3
-======== ================== ==== ============ ================================
+======== ====================== ==== ============ ================================
+Address  Name                   Mode Reset        Content
+======== ====================== ==== ============ ================================
+0x000    ``ID``                 RO   0x55335441   block identifier
+0x004    ``CONTROL``            RW   0x0000000F   bits 3:0 adapter enable
+0x008    ``REPLAY_TIMEOUT``     RW   1024         bits 15:0, cycles
+0x00C    ``REWIND_TIMEOUT``     RW   4096         bits 15:0, cycles
+0x010    ``GRANT_INTERVAL``     RW   512          bits 15:0, cycles
+0x014    ``RESTART_INTERVAL``   RW   256          bits 15:0, cycles
+0x018    ``RETRY_LIMIT``        RW   16           bits 7:0
+0x01C    ``STATUS``             RO   0            bits 2a+1:2a link state of
+                                                  adapter a, bit 8 configuration
+                                                  loaded
+0x100    counters               RO   0            see 5.3
+======== ====================== ==== ============ ================================
 
 Timer values of zero are treated as one. Writes to read-only registers are
 ignored.
@@ -468,14 +486,16 @@ phase above the minimum leaves the block in the state given above.
 ========================
 
 The bounds below hold in order and without contention, with credits available
-and the far side ready.
+and the far side ready. Each is counted in ``core_clk`` cycles.
 
-======== ================================================ ================================================== ======
-Path     From                                             To                                                 Bound
-======== ================================================ ================================================== ======
-Ingress  first beat of a packet accepted at ``hub_in``    first beat of its tunneled form valid at ``tun_out`` 10
-Egress   first beat of a segment accepted at ``tun_in``   first beat holding its payload valid at ``hub_out``  12
-======== ================================================ ================================================== ======
+======== ============================================ ============================================ =====
+Path     From                                         To                                           Bound
+======== ============================================ ============================================ =====
+Ingress  first beat of a packet accepted at hub_in    first beat of its tunneled form valid at     10
+                                                      tun_out
+Egress   first beat of a segment accepted at tun_in   first beat holding its payload valid at      12
+                                                      hub_out
+======== ============================================ ============================================ =====
 
 Each direction takes one beat per cycle. A DPH leaves ``hub_out`` only once
 the first segment of its payload has arrived.

@@ -1,0 +1,843 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Implementation specification of u3ta
+.. ----------------------------------------------------------------------------
+
+=============================
+Snowberry-U3TA specification
+=============================
+
+Snowberry-U3TA is the USB3 Gen 2x2 tunnel adapter block of the dock router.
+One instance, ``u3ta``, serves the four USB3 adapters of the router (adapter 0
+upstream-facing, adapters 1 to 3 downstream-facing). It takes USB3 packets
+from the dock's internal hub, holds them in replay-safe queues and sends them
+into the USB4 transport as tunneled packets, and it rebuilds the tunneled
+packets of the far adapters into USB3 packets for the hub. Ports, packet
+formats, protocol and registers are given in Snowberry-U3TA interface and are
+not repeated here.
+
+The block is closed flat, as one level with top module ``u3ta``, in ASAP7 at a
+core clock period of 943 ps (1.0604 GHz). It holds about 50,000 instances as
+placed, eight of them SRAM macros. Module names carry the prefix ``u3ta_``.
+
+1 Design
+========
+
+1.1 Data flow
+-------------
+
+The ingress path carries packets from ``hub_in`` to ``tun_out`` and the egress
+path carries them from ``tun_in`` to ``hub_out``. Each path moves one 128-bit
+beat per cycle and works cut-through, so a packet can leave before its last
+beat has arrived.
+
+On the ingress path the ingress unit registers each beat, checks CRC-16 and
+CRC-32 and passes headers and payload data to the segmenter. The segmenter
+gives each header packet its tag and header entry, takes data blocks for a
+payload and writes the payload unshifted into the transmit queue. The transmit
+queue sends a packet once the credit manager reports its far credits, inserts
+the tunnel header with a 4-byte shift of the payload, and keeps the packet
+until a credit grant shows it delivered.
+
+On the egress path the egress unit registers each beat, checks the tunnel
+header and the expected position of its stream, and removes the 4-byte shift.
+The reorder tracker matches each data segment to its packet and gives its
+write address. The receive queue holds the header entries and data blocks, and
+the rebuilder emits whole USB3 packets at ``hub_out`` with both CRCs
+regenerated.
+
+The two paths meet at the credit manager, which also runs the restart exchange
+of each adapter. Credit grants and replay requests for the egress direction
+leave on ``tun_out`` between ingress packets, and those of the far adapter
+arrive on ``tun_in`` among its traffic. The ring station, the register bridge,
+the counters and the clock control complete the block.
+
+1.2 Units
+---------
+
+The units are listed in data-flow order in the next table.
+
+=================== ===================== ==================================================
+Unit                Module                Function
+=================== ===================== ==================================================
+Ingress             ``u3ta_ingress``      ``hub_in`` port registers and skid buffer, CRC-16
+                                          and CRC-32 checks, header and data split, type
+                                          decode
+Segmenter           ``u3ta_segmenter``    tags, header entries and data blocks, segments of
+                                          at most 256 bytes from the DPH's data length
+Transmit queue      ``u3ta_tx_queue``     header and data queues, scheduler, tunnel header
+                                          insertion and 4-byte shift, replay, release on
+                                          grant
+Credit manager      ``u3ta_credit_mgr``   far credit pools, freed counts, grant and replay
+                                          request beats, link states and restart
+Egress              ``u3ta_egress``       ``tun_in`` port registers, HEC and position checks,
+                                          replay timers, 4-byte realignment
+Reorder tracker     ``u3ta_reorder``      one entry per buffered data packet, one-cycle
+                                          segment match and write address
+Receive queue       ``u3ta_rx_queue``     header and data queues, block bitmaps and links,
+                                          write FIFO
+Rebuilder           ``u3ta_rebuilder``    packet selection, byte aligner, CRC-16 and CRC-32
+                                          regeneration, ``hub_out`` port registers
+Ring station        ``u3ta_ring_station`` ring pipeline stage, configuration registers,
+                                          counter copies
+Register bridge     ``u3ta_csr_bridge``   configuration load into the core domain, counter
+                                          copy into the ring domain
+Counters            ``u3ta_counters``     twelve counters per adapter
+Clock control       ``u3ta_clock_ctrl``   activity detection, enables of the root clock
+                                          gates
+=================== ===================== ==================================================
+
+Kit cells are instantiated only inside the wrappers in the next table.
+
+===================== ========================= ===================================
+Wrapper               Contains                  Used for
+===================== ========================= ===================================
+``u3ta_sram_256x128`` ``fakeram_256x128``       one half of a data queue
+``u3ta_rf_128x64``    ``fakeregfile_128x64``    one half of a header queue
+``u3ta_clock_gate``   ``ICGx1_ASAP7_75t_R``     root clock gates
+``u3ta_sync``         two flops                 signals between the clock domains
+``u3ta_reset_sync``   two flops with
+                      asynchronous reset        reset release in one clock domain
+===================== ========================= ===================================
+
+2 Pipelines
+===========
+
+The latency bounds are those of Snowberry-U3TA interface, section 7: 10 cycles
+on ingress and 12 on egress, in order and without contention. Cycle 0 below is
+the cycle of the transfer at the input port, and the count ends in the first
+cycle in which the output beat is valid. The data queues write on even cycles
+and read on odd ones, and the tables count the worse of the two phases.
+
+2.1 Ingress
+-----------
+
+A header packet passes through the header queue alone. The first beat of a
+payload takes two cycles more, because its first word must be written to the
+data queue and read back. The stages are given in the next table.
+
+===== ===================================== =========================================
+Cycle Header packet                         First beat of a payload
+===== ===================================== =========================================
+0     transfer at ``hub_in``                transfer at ``hub_in``
+1     port register and skid buffer         port register and skid buffer
+2     CRC-16 check, type and length decode  CRC-32 update, decode
+3     segmenter (tag, header entry)         segmenter (block and word address)
+4     header queue write, scheduler         write staging, first beat
+5     header queue read                     write staging, second beat
+6     tunnel header and HEC insertion       data queue write (even cycle)
+7     ``tun_out`` valid                     data queue read (odd cycle)
+8                                           4-byte shift, tunnel header insertion
+9                                           ``tun_out`` valid
+===== ===================================== =========================================
+
+The ingress count is therefore 9 cycles against the bound of 10. The scheduler
+selects the segment in cycle 6, knowing that its first word is written at the
+end of that cycle.
+
+2.2 Egress
+----------
+
+A segment's first payload word needs its first three beats, because the
+realignment takes bytes 0 to 3 of each beat into the beat before. The stages
+of the first beat are given in the next table.
+
+===== ==================================================================
+Cycle First beat of a segment
+===== ==================================================================
+0     transfer at ``tun_in``
+1     port register
+2     HEC, kind and expected-position check
+3     tracker match (entry and write address), realignment with beat 1
+4     first realigned beat to write staging
+5     second realigned beat completes the word, word enters the write FIFO
+6     FIFO head waits for the write phase
+7     data queue write (even cycle)
+8     rebuilder selects the packet, data queue read (odd cycle)
+9     byte aligner on the read word
+10    CRC-32 update and insertion
+11    ``hub_out`` valid
+===== ==================================================================
+
+The egress count is therefore 11 cycles against the bound of 12. The rebuilder
+starts a DPH at ``hub_out`` once the first word of its payload is written, so
+that the payload can follow the DPH directly.
+
+2.3 Cut-through rules
+---------------------
+
+The transmit queue reads a data word only in a read cycle after the cycle in
+which that word was written. The rebuilder does the same, counting a word as
+written when it has left the write FIFO and been written to the macros. Later
+words of a segment arrive at one word every two cycles, which is the rate at
+which they are read, so a cut-through packet does not overtake its data.
+
+A payload that is held at ``hub_out`` because a later segment is lost or late
+holds ``hub_out`` for all four adapters. The replay timers fetch the segment
+again (Snowberry-U3TA interface, section 4.3), and a restart, disable or
+``RETRY_LIMIT`` of the adapter ends the payload at once (Snowberry-U3TA
+interface, section 4.4).
+
+2.4 Critical paths
+------------------
+
+Three paths are planned as the longest and are fixed in the RTL before the
+layout is tuned:
+
+* the egress read word, which comes from two macros and enters the byte
+  aligner in its read cycle (section 10.4),
+* the tracker match, which compares a segment's key against all entries and
+  forms the write address of the same beat,
+* the CRC-32 tail logic, which is placed after the aligner register.
+
+The byte aligner is kept to at most a 16:1 byte multiplexer per byte lane.
+
+3 Memories
+==========
+
+3.1 Memory change
+-----------------
+
+The architecture used one 256x256 single-port macro (``fakeram7_256x256``)
+per direction for data, with its 256-bit word written and read on alternate
+cycles. The current memory release withdraws that shape, and the technology
+set-up removes it from the macro list at build time. Each data queue is built
+instead from two ``fakeram_256x128`` macros side by side, and each header queue
+from two ``fakeregfile_128x64`` two-port (1R1W) macros. The eight macros are
+listed in the next table.
+
+=============== ============================ ============== ============
+Queue           Macros                       Organization   Capacity
+=============== ============================ ============== ============
+Transmit data   2 x ``fakeram_256x128``      256 x 256 bits 8 KB
+Transmit header 2 x ``fakeregfile_128x64``   128 x 128 bits 128 entries
+Receive data    2 x ``fakeram_256x128``      256 x 256 bits 8 KB
+Receive header  2 x ``fakeregfile_128x64``   128 x 128 bits 128 entries
+=============== ============================ ============== ============
+
+The credits, the queue capacity and the latency bounds are those of the
+architecture and do not change with the macros.
+
+3.2 Data queues
+---------------
+
+A data word is 256 bits and holds two consecutive beats of a segment, the first
+beat in the low macro (bits 127:0) and the second in the high macro. Both
+macros of a pair share one address. Where only one beat is present, its half is
+written alone by enabling only its macro. A free-running phase bit writes on
+even cycles and reads on odd ones, so the single port of each macro carries
+the write stream and the read stream at full rate.
+
+A block is two words (64 bytes). The 8-bit word address is the 7-bit block
+number followed by the word within the block. Payloads are stored unshifted,
+and each segment starts on a block boundary in both directions. A payload of
+n bytes then takes ceil(n / 64) blocks, which equals its data credits, and a
+1024-byte payload takes 16 blocks.
+
+A payload that is padded to its data length (Snowberry-U3TA interface,
+section 2.2) is written at the same rate of one word every two cycles, and the
+hub stream waits while the padding is written.
+
+The macro contents are not reset. Section 2.3 keeps each read behind the
+write of its word, so no unwritten word reaches an output.
+
+3.3 Header queues
+-----------------
+
+A header entry is 128 bits, bits 63:0 in one register file and bits 127:64 in
+the other, and holds the 12-byte USB3 header. In the transmit queue the entry
+of a DPH also holds the head block, the payload length and the error flag. In
+the receive queue that state is kept in the reorder tracker. The write port is
+used by the segmenter or the egress unit and the read port by the scheduler or
+the rebuilder, so reads and writes do not compete. An entry is read at the
+earliest one cycle after its write. Both clock pins of each register file are
+on the gated datapath branch of their direction.
+
+3.4 Partitions
+--------------
+
+Entries and blocks are divided statically between the adapters and types, in
+both directions, as given in the next table.
+
+============== ================= =================== ===================
+Resource       Adapter a         Type-1              Type-2
+============== ================= =================== ===================
+Header entries 32a to 32a + 31   32a to 32a + 23     32a + 24 to 32a + 31
+Data blocks    32a to 32a + 31   any of the 32       any of the 32
+Data words     64a to 64a + 63   any of the 64       any of the 64
+============== ================= =================== ===================
+
+Each type range of header entries is a circular buffer in tag order. The
+blocks of an adapter are allocated by a find-first search of its 32-bit free
+bitmap, and the blocks of a packet are linked in a next-block table of
+128 x 7 bits held in registers. A clear of an adapter (restart, disable or
+``RETRY_LIMIT``) resets its bitmap, its header pointers and its stream state in
+one cycle.
+
+On ingress, a packet waits at the head of the hub stream while its adapter has
+no room for it, which is a header entry of its type and, for a DPH,
+ceil(n / 64) blocks, and ``hub_in_ready`` falls once the skid buffer is full. One full adapter holds up the hub stream for
+the other three until its far adapter frees credit or the adapter is cleared.
+On egress, room is not signalled back to the transport. A packet beyond its
+adapter's partition is dropped and fetched again by replay (Snowberry-U3TA
+interface, section 4.3), which happens only when the far adapter exceeds its
+credits.
+
+3.5 Egress write FIFO
+---------------------
+
+A write FIFO of six words stands before the receive data macros. It is needed
+because a one-beat segment writes a separate word, the next segment starting
+on a new block, while the macros take one word every two cycles. The FIFO does
+not hold up ``tun_in``, and its depth covers the worst burst.
+
+A segment of L bytes, with L = 32k + r and r from 1 to 32, takes
+B = ceil((4 + L) / 16) beats and writes W = ceil(L / 32) = k + 1 words. Its
+beats allow B / 2 macro writes, so it adds W - B / 2 words to the FIFO. The
+next table gives that growth.
+
+=========== ======== ======= ==========
+r           B        W       W - B / 2
+=========== ======== ======= ==========
+1 to 12     2k + 1   k + 1   +1/2
+13 to 28    2k + 2   k + 1   0
+29 to 32    2k + 3   k + 1   -1/2
+=========== ======== ======= ==========
+
+Header packets, zero-length segments, grants and replay requests write nothing
+and take one beat each, for a growth of -1/2. All segments but the last of a
+payload are 256 bytes long (r = 32). Only a last segment with r from 1 to 12
+grows the FIFO, and before the next such segment of the same stream the
+receiver must accept the stream's next DPH, which writes nothing. In any
+interval the growing segments therefore outnumber the beats that write nothing
+by at most one per stream, eight in all (four adapters and two types), and the
+backlog is at most 8 x 1/2 = 4 words. One word more comes from the write phase
+at which a burst starts, and one more because a word that enters a FIFO that
+is not empty reaches the macros at the earliest in the next write cycle. The
+depth is 6 words.
+
+3.6 Reorder tracker
+-------------------
+
+The tracker has ``REORDER_ENTRIES`` entries. The planned size is 64, and values
+from 32 to 96 are accepted. The value is chosen after the first synthesis, to
+bring the placed instance count nearest 50,000, and is entered here then.
+
+An entry is taken when a DPH is accepted and is freed when its packet has left
+``hub_out``, or when its adapter is cleared. It holds the key (adapter, type,
+tag), the payload length, the head block, the beats written so far, whether the
+last segment has arrived, and the error flag. The rebuilder emits the packet
+and finds each of its words from this state, and counts a beat as written only
+when the receive queue reports it written to the macros. A data segment is
+matched against all keys in one cycle, and the hit gives the write address of
+that segment's first word in the same cycle.
+
+Because entries live until emission, they bound the number of buffered data
+packets, which the credits alone would allow to reach 128 (the header entries
+of four adapters, with payloads of 64 bytes or less). A DPH that finds no free
+entry is dropped with its expected position kept. When an entry frees, a
+replay request is sent at once for each stream that lost a DPH in this way
+(Snowberry-U3TA interface, section 4.3), so ``hub_out`` does not wait for a
+replay timer while packets are outstanding. ``tun_in_ready`` does not depend
+on the tracker or the queues.
+
+Throughput does not depend on ``REORDER_ENTRIES``. With 1024-byte payloads the
+data credits allow two buffered packets per adapter, eight in all.
+
+4 Credits and capacity
+======================
+
+The credit pools per adapter are 24 type-1 header entries, 8 type-2 header
+entries and 32 data blocks of 64 bytes (Snowberry-U3TA interface, section
+4.1). The queues are sized from them as the next table shows.
+
+================= =========== ============= ====================================
+Quantity          Per adapter Four adapters Storage in each direction
+================= =========== ============= ====================================
+Type-1 entries    24          96            header queue
+Type-2 entries    8           32            header queue
+Header entries    32          128           128 x 128 bits, 2 x fakeregfile_128x64
+Data blocks       32          128           256 x 256 bits, 2 x fakeram_256x128
+Data bytes        2048        8192          same
+================= =========== ============= ====================================
+
+Each queue holds the credits of four adapters and no more, and the static
+partition backs each credit with storage in its adapter's partition. The
+testbench measures the credits advertised per adapter in its credits run and
+the queue capacity of both directions in its capacity run.
+
+A data credit returns after its packet has been sent, emitted at the far
+``hub_out`` and reported in a grant. With 1024-byte payloads the 32 data
+credits of an adapter cover two packets, which at the adapter's 20 Gb/s share
+of hub traffic last 886 cycles. The part of that loop spent in the two blocks,
+with a far adapter of this design, is about 120 cycles: 69 beats of the packet
+on ``tun_out``, up to 12 cycles through the far egress, up to 16 cycles of
+grant spacing, up to 17 beats of a packet ahead of the grant, and a few cycles
+to take the grant in. About 760 cycles (720 ns) are then left for the transport
+in both directions before credit limits the rate.
+
+5 Clocks
+========
+
+5.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other and are given in the next table.
+
+============ ============= ========== ===================================================
+Clock        ``func``      ``shift``  Domain
+============ ============= ========== ===================================================
+``core_clk`` 0.943 ns      10 ns      datapath, control, core side of the bridge
+``ring_clk`` 10 ns         10 ns      ring station, configuration registers, counter
+                                      copies, ring side of the bridge
+============ ============= ========== ===================================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks. The SDC
+names these two clocks and the two modes ``func`` and ``shift`` and nothing
+else. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
+
+5.2 Root clock gates
+--------------------
+
+Eleven root clock gates divide ``core_clk`` into branches, as given in the next
+table. Synthesis adds finer gates below them.
+
+================= ===== ================================================ ================================
+Gate              Count Branch                                           Enable
+================= ===== ================================================ ================================
+Free              1     input port registers and skid buffers, timers,   tied high
+                        credit manager, clock control, core side of the
+                        bridge
+Ingress           1     common ingress datapath, transmit queue macros   ingress active
+Egress            1     common egress datapath, receive queue macros     egress active
+Ingress adapter   4     per-adapter ingress state and counters           ingress active, or a counter
+                                                                         increment of the adapter
+Egress adapter    4     per-adapter egress state and counters            egress active, or a counter
+                                                                         increment of the adapter
+================= ===== ================================================ ================================
+
+A direction is active in a cycle when its group was busy in either of the two
+previous cycles, when a valid beat was present at ``hub_in`` or ``tun_in`` in
+any of the 32 previous cycles, or when the control group has a control beat or
+a clear pending. A group is busy while a pipeline stage holds a beat, a queue
+or table holds an entry, a timer of the group runs, or a request to another
+group is pending. The enables are registered, and they are all set during
+reset so that the registers behind the gates see the reset edges. Each gate is
+a ``u3ta_clock_gate`` with its test enable driven by ``scan_en``.
+
+The idle target is set for all tunnels linked, no traffic and the ring clock
+running. In that state each far adapter repeats its grant every
+``GRANT_INTERVAL`` cycles (512 after reset), and each grant keeps both
+directions active for at least 32 cycles. The gated branches then run for
+about a quarter of the idle cycles.
+
+5.3 Clock tree
+--------------
+
+The ``core_clk`` root stands at the centre of the core, fed from the
+``core_clk`` pin at the south edge, and the eleven gates are placed next to
+it. All branches from the root have the same structure of one gate and its
+tree, so the branches can be balanced to the same insertion delay. The skew
+target is 80 ps across all ``core_clk`` sinks, the clock pins of the eight
+macros included.
+
+The port budgets count from the mean clock arrival at the port registers.
+Each port register must therefore lie within the window of the sign-off
+clocks check around that mean, at each corner. The ``ring_clk`` tree is small
+and ungated, and runs from its pin to the ring station at the south edge.
+
+6 Resets
+========
+
+6.1 Mechanism
+-------------
+
+``core_rst_n`` feeds a ``u3ta_reset_sync`` in the core domain and
+``ring_rst_n`` one in the ring domain. The AND of both pins feeds one more in
+each domain, which resets the handshake registers of the register bridge on
+that side. Each synchronizer is cleared asynchronously by its input, so its
+output falls at once, and its output rises at the second rising edge of its
+clock after the input has risen. Registers with a reset value take it
+synchronously from the synchronizer output, because no ASAP7 scan flop has an
+asynchronous reset. Datapath registers without reset are qualified by valid
+bits that are reset.
+
+The stream readies and valids and ``ring_out_valid`` are registers, so they
+fall at the first edge of their clock after the reset pin falls. A beat
+transferred at that edge is discarded with the rest of the domain's state.
+After release, the block behaves as given in Snowberry-U3TA interface,
+section 6. The sections below give the mechanism behind that behaviour.
+
+6.2 Core reset alone
+--------------------
+
+All core registers are reset, the enables of the root gates are set, and the
+core side of the bridge is reset. Because the AND of the pins also clears the
+ring-side bridge synchronizer, the ring side of both handshakes is reset too,
+and a transfer in flight is abandoned. The ring station, the configuration
+registers and the counter copies keep running, so counter reads return the
+last copies.
+
+After release ``config_loaded`` is low until the configuration channel
+completes a transfer, and only then do ``hub_in_ready`` and ``tun_in_ready``
+rise. The ingress discards ``hub_in`` beats up to the next header packet, the
+egress discards ``tun_in`` beats up to the first ``last``, and the credit
+manager moves each enabled adapter from DOWN to REQUEST.
+
+6.3 Ring reset alone
+--------------------
+
+The ring station, the configuration registers and the counter copies are
+reset, and ``ring_out_valid`` is low. Both sides of the bridge are reset, and
+a configuration transfer in flight is abandoned before the core has loaded it.
+The core keeps the configuration of its last complete load and traffic goes
+on. After release the next transfer carries the reset values into the core.
+An adapter that this enables starts its restart exchange.
+
+6.4 Both resets
+---------------
+
+Both domains and the bridge are reset. The pins may be released in either
+order. The core raises its readies only after the first configuration
+transfer, which needs both domains out of reset.
+
+6.5 Minimum length
+------------------
+
+Each reset pin must be held low for at least 10 ns, one ``ring_clk`` period.
+The next table gives what each reset must clear and how long it takes.
+
+============== ================================ ==============================================
+Reset          Must clear                       Takes
+============== ================================ ==============================================
+``core_rst_n`` core registers                   one ``core_clk`` edge after the gate enables
+                                                are set, which is the second edge in reset
+``core_rst_n`` core side of the bridge          one ``core_clk`` edge
+``core_rst_n`` ring side of the bridge          one ``ring_clk`` edge
+``ring_rst_n`` ring station and registers       one ``ring_clk`` edge
+``ring_rst_n`` both sides of the bridge         one edge of each clock
+============== ================================ ==============================================
+
+A synchronizer output stays low from the fall of its input until the
+second rising edge of its clock after the input rises. A register reset
+synchronously therefore sees at least two edges of its clock in reset for any
+pulse that clears the synchronizer, and a pulse of 10 ns gives the core domain
+at least ten more. A pipeline stage clears in one edge, because its valid
+bit is reset, and both handshakes of the bridge restart from their reset state.
+The synchronizer flops alone would take a far shorter pulse. The minimum of
+one ``ring_clk`` period makes sure that all synchronizers fed by a pin are
+cleared, so a short pulse cannot reset one of them and miss another.
+
+7 Clock-domain crossings
+========================
+
+All signals between the domains pass through ``u3ta_csr_bridge``. It has
+two independent channels, each a request and acknowledge toggle handshake
+with ``u3ta_sync`` synchronizers on both toggles, and data that is held stable
+while a request is outstanding. The crossings are listed in the next table.
+
+============================ ============ ========================================
+Signal                       Direction    Use
+============================ ============ ========================================
+configuration request toggle ring to core synchronized, starts a load
+configuration transfer set   ring to core qualified, 76 bits (``CONTROL``,
+                                          four timers, ``RETRY_LIMIT``)
+configuration acknowledge    core to ring synchronized, ends the transfer
+copy request toggle          core to ring synchronized, starts a copy
+copy transfer value          core to ring qualified, one 32-bit word
+copy acknowledge             ring to core synchronized, ends the copy
+core and ring reset pins     both         into the bridge reset synchronizers
+============================ ============ ========================================
+
+The ring side loads the transfer set one cycle before it toggles the request
+and holds it until the acknowledge returns. The core loads all configuration
+registers in one cycle when the synchronized request differs from its
+acknowledge, and sets ``config_loaded``. Timer values of zero are taken as one
+at that load. The loop takes four ``ring_clk`` cycles, so a write takes effect
+in the core within six ``ring_clk`` cycles after its data word leaves
+``ring_out``, inside the 12 cycles of Snowberry-U3TA interface, section 5.2.
+
+The copy channel walks 49 words in turn, the 48 counters and then ``STATUS``
+(the link states and ``config_loaded``). The core side loads the word one cycle
+before it toggles the request, and the ring side walks a matching index in step.
+A word takes three ``ring_clk`` cycles, so each copy is refreshed within 147
+``ring_clk`` cycles, inside the 256 of the same section.
+
+The qualified data is sampled only in the cycle in which the synchronized
+request differs from the acknowledge, and it is stable from the cycle before
+the toggle. Its paths are bounded in the SDC to one period of the receiving
+clock, which is less than the time from its last change to its sampling.
+
+8 Scan
+======
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Each
+chain lies within one clock domain, the chains of a domain are balanced in
+length, and the domains share the eight chains in proportion to their flops.
+The ring domain holds about 1,800 flops, most of them in the 48 counter
+copies. It takes one chain (``scan_in[7]`` to ``scan_out[7]``) and the core
+domain the other seven for any core domain above about 7,800 flops. The flop
+counts and chain lengths come from the first synthesis and are entered here
+then.
+
+Flops are replaced by scan flops after the floorplan, and the chains are
+stitched by location after the first global placement. The root clock gates
+pass the clock while ``scan_en`` is high, and ``scan_en`` is buffered as a tree
+from its pin. The reset synchronizers are not on the chains, because their
+flops have an asynchronous reset and no scan twin. The flops of ``u3ta_sync``
+are on the chains of their domain, and no chain ends on a first stage, so
+a value captured from the other clock has a shift cycle to settle before it
+reaches ``scan_out``. The macros are not on the chains.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of aspect 1.6:1, long east-west, at a starting
+utilization of 53% (standard cells and macros over the core area). With the
+planned areas of section 10.2 the core is about 207 um by 130 um. The outline
+is fixed at RTL freeze from the area of the first synthesis and is entered
+here then. Signals route on M1 to M7, and M8 and M9 carry power.
+
+9.2 Macros
+----------
+
+The ingress path runs west to east along the north half and the egress path
+east to west along the south half, and each queue is placed on the path that
+uses it. Each data queue is a pair of ``fakeram_256x128`` macros (16.72 um by
+84 um, signal pins on the left edge on M4) placed face to face around a 20 um
+channel. The channel holds the write staging, the read capture and, for the
+receive queue, the byte aligner, so the 256-bit word is formed and used between
+the two macros. The two register files of a header queue (8.36 um by 33.6 um)
+are stacked beside their data pair, with their pins toward the unit that reads
+them. The placement is given in the next table.
+
+=============== ========================================= ========================
+Queue           Position                                  Orientation
+=============== ========================================= ========================
+Transmit data   against the north edge, right of centre   west macro MY, east R0
+Transmit header east of the transmit data pair            MY (pins east, toward
+                                                          the scheduler)
+Receive data    against the south edge, left of centre    west macro MY, east R0
+Receive header  west of the receive data pair             R0 (pins west, toward
+                                                          the rebuilder)
+=============== ========================================= ========================
+
+The macros are 84 um tall in a core of about 130 um, so the two data pairs
+overlap in height by about 38 um and must stand apart east to west. The
+ingress unit and segmenter fill the north-west, the credit manager and
+scheduler the north-east, the reorder tracker the south-east and the
+rebuilder the south-west. The ring station and the register bridge stand at
+the centre of the south edge, by the ring, clock and scan pins, and the clock
+root at the centre of the core.
+
+9.3 Pins
+--------
+
+The pins are placed by interface on the edges given in the next table.
+
+====== ============ ======================================== =====
+Edge   Half         Interface                                Pins
+====== ============ ======================================== =====
+West   north        ``hub_in``                               139
+West   south        ``hub_out``                              139
+East   north        ``tun_out``                              138
+East   south        ``tun_in``                               138
+South  centre       ring, clocks and resets, scan            87
+North               none                                     0
+====== ============ ======================================== =====
+
+A half edge of about 65 um carries 139 pins, one every 0.47 um, which is
+about ten M4 tracks. The south edge carries 66 ring pins, 4 clock and reset
+pins and 17 scan pins.
+
+9.4 Power grid
+--------------
+
+The grid is built from the layers given in the next table.
+
+====== ========== ==========================================================
+Layer  Direction  Use
+====== ========== ==========================================================
+M1     horizontal standard-cell rails
+M2     horizontal standard-cell rails, over the M1 rails
+M5     vertical   straps over the core, reaching the M4 supply pins of the
+                  macros where they cross them
+M6     horizontal straps over the core
+M8     horizontal mesh
+M9     vertical   mesh, whose straps are the block's supply pins
+====== ========== ==========================================================
+
+The static IR drop must stay within 3% of the supply on each rail. The
+analysis takes the standard-cell power of the workload run and 3.0 mW for each
+``fakeram_256x128`` and 1.2 mW for each ``fakeregfile_128x64`` at full rate,
+16.8 mW for the eight macros. Half of that is drawn by each queue, within the
+data pair and its register files, so the straps over the two data pairs carry
+the densest load. The 3% is the block's share, measured from its M9 pins.
+
+10 Sizes and margins
+====================
+
+10.1 Throughput
+---------------
+
+One beat per cycle is 128 bits at 1.0604 GHz, or 135.7 Gb/s in each direction.
+The four tunnels carry 80 Gb/s of USB3 traffic, and the next table adds the
+encapsulation for 1024-byte payloads.
+
+============================= ============== ===============
+Per 1024-byte packet          Hub side       Tunnel side
+============================= ============== ===============
+Beats                         66             69
+Layout                        1 header,      1 header,
+                              65 payload     4 x 17 segment
+USB3 bits counted             8,352          8,352
+Bits per cycle at full rate   126.5          121.0
+Gb/s at full rate             134.2          128.4
+Cycles used for 80 Gb/s       59.6%          62.3%
+============================= ============== ===============
+
+The tunnel side limits the rate, at 128.4 Gb/s or 1.6 times the 80 Gb/s. Grants
+take at most one beat per adapter every 16 cycles, which is 25% of
+``tun_out``, and even then 12.7% of the cycles are spare. Replay requests are
+sent only after a loss.
+
+The testbench counts the bits of USB3 packets at the hub edge, header packets
+as 16 bytes and payloads with their CRC-32, over the sustained part of the
+workload run, and divides them by its cycles. The workload runs all four
+adapters in both directions at once with 1024-byte bulk payloads and type-2
+header packets mixed in, against a far-adapter model that returns credit. The
+target is 75.5 bits per cycle in each direction, which is 80 Gb/s at
+1.0604 GHz.
+
+10.2 Core size
+--------------
+
+The core area follows from the cell and macro areas at 53% utilization, as the
+next table shows.
+
+======================== ====== ================ ===========
+Item                     Count  Size (um)        Area (um2)
+======================== ====== ================ ===========
+``fakeram_256x128``      4      16.72 x 84.0     5,617.9
+``fakeregfile_128x64``   4      8.36 x 33.6      1,123.6
+Standard cells (planned)                         7,500
+Total                                            14,241.5
+Core at 53%                     207.4 x 129.6    26,870
+======================== ====== ================ ===========
+
+The standard-cell area comes from the first synthesis, and the core size is
+recomputed from it and entered here then.
+
+10.3 Port budgets
+-----------------
+
+All input ports land in registers, and all output ports are driven by registers.
+The part of the period left inside the block is given in the next table.
+
+============= ================ =========== ===============
+Interface     External budget  Uncertainty Inside the block
+============= ================ =========== ===============
+Hub streams   380 ps           28 ps       535 ps
+Transport     500 ps           28 ps       415 ps
+Ring          5 ns             28 ps       4.97 ns
+============= ================ =========== ===============
+
+Inside the block a port path is the pin wire and the setup of its register, or
+the register's clock-to-output and the pin wire into 4 fF (hub, ring, scan) or
+8 fF (transport). Inputs are driven by ``BUFx4_ASAP7_75t_R``. A path from a
+transport input to a transport output cannot exist, because the budgets alone
+take 500 + 500 + 28 = 1028 ps against the period of 943 ps. For that reason
+``tun_in_ready`` depends only on reset and restart state, and ``tun_out_ready``
+only loads the output register and its skid buffer.
+
+10.4 Macro paths
+----------------
+
+The macros have a single typical timing view (0.7 V, 25 C), so the figures in
+the next table are estimates. They use 218 ps clock-to-output and 50 ps setup
+for both macro types, about 100 ps clock-to-output and 40 ps setup for a
+slow-corner scan flop, and 5% OCV on the data path.
+
+========================================= =========== ========================
+Path                                      Fixed part  Left for wire and logic
+========================================= =========== ========================
+Egress read word into the byte aligner    218 + 40 ps about 615 ps (estimate)
+Ingress read word into the 4-byte shift   218 + 40 ps about 615 ps (estimate)
+Header entry into tunnel header insertion 218 + 40 ps about 615 ps (estimate)
+Staging register into macro inputs        100 + 50 ps about 725 ps (estimate)
+========================================= =========== ========================
+
+The egress read path is the tightest in logic, because the word must cross
+the channel from both macros and pass the aligner's byte multiplexers in the
+same cycle. The macro inputs are registered in the channel right before the
+macros, and their paths are short.
+
+11 Protocol models
+==================
+
+The link protocol and the egress pipeline are model-checked in Murphi before
+the RTL of the transmit queue, credit manager, egress and reorder tracker is
+written (``make model``, outside CI). Both models check ownership, data, order
+and deadlock, and each counterexample becomes a testbench case.
+
+The message model joins two adapters by lossy links in both directions, with
+tags, replay, freed counts and the restart exchange. It runs at the smallest
+sizes at which requests collide, and leaves out the full sizes: tags count
+modulo 4, a stream has 2 header credits and the adapter 1 data block, a payload
+has one segment, one adapter offers 5 packets and the other none, each link
+holds 2 messages, and a timer may expire in any state in which it runs. Its
+results are given in the next table.
+
+==== ================================ ======================================= ===============================
+ID   Case                             Rule taken                              Testbench case
+==== ================================ ======================================= ===============================
+L1   Both adapters start in REQUEST   REQUEST with a restart request clears,  two blocks back to back through
+     together. One answers, stays in  sends an answer and a plain grant, and  a 20-cycle delay, with
+     REQUEST and repeats its request, goes to ANSWERED, which sends plain     ``RESTART_INTERVAL`` = 4 and
+     which clears the other after it  grants and no tunneled packet.          both core resets released in
+     has reached RUNNING and sent                                             the same cycle
+     packets. The cleared adapter
+     then takes freed counts ahead
+     of the packets it has sent (25
+     type-1 credits against a pool
+     of 24).
+L2   An adapter is reset while the    On entering REQUEST an adapter ignores  the same set-up with
+     far answer to its earlier        the far adapter and sends nothing for   ``RESTART_INTERVAL`` = 64, the
+     request is still on the link.    one ``RESTART_INTERVAL``, which must    next answer of one block
+     It takes that stale answer, and  exceed the link round trip and the far  corrupted, and a 10 ns core
+     the far adapter is not cleared.  reply latency.                          reset of that block while the
+                                                                              other's answer is in the delay
+                                                                              line
+L3   A packet on the link when its    none, but the testbench must not        packet count checks of the
+     sender restarts can still be     expect the packets sent to equal those  reset runs
+     delivered, so                    delivered plus ``RESTART_DISCARDS``.
+     ``RESTART_DISCARDS`` can count
+     a delivered packet.
+==== ================================ ======================================= ===============================
+
+The rules for L1 and L2 are part of the restart exchange of Snowberry-U3TA
+interface, section 4.4, and so is the note of L3. An alternative for L2 that
+needs no timing assumption, a restart number in the grant flags echoed by the
+answer and by every grant, was not taken because it changes the grant format.
+
+The message model also had to decide the cases below. The first three are
+rows of the restart table.
+
+* a plain grant in RUNNING releases the held packets and updates the credits
+  (Snowberry-U3TA interface, sections 4.1 and 4.2),
+* a replay request is acted on in RUNNING only and is ignored in REQUEST and
+  ANSWERED, where nothing is held, and the model reaches this case,
+* the plain grant that moves ANSWERED to RUNNING has its freed counts taken,
+  which are zero in every reachable state,
+* a replay request for a tag that is no longer held occurs in normal
+  operation, and ignoring it is correct,
+* a grant with both flags set is never sent,
+* up to three replies (answer, plain grant, answer) can be owed at once, so the
+  credit manager must hold them or merge them into the last answer and one
+  pending plain grant.
+
+The results of the pipeline model are entered here when its runs are
+complete.
