@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, check and sign off the u3ta block
+# ----------------------------------------------------------------------------
+
+NUM_CORES ?= 8
+
+include tools/tools.mk
+
+SHELL     := /bin/bash
+FLOW      := build/flow
+STAMPS    := build/stamps
+SYNTH_DIR := build/synth
+NETLIST   := $(SYNTH_DIR)/u3ta.synth.v
+CONFIG    := signoff/u3ta.toml
+
+export FLOW_RESULTS := $(FLOW)
+export SYNTH_NETLIST := $(NETLIST)
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if not f.startswith('macros/')))")
+TECH      := flow/tech.tcl flow/rc.tcl flow/dont_use.txt flow/settings.tcl
+SDC_FUNC  := constraints/func.sdc /opt/signoff/sdc.tcl
+FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
+             flow/pins.tcl flow/scan_swap.tcl
+
+.PHONY: FORCE help lint model synth floorplan place stitch detail_place \
+        check-placed early equiv bench ci signoff clean
+
+help:
+	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
+	@echo "make bench         the testbench under the sign-off command"
+	@echo "make model         the protocol models (needs rumur)"
+	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
+	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the hash of its inputs, which is rewritten only when the
+# content changes, so a fresh checkout does not redo a finished stage.
+INPUTS_synth        := tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) flow/dont_use.txt flow/rc.tcl
+INPUTS_floorplan    := $(FLOORPLAN) $(NETLIST) $(TECH) $(SDC_FUNC)
+INPUTS_place        := flow/place.tcl $(FLOW)/2_6_scan_swap.odb $(TECH) $(SDC_FUNC)
+INPUTS_stitch       := flow/scan_stitch.tcl $(FLOW)/3_1_place.odb $(TECH)
+INPUTS_detail_place := flow/detail_place.tcl $(FLOW)/3_2_scan_stitch.odb $(TECH) $(SDC_FUNC)
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# RTL and protocol models
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module u3ta $(RTL_FILES) macros/fakeram_256x128.sv \
+	  macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv
+
+MODEL_DIR := build/model
+RUMUR_CC  := cc -std=c11 -O2 -mcx16
+
+# $(call murphi,name): explore build/model/name.m, exit 1 on an error
+murphi = rumur --threads 8 --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m && \
+         $(RUMUR_CC) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread && \
+         timeout 300 $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).out
+
+# The liveness runs are cut down, and each switched-off fix must fail again.
+model:
+	@command -v rumur >/dev/null || { echo "rumur is missing: apt-get install rumur"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	cp model/murphi/u3ta_link.m model/murphi/u3ta_egress.m $(MODEL_DIR)/
+	sed 's/CHECK_LIVENESS : false/CHECK_LIVENESS : true/; s/PACKETS       : 5;/PACKETS       : 2;/' \
+	  model/murphi/u3ta_link.m > $(MODEL_DIR)/u3ta_link_live.m
+	sed 's/CHECK_LIVENESS : false/CHECK_LIVENESS : true/; s/ENTRIES   : 2;/ENTRIES   : 1;/; s/CLEARS    : 1;/CLEARS    : 0;/; /cover "write FIFO full"/d' \
+	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_live.m
+	sed 's/ANSWER_STOPS_REQUEST : true/ANSWER_STOPS_REQUEST : false/; s/RESET_QUIET : true/RESET_QUIET : false/' \
+	  model/murphi/u3ta_link.m > $(MODEL_DIR)/u3ta_link_doc.m
+	sed 's/ANSWER_STOPS_REQUEST : true/ANSWER_STOPS_REQUEST : false/' \
+	  model/murphi/u3ta_link.m > $(MODEL_DIR)/u3ta_link_quiet_only.m
+	sed 's/RESET_QUIET : true/RESET_QUIET : false/' \
+	  model/murphi/u3ta_link.m > $(MODEL_DIR)/u3ta_link_stop_only.m
+	sed 's/READ_WAITS_FOR_WRITE : true/READ_WAITS_FOR_WRITE : false/' \
+	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_nowait.m
+	for name in u3ta_link u3ta_link_live u3ta_egress u3ta_egress_live; do \
+	  $(call murphi,$$name) || { echo "model $$name failed"; exit 1; }; \
+	done
+	for name in u3ta_link_doc u3ta_link_quiet_only u3ta_link_stop_only u3ta_egress_nowait; do \
+	  if $(call murphi,$$name); then echo "model $$name passed but must fail"; exit 1; fi; \
+	done
+	@echo "MODEL PASS"
+
+# ----------------------------------------------------------------------------
+# Synthesis and placement
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.hash | $(INPUTS_synth)
+	@mkdir -p $(SYNTH_DIR)
+	$(call SYNTH_CMD,u3ta,$(RTL_FILES),constraints/func.sdc,$@) > $(SYNTH_DIR)/synth.log 2>&1
+
+floorplan: $(FLOW)/2_6_scan_swap.odb
+$(FLOW)/2_6_scan_swap.odb: $(STAMPS)/floorplan.hash | $(INPUTS_floorplan)
+	@mkdir -p $(FLOW)/logs
+	for script in $(FLOORPLAN); do \
+	  $(PNR_CMD) $$script > $(FLOW)/logs/$$(basename $$script .tcl).log 2>&1 || exit 1; \
+	done
+
+place: $(FLOW)/3_1_place.odb
+$(FLOW)/3_1_place.odb: $(STAMPS)/place.hash | $(INPUTS_place)
+	$(PNR_CMD) flow/place.tcl > $(FLOW)/logs/place.log 2>&1
+
+stitch: $(FLOW)/3_2_scan_stitch.odb
+$(FLOW)/3_2_scan_stitch.odb: $(STAMPS)/stitch.hash | $(INPUTS_stitch)
+	$(PNR_CMD) flow/scan_stitch.tcl > $(FLOW)/logs/scan_stitch.log 2>&1
+
+detail_place: $(FLOW)/3_3_detail_place.odb
+$(FLOW)/3_3_detail_place.odb: $(STAMPS)/detail_place.hash | $(INPUTS_detail_place)
+	$(PNR_CMD) flow/detail_place.tcl > $(FLOW)/logs/detail_place.log 2>&1
+
+check-placed: $(FLOW)/3_3_detail_place.odb
+	$(PNR_CMD) scripts/check_placed.tcl
+	for case in tests/cases/*/run.sh; do PNR_CMD='$(PNR_CMD)' $$case || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Equivalence and early sign-off
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR := build/equiv
+
+equiv: $(NETLIST)
+	$(call EQUIV_JOB,$(EQUIV_DIR),u3ta,$(SYNTH_DIR),core_clk ring_clk)
+	$(call EQUIV_CMD,$(EQUIV_DIR)) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
+
+early: $(FLOW)/3_3_detail_place.odb
+	signoff run $(CONFIG) --early $(FLOW)/3_3_detail_place.def --out build/signoff/early
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+ci: bench detail_place check-placed equiv early
+
+clean:
+	rm -rf build/*
