@@ -82,7 +82,7 @@ set_reset_inputs [setting SYNTH_RESETS {core_rst_n ring_rst_n}]
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
