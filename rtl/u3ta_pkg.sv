@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // u3ta_pkg.sv
-// Shared constants and tunnel header helpers
+// Shared constants and tunnel header functions
 // ----------------------------------------------------------------------------
 
 package u3ta_pkg;

@@ -1,0 +1,545 @@
+// ----------------------------------------------------------------------------
+// u3ta_rx_queue.sv
+// Egress header and data queues with block allocation
+// ----------------------------------------------------------------------------
+
+module u3ta_rx_queue
+  import u3ta_pkg::*;
+#(
+  parameter  int REORDER_ENTRIES = 64,
+  localparam int ENTRY_BITS      = $clog2(REORDER_ENTRIES)
+) (
+  input  logic                         clock,
+  input  logic [ADAPTERS-1:0]          adapter_clock,
+  input  logic                         reset_n,
+  input  logic [ADAPTERS-1:0]          rx_clear,
+
+  // Control group
+  output logic [ADAPTERS-1:0]          eg_restart_discards,
+  output logic                         busy,
+  output logic [ADAPTERS-1:0]          adapter_busy,
+
+  // Egress checks
+  input  logic                         header_write_valid,
+  input  logic [2:0]                   header_write_stream,
+  input  logic [95:0]                  header_write_data,
+  input  logic                         segment_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]                   segment_stream,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [8:0]                   segment_length,
+  input  logic [STREAMS-1:0]           stream_waiting,
+  output logic [STREAMS-1:0]           header_space,
+  output logic [STREAMS-1:0]           header_spare,
+  output logic [ADAPTERS-1:0][5:0]     block_available,
+
+  // Reorder tracker
+  output logic [ADAPTERS-1:0][6:0]     allocate_block,
+  input  logic                         allocate_valid,
+  input  logic [1:0]                   allocate_adapter,
+  input  logic                         link_write_valid,
+  input  logic [6:0]                   link_write_block,
+  input  logic [6:0]                   link_write_next,
+  input  logic                         queue_write_valid,
+  input  logic                         queue_write_high,
+  input  logic                         queue_write_final,
+  input  logic [1:0]                   queue_write_adapter,
+  input  logic [ENTRY_BITS-1:0]        queue_write_entry,
+  input  logic [7:0]                   queue_write_address,
+  input  logic [127:0]                 queue_write_data,
+  input  logic [6:0]                   queue_write_count,
+  output logic                         commit_valid,
+  output logic [ENTRY_BITS-1:0]        commit_entry,
+  output logic [6:0]                   commit_count,
+
+  // Rebuilder
+  output logic [STREAMS-1:0]           head_ready,
+  output logic [STREAMS-1:0]           next_ready,
+  output logic [STREAMS-1:0][7:0]      head_tag,
+  input  logic                         header_pop_valid,
+  input  logic [2:0]                   header_pop_stream,
+  output logic [95:0]                  header_read_data,
+  output logic                         data_read_slot,
+  input  logic                         data_read_valid,
+  input  logic [7:0]                   data_read_address,
+  output logic [255:0]                 data_read_data,
+  input  logic [6:0]                   link_read_block,
+  output logic [6:0]                   link_read_next,
+  input  logic                         block_free_valid,
+  input  logic [6:0]                   block_free_block,
+  input  logic                         abort_valid,
+  input  logic [1:0]                   abort_adapter
+);
+
+  localparam int FIFO_WORDS = 7;
+  localparam int FIFO_BITS  = $clog2(FIFO_WORDS);
+
+  // --------------------------------------------------------------------------
+  // Header queue pointers
+  // --------------------------------------------------------------------------
+
+  logic [STREAMS-1:0][4:0] write_pointer;
+  logic [STREAMS-1:0][4:0] read_pointer;
+  logic [STREAMS-1:0][4:0] entry_count;
+  logic [STREAMS-1:0]      stream_write;
+  logic [STREAMS-1:0]      stream_pop;
+
+  function automatic logic [4:0] stream_capacity(input int stream);
+    return (stream % 2 == 1) ? 5'(T2_CREDITS) : 5'(T1_CREDITS);
+  endfunction
+
+  function automatic logic [6:0] entry_address(input logic [2:0] stream, input logic [4:0] pointer);
+    return {stream[2:1], 5'(pointer + (stream[0] ? 5'(T1_CREDITS) : 5'd0))};
+  endfunction
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      stream_write[stream] = header_write_valid && header_write_stream == 3'(stream) && !rx_clear[stream / 2];
+      stream_pop[stream]   = header_pop_valid && header_pop_stream == 3'(stream) && !rx_clear[stream / 2];
+      header_space[stream] = entry_count[stream] < stream_capacity(stream);
+      header_spare[stream] = entry_count[stream] < stream_capacity(stream) - 5'd1;
+      head_ready[stream]   = entry_count[stream] >= 5'd1
+                             && !(entry_count[stream] == 5'd1 && stream_waiting[stream]);
+      next_ready[stream]   = entry_count[stream] >= 5'd2
+                             && !(entry_count[stream] == 5'd2 && stream_waiting[stream]);
+    end
+  end
+
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : stream_pointers
+    localparam logic [4:0] LAST_POINTER = stream_capacity(stream) - 5'd1;
+
+    logic [4:0] write_next;
+    logic [4:0] read_next;
+    logic [4:0] count_next;
+    logic [7:0] tag_next;
+
+    always_ff @(posedge adapter_clock[stream / 2]) begin
+      if (!reset_n || rx_clear[stream / 2]) begin
+        write_next <= 5'd0;
+        read_next  <= 5'd0;
+        count_next <= 5'd0;
+        tag_next   <= 8'd0;
+      end else begin
+        if (stream_write[stream]) begin
+          write_next <= (write_next == LAST_POINTER) ? 5'd0 : write_next + 5'd1;
+        end
+        if (stream_pop[stream]) begin
+          read_next <= (read_next == LAST_POINTER) ? 5'd0 : read_next + 5'd1;
+          tag_next  <= tag_next + 8'd1;
+        end
+        count_next <= count_next + 5'(stream_write[stream]) - 5'(stream_pop[stream]);
+      end
+    end
+
+    assign write_pointer[stream] = write_next;
+    assign read_pointer[stream]  = read_next;
+    assign entry_count[stream]   = count_next;
+    assign head_tag[stream]      = tag_next;
+  end
+
+  // --------------------------------------------------------------------------
+  // Header register files
+  // --------------------------------------------------------------------------
+
+  logic         header_write_enable;
+  logic [6:0]   header_write_address;
+  logic [127:0] header_write_word;
+  logic         header_read_enable;
+  logic [6:0]   header_read_address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] header_read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      header_write_enable <= 1'b0;
+      header_read_enable  <= 1'b0;
+    end else begin
+      header_write_enable <= stream_write != '0;
+      header_read_enable  <= stream_pop != '0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    header_write_address <= entry_address(header_write_stream, write_pointer[header_write_stream]);
+    header_write_word    <= {32'd0, header_write_data};
+    header_read_address  <= entry_address(header_pop_stream, read_pointer[header_pop_stream]);
+  end
+
+  u3ta_rf_128x64 u_header_low (
+    .clock         (clock),
+    .write_enable  (header_write_enable),
+    .write_address (header_write_address),
+    .write_data    (header_write_word[63:0]),
+    .write_mask    ({64{1'b1}}),
+    .read_enable   (header_read_enable),
+    .read_address  (header_read_address),
+    .read_data     (header_read_word[63:0])
+  );
+
+  u3ta_rf_128x64 u_header_high (
+    .clock         (clock),
+    .write_enable  (header_write_enable),
+    .write_address (header_write_address),
+    .write_data    (header_write_word[127:64]),
+    .write_mask    ({64{1'b1}}),
+    .read_enable   (header_read_enable),
+    .read_address  (header_read_address),
+    .read_data     (header_read_word[127:64])
+  );
+
+  assign header_read_data = header_read_word[95:0];
+
+  // --------------------------------------------------------------------------
+  // Block bitmaps and reservations
+  // --------------------------------------------------------------------------
+
+  logic [ADAPTERS-1:0][31:0] free_map;
+  logic [2:0]                reserve_blocks;
+
+  assign reserve_blocks = 3'((10'(segment_length) + 10'd63) >> 6);
+
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      allocate_block[adapter] = {2'(adapter), 5'd0};
+      for (int index = 31; index >= 0; index--) begin
+        if (free_map[adapter][index]) begin
+          allocate_block[adapter] = {2'(adapter), 5'(index)};
+        end
+      end
+    end
+  end
+
+  for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : adapter_blocks
+    logic        allocate_here;
+    logic        free_here;
+    logic        reserve_here;
+    logic [31:0] map;
+    logic [5:0]  available;
+
+    assign allocate_here = allocate_valid && allocate_adapter == 2'(adapter);
+    assign free_here     = block_free_valid && block_free_block[6:5] == 2'(adapter);
+    assign reserve_here  = segment_valid && segment_stream[2:1] == 2'(adapter);
+
+    always_ff @(posedge adapter_clock[adapter]) begin
+      if (!reset_n || rx_clear[adapter]) begin
+        map       <= '1;
+        available <= 6'(DATA_CREDITS);
+      end else begin
+        if (allocate_here) begin
+          map[allocate_block[adapter][4:0]] <= 1'b0;
+        end
+        if (free_here) begin
+          map[block_free_block[4:0]] <= 1'b1;
+        end
+        available <= available + 6'(free_here) - (reserve_here ? 6'(reserve_blocks) : 6'd0);
+      end
+    end
+
+    assign free_map[adapter]        = map;
+    assign block_available[adapter] = available;
+  end
+
+  // --------------------------------------------------------------------------
+  // Next-block links
+  // --------------------------------------------------------------------------
+
+  logic [6:0] link_table [BLOCKS];
+
+  always_ff @(posedge clock) begin
+    if (link_write_valid) begin
+      link_table[link_write_block] <= link_write_next;
+    end
+  end
+
+  assign link_read_next = link_table[link_read_block];
+
+  // --------------------------------------------------------------------------
+  // Write FIFO
+  // --------------------------------------------------------------------------
+
+  // A word is built in the tail entry from its two beats and counts once it
+  // is closed. Runs of one-beat segments need one macro write per beat while
+  // the macros take one every other cycle. The excess is at most half a word
+  // per stream plus one for the slot phase, so six closed words and the one
+  // being built are kept.
+  logic [7:0]            fifo_address [FIFO_WORDS];
+  logic [127:0]          fifo_low     [FIFO_WORDS];
+  logic [127:0]          fifo_high    [FIFO_WORDS];
+  logic [FIFO_WORDS-1:0] fifo_low_enable;
+  logic [FIFO_WORDS-1:0] fifo_high_enable;
+  logic [1:0]            fifo_adapter [FIFO_WORDS];
+  logic [ENTRY_BITS-1:0] fifo_entry   [FIFO_WORDS];
+  logic [6:0]            fifo_count_after [FIFO_WORDS];
+
+  logic [FIFO_BITS-1:0]  fifo_head;
+  logic [FIFO_BITS-1:0]  fifo_tail;
+  logic [FIFO_BITS:0]    fifo_count;
+  logic                  fifo_open;
+  logic                  write_phase;
+
+  logic                  beat_in;
+  logic                  beat_low;
+  logic                  beat_close;
+  logic                  write_slot;
+  logic                  bypass;
+  logic                  pop;
+  logic                  write_low_enable;
+  logic                  write_high_enable;
+  logic [7:0]            write_address;
+  logic [127:0]          write_low;
+  logic [127:0]          write_high;
+  logic [ENTRY_BITS-1:0] write_entry;
+  logic [6:0]            write_count;
+
+  function automatic logic [FIFO_BITS-1:0] fifo_step(input logic [FIFO_BITS-1:0] pointer);
+    return (pointer == FIFO_BITS'(FIFO_WORDS - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign beat_in    = queue_write_valid && !rx_clear[queue_write_adapter];
+  assign beat_low   = beat_in && !queue_write_high;
+  assign beat_close = beat_in && (queue_write_high || queue_write_final);
+  assign write_slot = write_phase;
+  assign bypass     = write_slot && fifo_count == '0 && beat_close;
+  assign pop        = write_slot && fifo_count != '0;
+
+  // Reads of the words are written as a select, so a pointer value past
+  // the last word reads word 0 rather than an undefined value.
+  logic [7:0]            head_address;
+  logic [127:0]          head_low;
+  logic [127:0]          head_high;
+  logic                  head_low_enable;
+  logic                  head_high_enable;
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic [6:0]            head_count;
+  logic [1:0]            tail_adapter;
+
+  always_comb begin
+    head_address     = fifo_address[0];
+    head_low         = fifo_low[0];
+    head_high        = fifo_high[0];
+    head_low_enable  = fifo_low_enable[0];
+    head_high_enable = fifo_high_enable[0];
+    head_entry       = fifo_entry[0];
+    head_count       = fifo_count_after[0];
+    tail_adapter     = fifo_adapter[0];
+    for (int word = 1; word < FIFO_WORDS; word++) begin
+      if (fifo_head == FIFO_BITS'(word)) begin
+        head_address     = fifo_address[word];
+        head_low         = fifo_low[word];
+        head_high        = fifo_high[word];
+        head_low_enable  = fifo_low_enable[word];
+        head_high_enable = fifo_high_enable[word];
+        head_entry       = fifo_entry[word];
+        head_count       = fifo_count_after[word];
+      end
+      if (fifo_tail == FIFO_BITS'(word)) begin
+        tail_adapter = fifo_adapter[word];
+      end
+    end
+  end
+
+  // The FIFO is empty on a bypass, so the head word is the one being built.
+  always_comb begin
+    if (bypass) begin
+      write_low_enable  = !queue_write_high || head_low_enable;
+      write_high_enable = queue_write_high;
+      write_address     = queue_write_address;
+      write_low         = queue_write_high ? head_low : queue_write_data;
+      write_high        = queue_write_data;
+      write_entry       = queue_write_entry;
+      write_count       = queue_write_count;
+    end else begin
+      write_low_enable  = pop && head_low_enable;
+      write_high_enable = pop && head_high_enable;
+      write_address     = head_address;
+      write_low         = head_low;
+      write_high        = head_high;
+      write_entry       = head_entry;
+      write_count       = head_count;
+    end
+  end
+
+  assign commit_valid = write_low_enable || write_high_enable;
+  assign commit_entry = write_entry;
+  assign commit_count = write_count;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      fifo_head        <= '0;
+      fifo_tail        <= '0;
+      fifo_count       <= '0;
+      fifo_open        <= 1'b0;
+      fifo_low_enable  <= '0;
+      fifo_high_enable <= '0;
+      write_phase      <= 1'b0;
+    end else begin
+      write_phase <= !write_phase;
+
+      if (beat_low) begin
+        fifo_low_enable[fifo_tail]  <= 1'b1;
+        fifo_high_enable[fifo_tail] <= 1'b0;
+      end
+      if (beat_in && queue_write_high) begin
+        fifo_high_enable[fifo_tail] <= 1'b1;
+      end
+
+      // A clear drops the words of its adapter but leaves their slots.
+      for (int word = 0; word < FIFO_WORDS; word++) begin
+        if (rx_clear[fifo_adapter[word]] && !(beat_in && FIFO_BITS'(word) == fifo_tail)) begin
+          fifo_low_enable[word]  <= 1'b0;
+          fifo_high_enable[word] <= 1'b0;
+        end
+      end
+
+      if (beat_close) begin
+        fifo_tail <= fifo_step(fifo_tail);
+        fifo_open <= 1'b0;
+      end else if (beat_low) begin
+        fifo_open <= 1'b1;
+      end else if (fifo_open && rx_clear[tail_adapter]) begin
+        fifo_open <= 1'b0;
+      end
+
+      if (bypass || pop) begin
+        fifo_head <= fifo_step(fifo_head);
+      end
+      fifo_count <= fifo_count + (FIFO_BITS+1)'(beat_close && !bypass) - (FIFO_BITS+1)'(pop);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (beat_low) begin
+      fifo_low[fifo_tail]     <= queue_write_data;
+      fifo_address[fifo_tail] <= queue_write_address;
+      fifo_adapter[fifo_tail] <= queue_write_adapter;
+      fifo_entry[fifo_tail]   <= queue_write_entry;
+    end
+    if (beat_in && queue_write_high) begin
+      fifo_high[fifo_tail] <= queue_write_data;
+    end
+    if (beat_in) begin
+      fifo_count_after[fifo_tail] <= queue_write_count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Data macros
+  // --------------------------------------------------------------------------
+
+  // Writes take the even cycles and reads the odd ones, so one port carries
+  // both directions. Every macro input comes straight from a register.
+  logic         ram_enable_low;
+  logic         ram_enable_high;
+  logic         ram_write;
+  logic [7:0]   ram_address;
+  logic [127:0] ram_data_low;
+  logic [127:0] ram_data_high;
+
+  assign data_read_slot = !write_phase;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ram_enable_low  <= 1'b0;
+      ram_enable_high <= 1'b0;
+      ram_write       <= 1'b0;
+    end else if (write_slot) begin
+      ram_enable_low  <= write_low_enable;
+      ram_enable_high <= write_high_enable;
+      ram_write       <= 1'b1;
+    end else begin
+      ram_enable_low  <= data_read_valid;
+      ram_enable_high <= data_read_valid;
+      ram_write       <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    ram_address   <= write_slot ? write_address : data_read_address;
+    ram_data_low  <= write_low;
+    ram_data_high <= write_high;
+  end
+
+  u3ta_sram_256x128 u_data_low (
+    .clock        (clock),
+    .chip_enable  (ram_enable_low),
+    .write_enable (ram_write),
+    .address      (ram_address),
+    .write_data   (ram_data_low),
+    .read_data    (data_read_data[127:0])
+  );
+
+  u3ta_sram_256x128 u_data_high (
+    .clock        (clock),
+    .chip_enable  (ram_enable_high),
+    .write_enable (ram_write),
+    .address      (ram_address),
+    .write_data   (ram_data_high),
+    .read_data    (data_read_data[255:128])
+  );
+
+  // --------------------------------------------------------------------------
+  // Restart discards
+  // --------------------------------------------------------------------------
+
+  logic [ADAPTERS-1:0][5:0] discards_pending;
+
+  for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : adapter_discards
+    logic [5:0] discards_new;
+    logic [5:0] pending;
+    logic       pulse;
+
+    always_comb begin
+      discards_new = 6'(abort_valid && abort_adapter == 2'(adapter));
+      if (rx_clear[adapter]) begin
+        discards_new = discards_new
+                       + 6'(entry_count[2 * adapter]) + 6'(entry_count[2 * adapter + 1])
+                       + 6'(header_write_valid && header_write_stream[2:1] == 2'(adapter));
+      end
+    end
+
+    always_ff @(posedge adapter_clock[adapter]) begin
+      if (!reset_n) begin
+        pending <= 6'd0;
+        pulse   <= 1'b0;
+      end else begin
+        pulse   <= pending != 6'd0;
+        pending <= pending + discards_new - 6'(pending != 6'd0);
+      end
+    end
+
+    assign discards_pending[adapter]    = pending;
+    assign eg_restart_discards[adapter] = pulse;
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock requests
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      adapter_busy[adapter] = entry_count[2 * adapter] != 5'd0 || entry_count[2 * adapter + 1] != 5'd0
+                              || free_map[adapter] != '1
+                              || block_available[adapter] != 6'(DATA_CREDITS)
+                              || discards_pending[adapter] != 6'd0
+                              || eg_restart_discards[adapter];
+    end
+  end
+
+  assign busy = adapter_busy != '0 || fifo_count != '0 || fifo_open
+                || ram_enable_low || ram_enable_high || header_write_enable || header_read_enable;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clock) begin
+    if (reset_n) begin
+      assert (!(beat_close && !bypass && fifo_count == (FIFO_BITS+1)'(FIFO_WORDS)));
+      assert (!(beat_in && queue_write_high && !fifo_open));
+      assert (!(beat_low && fifo_open));
+      assert (!(allocate_valid && !rx_clear[allocate_adapter] && free_map[allocate_adapter] == '0));
+    end
+  end
+
+endmodule

@@ -1,0 +1,1012 @@
+// ----------------------------------------------------------------------------
+// u3ta_tx_queue.sv
+// Replay-safe queues, scheduler and tun_out
+// ----------------------------------------------------------------------------
+
+module u3ta_tx_queue
+  import u3ta_pkg::*;
+(
+  input  logic                      clock,
+  input  logic [ADAPTERS-1:0]       adapter_clock,
+  input  logic                      reset_n,
+
+  input  logic [15:0]               rewind_timeout,
+
+  input  logic                      ctrl_valid,
+  output logic                      ctrl_ready,
+  input  logic [1:0]                ctrl_adapter,
+  input  logic [127:0]              ctrl_data,
+  input  logic [ADAPTERS-1:0]       link_running,
+  input  logic [ADAPTERS-1:0]       tx_clear,
+  input  logic                      grant_valid,
+  input  logic [1:0]                grant_adapter,
+  input  logic [7:0]                grant_t1_freed,
+  input  logic [7:0]                grant_t2_freed,
+  input  logic                      rewind_valid,
+  input  logic [1:0]                rewind_adapter,
+  input  logic                      rewind_type,
+  input  logic [7:0]                rewind_tag,
+  input  logic [ADAPTERS-1:0][4:0]  far_t1_credits,
+  input  logic [ADAPTERS-1:0][3:0]  far_t2_credits,
+  input  logic [ADAPTERS-1:0][5:0]  far_data_credits,
+
+  output logic                      consume_valid,
+  output logic [1:0]                consume_adapter,
+  output logic                      consume_type,
+  output logic [4:0]                consume_blocks,
+  output logic [ADAPTERS-1:0]       tx_rewound,
+  output logic [ADAPTERS-1:0]       tx_count_rewinds,
+
+  output logic                      tun_out_valid,
+  input  logic                      tun_out_ready,
+  output logic [127:0]              tun_out_data,
+  output logic [1:0]                tun_out_adapter,
+  output logic                      tun_out_last,
+  output logic [3:0]                tun_out_bytes,
+  output logic                      tun_out_error,
+
+  input  logic                      entry_write_enable,
+  input  logic [6:0]                entry_write_address,
+  input  logic [127:0]              entry_write_data,
+  input  logic [STREAMS-1:0][7:0]   stream_write_tag,
+
+  input  logic                      data_write_valid,
+  input  logic [7:0]                data_write_address,
+  input  logic [1:0]                data_write_halves,
+  input  logic [255:0]              data_write_data,
+  output logic                      data_write_slot,
+
+  output logic [ADAPTERS-1:0][4:0]  free_block,
+  input  logic                      block_allocate_valid,
+  input  logic [6:0]                block_allocate_block,
+  input  logic [4:0]                block_allocate_owner,
+  input  logic                      block_allocate_link,
+  input  logic [6:0]                block_allocate_previous,
+
+  input  logic                      open_valid,
+  input  logic [6:0]                open_entry,
+  input  logic [2:0]                open_units,
+  input  logic                      close_valid,
+  input  logic [6:0]                close_entry,
+  input  logic                      close_error,
+
+  output logic                      queue_release_valid,
+  output logic [2:0]                queue_release_stream,
+  output logic [4:0]                queue_release_blocks,
+
+  input  logic                      segment_busy,
+  input  logic [ADAPTERS-1:0]       segment_adapter_busy,
+  output logic                      busy,
+  output logic [ADAPTERS-1:0]       adapter_busy
+);
+
+  localparam int DESCRIPTORS = 3;
+  localparam int BUFFER      = 8;
+
+  typedef struct packed {
+    logic       raw;
+    logic       segment;
+    logic [2:0] stream;
+    logic [7:0] tag;
+    logic [2:0] unit;
+    logic       last;
+    logic [8:0] length;
+    logic       error;
+  } descriptor_t;
+
+  function automatic logic [6:0] entry_address(input logic [2:0] stream, input logic [4:0] index);
+    return stream[0] ? {stream[2:1], 2'b11, index[2:0]} : {stream[2:1], index};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Header queue
+  // --------------------------------------------------------------------------
+
+  logic         rf_read_enable;
+  logic [6:0]   rf_read_address;
+  logic [127:0] rf_read_data;
+
+  u3ta_rf_128x64 u_header_low (
+    .clock         (clock),
+    .write_enable  (entry_write_enable),
+    .write_address (entry_write_address),
+    .write_data    (entry_write_data[63:0]),
+    .write_mask    ('1),
+    .read_enable   (rf_read_enable),
+    .read_address  (rf_read_address),
+    .read_data     (rf_read_data[63:0])
+  );
+
+  u3ta_rf_128x64 u_header_high (
+    .clock         (clock),
+    .write_enable  (entry_write_enable),
+    .write_address (entry_write_address),
+    .write_data    (entry_write_data[127:64]),
+    .write_mask    ('1),
+    .read_enable   (rf_read_enable),
+    .read_address  (rf_read_address),
+    .read_data     (rf_read_data[127:64])
+  );
+
+  // --------------------------------------------------------------------------
+  // Data queue
+  // --------------------------------------------------------------------------
+
+  // Writes own the even cycles and reads the odd ones. The macro inputs are
+  // loaded at the end of the cycle, so data_write_slot marks the cycle whose
+  // write request is taken.
+  logic         phase;
+  logic [1:0]   sram_enable;
+  logic         sram_write;
+  logic [7:0]   sram_address;
+  logic [255:0] sram_write_data;
+  logic [255:0] sram_read_data;
+  logic         read_issue;
+  logic [7:0]   read_address;
+
+  assign data_write_slot = !phase;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      phase       <= 1'b0;
+      sram_enable <= '0;
+      sram_write  <= 1'b0;
+    end else begin
+      phase <= !phase;
+      if (data_write_slot) begin
+        sram_enable <= data_write_valid ? data_write_halves : 2'b00;
+        sram_write  <= 1'b1;
+      end else begin
+        sram_enable <= {2{read_issue}};
+        sram_write  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (data_write_slot) begin
+      sram_address    <= data_write_address;
+      sram_write_data <= data_write_data;
+    end else begin
+      sram_address    <= read_address;
+    end
+  end
+
+  u3ta_sram_256x128 u_data_low (
+    .clock        (clock),
+    .chip_enable  (sram_enable[0]),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (sram_write_data[127:0]),
+    .read_data    (sram_read_data[127:0])
+  );
+
+  u3ta_sram_256x128 u_data_high (
+    .clock        (clock),
+    .chip_enable  (sram_enable[1]),
+    .write_enable (sram_write),
+    .address      (sram_address),
+    .write_data   (sram_write_data[255:128]),
+    .read_data    (sram_read_data[255:128])
+  );
+
+  // --------------------------------------------------------------------------
+  // Block pool
+  // --------------------------------------------------------------------------
+
+  logic                release_valid;
+  logic [6:0]          release_entry;
+  logic [6:0]          link_lookup;
+  logic [6:0]          link_next;
+  logic [ADAPTERS-1:0] blocks_allocated;
+  logic [4:0]          release_blocks;
+
+  u3ta_ig_block_pool u_blocks (
+    .adapter_clock     (adapter_clock),
+    .reset_n           (reset_n),
+    .clear             (tx_clear),
+    .allocate_valid    (block_allocate_valid),
+    .allocate_block    (block_allocate_block),
+    .allocate_owner    (block_allocate_owner),
+    .allocate_link     (block_allocate_link),
+    .allocate_previous (block_allocate_previous),
+    .release_valid     (release_valid),
+    .release_entry     (release_entry),
+    .lookup_block      (link_lookup),
+    .lookup_next       (link_next),
+    .free_block        (free_block),
+    .release_blocks    (release_blocks),
+    .allocated         (blocks_allocated)
+  );
+
+  // --------------------------------------------------------------------------
+  // Entry table
+  // --------------------------------------------------------------------------
+
+  // The DPH flag, block count and error mark of each entry are kept in
+  // registers, so the scheduler can check credits before it reads the header
+  // queue. The entry holds the header in bits 95 to 0, the head block in 102
+  // to 96, the DPH flag in bit 103 and the block count in 108 to 104.
+  logic [HEADER_ENTRIES-1:0]      table_dph;
+  logic [HEADER_ENTRIES-1:0][4:0] table_blocks;
+  logic [HEADER_ENTRIES-1:0]      table_error;
+
+  for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : g_table
+    localparam int PER_ADAPTER = HEADER_ENTRIES / ADAPTERS;
+
+    logic [PER_ADAPTER-1:0]      dph;
+    logic [PER_ADAPTER-1:0][4:0] blocks;
+    logic [PER_ADAPTER-1:0]      error;
+    logic                        write_here;
+    logic                        close_here;
+
+    assign write_here = entry_write_enable && entry_write_address[6:5] == 2'(adapter);
+    assign close_here = close_valid && close_entry[6:5] == 2'(adapter);
+
+    always_ff @(posedge adapter_clock[adapter]) begin
+      for (int entry = 0; entry < PER_ADAPTER; entry++) begin
+        if (write_here && entry_write_address[4:0] == 5'(entry)) begin
+          dph[entry]    <= entry_write_data[103];
+          blocks[entry] <= entry_write_data[108:104];
+          error[entry]  <= 1'b0;
+        end else if (close_here && close_entry[4:0] == 5'(entry)) begin
+          error[entry] <= close_error;
+        end
+      end
+    end
+
+    assign table_dph[PER_ADAPTER * adapter +: PER_ADAPTER]    = dph;
+    assign table_blocks[PER_ADAPTER * adapter +: PER_ADAPTER] = blocks;
+    assign table_error[PER_ADAPTER * adapter +: PER_ADAPTER]  = error;
+  end
+
+  // --------------------------------------------------------------------------
+  // Grants and replay requests
+  // --------------------------------------------------------------------------
+
+  logic       grant_hold;
+  logic [1:0] grant_hold_adapter;
+  logic [7:0] grant_hold_t1;
+  logic [7:0] grant_hold_t2;
+  logic       replay_hold;
+  logic [2:0] replay_hold_stream;
+  logic [7:0] replay_hold_tag;
+  logic       replay_now;
+
+  // A replay request waits one cycle when a grant of its adapter is applied,
+  // so that a stream takes one position change per cycle.
+  assign replay_now = replay_hold
+                   && !(grant_hold && grant_hold_adapter == replay_hold_stream[2:1])
+                   && !tx_clear[replay_hold_stream[2:1]];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      grant_hold  <= 1'b0;
+      replay_hold <= 1'b0;
+    end else begin
+      grant_hold <= grant_valid && !tx_clear[grant_adapter];
+      if (rewind_valid) begin
+        replay_hold <= !tx_clear[rewind_adapter];
+      end else if (replay_now || tx_clear[replay_hold_stream[2:1]]) begin
+        replay_hold <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (grant_valid) begin
+      grant_hold_adapter <= grant_adapter;
+      grant_hold_t1      <= grant_t1_freed;
+      grant_hold_t2      <= grant_t2_freed;
+    end
+    if (rewind_valid) begin
+      replay_hold_stream <= {rewind_adapter, rewind_type};
+      replay_hold_tag    <= rewind_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Streams
+  // --------------------------------------------------------------------------
+
+  logic [STREAMS-1:0][4:0]  send_index;
+  logic [STREAMS-1:0][7:0]  send_tag;
+  logic [STREAMS-1:0][2:0]  send_unit;
+  logic [STREAMS-1:0]       send_first;
+  logic [STREAMS-1:0]       send_available;
+  logic [STREAMS-1:0][4:0]  release_index;
+  logic [STREAMS-1:0]       release_pending;
+  logic [STREAMS-1:0]       timer_due;
+  logic [STREAMS-1:0]       rewound;
+  logic [STREAMS-1:0]       info_valid;
+  logic [STREAMS-1:0][10:0] info_length;
+  logic [STREAMS-1:0][6:0]  info_block;
+  logic [STREAMS-1:0]       info_hop;
+  logic [STREAMS-1:0]       stream_held;
+
+  logic [STREAMS-1:0]       schedule;
+  logic [STREAMS-1:0]       schedule_dph;
+  logic [STREAMS-1:0]       schedule_last;
+  logic [STREAMS-1:0]       grant_here;
+  logic [STREAMS-1:0]       replay_here;
+  logic [STREAMS-1:0]       timer_allow;
+  logic [STREAMS-1:0]       release_step;
+  logic [STREAMS-1:0]       info_load;
+  logic [STREAMS-1:0]       block_advance;
+
+  logic                     info_return;
+  logic [2:0]               info_stream;
+  logic [7:0]               info_tag;
+  logic [6:0]               advance_block;
+
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
+    localparam int ADAPTER = stream / 2;
+
+    assign grant_here[stream]  = grant_hold && grant_hold_adapter == 2'(ADAPTER);
+    assign replay_here[stream] = replay_now && replay_hold_stream == 3'(stream);
+    assign info_load[stream]   = info_return && info_stream == 3'(stream);
+
+    // One rewind per adapter and cycle, so that tx_rewound counts each one.
+    if (stream % 2 == 0) begin : g_first
+      assign timer_allow[stream] = !replay_here[stream + 1];
+    end else begin : g_second
+      assign timer_allow[stream] = !replay_here[stream - 1] && !timer_due[stream - 1];
+    end
+
+    u3ta_ig_stream #(
+      .SIZE ((stream % 2 == 1) ? T2_CREDITS : T1_CREDITS)
+    ) u_stream (
+      .clock           (adapter_clock[ADAPTER]),
+      .reset_n         (reset_n),
+      .clear           (tx_clear[ADAPTER]),
+      .rewind_timeout  (rewind_timeout),
+      .write_tag       (stream_write_tag[stream]),
+      .schedule        (schedule[stream]),
+      .schedule_dph    (schedule_dph[stream]),
+      .schedule_last   (schedule_last[stream]),
+      .grant           (grant_here[stream]),
+      .grant_freed     ((stream % 2 == 1) ? grant_hold_t2 : grant_hold_t1),
+      .replay          (replay_here[stream]),
+      .replay_tag      (replay_hold_tag),
+      .timer_allow     (timer_allow[stream]),
+      .release_step    (release_step[stream]),
+      .info_load       (info_load[stream]),
+      .info_tag        (info_tag),
+      .info_length_in  (rf_read_data[58:48]),
+      .info_head       (rf_read_data[102:96]),
+      .block_advance   (block_advance[stream]),
+      .block_last      (advance_block),
+      .send_index      (send_index[stream]),
+      .send_tag        (send_tag[stream]),
+      .send_unit       (send_unit[stream]),
+      .send_first      (send_first[stream]),
+      .send_available  (send_available[stream]),
+      .release_index   (release_index[stream]),
+      .release_pending (release_pending[stream]),
+      .timer_due       (timer_due[stream]),
+      .rewound         (rewound[stream]),
+      .info_valid      (info_valid[stream]),
+      .info_length     (info_length[stream]),
+      .info_block      (info_block[stream]),
+      .info_hop        (info_hop[stream]),
+      .held            (stream_held[stream])
+    );
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      tx_rewound <= '0;
+    end else begin
+      for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+        tx_rewound[adapter] <= rewound[2 * adapter] || rewound[2 * adapter + 1];
+      end
+    end
+  end
+
+  assign tx_count_rewinds = tx_rewound;
+
+  // --------------------------------------------------------------------------
+  // Descriptor queue
+  // --------------------------------------------------------------------------
+
+  descriptor_t  queue [DESCRIPTORS];
+  logic [127:0] queue_data [DESCRIPTORS];
+  logic [DESCRIPTORS-1:0] queue_data_valid;
+  logic [1:0]   queue_write;
+  logic [1:0]   queue_engine;
+  logic [1:0]   queue_out;
+  logic [1:0]   queue_count;
+  logic [1:0]   engine_count;
+  logic         queue_push;
+  logic         queue_pop;
+  logic         engine_done;
+  logic         engine_active;
+  descriptor_t  push_descriptor;
+  logic [1:0]   info_slot;
+
+  function automatic logic [1:0] queue_step(input logic [1:0] index);
+    return (index == 2'(DESCRIPTORS - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // A stream may restart at unit 0, which reloads its block pointer, only
+  // once the read engine has taken the pointer for each queued segment of
+  // the stream and has written back the pointer of every non-last one.
+  logic [STREAMS-1:0] engine_owes;
+
+  always_comb begin
+    engine_owes = '0;
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      logic [1:0] offset;
+      offset = (2'(slot) >= queue_engine) ? 2'(slot) - queue_engine
+                                          : 2'(slot + DESCRIPTORS) - queue_engine;
+      if (offset < engine_count && queue[slot].segment
+          && !(offset == 2'd0 && engine_active && queue[slot].last)) begin
+        engine_owes[queue[slot].stream] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      queue_write  <= '0;
+      queue_engine <= '0;
+      queue_out    <= '0;
+      queue_count  <= '0;
+      engine_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_step(queue_write);
+      end
+      if (engine_done) begin
+        queue_engine <= queue_step(queue_engine);
+      end
+      if (queue_pop) begin
+        queue_out <= queue_step(queue_out);
+      end
+      queue_count  <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      engine_count <= engine_count + 2'(queue_push) - 2'(engine_done);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      queue_data_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+        if (queue_push && queue_write == 2'(slot)) begin
+          queue_data_valid[slot] <= push_descriptor.raw || push_descriptor.segment;
+        end else if (info_return && info_slot == 2'(slot)) begin
+          queue_data_valid[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      if (queue_push && queue_write == 2'(slot)) begin
+        queue[slot]      <= push_descriptor;
+        queue_data[slot] <= ctrl_data;
+      end else if (info_return && info_slot == 2'(slot)) begin
+        queue_data[slot] <= rf_read_data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Eligibility
+  // --------------------------------------------------------------------------
+
+  logic [STREAMS-1:0]      ready_stream;
+  logic [STREAMS-1:0]      ready_first;
+  logic [STREAMS-1:0][6:0] ready_entry;
+  logic [STREAMS-1:0]      ready_dph;
+  logic [STREAMS-1:0][4:0] ready_blocks;
+  logic [STREAMS-1:0][8:0] ready_length;
+  logic [STREAMS-1:0]      ready_last;
+
+  always_ff @(posedge clock) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [1:0]  adapter;
+      logic [6:0]  entry;
+      logic        dph;
+      logic [4:0]  blocks;
+      logic        forward;
+      logic        credit;
+      logic        open_here;
+      logic        unit_written;
+      logic [10:0] remaining;
+
+      adapter = 2'(stream / 2);
+      entry   = entry_address(3'(stream), send_index[stream]);
+
+      // The header queue write of this cycle lands in the table at the edge,
+      // so it is forwarded. Both credit compares are formed before the select.
+      forward = entry_write_enable && entry_write_address == entry;
+      dph     = forward ? entry_write_data[103] : table_dph[entry];
+      blocks  = forward ? entry_write_data[108:104] : table_blocks[entry];
+      credit  = ((stream % 2 == 1) ? far_t2_credits[adapter] != 4'd0 : far_t1_credits[adapter] != 5'd0)
+             && (forward ? far_data_credits[adapter] >= 6'(entry_write_data[108:104])
+                         : far_data_credits[adapter] >= 6'(table_blocks[entry]));
+
+      open_here    = open_valid && open_entry == entry;
+      unit_written = !open_here || open_units >= send_unit[stream];
+      remaining    = info_length[stream] - {send_unit[stream] - 3'd1, 8'd0};
+
+      if (!reset_n) begin
+        ready_stream[stream] <= 1'b0;
+      end else if (send_unit[stream] == 3'd0) begin
+        ready_stream[stream] <= send_available[stream]
+                             && !engine_owes[stream]
+                             && (!send_first[stream] || credit);
+      end else begin
+        ready_stream[stream] <= info_valid[stream] && unit_written;
+      end
+
+      ready_first[stream]  <= send_unit[stream] == 3'd0 && send_first[stream];
+      ready_entry[stream]  <= entry;
+      ready_dph[stream]    <= dph;
+      ready_blocks[stream] <= blocks;
+      ready_last[stream]   <= remaining <= 11'(SEGMENT_BYTES);
+      ready_length[stream] <= (remaining <= 11'(SEGMENT_BYTES)) ? remaining[8:0] : 9'(SEGMENT_BYTES);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scheduler
+  // --------------------------------------------------------------------------
+
+  // Eligibility is one cycle old. A stream whose state moved in the last
+  // cycle sits out one pick, and first transmissions of an adapter wait two
+  // cycles after a consume until the far credits show it.
+  logic [STREAMS-1:0]  touched;
+  logic [ADAPTERS-1:0] consumed_recent;
+  logic [ADAPTERS-1:0] consumed_older;
+  logic [STREAMS-1:0]  eligible;
+  logic [2:0]          turn;
+  logic [2:0]          pick;
+  logic                pick_valid;
+  logic                take_ctrl;
+  logic                take_stream;
+  logic                pick_unit_zero;
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [1:0] adapter;
+      adapter = 2'(stream / 2);
+      eligible[stream] = ready_stream[stream]
+                      && link_running[adapter]
+                      && !tx_clear[adapter]
+                      && !touched[stream]
+                      && !grant_here[stream]
+                      && !replay_here[stream]
+                      && !timer_due[stream]
+                      && !(ready_first[stream] && (consumed_recent[adapter] || consumed_older[adapter]));
+    end
+  end
+
+  always_comb begin
+    pick       = turn;
+    pick_valid = 1'b0;
+    for (int offset = STREAMS; offset >= 1; offset--) begin
+      if (eligible[3'(turn + 3'(offset))]) begin
+        pick       = 3'(turn + 3'(offset));
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  assign ctrl_ready     = queue_count != 2'(DESCRIPTORS);
+  assign take_ctrl      = ctrl_valid && ctrl_ready;
+  assign take_stream    = !ctrl_valid && ctrl_ready && pick_valid;
+  assign queue_push     = take_ctrl || take_stream;
+  assign pick_unit_zero = send_unit[pick] == 3'd0;
+
+  always_comb begin
+    push_descriptor        = '0;
+    push_descriptor.raw    = 1'b1;
+    push_descriptor.stream = {ctrl_adapter, 1'b0};
+    if (!take_ctrl) begin
+      push_descriptor.raw     = 1'b0;
+      push_descriptor.segment = !pick_unit_zero;
+      push_descriptor.stream  = pick;
+      push_descriptor.tag     = send_tag[pick];
+      push_descriptor.unit    = send_unit[pick];
+      if (pick_unit_zero) begin
+        push_descriptor.last   = 1'b1;
+        push_descriptor.length = 9'd12;
+      end else begin
+        push_descriptor.last   = ready_last[pick];
+        push_descriptor.length = ready_length[pick];
+        push_descriptor.error  = ready_last[pick] && table_error[ready_entry[pick]];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      schedule[stream]      = take_stream && pick == 3'(stream);
+      schedule_dph[stream]  = ready_dph[stream];
+      schedule_last[stream] = ready_last[stream];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      turn            <= '0;
+      touched         <= '0;
+      consumed_recent <= '0;
+      consumed_older  <= '0;
+      consume_valid   <= 1'b0;
+      rf_read_enable  <= 1'b0;
+    end else begin
+      if (take_stream) begin
+        turn <= pick;
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        touched[stream] <= schedule[stream]
+                        || grant_here[stream]
+                        || replay_here[stream]
+                        || timer_due[stream]
+                        || tx_clear[stream / 2];
+      end
+      for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+        consumed_recent[adapter] <= take_stream && ready_first[pick] && pick[2:1] == 2'(adapter);
+      end
+      consumed_older <= consumed_recent;
+      consume_valid  <= take_stream && ready_first[pick];
+      rf_read_enable <= take_stream && pick_unit_zero;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take_stream) begin
+      consume_adapter <= pick[2:1];
+      consume_type    <= pick[0];
+      consume_blocks  <= ready_blocks[pick];
+      rf_read_address <= ready_entry[pick];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header queue return
+  // --------------------------------------------------------------------------
+
+  logic       return_issued;
+  logic [1:0] return_slot;
+  logic [2:0] return_stream;
+  logic [7:0] return_tag;
+
+  assign info_return = return_issued;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      return_issued <= 1'b0;
+    end else begin
+      return_issued <= rf_read_enable;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take_stream && pick_unit_zero) begin
+      return_slot   <= queue_write;
+      return_stream <= pick;
+      return_tag    <= send_tag[pick];
+    end
+    if (rf_read_enable) begin
+      info_slot   <= return_slot;
+      info_stream <= return_stream;
+      info_tag    <= return_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Release
+  // --------------------------------------------------------------------------
+
+  // One packet is picked per cycle. Its blocks are freed a cycle later, when
+  // the owner match and the block count run from registers.
+  logic       release_pick;
+  logic [2:0] release_stream;
+  logic       free_pending;
+  logic [2:0] free_stream;
+
+  always_comb begin
+    release_pick   = 1'b0;
+    release_stream = '0;
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      if (release_pending[stream] && !tx_clear[stream / 2]) begin
+        release_pick   = 1'b1;
+        release_stream = 3'(stream);
+      end
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      release_step[stream] = release_pick && release_stream == 3'(stream);
+    end
+  end
+
+  assign release_valid = free_pending && !tx_clear[free_stream[2:1]];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      free_pending        <= 1'b0;
+      queue_release_valid <= 1'b0;
+    end else begin
+      free_pending        <= release_pick;
+      queue_release_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (release_pick) begin
+      free_stream   <= release_stream;
+      release_entry <= entry_address(release_stream, release_index[release_stream]);
+    end
+    if (release_valid) begin
+      queue_release_stream <= free_stream;
+      queue_release_blocks <= release_blocks;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read engine
+  // --------------------------------------------------------------------------
+
+  logic        engine_segment;
+  logic [2:0]  engine_stream;
+  logic        engine_segment_last;
+  logic [8:0]  engine_length;
+  logic [6:0]  engine_block;
+  logic [2:0]  engine_word;
+  logic [2:0]  engine_last_word;
+  logic        engine_odd;
+  logic        engine_skip;
+  logic        engine_load;
+  logic        engine_room;
+  logic        engine_final;
+  logic [4:0]  head_beats;
+
+  logic        fetch_first;
+  logic [1:0]  fetch_first_beats;
+  logic        fetch_second;
+  logic [1:0]  fetch_second_beats;
+
+  logic [BUFFER-1:0][127:0] buffer;
+  logic [2:0]  buffer_write;
+  logic [2:0]  buffer_read;
+  logic [3:0]  buffer_count;
+  logic        buffer_pop;
+
+  always_comb begin
+    engine_segment      = queue[0].segment;
+    engine_stream       = queue[0].stream;
+    engine_segment_last = queue[0].last;
+    engine_length       = queue[0].length;
+    for (int slot = 1; slot < DESCRIPTORS; slot++) begin
+      if (queue_engine == 2'(slot)) begin
+        engine_segment      = queue[slot].segment;
+        engine_stream       = queue[slot].stream;
+        engine_segment_last = queue[slot].last;
+        engine_length       = queue[slot].length;
+      end
+    end
+  end
+
+  assign head_beats   = 5'((engine_length + 9'd15) >> 4);
+  assign engine_skip  = !engine_active && engine_count != 2'd0
+                     && (!engine_segment || engine_length == 9'd0);
+  assign engine_load  = !engine_active && engine_count != 2'd0 && !engine_skip;
+  assign engine_final = engine_word == engine_last_word;
+  assign engine_room  = 4'(buffer_count) + 4'(fetch_first_beats) + 4'(fetch_second_beats) <= 4'(BUFFER - 2);
+  assign read_issue   = engine_active && !data_write_slot && engine_room;
+  assign read_address = {engine_block, engine_word[0]};
+  assign engine_done  = engine_skip || (read_issue && engine_final);
+
+  assign link_lookup   = engine_active ? engine_block : info_block[engine_stream];
+  assign advance_block = engine_block;
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      block_advance[stream] = read_issue && engine_final && !engine_segment_last
+                           && engine_stream == 3'(stream);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      engine_active <= 1'b0;
+    end else if (engine_load) begin
+      engine_active <= 1'b1;
+    end else if (read_issue && engine_final) begin
+      engine_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (engine_load) begin
+      engine_block     <= info_hop[engine_stream] ? link_next : info_block[engine_stream];
+      engine_word      <= '0;
+      engine_last_word <= 3'((head_beats - 5'd1) >> 1);
+      engine_odd       <= head_beats[0];
+    end else if (read_issue) begin
+      engine_word <= engine_word + 3'd1;
+      if (engine_word[0] && !engine_final) begin
+        engine_block <= link_next;
+      end
+    end
+  end
+
+  // Macro read data is valid two cycles after the request is registered.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      fetch_first_beats  <= '0;
+      fetch_second_beats <= '0;
+    end else begin
+      fetch_first_beats  <= !read_issue ? 2'd0 : (engine_final && engine_odd) ? 2'd1 : 2'd2;
+      fetch_second_beats <= fetch_first_beats;
+    end
+  end
+
+  assign fetch_first  = fetch_first_beats != 2'd0;
+  assign fetch_second = fetch_second_beats != 2'd0;
+
+  always_ff @(posedge clock) begin
+    if (fetch_second) begin
+      buffer[buffer_write] <= sram_read_data[127:0];
+      if (fetch_second_beats == 2'd2) begin
+        buffer[3'(buffer_write + 3'd1)] <= sram_read_data[255:128];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      buffer_write <= '0;
+      buffer_read  <= '0;
+      buffer_count <= '0;
+    end else begin
+      buffer_write <= buffer_write + 3'(fetch_second_beats);
+      buffer_read  <= buffer_read + 3'(buffer_pop);
+      buffer_count <= buffer_count + 4'(fetch_second_beats) - 4'(buffer_pop);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output stage
+  // --------------------------------------------------------------------------
+
+  descriptor_t    out_head;
+  logic [127:0]   out_data_source;
+  logic           out_present;
+  logic [4:0]     out_beat;
+  logic [31:0]    carry;
+  logic [4:0]     out_payload_beats;
+  logic [4:0]     out_total_beats;
+  logic           out_in_payload;
+  logic           out_available;
+  logic           out_advance;
+  logic           out_final;
+  logic [127:0]   out_beat_data;
+  logic [127:0]   buffer_head;
+  tunnel_header_t out_tunnel;
+
+  logic out_data_valid;
+
+  always_comb begin
+    case (queue_out)
+      2'd1: begin
+        out_head        = queue[1];
+        out_data_source = queue_data[1];
+        out_data_valid  = queue_data_valid[1];
+      end
+      2'd2: begin
+        out_head        = queue[2];
+        out_data_source = queue_data[2];
+        out_data_valid  = queue_data_valid[2];
+      end
+      default: begin
+        out_head        = queue[0];
+        out_data_source = queue_data[0];
+        out_data_valid  = queue_data_valid[0];
+      end
+    endcase
+  end
+
+  assign out_present       = queue_count != 2'd0;
+  assign out_payload_beats = 5'((out_head.length + 9'd15) >> 4);
+  assign out_total_beats   = 5'((out_head.length + 9'd19) >> 4);
+  assign out_in_payload    = out_beat < out_payload_beats;
+  assign buffer_head       = buffer[buffer_read];
+
+  always_comb begin
+    out_tunnel.kind      = out_head.segment ? KIND_SEGMENT : KIND_HEADER;
+    out_tunnel.kind_type = out_head.stream[0];
+    out_tunnel.tag       = out_head.tag;
+    out_tunnel.unit      = out_head.unit;
+    out_tunnel.last      = out_head.last;
+    out_tunnel.length    = out_head.length;
+    out_tunnel.hec       = tunnel_hec(out_head.stream[2:1], {out_head.length, out_head.last, out_head.unit,
+                                                             out_head.tag, out_head.stream[0],
+                                                             out_head.segment ? KIND_SEGMENT : KIND_HEADER});
+  end
+
+  always_comb begin
+    if (out_head.raw) begin
+      out_available = out_data_valid;
+      out_final     = 1'b1;
+      out_beat_data = out_data_source;
+    end else if (!out_head.segment) begin
+      out_available = out_data_valid;
+      out_final     = 1'b1;
+      out_beat_data = {out_data_source[95:0], out_tunnel};
+    end else begin
+      out_available = !out_in_payload || buffer_count != 4'd0;
+      out_final     = out_beat == out_total_beats - 5'd1;
+      out_beat_data = {out_in_payload ? buffer_head[95:0] : 96'd0,
+                       (out_beat == 5'd0) ? out_tunnel : carry};
+    end
+  end
+
+  assign out_advance = out_present && out_available && (!tun_out_valid || tun_out_ready);
+  assign queue_pop   = out_advance && out_final;
+  assign buffer_pop  = out_advance && out_head.segment && out_in_payload;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      out_beat      <= '0;
+      tun_out_valid <= 1'b0;
+    end else begin
+      if (out_advance) begin
+        out_beat <= out_final ? 5'd0 : out_beat + 5'd1;
+      end
+      tun_out_valid <= out_advance || (tun_out_valid && !tun_out_ready);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (buffer_pop) begin
+      carry <= buffer_head[127:96];
+    end
+    if (out_advance) begin
+      tun_out_data    <= out_beat_data;
+      tun_out_adapter <= out_head.stream[2:1];
+      tun_out_last    <= out_final;
+      tun_out_bytes   <= out_head.raw ? 4'd0 : 4'(out_head.length + 9'd4);
+      tun_out_error   <= out_final && out_head.segment && out_head.error;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Activity
+  // --------------------------------------------------------------------------
+
+  logic shared_busy;
+
+  assign shared_busy = queue_count != 2'd0
+                    || engine_active
+                    || fetch_first
+                    || fetch_second
+                    || buffer_count != 4'd0
+                    || tun_out_valid
+                    || rf_read_enable
+                    || return_issued
+                    || grant_hold
+                    || replay_hold
+                    || consume_valid
+                    || free_pending
+                    || queue_release_valid
+                    || (|tx_rewound);
+
+  always_comb begin
+    busy = segment_busy || shared_busy;
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      adapter_busy[adapter] = segment_adapter_busy[adapter]
+                           || shared_busy
+                           || stream_held[2 * adapter]
+                           || stream_held[2 * adapter + 1]
+                           || blocks_allocated[adapter];
+      busy = busy || adapter_busy[adapter];
+    end
+  end
+
+endmodule
