@@ -50,6 +50,13 @@ $(STAMPS)/%.hash: FORCE
 	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The hash of a stage is taken only after the stage before it is built, or
+# make hashes the old database and redoes the stage at the next call.
+$(STAMPS)/floorplan.hash:    $(NETLIST)
+$(STAMPS)/place.hash:        $(FLOW)/2_6_scan_swap.odb
+$(STAMPS)/stitch.hash:       $(FLOW)/3_1_place.odb
+$(STAMPS)/detail_place.hash: $(FLOW)/3_2_scan_stitch.odb
+
 # ----------------------------------------------------------------------------
 # RTL and protocol models
 # ----------------------------------------------------------------------------

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of u3ta by flow stage
+# ----------------------------------------------------------------------------
+
+# Paths may be moved through the environment, so that a trial run can
+# keep its own netlist and results.
+proc from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+set design      u3ta
+set netlist     [from_env SYNTH_NETLIST build/synth/u3ta.synth.v]
+set results     [from_env FLOW_RESULTS build/flow]
+set func_sdc    constraints/func.sdc
+set shift_sdc   constraints/shift.sdc
+set threads     8
+
+file mkdir $results/reports
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Standard cells and macros over the core, as synthesized
+set utilization   0.53
+# Core width over core height
+set aspect        1.6
+set core_margin   2.16
+set site          asap7sc7p5t
+set signal_layers M2-M7
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set data_macro    fakeram_256x128
+set header_macro  fakeregfile_128x64
+set tx_pattern    u_tx_queue.*
+set rx_pattern    u_rx_queue.*
+
+# Rows are cut this far around every macro.
+set macro_halo    2.0
+# Pin side to pin side between the two data macros of a queue
+set data_channel  20.0
+# Back to back between a data pair and its header macros, and between
+# the two header macros
+set macro_gap     4.0
+# West edge of the transmit pair and east edge of the receive pair, as a
+# share of the core width
+set tx_west       0.55
+set rx_east       0.45
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_cell      TAPCELL_ASAP7_75t_R
+set tap_distance  25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rails         {M1 M2}
+set rail_width    0.018
+
+# Each M8 strap lies in the gap between two M6 pairs, so that the stacked
+# vias from M5 meet no M6 strap of the other net. M8 pitch and offset follow
+# the M6 pitch for that reason. M5 runs at 2.16 um and M8 at 10.8 um,
+# because at 5.4 and 21.6 um the drop in the dense logic beside the macros
+# reached 5.7%.
+#                 layer  width  spacing  pitch  offset
+set core_straps   {{M5   0.120  0.072    2.16   0.300}
+                   {M6   0.288  0.096    5.40   0.513}}
+set macro_straps  {{M5   0.120  0.072    2.16   0.300}}
+set mesh_straps   {{M8   1.600  3.800    10.8   2.749}
+                   {M9   1.600  2.400    24.0   4.000}}
+set pin_layer     M9
+
+# The kit gives M8 and M9 no resistance, which stops drop analysis. These
+# are the extraction rules' values.
+set mesh_rc       {M8 8.4e-3 M9 8.9e-3}
+
+# pdngen's default cut arrays above M6 break the via spacing rules.
+set cut_pitch     {M5 0.078 M8 0.114}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_hor_layer M4
+set pin_ver_layer M5
+# South pins stay between the receive queue and this share of the width.
+set south_east    0.75
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains   8
+set scan_enable   scan_en
+set scan_in       scan_in
+set scan_out      scan_out
+
+# Flops inside u3ta_sync and u3ta_reset_sync, by register name
+set sync_first    *.first_stage*
+set sync_second   *.second_stage*
+set reset_sync    *reset_sync.stages*
+
+# Serpentine strips of the stitch, in microns
+set scan_strip    8.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.55
+
+set_thread_count $threads
