@@ -93,3 +93,36 @@ comma := ,
 
 # $(call EQUIV_CMD,folder): runs the job there; only exit 0 is a pass
 EQUIV_CMD = cd $(1) && cd -P . && $(EQUIV) --config job.yaml
+
+# $(call EQUIV_SCAN_JOB,folder,top,netlist,files,clocks,synthesis folder)
+# compares a netlist with stitched chains against the RTL in functional mode:
+# scan_en is held low and scan_out, which only the netlist drives, is taken
+# off both sides. The synthesis stages serve as hints, since layout keeps the
+# register names; without them the search ran past four minutes.
+define EQUIV_SCAN_JOB
+rm -rf $(1)/in && mkdir -p $(1)/in
+cp -r $(6)/stages $(1)/in/stages
+$(SYNTH) ref --top $(2) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+  -o $(1)/in/$(2).ref.v $(4) > $(1)/ref.log 2>&1
+sed -e '/^module $(2)/,/);/{/^ *scan_out,$$/d;s/^\( *\)scan_out);/\1);/}' \
+    -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(3) > $(1)/in/$(2).net.v
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/$(2).ref.v', 'in/$(2).ref.v.boxes']" \
+  "  - ['in/$(2).net.v', 'in/$(2).ref.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(subst $(space),$(comma) ,$(strip $(5)))]" \
+  "clock_gates: as_enables" \
+  $(if $(word 2,$(5)),"control_rule: off") \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "budget_wall_s: 3600" \
+  "report_json: 'report.json'" \
+  "log_file: 'eqcheck.log'" \
+  > $(1)/job.yaml
+endef
