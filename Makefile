@@ -136,9 +136,11 @@ check-placed: $(FLOW)/3_3_detail_place.odb
 
 EQUIV_DIR := build/equiv
 
-equiv: $(NETLIST)
-	$(call EQUIV_JOB,$(EQUIV_DIR),u3ta,$(SYNTH_DIR),core_clk ring_clk)
-	$(call EQUIV_CMD,$(EQUIV_DIR)) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
+# The last netlist of the flow against the RTL, in functional mode
+equiv: $(FLOW)/3_3_detail_place.odb
+	$(call EQUIV_SCAN_JOB,$(EQUIV_DIR),u3ta,$(FLOW)/3_3_detail_place.v,$(RTL_FILES),core_clk ring_clk,$(SYNTH_DIR))
+	$(call EQUIV_CMD,$(EQUIV_DIR)) > $(CURDIR)/$(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
+	@tail -1 $(EQUIV_DIR)/run.log
 
 early: $(FLOW)/3_3_detail_place.odb
 	signoff run $(CONFIG) --early $(FLOW)/3_3_detail_place.def --out build/signoff/early

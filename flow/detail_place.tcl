@@ -51,3 +51,12 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout c
 
 write_db  $results/3_3_detail_place.odb
 write_def $results/3_3_detail_place.def
+
+# Logic netlist for the equivalence check, without the physical-only cells
+set physical_only {}
+foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+        lappend physical_only [$master getName]
+    }
+}
+write_verilog -remove_cells $physical_only $results/3_3_detail_place.v
