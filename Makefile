@@ -8,6 +8,7 @@ NUM_CORES ?= 8
 include tools/tools.mk
 
 SHELL     := /bin/bash
+PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW      := build/flow
 STAMPS    := build/stamps
 SYNTH_DIR := build/synth
@@ -24,7 +25,7 @@ FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
              flow/pins.tcl flow/scan_swap.tcl
 
 .PHONY: FORCE help lint model synth floorplan place stitch detail_place \
-        check-placed early equiv bench ci signoff clean
+        check-placed picture early equiv bench ci signoff clean
 
 help:
 	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
@@ -129,6 +130,10 @@ $(FLOW)/3_3_detail_place.odb: $(STAMPS)/detail_place.hash | $(INPUTS_detail_plac
 check-placed: $(FLOW)/3_3_detail_place.odb
 	$(PNR_CMD) scripts/check_placed.tcl
 	for case in tests/cases/*/run.sh; do PNR_CMD='$(PNR_CMD)' $$case || exit 1; done
+
+# Picture of the last placed layout, committed for the README
+picture: $(FLOW)/3_3_detail_place.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/3_3_detail_place.def doc/images/layout.png
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off

@@ -67,9 +67,24 @@
       "tb/u3ta_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/sizes.txt"
+    ],
     "seconds": 40,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=credits",
+      "+test=capacity",
+      "+test=sizes",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=ring",
+      "+test=idle",
+      "+test=review"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -314,8 +314,8 @@ DOWN     0     disabled or waiting for the configuration, all traffic of the
 REQUEST  1     silent for one ``RESTART_INTERVAL``, then sends a grant with
                the request flag every ``RESTART_INTERVAL`` cycles, sends no
                tunneled packet
-ANSWERED 2     has answered a request, sends plain grants, sends no tunneled
-               packet
+ANSWERED 2     has answered a request, sends a plain grant every
+               ``GRANT_INTERVAL`` cycles, sends no tunneled packet
 RUNNING  3     normal operation
 ======== ===== ============================================================
 
@@ -337,16 +337,13 @@ cycles does so for the router. The transitions are given below.
 ========== ========================== ==============================================
 State      Received                   Action and next state
 ========== ========================== ==============================================
-REQUEST    restart request            clear, send an answer and a plain grant, go
-                                      to ANSWERED
+REQUEST    restart request            clear, send an answer, go to ANSWERED
 REQUEST    restart answer             clear, send a plain grant, go to RUNNING
 REQUEST    plain grant                ignored
-ANSWERED   restart request            clear, send an answer and a plain grant, stay
-                                      in ANSWERED
+ANSWERED   restart request            clear, send an answer, stay in ANSWERED
 ANSWERED   restart answer             ignored
 ANSWERED   plain grant                take its counts, go to RUNNING
-RUNNING    restart request            clear, send an answer and a plain grant, go
-                                      to ANSWERED
+RUNNING    restart request            clear, send an answer, go to ANSWERED
 RUNNING    restart answer             ignored
 RUNNING    plain grant                release and update credits (section 4.2)
 DOWN       any grant                  ignored
@@ -479,7 +476,11 @@ configuration of both domains to its reset values.
 The register bridge between the domains is reset when either reset is low, so
 a transfer in flight is abandoned and restarted. Each reset must be held low
 for at least 10 ns, one ``ring_clk`` period. Both are asserted asynchronously
-and released after two cycles of their own clock. A reset of any length or
+and released after two cycles of their own clock. A reset ends on the second
+rising edge of its clock after its pin rises, and a ring frame may start in the
+next cycle. The handshake outputs (``hub_in_ready``, ``tun_in_ready``,
+``hub_out_valid``, ``tun_out_valid`` and ``ring_out_valid``) fall as soon as
+their reset pin falls, without waiting for a clock edge. A reset of any length or
 phase above the minimum leaves the block in the state given above.
 
 7 Latency and throughput

@@ -1,0 +1,34 @@
+.. ----------------------------------------------------------------------------
+.. README.rst
+.. Table of the layout runs of u3ta
+.. ----------------------------------------------------------------------------
+
+===================
+Snowberry-U3TA runs
+===================
+
+Each run below started from a clean build of the commit named. Setup slack
+is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros
+and 28 ps of uncertainty; hold is at the fast corner with 8 ps. Before the
+clock tree both are read with ideal clocks. Area is the standard-cell area as
+placed, macros excluded. Overflow and DRC counts come from routing, which no
+run has reached yet.
+
+=== ======= ============ ======== ========= ======== ======== ===== ======= ===========================
+Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell area (um2)
+=== ======= ============ ======== ========= ======== ======== ===== ======= ===========================
+01  (a)     synthesis    -75 est. n/a       n/a      n/a      n/a   71,736  18,531 (synthesis estimate)
+02  (a)     global place -104.6   n/a       n/a      n/a      n/a   77,676  n/a
+03  (a)     detail place +12.6    0         -5.7     n/a      n/a   77,676  13,913
+04  62f1d05 detail place +54.7    0         -5.9     n/a      n/a   79,038  13,376
+=== ======= ============ ======== ========= ======== ======== ===== ======= ===========================
+
+(a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
+for every enable. Run 02 is the global placement of run 03 before its setup
+repair.
+
+The records below give the cause and the fix of each run that decided
+something.
+
+* ``01_first_synthesis.rst``: reorder tracker size and clock gate sets.
+* ``03_first_placement.rst``: setup repair before detailed placement.
