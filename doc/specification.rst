@@ -320,8 +320,9 @@ depth is 6 words.
 -------------------
 
 The tracker has ``REORDER_ENTRIES`` entries. The planned size is 64, and values
-from 32 to 96 are accepted. The value is chosen after the first synthesis, to
-bring the placed instance count nearest 50,000, and is entered here then.
+from 32 to 96 are accepted. The value brings the placed instance count nearest
+50,000. Synthesis gave 78,011 cells with 64 entries and 73,492 with 32 (run
+01), both above 50,000, so the block has 32 entries.
 
 An entry is taken when a DPH is accepted and is freed when its packet has left
 ``hub_out``, or when its adapter is cleared. It holds the key (adapter, type,
@@ -576,9 +577,9 @@ chain lies within one clock domain, the chains of a domain are balanced in
 length, and the domains share the eight chains in proportion to their flops.
 The ring domain holds about 1,800 flops, most of them in the 48 counter
 copies. It takes one chain (``scan_in[7]`` to ``scan_out[7]``) and the core
-domain the other seven for any core domain above about 7,800 flops. The flop
-counts and chain lengths come from the first synthesis and are entered here
-then.
+domain the other seven for any core domain above about 7,800 flops. In run 04
+the core domain has 17,848 scan flops in seven chains of 2,549 or 2,550, and
+the ring domain 1,793 in one chain.
 
 Flops are replaced by scan flops after the floorplan, and the chains are
 stitched by location after the first global placement. The root clock gates
@@ -597,9 +598,10 @@ reaches ``scan_out``. The macros are not on the chains.
 
 The outline is a rectangle of aspect 1.6:1, long east-west, at a starting
 utilization of 53% (standard cells and macros over the core area). With the
-planned areas of section 10.2 the core is about 207 um by 130 um. The outline
-is fixed at RTL freeze from the area of the first synthesis and is entered
-here then. Signals route on M1 to M7, and M8 and M9 carry power.
+planned areas of section 10.2 the core is about 207 um by 130 um. From the
+synthesized area of run 04 (11,383 um2 of standard cells and 6,741.5 um2 of
+macros) the floorplan stage computes a core of 233.7 um by 146.1 um at 53.1%.
+The outline is fixed at RTL freeze from the area of that synthesis. Signals route on M1 to M7, and M8 and M9 carry power.
 
 9.2 Macros
 ----------
@@ -728,8 +730,8 @@ Total                                            14,241.5
 Core at 53%                     207.4 x 129.6    26,870
 ======================== ====== ================ ===========
 
-The standard-cell area comes from the first synthesis, and the core size is
-recomputed from it and entered here then.
+The synthesized standard-cell area of run 04 is 11,383 um2, half as much again
+as planned, so the core grows to 233.7 um by 146.1 um (34,137 um2) at 53.1%.
 
 10.3 Port budgets
 -----------------

@@ -94,6 +94,17 @@ from   = ["u_csr_bridge.config_transfer*", "u_csr_bridge.transfer_value*"]
 reason = "bridge words held from the cycle before their request toggle until the acknowledge, loaded only on a synchronized toggle"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# The length field of the tunnel header gives the beats and the last
+# beat's bytes of every tunneled packet, so tun_in_bytes adds nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["tun_in_bytes"]
+reason = "the tunnel header's length field gives the valid bytes of the last beat"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
