@@ -265,7 +265,6 @@ module u3ta_segmenter
   // Word assembly
   // --------------------------------------------------------------------------
 
-  logic pending_unit_end;
   logic pending_final;
   logic pending_adapter_killed;
   logic [1:0] pending_adapter;
@@ -292,7 +291,6 @@ module u3ta_segmenter
       data_write_address <= beat_address;
       data_write_halves  <= store_index[0] ? 2'b11 : 2'b01;
       data_write_data    <= store_index[0] ? {beat_data, low_data} : {128'd0, beat_data};
-      pending_unit_end   <= store_index[3:0] == 4'd15 && !beat_final;
       pending_final      <= beat_final;
       pending_adapter    <= open_adapter;
     end
@@ -326,7 +324,9 @@ module u3ta_segmenter
         if (item_data && open_valid && hub_item_last) begin
           open_input_done <= 1'b1;
         end
-        if (pending_taken && pending_unit_end) begin
+        // A unit counts once its first beat is placed, so that the transmit
+        // queue can schedule it while the rest is still being written.
+        if (beat_go && store_index[3:0] == 4'd0) begin
           open_units <= open_units + 3'd1;
         end
         if (pending_taken && pending_final) begin

@@ -87,11 +87,11 @@ module u3ta_tx_queue
     logic       raw;
     logic       segment;
     logic [2:0] stream;
+    logic [6:0] entry;
     logic [7:0] tag;
     logic [2:0] unit;
     logic       last;
     logic [8:0] length;
-    logic       error;
   } descriptor_t;
 
   function automatic logic [6:0] entry_address(input logic [2:0] stream, input logic [4:0] index);
@@ -143,19 +143,24 @@ module u3ta_tx_queue
   logic [255:0] sram_read_data;
   logic         read_issue;
   logic [7:0]   read_address;
+  logic         fresh_word;
 
   assign data_write_slot = !phase;
 
+  // fresh_word marks that sram_write_data holds a word written in the latest
+  // write slot.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       phase       <= 1'b0;
       sram_enable <= '0;
       sram_write  <= 1'b0;
+      fresh_word  <= 1'b0;
     end else begin
       phase <= !phase;
       if (data_write_slot) begin
         sram_enable <= data_write_valid ? data_write_halves : 2'b00;
         sram_write  <= 1'b1;
+        fresh_word  <= data_write_valid;
       end else begin
         sram_enable <= {2{read_issue}};
         sram_write  <= 1'b0;
@@ -258,6 +263,42 @@ module u3ta_tx_queue
     assign table_dph[PER_ADAPTER * adapter +: PER_ADAPTER]    = dph;
     assign table_blocks[PER_ADAPTER * adapter +: PER_ADAPTER] = blocks;
     assign table_error[PER_ADAPTER * adapter +: PER_ADAPTER]  = error;
+  end
+
+  // --------------------------------------------------------------------------
+  // Payload being written
+  // --------------------------------------------------------------------------
+
+  // Every DPH entry write opens the payload that the segmenter writes next,
+  // and all data writes up to the next one belong to it. Its length is kept
+  // so that its first segment can be scheduled before the header queue read
+  // returns.
+  logic        payload_start;
+  logic        payload_open;
+  logic [6:0]  payload_entry;
+  logic [10:0] payload_length;
+  logic [5:0]  payload_words;
+
+  assign payload_start = entry_write_enable && entry_write_data[103];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      payload_open <= 1'b0;
+    end else if (payload_start) begin
+      payload_open <= !tx_clear[entry_write_address[6:5]];
+    end else if ((close_valid && close_entry == payload_entry) || tx_clear[payload_entry[6:5]]) begin
+      payload_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (payload_start) begin
+      payload_entry  <= entry_write_address;
+      payload_length <= entry_write_data[58:48];
+      payload_words  <= '0;
+    end else if (data_write_valid && data_write_slot) begin
+      payload_words <= payload_words + 6'd1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -514,7 +555,9 @@ module u3ta_tx_queue
       logic        forward;
       logic        credit;
       logic        open_here;
-      logic        unit_written;
+      logic        unit_started;
+      logic        payload_here;
+      logic [10:0] data_length;
       logic [10:0] remaining;
 
       adapter = 2'(stream / 2);
@@ -529,9 +572,14 @@ module u3ta_tx_queue
              && (forward ? far_data_credits[adapter] >= 6'(entry_write_data[108:104])
                          : far_data_credits[adapter] >= 6'(table_blocks[entry]));
 
+      // A unit is ready once its first beat is placed. Until the header
+      // queue read returns, the length of an open payload comes from its
+      // entry write.
       open_here    = open_valid && open_entry == entry;
-      unit_written = !open_here || open_units >= send_unit[stream];
-      remaining    = info_length[stream] - {send_unit[stream] - 3'd1, 8'd0};
+      unit_started = !open_here || open_units >= send_unit[stream];
+      payload_here = payload_open && payload_entry == entry;
+      data_length  = info_valid[stream] ? info_length[stream] : payload_length;
+      remaining    = data_length - {send_unit[stream] - 3'd1, 8'd0};
 
       if (!reset_n) begin
         ready_stream[stream] <= 1'b0;
@@ -540,7 +588,7 @@ module u3ta_tx_queue
                              && !engine_owes[stream]
                              && (!send_first[stream] || credit);
       end else begin
-        ready_stream[stream] <= info_valid[stream] && unit_written;
+        ready_stream[stream] <= (info_valid[stream] || payload_here) && unit_started;
       end
 
       ready_first[stream]  <= send_unit[stream] == 3'd0 && send_first[stream];
@@ -612,13 +660,13 @@ module u3ta_tx_queue
       push_descriptor.stream  = pick;
       push_descriptor.tag     = send_tag[pick];
       push_descriptor.unit    = send_unit[pick];
+      push_descriptor.entry   = ready_entry[pick];
       if (pick_unit_zero) begin
         push_descriptor.last   = 1'b1;
         push_descriptor.length = 9'd12;
       end else begin
         push_descriptor.last   = ready_last[pick];
         push_descriptor.length = ready_length[pick];
-        push_descriptor.error  = ready_last[pick] && table_error[ready_entry[pick]];
       end
     end
   end
@@ -754,17 +802,30 @@ module u3ta_tx_queue
 
   logic        engine_segment;
   logic [2:0]  engine_stream;
+  logic [6:0]  engine_entry;
+  logic [2:0]  engine_unit;
   logic        engine_segment_last;
   logic [8:0]  engine_length;
   logic [6:0]  engine_block;
+  logic        engine_hop;
   logic [2:0]  engine_word;
   logic [2:0]  engine_last_word;
   logic        engine_odd;
   logic        engine_skip;
   logic        engine_load;
+  logic        engine_reading;
   logic        engine_room;
   logic        engine_final;
+  logic        engine_ready;
+  logic        engine_step;
   logic [4:0]  head_beats;
+
+  logic [6:0]  step_base;
+  logic [6:0]  step_block;
+  logic [2:0]  step_word;
+  logic [2:0]  step_last_word;
+  logic        step_odd;
+  logic [1:0]  step_beats;
 
   logic        fetch_first;
   logic [1:0]  fetch_first_beats;
@@ -776,65 +837,130 @@ module u3ta_tx_queue
   logic [2:0]  buffer_read;
   logic [3:0]  buffer_count;
   logic        buffer_pop;
+  logic [1:0]  buffer_fill_beats;
 
   always_comb begin
     engine_segment      = queue[0].segment;
     engine_stream       = queue[0].stream;
+    engine_entry        = queue[0].entry;
+    engine_unit         = queue[0].unit;
     engine_segment_last = queue[0].last;
     engine_length       = queue[0].length;
     for (int slot = 1; slot < DESCRIPTORS; slot++) begin
       if (queue_engine == 2'(slot)) begin
         engine_segment      = queue[slot].segment;
         engine_stream       = queue[slot].stream;
+        engine_entry        = queue[slot].entry;
+        engine_unit         = queue[slot].unit;
         engine_segment_last = queue[slot].last;
         engine_length       = queue[slot].length;
       end
     end
   end
 
-  assign head_beats   = 5'((engine_length + 9'd15) >> 4);
-  assign engine_skip  = !engine_active && engine_count != 2'd0
-                     && (!engine_segment || engine_length == 9'd0);
-  assign engine_load  = !engine_active && engine_count != 2'd0 && !engine_skip;
-  assign engine_final = engine_word == engine_last_word;
-  assign engine_room  = 4'(buffer_count) + 4'(fetch_first_beats) + 4'(fetch_second_beats) <= 4'(BUFFER - 2);
-  assign read_issue   = engine_active && !data_write_slot && engine_room;
-  assign read_address = {engine_block, engine_word[0]};
-  assign engine_done  = engine_skip || (read_issue && engine_final);
+  assign head_beats  = 5'((engine_length + 9'd15) >> 4);
+  assign engine_skip = !engine_active && engine_count != 2'd0
+                    && (!engine_segment || engine_length == 9'd0);
+  assign engine_load = !engine_active && engine_count != 2'd0 && !engine_skip;
+  assign engine_room = 4'(buffer_count) + 4'(fetch_first_beats) + 4'(fetch_second_beats) <= 4'(BUFFER - 2);
 
-  assign link_lookup   = engine_active ? engine_block : info_block[engine_stream];
-  assign advance_block = engine_block;
+  // The first word of a segment can be taken in its load cycle, unless the
+  // segment starts in a block that is still to be looked up.
+  assign engine_reading = engine_active || (engine_load && !info_hop[engine_stream]);
+
+  assign step_base      = engine_active ? engine_block : info_block[engine_stream];
+  assign step_block     = (engine_active && engine_hop) ? link_next : step_base;
+  assign step_word      = engine_active ? engine_word : 3'd0;
+  assign step_last_word = engine_active ? engine_last_word : 3'((head_beats - 5'd1) >> 1);
+  assign step_odd       = engine_active ? engine_odd : head_beats[0];
+  assign engine_final   = step_word == step_last_word;
+  assign step_beats     = (engine_final && step_odd) ? 2'd1 : 2'd2;
+
+  // The next block is looked up when its first word is read, because the
+  // segmenter links a block only when its first beat arrives.
+  assign link_lookup   = engine_block;
+  assign advance_block = step_block;
+  assign read_address  = {step_block, step_word[0]};
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      block_advance[stream] = read_issue && engine_final && !engine_segment_last
+      block_advance[stream] = engine_step && engine_final && !engine_segment_last
                            && engine_stream == 3'(stream);
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Read permission
+  // --------------------------------------------------------------------------
+
+  // A word of the payload that is still being written is read only once the
+  // write count has passed it. The word of the latest write slot is still in
+  // the write data register. While the read buffer is empty and no macro read
+  // is in flight it is taken from there into the first buffer entries, which
+  // saves the two cycles of the macro read.
+  logic       word_in_payload;
+  logic [5:0] word_index;
+  logic       word_written;
+  logic       word_fresh;
+  logic       take_fresh;
+
+  assign word_in_payload = payload_open && payload_entry == engine_entry;
+  assign word_index      = {engine_unit - 3'd1, step_word};
+  assign word_written    = !word_in_payload || payload_words > word_index;
+  assign word_fresh      = word_in_payload && fresh_word && payload_words == word_index + 6'd1;
+
+  assign engine_ready = engine_reading && word_written && engine_room;
+  assign take_fresh   = engine_ready && word_fresh && !fetch_first && !fetch_second && buffer_count == 4'd0;
+  assign read_issue   = engine_ready && !take_fresh && !data_write_slot;
+  assign engine_step  = take_fresh || read_issue;
+  assign engine_done  = engine_skip || (engine_step && engine_final);
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       engine_active <= 1'b0;
+    end else if (engine_step && engine_final) begin
+      engine_active <= 1'b0;
     end else if (engine_load) begin
       engine_active <= 1'b1;
-    end else if (read_issue && engine_final) begin
-      engine_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clock) begin
     if (engine_load) begin
-      engine_block     <= info_hop[engine_stream] ? link_next : info_block[engine_stream];
+      engine_block     <= info_block[engine_stream];
+      engine_hop       <= info_hop[engine_stream];
       engine_word      <= '0;
       engine_last_word <= 3'((head_beats - 5'd1) >> 1);
       engine_odd       <= head_beats[0];
-    end else if (read_issue) begin
-      engine_word <= engine_word + 3'd1;
-      if (engine_word[0] && !engine_final) begin
-        engine_block <= link_next;
-      end
+    end
+    if (engine_step) begin
+      engine_block <= step_block;
+      engine_hop   <= step_word[0] && !engine_final;
+      engine_word  <= step_word + 3'd1;
     end
   end
+
+  // A first segment is picked two cycles after its header at the earliest,
+  // which is when the header queue read has loaded the head block. The check
+  // waits for the first reset because the simulation may start from random
+  // register values.
+  bit reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_n && reset_seen) begin
+      assert (!(engine_load && engine_unit == 3'd1 && !info_valid[engine_stream]));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read buffer
+  // --------------------------------------------------------------------------
 
   // Macro read data is valid two cycles after the request is registered.
   always_ff @(posedge clock) begin
@@ -842,19 +968,25 @@ module u3ta_tx_queue
       fetch_first_beats  <= '0;
       fetch_second_beats <= '0;
     end else begin
-      fetch_first_beats  <= !read_issue ? 2'd0 : (engine_final && engine_odd) ? 2'd1 : 2'd2;
+      fetch_first_beats  <= read_issue ? step_beats : 2'd0;
       fetch_second_beats <= fetch_first_beats;
     end
   end
 
-  assign fetch_first  = fetch_first_beats != 2'd0;
-  assign fetch_second = fetch_second_beats != 2'd0;
+  assign fetch_first       = fetch_first_beats != 2'd0;
+  assign fetch_second      = fetch_second_beats != 2'd0;
+  assign buffer_fill_beats = take_fresh ? step_beats : fetch_second_beats;
 
   always_ff @(posedge clock) begin
     if (fetch_second) begin
       buffer[buffer_write] <= sram_read_data[127:0];
       if (fetch_second_beats == 2'd2) begin
         buffer[3'(buffer_write + 3'd1)] <= sram_read_data[255:128];
+      end
+    end else if (take_fresh) begin
+      buffer[0] <= sram_write_data[127:0];
+      if (step_beats == 2'd2) begin
+        buffer[1] <= sram_write_data[255:128];
       end
     end
   end
@@ -865,9 +997,14 @@ module u3ta_tx_queue
       buffer_read  <= '0;
       buffer_count <= '0;
     end else begin
-      buffer_write <= buffer_write + 3'(fetch_second_beats);
-      buffer_read  <= buffer_read + 3'(buffer_pop);
-      buffer_count <= buffer_count + 4'(fetch_second_beats) - 4'(buffer_pop);
+      if (take_fresh) begin
+        buffer_write <= 3'(step_beats);
+        buffer_read  <= '0;
+      end else begin
+        buffer_write <= buffer_write + 3'(fetch_second_beats);
+        buffer_read  <= buffer_read + 3'(buffer_pop);
+      end
+      buffer_count <= buffer_count + 4'(buffer_fill_beats) - 4'(buffer_pop);
     end
   end
 
@@ -888,6 +1025,7 @@ module u3ta_tx_queue
   logic           out_final;
   logic [127:0]   out_beat_data;
   logic [127:0]   buffer_head;
+  logic           out_verdict_wait;
   tunnel_header_t out_tunnel;
 
   logic out_data_valid;
@@ -918,6 +1056,10 @@ module u3ta_tx_queue
   assign out_in_payload    = out_beat < out_payload_beats;
   assign buffer_head       = buffer[buffer_read];
 
+  // The error mark needs the CRC-32 verdict, so the last beat of a payload
+  // waits while the payload is still open.
+  assign out_verdict_wait  = out_head.segment && out_head.last && payload_open && payload_entry == out_head.entry;
+
   always_comb begin
     out_tunnel.kind      = out_head.segment ? KIND_SEGMENT : KIND_HEADER;
     out_tunnel.kind_type = out_head.stream[0];
@@ -940,8 +1082,8 @@ module u3ta_tx_queue
       out_final     = 1'b1;
       out_beat_data = {out_data_source[95:0], out_tunnel};
     end else begin
-      out_available = !out_in_payload || buffer_count != 4'd0;
       out_final     = out_beat == out_total_beats - 5'd1;
+      out_available = (!out_in_payload || buffer_count != 4'd0) && !(out_final && out_verdict_wait);
       out_beat_data = {out_in_payload ? buffer_head[95:0] : 96'd0,
                        (out_beat == 5'd0) ? out_tunnel : carry};
     end
@@ -972,7 +1114,7 @@ module u3ta_tx_queue
       tun_out_adapter <= out_head.stream[2:1];
       tun_out_last    <= out_final;
       tun_out_bytes   <= out_head.raw ? 4'd0 : 4'(out_head.length + 9'd4);
-      tun_out_error   <= out_final && out_head.segment && out_head.error;
+      tun_out_error   <= out_final && out_head.segment && out_head.last && table_error[out_head.entry];
     end
   end
 
