@@ -91,6 +91,7 @@ module u3ta_rebuilder
     logic        error;
     logic [1:0]  tail_source;
     logic [15:0] keep_lanes;
+    logic        releases;
   } slot_t;
 
   typedef struct packed {
@@ -102,6 +103,7 @@ module u3ta_rebuilder
     logic [4:0]  last_bytes;
     logic        error;
     logic [1:0]  tail_source;
+    logic        releases;
   } beat_t;
 
   typedef struct packed {
@@ -111,6 +113,7 @@ module u3ta_rebuilder
     logic [3:0]   bytes;
     logic         header;
     logic         periodic;
+    logic         releases;
   } out_t;
 
   // --------------------------------------------------------------------------
@@ -228,6 +231,7 @@ module u3ta_rebuilder
   logic                    packet_close;
   logic                    normal_close;
   logic                    header_only;
+  logic                    release_push;
   logic [15:0]             keep_lanes;
   slot_t                   slot_launch;
 
@@ -268,6 +272,7 @@ module u3ta_rebuilder
   assign header_only  = launch_header && !lookup_hit;
   assign packet_close = launch_abort || launch_tail || (launch_word && word_final && !packet_tail);
   assign normal_close = packet_close && !launch_abort && !clear_current;
+  assign release_push = normal_close || header_only;
 
   assign header_pop_valid  = launch_header;
   assign header_pop_stream = candidate_stream;
@@ -288,6 +293,7 @@ module u3ta_rebuilder
     slot_launch.keep_lanes  = keep_lanes;
     slot_launch.error       = progress_error;
     slot_launch.tail_source = TAIL_FROM_DATA;
+    slot_launch.releases    = release_push;
     if (launch_header) begin
       slot_launch.valid  = 1'b1;
       slot_launch.kind   = SLOT_HEADER;
@@ -360,13 +366,14 @@ module u3ta_rebuilder
   end
 
   // --------------------------------------------------------------------------
-  // Releases
+  // Block frees and aborts
   // --------------------------------------------------------------------------
 
   // A block is freed only after its link has been read, because a freed
   // block can be taken and linked again at once. The previous block goes
   // when a word starts the next one, and the last block one cycle after
-  // the final word, when it is the current block.
+  // the final word, when it is the current block. These frees only return
+  // the block to the bitmap. Its credit is returned with the packet.
   logic final_free;
   logic boundary_free;
 
@@ -374,35 +381,15 @@ module u3ta_rebuilder
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      final_free         <= 1'b0;
-      block_free_valid   <= 1'b0;
-      block_free_block   <= 7'd0;
-      tracker_free_valid <= 1'b0;
-      tracker_free_entry <= '0;
-      local_free_valid   <= 1'b0;
-      local_free_adapter <= 2'd0;
-      local_free_type    <= 1'b0;
-      local_free_blocks  <= 5'd0;
-      abort_valid        <= 1'b0;
-      abort_adapter      <= 2'd0;
+      final_free       <= 1'b0;
+      block_free_valid <= 1'b0;
+      block_free_block <= 7'd0;
+      abort_valid      <= 1'b0;
+      abort_adapter    <= 2'd0;
     end else begin
       final_free       <= launch_word && word_final;
       block_free_valid <= boundary_free || (final_free && !rx_clear[packet_stream[2:1]]);
       block_free_block <= packet_block;
-
-      tracker_free_valid <= normal_close;
-      tracker_free_entry <= packet_entry;
-
-      local_free_valid <= normal_close || header_only;
-      if (header_only) begin
-        local_free_adapter <= candidate_stream[2:1];
-        local_free_type    <= candidate_stream[0];
-        local_free_blocks  <= 5'd0;
-      end else begin
-        local_free_adapter <= packet_stream[2:1];
-        local_free_type    <= packet_stream[0];
-        local_free_blocks  <= packet_blocks;
-      end
 
       abort_valid   <= launch_abort;
       abort_adapter <= packet_stream[2:1];
@@ -462,6 +449,7 @@ module u3ta_rebuilder
       aligner_beat.last_bytes  = slot_arrive.last_bytes;
       aligner_beat.error       = slot_arrive.error;
       aligner_beat.tail_source = slot_arrive.tail_source;
+      aligner_beat.releases    = slot_arrive.releases && !slot_arrive.two_beats;
       case (slot_arrive.kind)
         SLOT_HEADER: aligner_data = {32'd0, header_read_data};
         SLOT_DATA:   aligner_data = data_read_data[127:0] & keep_arrive;
@@ -492,6 +480,7 @@ module u3ta_rebuilder
       high_beat.last_bytes  <= slot_arrive.last_bytes;
       high_beat.error       <= slot_arrive.error;
       high_beat.tail_source <= slot_arrive.tail_source;
+      high_beat.releases    <= slot_arrive.releases;
     end
   end
 
@@ -612,6 +601,7 @@ module u3ta_rebuilder
     insert_beat          = '0;
     insert_beat.adapter  = crc_beat.stream[2:1];
     insert_beat.periodic = crc_beat.stream[0];
+    insert_beat.releases = crc_beat.releases;
     for (int lane = 0; lane < 16; lane++) begin
       crc_byte = 4'(lane) - crc_beat.last_bytes[3:0];
       if (crc_beat.kind == SLOT_TAIL) begin
@@ -657,6 +647,7 @@ module u3ta_rebuilder
   logic                          load_from_store;
   logic                          load_from_pipe;
   logic                          store_push;
+  logic                          port_releases;
   out_t                          port_next;
 
   assign port_pop        = hub_out_valid && hub_out_ready;
@@ -690,6 +681,7 @@ module u3ta_rebuilder
       hub_out_bytes    <= 4'd0;
       hub_out_header   <= 1'b0;
       hub_out_periodic <= 1'b0;
+      port_releases    <= 1'b0;
       store_read       <= '0;
       store_write      <= '0;
       store_count      <= 4'd0;
@@ -705,6 +697,7 @@ module u3ta_rebuilder
           hub_out_bytes    <= port_next.bytes;
           hub_out_header   <= port_next.header;
           hub_out_periodic <= port_next.periodic;
+          port_releases    <= port_next.releases;
         end
       end
       if (load_from_store) begin
@@ -725,6 +718,104 @@ module u3ta_rebuilder
   always_ff @(posedge clock) begin
     if (store_push) begin
       store[store_write] <= insert_beat;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Release queue
+  // --------------------------------------------------------------------------
+
+  // A packet keeps its header entry, its data credits and its tracker entry
+  // until its last beat has left hub_out. The record is queued when the
+  // closing slot is launched and taken when that beat leaves the port. Each
+  // queued record has its closing slot among the outstanding slots, so
+  // OUTPUT_SLOTS records are enough and the queue never holds up a launch.
+  localparam int RELEASE_DEPTH = OUTPUT_SLOTS;
+  localparam int RELEASE_BITS  = $clog2(RELEASE_DEPTH);
+
+  typedef struct packed {
+    logic                  tracked;
+    logic [2:0]            stream;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [4:0]            blocks;
+  } release_t;
+
+  release_t                  release_record [RELEASE_DEPTH];
+  logic [RELEASE_DEPTH-1:0]  release_live;
+  logic [RELEASE_BITS-1:0]   release_read;
+  logic [RELEASE_BITS-1:0]   release_write;
+  logic [RELEASE_BITS:0]     release_count;
+  release_t                  release_new;
+  release_t                  release_head;
+  logic                      release_pop;
+  logic                      release_due;
+
+  always_comb begin
+    release_new.tracked = !header_only;
+    release_new.stream  = header_only ? candidate_stream : packet_stream;
+    release_new.entry   = packet_entry;
+    release_new.blocks  = header_only ? 5'd0 : packet_blocks;
+  end
+
+  always_comb begin
+    release_head = release_record[0];
+    for (int index = 1; index < RELEASE_DEPTH; index++) begin
+      if (release_read == RELEASE_BITS'(index)) begin
+        release_head = release_record[index];
+      end
+    end
+  end
+
+  assign release_pop = port_pop && port_releases;
+  assign release_due = release_pop && release_live[release_read] && !rx_clear[release_head.stream[2:1]];
+
+  // A clear drops the records of its adapter, because its entries, blocks
+  // and freed counts restart from zero and may already be taken again.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      release_live  <= '0;
+      release_read  <= '0;
+      release_write <= '0;
+      release_count <= '0;
+    end else begin
+      for (int index = 0; index < RELEASE_DEPTH; index++) begin
+        if (rx_clear[release_record[index].stream[2:1]]) begin
+          release_live[index] <= 1'b0;
+        end
+      end
+      if (release_push) begin
+        release_live[release_write] <= 1'b1;
+        release_write               <= release_write + 1'b1;
+      end
+      if (release_pop) begin
+        release_read <= release_read + 1'b1;
+      end
+      release_count <= release_count + (RELEASE_BITS+1)'(release_push) - (RELEASE_BITS+1)'(release_pop);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (release_push) begin
+      release_record[release_write] <= release_new;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      tracker_free_valid <= 1'b0;
+      tracker_free_entry <= '0;
+      local_free_valid   <= 1'b0;
+      local_free_adapter <= 2'd0;
+      local_free_type    <= 1'b0;
+      local_free_blocks  <= 5'd0;
+    end else begin
+      tracker_free_valid <= release_due && release_head.tracked;
+      tracker_free_entry <= release_head.entry;
+
+      local_free_valid   <= release_due;
+      local_free_adapter <= release_head.stream[2:1];
+      local_free_type    <= release_head.stream[0];
+      local_free_blocks  <= release_head.blocks;
     end
   end
 
@@ -750,10 +841,22 @@ module u3ta_rebuilder
   // Checks
   // --------------------------------------------------------------------------
 
+  // The flag is a bit, so it starts at 0 in simulation even when every
+  // register starts at a random value. The checks wait for the first reset.
+  bit reset_seen;
+
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_n && reset_seen) begin
       assert (outstanding <= 4'(OUTPUT_SLOTS));
       assert (!(store_push && store_count == 4'(STORE_DEPTH)));
+      assert (!(release_push && !release_pop && release_count == (RELEASE_BITS+1)'(RELEASE_DEPTH)));
+      assert (!(release_pop && release_count == '0));
     end
   end
 

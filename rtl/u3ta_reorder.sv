@@ -325,8 +325,18 @@ module u3ta_reorder
   // Checks
   // --------------------------------------------------------------------------
 
+  // The flag is a bit, so it starts at 0 in simulation even when every
+  // register starts at a random value. The checks wait for the first reset.
+  bit reset_seen;
+
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_n && reset_seen) begin
       assert (!(segment_take && !segment_hit));
       assert (!(allocate_entry && !tracker_space));
     end

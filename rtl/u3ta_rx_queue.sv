@@ -16,6 +16,10 @@ module u3ta_rx_queue
 
   // Control group
   output logic [ADAPTERS-1:0]          eg_restart_discards,
+  input  logic                         local_free_valid,
+  input  logic [1:0]                   local_free_adapter,
+  input  logic                         local_free_type,
+  input  logic [4:0]                   local_free_blocks,
   output logic                         busy,
   output logic [ADAPTERS-1:0]          adapter_busy,
 
@@ -81,8 +85,10 @@ module u3ta_rx_queue
   logic [STREAMS-1:0][4:0] write_pointer;
   logic [STREAMS-1:0][4:0] read_pointer;
   logic [STREAMS-1:0][4:0] entry_count;
+  logic [STREAMS-1:0][4:0] held_count;
   logic [STREAMS-1:0]      stream_write;
   logic [STREAMS-1:0]      stream_pop;
+  logic [STREAMS-1:0]      stream_free;
 
   function automatic logic [4:0] stream_capacity(input int stream);
     return (stream % 2 == 1) ? 5'(T2_CREDITS) : 5'(T1_CREDITS);
@@ -96,8 +102,10 @@ module u3ta_rx_queue
     for (int stream = 0; stream < STREAMS; stream++) begin
       stream_write[stream] = header_write_valid && header_write_stream == 3'(stream) && !rx_clear[stream / 2];
       stream_pop[stream]   = header_pop_valid && header_pop_stream == 3'(stream) && !rx_clear[stream / 2];
-      header_space[stream] = entry_count[stream] < stream_capacity(stream);
-      header_spare[stream] = entry_count[stream] < stream_capacity(stream) - 5'd1;
+      stream_free[stream]  = local_free_valid && {local_free_adapter, local_free_type} == 3'(stream)
+                             && !rx_clear[stream / 2];
+      header_space[stream] = held_count[stream] < stream_capacity(stream);
+      header_spare[stream] = held_count[stream] < stream_capacity(stream) - 5'd1;
       head_ready[stream]   = entry_count[stream] >= 5'd1
                              && !(entry_count[stream] == 5'd1 && stream_waiting[stream]);
       next_ready[stream]   = entry_count[stream] >= 5'd2
@@ -105,12 +113,15 @@ module u3ta_rx_queue
     end
   end
 
+  // An entry is waiting until the rebuilder pops it, and held until its
+  // packet has left hub_out. Room for new headers counts the held entries.
   for (genvar stream = 0; stream < STREAMS; stream++) begin : stream_pointers
     localparam logic [4:0] LAST_POINTER = stream_capacity(stream) - 5'd1;
 
     logic [4:0] write_next;
     logic [4:0] read_next;
     logic [4:0] count_next;
+    logic [4:0] held_next;
     logic [7:0] tag_next;
 
     always_ff @(posedge adapter_clock[stream / 2]) begin
@@ -118,6 +129,7 @@ module u3ta_rx_queue
         write_next <= 5'd0;
         read_next  <= 5'd0;
         count_next <= 5'd0;
+        held_next  <= 5'd0;
         tag_next   <= 8'd0;
       end else begin
         if (stream_write[stream]) begin
@@ -128,12 +140,14 @@ module u3ta_rx_queue
           tag_next  <= tag_next + 8'd1;
         end
         count_next <= count_next + 5'(stream_write[stream]) - 5'(stream_pop[stream]);
+        held_next  <= held_next + 5'(stream_write[stream]) - 5'(stream_free[stream]);
       end
     end
 
     assign write_pointer[stream] = write_next;
     assign read_pointer[stream]  = read_next;
     assign entry_count[stream]   = count_next;
+    assign held_count[stream]    = held_next;
     assign head_tag[stream]      = tag_next;
   end
 
@@ -210,15 +224,21 @@ module u3ta_rx_queue
     end
   end
 
+  // The bitmap gets a block back as soon as the rebuilder has read its link,
+  // but the count of available blocks, which the egress checks against
+  // each segment, gets it back only when the packet has left hub_out. The
+  // count therefore never exceeds the free bits of the bitmap.
   for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : adapter_blocks
     logic        allocate_here;
     logic        free_here;
+    logic        return_here;
     logic        reserve_here;
     logic [31:0] map;
     logic [5:0]  available;
 
     assign allocate_here = allocate_valid && allocate_adapter == 2'(adapter);
     assign free_here     = block_free_valid && block_free_block[6:5] == 2'(adapter);
+    assign return_here   = local_free_valid && local_free_adapter == 2'(adapter);
     assign reserve_here  = segment_valid && segment_stream[2:1] == 2'(adapter);
 
     always_ff @(posedge adapter_clock[adapter]) begin
@@ -232,7 +252,8 @@ module u3ta_rx_queue
         if (free_here) begin
           map[block_free_block[4:0]] <= 1'b1;
         end
-        available <= available + 6'(free_here) - (reserve_here ? 6'(reserve_blocks) : 6'd0);
+        available <= available + (return_here ? 6'(local_free_blocks) : 6'd0)
+                               - (reserve_here ? 6'(reserve_blocks) : 6'd0);
       end
     end
 
@@ -518,7 +539,7 @@ module u3ta_rx_queue
 
   always_comb begin
     for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
-      adapter_busy[adapter] = entry_count[2 * adapter] != 5'd0 || entry_count[2 * adapter + 1] != 5'd0
+      adapter_busy[adapter] = held_count[2 * adapter] != 5'd0 || held_count[2 * adapter + 1] != 5'd0
                               || free_map[adapter] != '1
                               || block_available[adapter] != 6'(DATA_CREDITS)
                               || discards_pending[adapter] != 6'd0
@@ -533,8 +554,18 @@ module u3ta_rx_queue
   // Checks
   // --------------------------------------------------------------------------
 
+  // The flag is a bit, so it starts at 0 in simulation even when every
+  // register starts at a random value. The checks wait for the first reset.
+  bit reset_seen;
+
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_n && reset_seen) begin
       assert (!(beat_close && !bypass && fifo_count == (FIFO_BITS+1)'(FIFO_WORDS)));
       assert (!(beat_in && queue_write_high && !fifo_open));
       assert (!(beat_low && fifo_open));
