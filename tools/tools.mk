@@ -42,6 +42,14 @@ PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(NUM_CORES)
 # $(call SIM_CMD,top,files,seed): four-state run, exit 1 on $error
 SIM_CMD = $(SIM) sim --timescale 1ns/1ps --top $(1) --seed $(3) $(2)
 
+# $(call SIM_GATE_CMD,top,files,seed): four-state netlist run on the kit's
+# cell models, with their timing off
+SIM_GATE_CMD = $(SIM) sim -nospecify --timescale 1ns/1ps --top $(1) --seed $(3) $(2)
+
+# $(SIM_ACTIVITY) top scope from_ps saif files...: netlist run that writes
+# the switching activity of one scope from a given time on
+SIM_ACTIVITY = $(TOOLS_DIR)/sim_activity.sh
+
 # $(call VERILATE_CMD,top,files,folder): the testbench build of sign-off
 VERILATE_CMD = $(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps \
                --top-module $(1) -Mdir $(3) -o $(1) $(2)
