@@ -1097,9 +1097,13 @@ module u3ta_tx_queue
     if (!reset_n) begin
       out_beat      <= '0;
       tun_out_valid <= 1'b0;
+      tun_out_last  <= 1'b0;
+      tun_out_error <= 1'b0;
     end else begin
       if (out_advance) begin
-        out_beat <= out_final ? 5'd0 : out_beat + 5'd1;
+        out_beat      <= out_final ? 5'd0 : out_beat + 5'd1;
+        tun_out_last  <= out_final;
+        tun_out_error <= out_final && out_head.segment && out_head.last && table_error[out_head.entry];
       end
       tun_out_valid <= out_advance || (tun_out_valid && !tun_out_ready);
     end
@@ -1112,9 +1116,7 @@ module u3ta_tx_queue
     if (out_advance) begin
       tun_out_data    <= out_beat_data;
       tun_out_adapter <= out_head.stream[2:1];
-      tun_out_last    <= out_final;
       tun_out_bytes   <= out_head.raw ? 4'd0 : 4'(out_head.length + 9'd4);
-      tun_out_error   <= out_final && out_head.segment && out_head.last && table_error[out_head.entry];
     end
   end
 
