@@ -9,6 +9,7 @@ include tools/tools.mk
 
 SHELL     := /bin/bash
 PYTHON_EXE ?= /opt/eda/bin/python3
+KLAYOUT    ?= klayout
 FLOW      := build/flow
 STAMPS    := build/stamps
 SYNTH_DIR := build/synth
@@ -21,17 +22,19 @@ export SYNTH_NETLIST := $(NETLIST)
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if not f.startswith('macros/')))")
 TECH      := flow/tech.tcl flow/rc.tcl flow/dont_use.txt flow/settings.tcl
 SDC_FUNC  := constraints/func.sdc /opt/signoff/sdc.tcl
+SDC_SHIFT := constraints/shift.sdc /opt/signoff/sdc.tcl
 FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
              flow/pins.tcl flow/scan_swap.tcl
 
 .PHONY: FORCE help lint model synth floorplan place stitch detail_place \
-        check-placed picture early equiv bench ci signoff clean
+        cts shift_hold route gds check-placed picture early equiv bench ci signoff clean
 
 help:
 	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
 	@echo "make bench         the testbench under the sign-off command"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
+	@echo "make gds           clock trees, routing, fill and the merged GDS"
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
 
 # ----------------------------------------------------------------------------
@@ -45,6 +48,11 @@ INPUTS_floorplan    := $(FLOORPLAN) $(NETLIST) $(TECH) $(SDC_FUNC)
 INPUTS_place        := flow/place.tcl $(FLOW)/2_6_scan_swap.odb $(TECH) $(SDC_FUNC)
 INPUTS_stitch       := flow/scan_stitch.tcl $(FLOW)/3_1_place.odb $(TECH)
 INPUTS_detail_place := flow/detail_place.tcl $(FLOW)/3_2_scan_stitch.odb $(TECH) $(SDC_FUNC)
+INPUTS_cts          := flow/cts.tcl flow/report.tcl $(FLOW)/3_3_detail_place.odb $(TECH) $(SDC_FUNC) \
+                       $(LAYOUT_HOOK_FILES)
+INPUTS_shift_hold   := flow/shift_hold.tcl flow/report.tcl $(FLOW)/4_1_cts.odb $(TECH) $(SDC_SHIFT)
+INPUTS_route        := flow/route.tcl flow/report.tcl $(FLOW)/4_2_shift_hold.odb $(TECH) $(SDC_FUNC)
+INPUTS_gds          := flow/gds.py $(FLOW)/6_final.def
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -57,6 +65,10 @@ $(STAMPS)/floorplan.hash:    $(NETLIST)
 $(STAMPS)/place.hash:        $(FLOW)/2_6_scan_swap.odb
 $(STAMPS)/stitch.hash:       $(FLOW)/3_1_place.odb
 $(STAMPS)/detail_place.hash: $(FLOW)/3_2_scan_stitch.odb
+$(STAMPS)/cts.hash:          $(FLOW)/3_3_detail_place.odb
+$(STAMPS)/shift_hold.hash:   $(FLOW)/4_1_cts.odb
+$(STAMPS)/route.hash:        $(FLOW)/4_2_shift_hold.odb
+$(STAMPS)/gds.hash:          $(FLOW)/6_final.def
 
 # ----------------------------------------------------------------------------
 # RTL and protocol models
@@ -127,9 +139,32 @@ detail_place: $(FLOW)/3_3_detail_place.odb
 $(FLOW)/3_3_detail_place.odb: $(STAMPS)/detail_place.hash | $(INPUTS_detail_place)
 	$(PNR_CMD) flow/detail_place.tcl > $(FLOW)/logs/detail_place.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# ----------------------------------------------------------------------------
+
+cts: $(FLOW)/4_1_cts.odb
+$(FLOW)/4_1_cts.odb: $(STAMPS)/cts.hash | $(INPUTS_cts)
+	$(PNR_CMD) flow/cts.tcl > $(FLOW)/logs/cts.log 2>&1
+
+shift_hold: $(FLOW)/4_2_shift_hold.odb
+$(FLOW)/4_2_shift_hold.odb: $(STAMPS)/shift_hold.hash | $(INPUTS_shift_hold)
+	$(PNR_CMD) flow/shift_hold.tcl > $(FLOW)/logs/shift_hold.log 2>&1
+
+# The DEF and the netlist are written in the same run as the database.
+route: $(FLOW)/6_final.odb
+$(FLOW)/6_final.odb: $(STAMPS)/route.hash | $(INPUTS_route)
+	$(PNR_CMD) flow/route.tcl > $(FLOW)/logs/route.log 2>&1
+$(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb ;
+
+gds: $(FLOW)/6_final.gds
+$(FLOW)/6_final.gds: $(STAMPS)/gds.hash | $(INPUTS_gds)
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
+	  > $(FLOW)/logs/gds.log 2>&1
+
 check-placed: $(FLOW)/3_3_detail_place.odb
 	$(PNR_CMD) scripts/check_placed.tcl
-	for case in tests/cases/*/run.sh; do PNR_CMD='$(PNR_CMD)' $$case || exit 1; done
+	for case in tests/cases/{macro_rotated,pin_wrong_edge}/run.sh; do PNR_CMD='$(PNR_CMD)' $$case || exit 1; done
 
 # Picture of the last placed layout, committed for the README
 picture: $(FLOW)/3_3_detail_place.odb
@@ -153,11 +188,59 @@ early: $(FLOW)/3_3_detail_place.odb
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# The testbench and its mutants, as every landing runs them
+bench-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Each check takes the final layout once it exists, and the placed one before.
+OWN_NETLIST := $(firstword $(wildcard $(FLOW)/6_final.v) $(FLOW)/3_3_detail_place.v)
+OWN_LAYOUT  := $(firstword $(wildcard $(FLOW)/6_final.def) $(FLOW)/3_3_detail_place.def)
+OWN_TREE    := $(lastword $(sort $(wildcard $(FLOW)/[456]_*.odb)))
+OWN_CHECKS  := scan-shift reset-xcheck slvt-share clock-skew idle-power
+OWN_CASES   := scan_link_cut reset_output_unreset slvt_renamed skew_threshold idle_power_threshold
+OWN_ENV     := PNR_CMD='$(PNR_CMD)' SIM='$(SIM)' SIM_ACTIVITY='$(SIM_ACTIVITY)' \
+               SIM_GATE='$(call SIM_GATE_CMD,scan_shift_tb,,1)' \
+               SIM_RTL='$(call SIM_CMD,reset_xcheck_tb,,1)'
+
+SKEW_MAX_PS   ?= 80
+SLVT_MAX_PCT  ?= 35
+POWER_MAX_PCT ?= 15
+
+.PHONY: own-checks own-cases $(OWN_CHECKS)
+
+scan-shift:
+	$(OWN_ENV) SCAN_NETLIST=$(OWN_NETLIST) SCAN_REPORT=$(FLOW)/reports/scan_chains.txt scripts/scan_shift.sh
+
+reset-xcheck:
+	$(OWN_ENV) scripts/reset_xcheck.sh
+
+slvt-share:
+	python3 scripts/slvt_share.py $(OWN_LAYOUT) --max-pct $(SLVT_MAX_PCT)
+
+clock-skew:
+	$(OWN_ENV) SKEW_DB=$(OWN_TREE) SKEW_MAX_PS=$(SKEW_MAX_PS) scripts/clock_skew.sh
+
+# Four testbench runs on the netlist, about three minutes
+idle-power:
+	$(OWN_ENV) POWER_NETLIST=$(OWN_NETLIST) POWER_MAX_PCT=$(POWER_MAX_PCT) scripts/idle_power.sh
+
+# Every check runs, and the target fails if any one failed.
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; exit $$failed
+
+# Each case spoils one input, and its check must fail on it.
+own-cases:
+	for case in $(OWN_CASES); do $(OWN_ENV) FLOW_RESULTS=$(FLOW) tests/cases/$$case/run.sh || exit 1; done
+
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 
-ci: bench detail_place check-placed equiv early
+ci: bench-ci detail_place check-placed equiv early
 
 clean:
 	rm -rf build/*
