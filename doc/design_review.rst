@@ -106,3 +106,31 @@ S5   The reorder tracker drops DPHs that    medium   The entry lifetime until em
                                                      fetched twice, which is a known
                                                      weakness.
 ==== ====================================== ======== ====================================== ========================
+
+3 Protocol models
+=================
+
+The protocol models of the specification, section 11, found three faults in
+the plan before the RTL was written. Each is given in the next table with the
+case that now covers it.
+
+==== ====================================== ======== ====================================== ========================
+ID   Failing case                           Severity Fix or reason for none                 Covered by
+==== ====================================== ======== ====================================== ========================
+M1   Two ends start together. A requester   high     A requester that takes a request       ``make model``, review
+     that has answered keeps repeating its           answers it and goes to ANSWERED, so    run (repeated request
+     request, and a late repeat clears the           it stops repeating (Snowberry-U3TA     crossing the answer)
+     far end after it went RUNNING, so the           interface, section 4.4).
+     freed counts run ahead of the packets
+     sent.
+M2   An end reset while the far answer to   high     An adapter that enters REQUEST         ``make model`` only. The
+     its earlier request is in flight takes          ignores its link for one               looped testbench flushes
+     that answer for the answer to its new           ``RESTART_INTERVAL`` (section 4.4).    its channel at a core
+     request, and the far end is never               A restart number in the grant would    reset, so it has no case
+     cleared.                                        not rest on the round trip, and is     for this.
+                                                     not built.
+M3   A single one-beat segment that enters  high     The rebuilder reads a word only once   ``make model``, sizes
+     the write FIFO just after a write slot          the macros hold it.                    run (one-byte payload)
+     is read one cycle before it is
+     written.
+==== ====================================== ======== ====================================== ========================
