@@ -35,6 +35,10 @@ SYNTH_CMD = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST='
 # $(PNR_CMD) script.tcl
 PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(NUM_CORES)
 
+# Options of the layout tool's own, which the flow's scripts take from here
+export LAYOUT_HOOKS := $(abspath $(TOOLS_DIR)/hooks)
+LAYOUT_HOOK_FILES   := $(wildcard $(TOOLS_DIR)/hooks/*.tcl)
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
