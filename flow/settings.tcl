@@ -124,4 +124,53 @@ set scan_strip    8.0
 
 set place_density 0.55
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The eleven gates of rtl/u3ta.sv that sit on core_clk itself, found by
+# master and instance name, in a block of this many columns at the centre
+set root_gate_master  ICGx1_ASAP7_75t_R
+set root_gate_names   {u_gate_*.u_icg adapter_gates*.u_icg}
+set root_gate_count   11
+set root_gate_columns 4
+
+# LVT buffers cut the core tree's insertion at SS from about 390 ps to 315,
+# and its spread between registers with derates from 95 ps to 87.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                       BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                       BUFx24_ASAP7_75t_L}
+set clock_layer       M5
+# Bound on the tree's skew with its reserve for routing, below the 80 ps of
+# the specification
+set clock_max_skew    60
+
+# Hold slack kept at FF after each repair, in ps
+set hold_margin       10
+
+# Share of the Liberty slew and load limits kept in hand, in percent, for
+# the gap between the flow's extraction and sign-off's
+set slew_margin       10
+set cap_margin        10
+
+# One buffer between each input port and its logic
+set port_buffer       BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals keep to signal_layers, so M8 and M9 stay for the supply mesh.
+set clock_layers      M4-M7
+set route_adjustment  0.25
+# M5 keep-out along each macro pin edge, outside and inside it, in um
+set pin_keepout_layer M5
+set pin_keepout       {0.3 0.1}
+
+# Plain fillers only, because the decap cells carry M1 obstructions that
+# would meet the router's pin wiring. Each threshold needs its own.
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 set_thread_count $threads

@@ -11,8 +11,8 @@ Each run below started from a clean build of the commit named. Setup slack
 is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros
 and 28 ps of uncertainty; hold is at the fast corner with 8 ps. Before the
 clock tree both are read with ideal clocks. Area is the standard-cell area as
-placed, macros excluded. Overflow and DRC counts come from routing, which no
-run has reached yet.
+placed, macros excluded. Overflow and DRC counts come from routing, and the
+figures of a routed run from the flow's own extraction.
 
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell area (um2)
@@ -21,14 +21,21 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 02  (a)     global place -104.6   n/a       n/a      n/a      n/a   77,676  n/a
 03  (a)     detail place +12.6    0         -5.7     n/a      n/a   77,676  13,913
 04  62f1d05 detail place +54.7    0         -5.9     n/a      n/a   79,038  13,376
+05  (b)     route        +24.3    0         +9.6     0        0     88,173  14,365
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
 for every enable. Run 02 is the global placement of run 03 before its setup
 repair.
 
+(b) Commit 9d6e2c9 built from synthesis, with the clock tree and routing
+stages of the work tree. The record also covers the first route of commit
+bca230f, which led to those stages.
+
 The records below give the cause and the fix of each run that decided
 something.
 
 * ``01_first_synthesis.rst``: reorder tracker size and clock gate sets.
 * ``03_first_placement.rst``: setup repair before detailed placement.
+* ``05_first_route.rst``: M5 keep-out at the macro pin edges, the scan_en
+  tree and hold repair after global routing.
