@@ -237,6 +237,18 @@ own-cases:
 	for case in $(OWN_CASES); do $(OWN_ENV) FLOW_RESULTS=$(FLOW) tests/cases/$$case/run.sh || exit 1; done
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage to GDS, the whole sign-off command, then the project's own
+# checks; both run even when the first fails, and either failure fails.
+signoff: $(FLOW)/6_final.gds
+	@failed=0; \
+	signoff run $(CONFIG) -j 4 --out build/signoff/u3ta || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 
