@@ -28,8 +28,8 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 for every enable. Run 02 is the global placement of run 03 before its setup
 repair.
 
-(b) Commit 9d6e2c9 built from synthesis, with the clock tree and routing
-stages of the work tree. The record also covers the first route of commit
+(b) The RTL of commit 9d6e2c9 built from synthesis with the clock tree and
+routing stages committed in 7a08dda. The record also covers the first route of commit
 bca230f, which led to those stages.
 
 The records below give the cause and the fix of each run that decided
