@@ -74,14 +74,16 @@ set rail_width    0.018
 
 # Each M8 strap lies in the gap between two M6 pairs, so that the stacked
 # vias from M5 meet no M6 strap of the other net. M8 pitch and offset follow
-# the M6 pitch for that reason. M5 runs at 2.16 um and M8 at 10.8 um,
-# because at 5.4 and 21.6 um the drop in the dense logic beside the macros
-# reached 5.7%.
+# the M6 pitch for that reason. M5 runs at 2.16 um, because at 5.4 um the
+# drop in the dense logic beside the macros reached 5.7%. M8 straps stay
+# under 0.64 um, since the M6 and M7 pads of a stacked via from M5 take the
+# strap's width and the deck allows no wider M6; at 5.4 um pitch they carry
+# about as much metal as 1.6 um straps did at 10.8.
 #                 layer  width  spacing  pitch  offset
 set core_straps   {{M5   0.120  0.072    2.16   0.300}
                    {M6   0.288  0.096    5.40   0.513}}
 set macro_straps  {{M5   0.120  0.072    2.16   0.300}}
-set mesh_straps   {{M8   1.600  3.800    10.8   2.749}
+set mesh_straps   {{M8   0.600  1.000    5.40   2.749}
                    {M9   1.600  2.400    24.0   4.000}}
 set pin_layer     M9
 

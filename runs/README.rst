@@ -22,6 +22,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 03  (a)     detail place +12.6    0         -5.7     n/a      n/a   77,676  13,913
 04  62f1d05 detail place +54.7    0         -5.9     n/a      n/a   79,038  13,376
 05  (b)     route        +24.3    0         +9.6     0        0     88,173  14,365
+06  (c)     route        +26.1    0         +9.6     0        0     n/a     n/a
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -32,6 +33,10 @@ repair.
 routing stages committed in 7a08dda. The record also covers the first route of commit
 bca230f, which led to those stages.
 
+(c) Run 05 with the narrower M8 straps of the commit that adds record 06, built from
+synthesis in a clean checkout. DRC counts the deck's markers in the rules that
+stock blocks do not break.
+
 The records below give the cause and the fix of each run that decided
 something.
 
@@ -39,3 +44,4 @@ something.
 * ``03_first_placement.rst``: setup repair before detailed placement.
 * ``05_first_route.rst``: M5 keep-out at the macro pin edges, the scan_en
   tree and hold repair after global routing.
+* ``06_grid_drc.rst``: M8 strap width against the M6 pad rule.
