@@ -8,12 +8,11 @@
     "rtl/u3ta_counters.sv",
     "rtl/u3ta_credit_mgr.sv",
     "rtl/u3ta_csr_bridge.sv",
-    "rtl/u3ta_eg_crc16.sv",
+    "rtl/u3ta_crc16.sv",
     "rtl/u3ta_eg_crc32.sv",
     "rtl/u3ta_eg_crc32_unzero.sv",
     "rtl/u3ta_egress.sv",
     "rtl/u3ta_ig_block_pool.sv",
-    "rtl/u3ta_ig_crc16.sv",
     "rtl/u3ta_ig_crc32.sv",
     "rtl/u3ta_ig_stream.sv",
     "rtl/u3ta_ingress.sv",

@@ -123,9 +123,9 @@ module u3ta_ingress
   logic [4:0]  port_blocks;
   hub_beat_t   port_beat;
 
-  u3ta_ig_crc16 u_crc16 (
-    .data (port_data[95:0]),
-    .crc  (port_crc)
+  u3ta_crc16 u_crc16 (
+    .header (port_data[95:0]),
+    .crc    (port_crc)
   );
 
   assign port_length  = port_data[63:48];

@@ -521,7 +521,7 @@ module u3ta_rebuilder
     .undone (crc_partial)
   );
 
-  u3ta_eg_crc16 u_crc16 (
+  u3ta_crc16 u_crc16 (
     .header (align_data[95:0]),
     .crc    (header_crc)
   );

@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------------
-// u3ta_eg_crc16.sv
+// u3ta_crc16.sv
 // USB3 header CRC-16 over twelve bytes
 // ----------------------------------------------------------------------------
 
-module u3ta_eg_crc16 (
+module u3ta_crc16 (
   input  logic [95:0] header,
   output logic [15:0] crc
 );
