@@ -44,4 +44,5 @@ something.
 * ``03_first_placement.rst``: setup repair before detailed placement.
 * ``05_first_route.rst``: M5 keep-out at the macro pin edges, the scan_en
   tree and hold repair after global routing.
+* ``05_signoff.rst``: the first whole sign-off run, shortened.
 * ``06_grid_drc.rst``: M8 strap width against the M6 pad rule.
