@@ -81,8 +81,8 @@ since only its verdict signs the design off. The landing checks are
 
 which runs the sign-off command's lock, design, bench and mutant checks, the
 flow through detailed placement, the placed-design check, the equivalence
-check of the placed netlist and the early sign-off, in about 12 minutes on 4
-cores. `make gds` builds the routed layout and GDS, `make signoff` adds the
+check of the placed netlist and the early sign-off, in about 9 minutes (a
+clean clone at commit 472a54e). `make gds` builds the routed layout and GDS, `make signoff` adds the
 whole sign-off command and the project's own checks (scan shift, four-state
 reset, SLVT share, clock skew, idle power), and `make model` runs the protocol
 models (it needs the Debian package rumur).
