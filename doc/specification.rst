@@ -17,8 +17,9 @@ formats, protocol and registers are given in Snowberry-U3TA interface and are
 not repeated here.
 
 The block is closed flat, as one level with top module ``u3ta``, in ASAP7 at a
-core clock period of 943 ps (1.0604 GHz). It holds about 50,000 instances as
-placed, eight of them SRAM macros. Module names carry the prefix ``u3ta_``.
+core clock period of 943 ps (1.0604 GHz). About 50,000 instances as placed
+were planned, and the frozen RTL gives about 88,000, eight of them SRAM
+macros (section 10.2). Module names carry the prefix ``u3ta_``.
 
 1 Design
 ========
@@ -114,7 +115,10 @@ and read on odd ones, and the tables count the worse of the two phases.
 
 A header packet passes through the header queue alone. The first beat of a
 payload takes two cycles more, because its first word must be written to the
-data queue and read back. The stages are given in the next table.
+data queue first. The word of the latest write slot is still held in the write
+data register, and while the read buffer is empty it is taken from there
+instead of from the macros, which saves the two cycles of a macro read. The
+stages are given in the next table.
 
 ===== ===================================== =========================================
 Cycle Header packet                         First beat of a payload
@@ -126,14 +130,16 @@ Cycle Header packet                         First beat of a payload
 4     header queue write, scheduler         write staging, first beat
 5     header queue read                     write staging, second beat
 6     tunnel header and HEC insertion       data queue write (even cycle)
-7     ``tun_out`` valid                     data queue read (odd cycle)
+7     ``tun_out`` valid                     word taken from the write data register
 8                                           4-byte shift, tunnel header insertion
 9                                           ``tun_out`` valid
 ===== ===================================== =========================================
 
-The ingress count is therefore 9 cycles against the bound of 10. The scheduler
-selects the segment in cycle 6, knowing that its first word is written at the
-end of that cycle.
+The table shows a payload whose first word meets a write slot at once. A word
+that waits one cycle for the write slot makes the count 10 cycles, which is the
+bound, and the latency run of the testbench measures 10. The scheduler selects
+the segment in cycle 6, knowing that its first word is written at the end of
+that cycle.
 
 2.2 Egress
 ----------
@@ -598,10 +604,28 @@ reaches ``scan_out``. The macros are not on the chains.
 
 The outline is a rectangle of aspect 1.6:1, long east-west, at a starting
 utilization of 53% (standard cells and macros over the core area). With the
-planned areas of section 10.2 the core is about 207 um by 130 um. From the
-synthesized area of run 04 (11,383 um2 of standard cells and 6,741.5 um2 of
-macros) the floorplan stage computes a core of 233.7 um by 146.1 um at 53.1%.
-The outline is fixed at RTL freeze from the area of that synthesis. Signals route on M1 to M7, and M8 and M9 carry power.
+planned areas of section 10.2 the core is about 207 um by 130 um. Signals
+route on M1 to M7, and M8 and M9 carry power.
+
+The RTL is frozen at commit 472a54e, and the outline is fixed from the area
+that its synthesis gives, measured by the floorplan stage from the cells'
+outlines, as the next table shows. The floorplan stage keeps this outline for
+every later netlist and reports the utilization that results.
+
+===================== ==============================================
+Item                  Value
+===================== ==============================================
+Standard cells        11,501.7 um2
+Macros                6,741.5 um2
+Core                  234.576 x 146.610 um (4,344 sites by 543 rows)
+Core area             34,391.2 um2
+Utilization           53.0%
+Aspect                1.600
+Die                   238.896 x 150.930 um (2.16 um margin)
+===================== ==============================================
+
+After the freeze every RTL change needs a reason from a sign-off report, a
+review finding or a failing test, which its commit names.
 
 9.2 Macros
 ----------
@@ -730,8 +754,14 @@ Total                                            14,241.5
 Core at 53%                     207.4 x 129.6    26,870
 ======================== ====== ================ ===========
 
-The synthesized standard-cell area of run 04 is 11,383 um2, half as much again
-as planned, so the core grows to 233.7 um by 146.1 um (34,137 um2) at 53.1%.
+The synthesized standard-cell area of the frozen RTL is 11,501.7 um2, half as
+much again as planned, so the core grows to 234.6 um by 146.6 um (34,391 um2)
+at 53.0% (section 9.1). The reorder tracker is at 32 entries, the lowest
+accepted size, and the placed block holds about 88,000 instances against the
+50,000 planned. Synthesis gives 73,883 cells, 19,868 of them registers, and
+the transmit and receive queues hold 9,235 of these registers (next-block
+tables, free lists and per-stream state). The layout stages add about 14,000
+cells for buffering, the clock trees and hold repair.
 
 10.3 Port budgets
 -----------------

@@ -41,8 +41,12 @@ set site_width  [expr {double([$row_site getWidth]) / $dbu}]
 set row_height  [expr {double([$row_site getHeight]) / $dbu}]
 
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows        [expr {int(round(sqrt($core_target / $aspect) / $row_height))}]
-set sites       [expr {int(round($rows * $row_height * $aspect / $site_width))}]
+set free_rows   [expr {int(round(sqrt($core_target / $aspect) / $row_height))}]
+set free_sites  [expr {int(round($free_rows * $row_height * $aspect / $site_width))}]
+
+# The frozen outline stands in place of the one computed from this netlist.
+set rows        $core_rows
+set sites       $core_sites
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -68,6 +72,8 @@ puts $listing [format "%-22s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $listing [format "%-22s %10.3f" "aspect" [expr {$core_width / $core_height}]]
 puts $listing [format "%-22s %10.1f %%" "utilization" \
                  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $listing [format "%-22s %10.3f x %.3f um" "core from this netlist" \
+                 [expr {$free_sites * $site_width}] [expr {$free_rows * $row_height}]]
 close $listing
 
 write_db  $results/2_1_floorplan.odb

@@ -34,6 +34,12 @@ set utilization   0.53
 # Core width over core height
 set aspect        1.6
 set core_margin   2.16
+
+# Outline frozen with the RTL, from the synthesized area of commit 472a54e
+# (11,501.7 um2 of cells and 6,741.5 um2 of macros) at the two values above.
+# A later netlist keeps it, and the floorplan report gives its utilization.
+set core_rows     543
+set core_sites    4344
 set site          asap7sc7p5t
 set signal_layers M2-M7
 
