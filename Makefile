@@ -188,9 +188,9 @@ early: $(FLOW)/3_3_detail_place.odb
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The testbench and its mutants, as every landing runs them
+# The testbench, its mutants and its coverage, as every landing runs them
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci
 
 # ----------------------------------------------------------------------------
 # Own checks

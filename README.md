@@ -79,7 +79,8 @@ since only its verdict signs the design off. The landing checks are
 
     make ci
 
-which runs the sign-off command's lock, design, bench and mutant checks, the
+which runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the
 flow through detailed placement, the placed-design check, the equivalence
 check of the placed netlist and the early sign-off, in about 9 minutes (a
 clean clone at commit 472a54e). `make gds` builds the routed layout and GDS, `make signoff` adds the
