@@ -27,7 +27,7 @@ FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
              flow/pins.tcl flow/scan_swap.tcl
 
 .PHONY: FORCE help lint model synth floorplan place stitch detail_place \
-        cts shift_hold route gds check-placed picture early equiv bench ci signoff clean
+        cts shift_hold route gds views check-placed picture early equiv bench ci signoff clean
 
 help:
 	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
@@ -35,6 +35,7 @@ help:
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, fill and the merged GDS"
+	@echo "make views         hand-off views: GDS, netlist, SPEF, LEF, Liberty, SDC"
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
 
 # ----------------------------------------------------------------------------
@@ -161,6 +162,31 @@ gds: $(FLOW)/6_final.gds
 $(FLOW)/6_final.gds: $(STAMPS)/gds.hash | $(INPUTS_gds)
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ \
 	  > $(FLOW)/logs/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One layout session for each corner's timing model and one for each mode's
+# constraints. GDS, netlist and parasitics are the final stage's own.
+VIEWS        := build/views
+INPUTS_views := flow/views.tcl flow/view_sdc.tcl $(FLOW)/6_final.odb $(FLOW)/6_final.gds \
+                $(TECH) $(SDC_FUNC) $(SDC_SHIFT)
+$(STAMPS)/views.hash: $(FLOW)/6_final.gds
+
+views: $(VIEWS)/u3ta.lef
+$(VIEWS)/u3ta.lef: $(STAMPS)/views.hash | $(INPUTS_views)
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  CORNERS=$$corner $(PNR_CMD) flow/views.tcl > $(FLOW)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(PNR_CMD) flow/view_sdc.tcl > $(FLOW)/logs/view_sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW)/6_final.gds $(VIEWS)/u3ta.gds
+	cp $(FLOW)/6_final.v $(VIEWS)/u3ta.v
+	cp $(FLOW)/6_final.spef $(VIEWS)/u3ta.spef
+	rm -f $(VIEWS)/u3ta_views_*.sdc
 
 check-placed: $(FLOW)/3_3_detail_place.odb
 	$(PNR_CMD) scripts/check_placed.tcl

@@ -13,29 +13,40 @@ aspect 1.6:1, long east-west, with eight SRAM macros inside. Ports and
 behaviour are given in Snowberry-U3TA interface, and the implementation in
 Snowberry-U3TA specification.
 
-The outline, pin positions, clock insertion delay, scan chain lengths and
-power figures come from the final layout and are entered here when it is
-signed off.
+The outline is frozen at 238.896 um by 150.930 um (core 234.576 um by
+146.610 um inside a 2.16 um margin). The block is not yet signed off, and the
+figures below that come from the layout are those of the routed layout of
+commit 5f7c82d.
 
 1 Hand-off views
 ================
 
-The views delivered to the top are given in the next table.
+``make views`` builds the views delivered to the top in ``build/views``, as
+the next table gives.
 
-========= ================================================== =====================
-View      Content                                            Corners and modes
-========= ================================================== =====================
-GDS       layout of the block with the macros merged         none
-Netlist   final Verilog netlist, top module ``u3ta``, with   none
-          scan chains stitched
-SPEF      parasitics extracted from the final layout         slow, fast
-LEF       abstract with outline, pins, blockages and the     none
-          M9 supply pins
-Liberty   timing model of the block                          slow, fast
-SDC       block constraints                                  ``func``, ``shift``
-========= ================================================== =====================
+================== ============================================ =====================
+File               Content                                      Corners and modes
+================== ============================================ =====================
+``u3ta.gds``       layout of the block with the macros merged   none
+``u3ta.v``         final Verilog netlist, top module ``u3ta``,  none
+                   with scan chains stitched
+``u3ta.spef``      parasitics extracted from the final layout   one extraction, valid
+                                                                at both corners
+``u3ta.lef``       abstract with outline, pins, blockages over  none
+                   every used layer and the M9 supply pins
+``u3ta_slow.lib``  timing model of the block                    SS, 0.63 V, 100 C
+``u3ta_fast.lib``  timing model of the block                    FF, 0.77 V, 0 C
+``u3ta_func.sdc``  block constraints with resolved port delays  ``func``
+``u3ta_shift.sdc`` block constraints with resolved port delays  ``shift``
+================== ============================================ =====================
 
-The LEF is the reference for pin positions and layers.
+The LEF is the reference for pin positions and layers. Each timing model is
+written in a layout session that holds its corner alone, because with both
+corners loaded the fast model took the slow corner's clock-to-output. The
+models leave out the input drive of the block constraints, so the top's own
+drivers count at the block's inputs. The kit's extraction rules hold one
+process corner, so one SPEF serves both. The macro list, with positions and
+orientations, is Snowberry-U3TA macro list.
 
 2 Macros
 ========
@@ -100,9 +111,9 @@ Ports                         External part Source or load
 ``ring_in_*``, ``ring_out_*`` 5 ns          previous and next station
 ============================= ============= =============================
 
-Inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver. Outputs are
-characterized with 4 fF at the hub, ring and scan pins and 8 fF at the
-transport pins.
+The block was closed with a ``BUFx4_ASAP7_75t_R`` driver at its inputs, 4 fF
+at the hub, ring and scan pins and 8 fF at the transport pins. The timing
+models carry no input driver.
 
 5 Register ring
 ===============
@@ -116,7 +127,9 @@ ring's round trip grows by two cycles.
 ======
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
-to 6 are in the ``core_clk`` domain and chain 7 in the ``ring_clk`` domain.
+to 6 are in the ``core_clk`` domain and chain 7 in the ``ring_clk`` domain,
+with 1,793 to 2,581 flops each and 19,856 in all in the layout of commit
+5f7c82d.
 The tester shifts with ``scan_en`` high and both clocks at 100 MHz, and holds
 both reset pins high, because the reset synchronizers are not on the chains.
 In functional mode ``scan_en`` must be low, and ``scan_out`` is then
