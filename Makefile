@@ -192,9 +192,9 @@ check-placed: $(FLOW)/3_3_detail_place.odb
 	$(PNR_CMD) scripts/check_placed.tcl
 	for case in tests/cases/{macro_rotated,pin_wrong_edge}/run.sh; do PNR_CMD='$(PNR_CMD)' $$case || exit 1; done
 
-# Picture of the last placed layout, committed for the README
-picture: $(FLOW)/3_3_detail_place.odb
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/3_3_detail_place.def doc/images/layout.png
+# Picture of the routed layout, committed for the README
+picture: $(FLOW)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/6_final.def doc/images/layout.png routed
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off

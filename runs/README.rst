@@ -23,6 +23,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 04  62f1d05 detail place +54.7    0         -5.9     n/a      n/a   79,038  13,376
 05  (b)     route        +24.3    0         +9.6     0        0     88,173  14,365
 06  (c)     route        +26.1    0         +9.6     0        0     n/a     n/a
+07  5f7c82d route        +26.1    0         +9.6     0        0     88,131  14,360
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -37,6 +38,13 @@ bca230f, which led to those stages.
 synthesis in a clean checkout. DRC counts the deck's markers in the rules that
 stock blocks do not break.
 
+Run 07 is the layout of the frozen RTL (commit 472a54e). The sign-off command
+gave +19.5 ps of setup and +9.1 ps of hold on it, and no DRC marker outside
+the classes that stock blocks show.
+``runs/signoff.csv`` is written by that command (``signoff run
+signoff/u3ta.toml --record``) and holds the figures of run 07, against which
+every later whole run is compared.
+
 The records below give the cause and the fix of each run that decided
 something.
 
@@ -46,3 +54,4 @@ something.
   tree and hold repair after global routing.
 * ``05_signoff.rst``: the first whole sign-off run, shortened.
 * ``06_grid_drc.rst``: M8 strap width against the M6 pad rule.
+* ``07_signoff.rst``: the whole sign-off of the frozen RTL, with recording.

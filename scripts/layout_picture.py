@@ -27,18 +27,31 @@ view.set_config("grid-visible", "false")
 view.load_layout(definition, options, True)
 view.max_hier()
 
-# Cell rows on M1, macros on M4 and the outlines; wiring would hide them
+# Cell rows on M1, macros on M4 and the outlines. A routed layout also shows
+# its wiring on M6 and M7 and the M9 straps, each dithered, so that the rows
+# and macros stay visible below them.
+routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
 view.clear_layers()
 shown = {"M1": "#9bbbe0", "M4": "#e08a3c", "OUTLINE": "#404040"}
+if routed:
+    shown.update({"M6": "#4f9f4f", "M7": "#a050a0", "M9": "#404040"})
+dithered = {"OUTLINE": 1, "M6": 3, "M7": 3, "M9": 9}
+
+# Each layer is drawn over the ones before it.
+drawing_order = ["M1", "M4", "OUTLINE", "M6", "M7", "M9"]
 layout = view.cellview(0).layout()
+layers = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.name in shown:
+        layers.setdefault(info.name, []).append(info)
+for name in drawing_order:
+    for info in layers.get(name, []):
         node = lay.LayerPropertiesNode()
         node.source = f"{info.layer}/{info.datatype}@1"
-        node.fill_color = int(shown[info.name][1:], 16)
-        node.frame_color = int(shown[info.name][1:], 16)
-        node.dither_pattern = 0 if info.name != "OUTLINE" else 1
+        node.fill_color = int(shown[name][1:], 16)
+        node.frame_color = int(shown[name][1:], 16)
+        node.dither_pattern = dithered.get(name, 0)
         view.insert_layer(view.end_layers(), node)
 view.zoom_fit()
 view.save_image(picture, 900, 580)

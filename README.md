@@ -11,65 +11,74 @@ register ring on its own 100 MHz clock carries configuration and counters. The
 block is implemented in the ASAP7 kit at 943 ps (1.06 GHz) with eight SRAM
 macros.
 
-![Placed layout of u3ta](doc/images/layout.png)
+![Routed layout of u3ta](doc/images/layout.png)
 
-The picture shows the placed block (run 04): the transmit queue's macros against
-the north edge, the receive queue's against the south edge, standard-cell rows
-around them.
+The picture shows the routed block of run 07: the transmit queue's macros
+against the north edge, right of centre, the receive queue's against the south
+edge, left of centre, the M6 (green) and M7 (violet) wiring over the cell rows
+and the M9 supply straps.
 
 ## Targets
 
 The table gives each target of the specification with its figure and the run
-that gave it. "Sign-off" is the first whole run of the sign-off command on the
-routed layout of run 05 (RTL of commit 9d6e2c9, layout stages of 7a08dda);
-"bench" is the testbench under that command at commit 315185d and later. Runs
-are listed in `runs/README.rst`. The block is not signed off (see State).
+that gave it. "Run 07" is the whole sign-off command (`signoff run
+signoff/u3ta.toml --record`) on the routed layout of commit 5f7c82d, which
+holds the frozen RTL of commit 472a54e; its figures are those of
+`runs/signoff.csv`. "Own check" is the project's script from `make
+own-checks` on the same layout. Runs are listed in `runs/README.rst`. The
+block is not signed off (see State).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +19.6 ps | sign-off, run 05 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | sign-off, run 05 |
-| Hub, transport and ring port budgets | 380 ps, 500 ps, 5 ns | met (sdc and slack pass) | sign-off, run 05 |
-| Core clock skew | <= 80 ps | 46.5 ps | sign-off, run 05 |
-| SLVT share of cells | <= 35% | 6.3% | own check, run 05 |
-| Idle power against full load | <= 15% | 14.4% (estimate, typical macro view) | own check on the routed netlist of commit bca230f |
-| Static IR drop per rail | <= 3% | 0.99% (6.9 mV, estimate with the macro powers of the limits) | sign-off ir check, run 06 |
-| Ingress and egress throughput | >= 75.5 bits per cycle | 116.8 and 113.3 | bench |
-| Ingress latency | <= 10 cycles | 10 | bench |
-| Egress latency | <= 12 cycles | 11 | bench |
-| Credits per adapter | 24, 8, 32 | 24, 8, 32 | bench |
-| Queue capacity per direction | 128 entries, 8192 bytes | 128 and 8192 both ways | bench |
-| RTL coverage | 90% lines and branches | 98.8% and 98.3% | sign-off, run 05 |
-| Mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30), 80% | bench at commit 7f6df0d |
-| Instances | about 50,000 | 73,875 synthesized, 88,165 placed | sign-off, run 05 |
-| Starting utilization | 53% | 53.0% | run 05 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +19.5 ps | sign-off, run 07 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.1 ps | sign-off, run 07 |
+| Hub, transport and ring port budgets | 380 ps, 500 ps, 5 ns | met (sdc and slack pass) | sign-off, run 07 |
+| Skew at port registers | 47.2 ps (sign-off's window) | 18.3 ps (SS) | sign-off, run 07 |
+| Core clock skew, all sinks and corners | <= 80 ps | 47.9 ps | own check, run 07 |
+| SLVT share of cells | <= 35% | 6.3% (5,584 of 88,131) | own check, run 07 |
+| Idle power against full load | <= 15% | 14.0% (estimate, typical macro view) | own check, run 07 |
+| Static IR drop per rail | <= 3% | 0.80% VDD, 0.99% VSS (estimate with the macro powers of the limits) | sign-off, run 07 |
+| Workload power at TT | none | 61.6 mW (estimate) | sign-off, run 07 |
+| Ingress and egress throughput | >= 75.5 bits per cycle | 116.8 and 113.3 | sign-off bench, run 07 |
+| Ingress latency | <= 10 cycles | 10 | sign-off bench, run 07 |
+| Egress latency | <= 12 cycles | 11 | sign-off bench, run 07 |
+| Credits per adapter | 24, 8, 32 | 24, 8, 32 | sign-off bench, run 07 |
+| Queue capacity per direction | 128 entries, 8192 bytes | 128 and 8192 both ways | sign-off bench, run 07 |
+| RTL coverage | 90% lines and branches | 98.8% and 98.3% | sign-off, run 07 |
+| Mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30), 80% (16 of 20) | sign-off, run 07 |
+| Cells | at most 100,000 (about 50,000 planned) | 73,875 synthesized, 88,131 placed | sign-off and layout, run 07 |
+| Starting utilization | 53% | 53.0% | floorplan stage, run 07 |
+| DRC and LVS | no class of marker beyond a stock block's | 73,742 markers, all in the 13 classes that stock blocks show; LVS passes | sign-off, run 07 |
 
 ## State
 
 Closed: the interface, the specification and the review table; the protocol
 models (`make model` passes with the three rule changes they found); the RTL of
-every unit at full size; the testbench, whose twelve runs pass; the
-constraints of both modes; the layout from synthesis through placement, scan
-stitching, clock trees, routing and the GDS merge. In the first whole sign-off
-run on the routed layout (run 05) every check passed but gatesim, drc, mutants
-and record. The DRC markers, all in the power grid's via stacks, were removed
-by narrower M8 straps (run 06, checked by the drc, ir and power checks alone);
-the whole sign-off has not run on that layout yet.
+every unit at full size, now frozen; the testbench, whose twelve runs pass on
+the RTL and on both netlists; the constraints of both modes; the layout from
+synthesis through placement, scan stitching, clock trees, routing, the GDS
+merge and the hand-off views (`make views`). In the whole sign-off run of the
+frozen RTL (run 07) every check passed but mutants.
 
-Open, each a row of `signoff/pending`:
+RTL freeze is declared at commit 472a54e. Its synthesized area, 11,501.7 um2
+of standard cells and 6,741.5 um2 of macros, gives at 53% and 1.6:1 a core of
+234.576 um by 146.610 um inside a die of 238.896 um by 150.930 um, which the
+floorplan now keeps. Every later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+Open, as a row of `signoff/pending`:
 
 - mutants: 23 of 30 caught against 26. Five survivors change no output by
-  reasoning and two only change RAM outputs that nothing reads, but the sign-off
-  command's own analysis does not finish on a design of this size.
-- gatesim: one gate-level run from a random start judged an output before
-  the reset; the testbench was corrected afterwards and gatesim has not run
-  since.
-- record: `runs/signoff.csv` has not been written yet, since no whole run
-  has been made with recording.
+  reasoning and two only change RAM outputs in cycles without a read (see
+  `runs/07_signoff.rst`), but the sign-off command's proofs and set-aside
+  analysis do not finish on a design of this size, so they stay survivors.
 
-RTL freeze has not been declared. The reorder tracker is at 32 entries, the
-lowest accepted size, and the block is still about 75% above the planned
-50,000 instances.
+Known weaknesses: the reorder tracker is at 32 entries, the lowest accepted
+size, and the block is still about 75% above the planned 50,000 instances;
+unit placement does not follow the plan's regions, because the placer takes
+regions as hard fences; with many small payloads and a stalled `hub_out` some
+DPHs are fetched twice (design review). Every figure that passes through a
+macro rests on its typical-only Liberty view and is an estimate.
 
 ## Use
 
@@ -83,10 +92,12 @@ which runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the
 flow through detailed placement, the placed-design check, the equivalence
 check of the placed netlist and the early sign-off, in about 9 minutes (a
-clean clone at commit 472a54e). `make gds` builds the routed layout and GDS, `make signoff` adds the
-whole sign-off command and the project's own checks (scan shift, four-state
-reset, SLVT share, clock skew, idle power), and `make model` runs the protocol
-models (it needs the Debian package rumur).
+clean clone at commit 472a54e). `make gds` builds the routed layout and GDS,
+`make views` the hand-off views in `build/views` (GDS, netlist, SPEF, LEF,
+Liberty at the slow and the fast corner, SDC of both modes), `make signoff`
+adds the whole sign-off command and the project's own checks (scan shift,
+four-state reset, SLVT share, clock skew, idle power), and `make model` runs
+the protocol models (it needs the Debian package rumur).
 
 The documents are in `doc/`: the specification, the interface, the design
-review and the integration notes.
+review, the integration notes and the macro list.
