@@ -95,8 +95,12 @@ bar of 26, and caught 16 of the 20 drawn in control logic, which passes.
 Each of the seven survivors over all modules was read against the RTL, and
 none of them was found to change an output. The command's proofs and its
 set-aside analysis stopped undecided on a design of this size, so they count
-as survivors. The reasoning is given in the next table. It is reasoning from
-the RTL, not a proof.
+as survivors. A run of the mutants check alone with ``patience = 5`` in a
+scratch copy of the configuration gave the same 23 of 30 and the note
+"survivors were not tried for differences that no output uses: the design is
+too large", so the set-aside analysis is skipped for the design's size, not
+cut short by time. The reasoning is given in the next table. It is reasoning
+from the RTL, not a proof.
 
 === ================================================== ===============================================
 No. Change                                             Why no output changes
