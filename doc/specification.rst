@@ -653,11 +653,38 @@ Receive header  west of the receive data pair             R0 (pins west, toward
 
 The macros are 84 um tall in a core of about 130 um, so the two data pairs
 overlap in height by about 38 um and must stand apart east to west. The
-ingress unit and segmenter fill the north-west, the credit manager and
-scheduler the north-east, the reorder tracker the south-east and the
-rebuilder the south-west. The ring station and the register bridge stand at
-the centre of the south edge, by the ring, clock and scan pins, and the clock
-root at the centre of the core.
+plan puts the ingress unit and segmenter in the north-west, the credit manager
+and scheduler in the north-east, the reorder tracker in the south-east and the
+rebuilder in the south-west, with the ring station and the register bridge by
+the ring, clock and scan pins on the south edge. The clock root gates stand at
+the centre of the core.
+
+The placer takes a region as a hard fence, which would leave no room for the
+clock and repair buffers, so the units are placed without regions and follow
+their connections. The next table gives the mean position of each unit's
+registers in the layout of run 07, in um from the die origin. The receive
+queue's pair stands at about x = 54 to 108 and the transmit queue's at about
+x = 131 to 185.
+
+==================== ================ ==================
+Unit                 Plan             Placed (x, y)
+==================== ================ ==================
+``u_tx_queue``       north, east      (145, 81)
+``u_rx_queue``       south, west      (67, 77)
+``u_ingress``        north-west       (100, 131)
+``u_segmenter``      north-west       (156, 110)
+``u_credit_mgr``     north-east       (180, 53)
+``u_reorder``        south-east       (22, 93)
+``u_egress``         not given        (115, 44)
+``u_rebuilder``      south-west       (22, 40)
+``u_csr_bridge``     south, centre    (221, 33)
+``u_counters``       not given        (222, 100)
+``u_ring_station``   south, centre    (208, 23)
+==================== ================ ==================
+
+The reorder tracker sits west of the receive queue next to the rebuilder,
+and the register bridge, counters and ring station at the east end of the
+south pins. Setup and hold are met in this arrangement.
 
 9.3 Pins
 --------
