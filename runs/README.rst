@@ -24,6 +24,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 05  (b)     route        +24.3    0         +9.6     0        0     88,173  14,365
 06  (c)     route        +26.1    0         +9.6     0        0     n/a     n/a
 07  5f7c82d route        +26.1    0         +9.6     0        0     88,131  14,360
+08  78f7c34 route        +26.1    0         +9.6     0        0     88,131  14,360
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -44,6 +45,13 @@ the classes that stock blocks show.
 ``runs/signoff.csv`` is written by that command (``signoff run
 signoff/u3ta.toml --record``) and holds the figures of run 07, against which
 every later whole run is compared.
+
+Run 08 is ``make signoff views`` in a clean clone of commit 78f7c34, with an
+empty HOME, in 56 minutes. It rebuilt the layout from the RTL with the frozen
+outline to the same final DEF as run 07, byte for byte, and the sign-off
+command gave SIGNOFF OPEN: 28 checks passed, record among them, and only
+mutants stayed open (23 of 30). The project's own checks passed with the
+figures of run 07, and every hand-off view was written.
 
 The records below give the cause and the fix of each run that decided
 something.

@@ -58,7 +58,10 @@ every unit at full size, now frozen; the testbench, whose twelve runs pass on
 the RTL and on both netlists; the constraints of both modes; the layout from
 synthesis through placement, scan stitching, clock trees, routing, the GDS
 merge and the hand-off views (`make views`). In the whole sign-off run of the
-frozen RTL (run 07) every check passed but mutants.
+frozen RTL (run 07) every check passed but mutants. `make signoff views` in a
+clean clone of commit 78f7c34 (run 08, 56 minutes) rebuilt the same layout
+and gave SIGNOFF OPEN with mutants the only open check, and the project's own
+checks passed.
 
 RTL freeze is declared at commit 472a54e. Its synthesized area, 11,501.7 um2
 of standard cells and 6,741.5 um2 of macros, gives at 53% and 1.6:1 a core of
