@@ -99,7 +99,11 @@ as survivors. A run of the mutants check alone with ``patience = 5`` in a
 scratch copy of the configuration gave the same 23 of 30 and the note
 "survivors were not tried for differences that no output uses: the design is
 too large", so the set-aside analysis is skipped for the design's size, not
-cut short by time. The reasoning is given in the next table. It is reasoning
+cut short by time. As a stand-in proof, survivor 10 was written into a copy
+of the RTL, synthesized, and compared with the original RTL by the
+equivalence checker at the top ports. With free registers it ended without an
+answer (no relation between the registers found), and from reset it ran out
+of its 600 s budget, so no survivor is proved either way. The reasoning is given in the next table. It is reasoning
 from the RTL, not a proof.
 
 === ================================================== ===============================================
