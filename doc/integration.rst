@@ -98,7 +98,9 @@ Pin            Functional mode                   Shift mode
 
 The clock root is inside the block at the centre of the core, so the top's
 clock net ends at the ``core_clk`` pin and the insertion delay is part of the
-Liberty model. The resets may be asserted and released at any time and in any
+Liberty model. In run 07 the mean clock arrival at the port registers was
+296 ps at SS and 174 ps at FF for ``core_clk``, and 173 ps and 99 ps for
+``ring_clk``. The resets may be asserted and released at any time and in any
 order, because they are synchronized inside. Each may be asserted alone, with
 the behaviour of Snowberry-U3TA interface, section 6.
 
