@@ -113,3 +113,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------
+
+# Core of 4,344 sites by 543 rows and die with a 2.16 um margin, fixed at RTL
+# freeze from the synthesized area at 53% utilization and 1.6:1
+
+[[goal]]
+figure = "core_width_um"
+min    = 234.575
+max    = 234.577
+
+[[goal]]
+figure = "core_height_um"
+min    = 146.609
+max    = 146.611
+
+[[goal]]
+figure = "die_width_um"
+min    = 238.895
+max    = 238.897
+
+[[goal]]
+figure = "die_height_um"
+min    = 150.929
+max    = 150.931
