@@ -610,7 +610,8 @@ route on M1 to M7, and M8 and M9 carry power.
 The RTL is frozen at commit 472a54e, and the outline is fixed from the area
 that its synthesis gives, measured by the floorplan stage from the cells'
 outlines, as the next table shows. The floorplan stage keeps this outline for
-every later netlist and reports the utilization that results.
+every later netlist and reports the utilization that results, and the
+sign-off configuration holds the core and die sizes as goals.
 
 ===================== ==============================================
 Item                  Value

@@ -48,6 +48,7 @@ block is not signed off (see State).
 | Mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30), 80% (16 of 20) | sign-off, run 07 |
 | Cells | at most 100,000 (about 50,000 planned) | 73,875 synthesized, 88,131 placed | sign-off and layout, run 07 |
 | Starting utilization | 53% | 53.0% | floorplan stage, run 07 |
+| Outline, frozen at RTL freeze | 1.6:1, long east-west | core 234.576 x 146.610 um (1.600), die 238.896 x 150.930 um | sign-off goals, placement and goals checks on the layout of run 07 |
 | DRC and LVS | no class of marker beyond a stock block's | 73,742 markers, all in the 13 classes that stock blocks show; LVS passes | sign-off, run 07 |
 
 ## State
