@@ -100,7 +100,11 @@ The clock root is inside the block at the centre of the core, so the top's
 clock net ends at the ``core_clk`` pin and the insertion delay is part of the
 Liberty model. In run 07 the mean clock arrival at the port registers was
 296 ps at SS and 174 ps at FF for ``core_clk``, and 173 ps and 99 ps for
-``ring_clk``. The resets may be asserted and released at any time and in any
+``ring_clk``. Because the internal tree is that deep, the models ask for
+hold at the inputs relative to the ``core_clk`` pin, up to 188 ps at SS and
+126 ps at FF (``hub_in_data[122]``), with setup times near zero. The top's
+clock tree must treat the pin as a sink with the models' clock tree path, so
+that the launching registers of the top are clocked that much earlier. The resets may be asserted and released at any time and in any
 order, because they are synchronized inside. Each may be asserted alone, with
 the behaviour of Snowberry-U3TA interface, section 6.
 
