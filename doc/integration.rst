@@ -104,7 +104,8 @@ Liberty model. In run 07 the mean clock arrival at the port registers was
 hold at the inputs relative to the ``core_clk`` pin, up to 188 ps at SS and
 126 ps at FF (``hub_in_data[122]``), with setup times near zero. The top's
 clock tree must treat the pin as a sink with the models' clock tree path, so
-that the launching registers of the top are clocked that much earlier. The resets may be asserted and released at any time and in any
+that the pin gets its edge that much ahead of the top's own registers and
+these are clocked together with the block's internal ones. The resets may be asserted and released at any time and in any
 order, because they are synchronized inside. Each may be asserted alone, with
 the behaviour of Snowberry-U3TA interface, section 6.
 
