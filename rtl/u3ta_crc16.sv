@@ -3,7 +3,9 @@
 // USB3 header CRC-16 over twelve bytes
 // ----------------------------------------------------------------------------
 
-module u3ta_crc16 (
+module u3ta_crc16
+  import u3ta_pkg::*;
+(
   input  logic [95:0] header,
   output logic [15:0] crc
 );
@@ -17,15 +19,12 @@ module u3ta_crc16 (
   // --------------------------------------------------------------------------
 
   function automatic logic [15:0] crc_bytes(input logic [15:0] seed, input logic [95:0] bytes);
-    logic [15:0] value;
-    value = seed;
+    logic [31:0] value;
+    value = {16'd0, seed};
     for (int byte_index = 0; byte_index < 12; byte_index++) begin
-      value = value ^ {8'd0, bytes[8*byte_index +: 8]};
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        value = value[0] ? ((value >> 1) ^ POLYNOMIAL) : (value >> 1);
-      end
+      value = crc_reflected_byte(value, bytes[8*byte_index +: 8], {16'd0, POLYNOMIAL});
     end
-    return value;
+    return value[15:0];
   endfunction
 
   function automatic logic [15:0][95:0] header_matrix();

@@ -3,15 +3,15 @@
 // Removes trailing zero bytes from a CRC-32 state
 // ----------------------------------------------------------------------------
 
-module u3ta_eg_crc32_unzero #(
+module u3ta_eg_crc32_unzero
+  import u3ta_pkg::*;
+#(
   parameter int STEP_BYTES = 1
 ) (
   input  logic [31:0] state,
   input  logic [1:0]  steps,
   output logic [31:0] undone
 );
-
-  localparam logic [31:0] POLYNOMIAL = 32'hEDB8_8320;
 
   // --------------------------------------------------------------------------
   // Inverse of the zero-byte update
@@ -23,7 +23,7 @@ module u3ta_eg_crc32_unzero #(
     logic [31:0] value;
     value = seed;
     for (int bit_index = 0; bit_index < 8 * bytes; bit_index++) begin
-      value = value[31] ? (((value ^ POLYNOMIAL) << 1) | 32'd1) : (value << 1);
+      value = value[31] ? (((value ^ CRC32_POLYNOMIAL) << 1) | 32'd1) : (value << 1);
     end
     return value;
   endfunction

@@ -24,41 +24,18 @@ module u3ta_ig_crc32
   output logic                busy
 );
 
-  localparam logic [31:0] POLY_REFLECTED = 32'hEDB8_8320;
-  localparam logic [31:0] RESIDUE        = 32'hDEBB_20E3;
+  localparam logic [31:0] RESIDUE = 32'hDEBB_20E3;
 
   // --------------------------------------------------------------------------
   // Linear forms
   // --------------------------------------------------------------------------
-
-  function automatic logic [31:0] byte_step(input logic [31:0] state, input logic [7:0] value);
-    logic [31:0] next;
-    next = state ^ {24'd0, value};
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      if (next[0]) begin
-        next = (next >> 1) ^ POLY_REFLECTED;
-      end else begin
-        next = next >> 1;
-      end
-    end
-    return next;
-  endfunction
-
-  function automatic logic [31:0] beat_step(input logic [31:0] state, input logic [127:0] data);
-    logic [31:0] next;
-    next = state;
-    for (int lane = 0; lane < 16; lane++) begin
-      next = byte_step(next, data[8*lane +: 8]);
-    end
-    return next;
-  endfunction
 
   function automatic logic [31:0][127:0] data_columns();
     logic [31:0][127:0] result;
     logic [31:0]        column;
     result = '0;
     for (int index = 0; index < 128; index++) begin
-      column = beat_step(32'd0, 128'd1 << index);
+      column = crc32_beat(32'd0, 128'd1 << index);
       for (int out_bit = 0; out_bit < 32; out_bit++) begin
         result[out_bit][index] = column[out_bit];
       end
@@ -71,7 +48,7 @@ module u3ta_ig_crc32
     logic [31:0]       column;
     result = '0;
     for (int index = 0; index < 32; index++) begin
-      column = beat_step(32'd1 << index, 128'd0);
+      column = crc32_beat(32'd1 << index, 128'd0);
       for (int out_bit = 0; out_bit < 32; out_bit++) begin
         result[out_bit][index] = column[out_bit];
       end
@@ -88,7 +65,7 @@ module u3ta_ig_crc32
     for (int shift = 0; shift < 16; shift++) begin
       state = 32'hFFFF_FFFF;
       for (int lane = shift; lane < 16; lane++) begin
-        state = byte_step(state, 8'd0);
+        state = crc_reflected_byte(state, 8'd0, CRC32_POLYNOMIAL);
       end
       result[shift] = state;
     end

@@ -71,6 +71,35 @@ package u3ta_pkg;
   localparam int CNT_RESTART_DISCARDS = 11;
 
   // ------------------------------------------------------------------------
+  // Reflected CRC, LSB first
+  // ------------------------------------------------------------------------
+
+  // One byte into a reflected CRC register. A CRC narrower than 32 bits
+  // passes its polynomial and state zero-extended and keeps the low bits.
+  function automatic logic [31:0] crc_reflected_byte(input logic [31:0] state,
+                                                     input logic [7:0]  data,
+                                                     input logic [31:0] polynomial);
+    logic [31:0] value;
+    value = state ^ {24'd0, data};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      value = value[0] ? ((value >> 1) ^ polynomial) : (value >> 1);
+    end
+    return value;
+  endfunction
+
+  // One 16-byte beat into the payload CRC-32, byte 0 first
+  localparam logic [31:0] CRC32_POLYNOMIAL = 32'hEDB8_8320;
+
+  function automatic logic [31:0] crc32_beat(input logic [31:0] state, input logic [127:0] data);
+    logic [31:0] value;
+    value = state;
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      value = crc_reflected_byte(value, data[8*byte_index +: 8], CRC32_POLYNOMIAL);
+    end
+    return value;
+  endfunction
+
+  // ------------------------------------------------------------------------
   // CRC-8, polynomial 0x07, initial value zero, MSB first
   // ------------------------------------------------------------------------
 
