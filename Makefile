@@ -186,7 +186,6 @@ $(VIEWS)/u3ta.lef: $(STAMPS)/views.hash | $(INPUTS_views)
 	cp $(FLOW)/6_final.gds $(VIEWS)/u3ta.gds
 	cp $(FLOW)/6_final.v $(VIEWS)/u3ta.v
 	cp $(FLOW)/6_final.spef $(VIEWS)/u3ta.spef
-	rm -f $(VIEWS)/u3ta_views_*.sdc
 
 check-placed: $(FLOW)/3_3_detail_place.odb
 	$(PNR_CMD) scripts/check_placed.tcl

@@ -40,6 +40,7 @@ set core_margin   2.16
 # A later netlist keeps it, and the floorplan report gives its utilization.
 set core_rows     543
 set core_sites    4344
+
 set site          asap7sc7p5t
 set signal_layers M2-M7
 

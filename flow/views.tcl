@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # The stage runs once for each corner, with that corner alone in CORNERS.
-# With both corners loaded the fast model took the slow clock-to-output,
-# which would hide hold misses at the top.
+# With both corners loaded the fast model can take the slow corner's
+# clock-to-output, which would hide hold misses at the top.
 
 source flow/tech.tcl
 source flow/settings.tcl
@@ -29,7 +29,7 @@ read_db $results/6_final.odb
 set channel [open $func_sdc]
 set lines   [split [read $channel] "\n"]
 close $channel
-set view_sdc $views/u3ta_views_$corner.sdc
+set view_sdc $results/views_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
 close $channel
