@@ -626,7 +626,9 @@ Die                   238.896 x 150.930 um (2.16 um margin)
 ===================== ==============================================
 
 After the freeze every RTL change needs a reason from a sign-off report, a
-review finding or a failing test, which its commit names.
+review finding or a failing test, which its commit names. Commit 8caeec1
+moved the reflected CRC byte step into the package after a code review, and
+synthesis gives the same netlist, byte for byte.
 
 9.2 Macros
 ----------

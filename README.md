@@ -68,7 +68,10 @@ RTL freeze is declared at commit 472a54e. Its synthesized area, 11,501.7 um2
 of standard cells and 6,741.5 um2 of macros, gives at 53% and 1.6:1 a core of
 234.576 um by 146.610 um inside a die of 238.896 um by 150.930 um, which the
 floorplan now keeps. Every later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. The one such change so far,
+commit 8caeec1, shares the CRC byte step between the CRC units after a code
+review; its synthesized netlist is byte-for-byte that of the frozen RTL, so
+the figures of runs 07 and 08 stand for it.
 
 Open, as a row of `signoff/pending`:
 
