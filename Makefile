@@ -27,7 +27,7 @@ FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
              flow/pins.tcl flow/scan_swap.tcl
 
 .PHONY: FORCE help lint model synth floorplan place stitch detail_place \
-        cts shift_hold route gds views check-placed picture early equiv bench ci signoff clean
+        cts shift_hold route gds views model-check check-placed picture early equiv bench ci signoff clean
 
 help:
 	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
@@ -36,6 +36,7 @@ help:
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, fill and the merged GDS"
 	@echo "make views         hand-off views: GDS, netlist, SPEF, LEF, Liberty, SDC"
+	@echo "make model-check   timing models against the routed block, and their failing case"
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
 
 # ----------------------------------------------------------------------------
@@ -167,25 +168,44 @@ $(FLOW)/6_final.gds: $(STAMPS)/gds.hash | $(INPUTS_gds)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One layout session for each corner's timing model and one for each mode's
-# constraints. GDS, netlist and parasitics are the final stage's own.
-VIEWS        := build/views
+# One layout session for each corner's timing model and one for each mode
+# and corner's constraints. GDS and parasitics are the final stage's own.
+# The kit has one set of extraction rules, so both SPEF files are the same
+# extraction, named by the corner that reads them.
+VIEWS        ?= build/views
+VIEWS_WORK   ?= $(VIEWS)_work
+VIEW_CORNERS := slow fast
+VIEW_MACROS  := fakeram_256x128 fakeregfile_128x64
 INPUTS_views := flow/views.tcl flow/view_sdc.tcl $(FLOW)/6_final.odb $(FLOW)/6_final.gds \
                 $(TECH) $(SDC_FUNC) $(SDC_SHIFT)
 $(STAMPS)/views.hash: $(FLOW)/6_final.gds
 
 views: $(VIEWS)/u3ta.lef
 $(VIEWS)/u3ta.lef: $(STAMPS)/views.hash | $(INPUTS_views)
-	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  CORNERS=$$corner $(PNR_CMD) flow/views.tcl > $(FLOW)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
-	for mode in func shift; do \
-	  VIEW_MODE=$$mode $(PNR_CMD) flow/view_sdc.tcl > $(FLOW)/logs/view_sdc_$$mode.log 2>&1 || exit 1; \
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)/logs
+	for corner in $(VIEW_CORNERS); do \
+	  VIEWS_RESULTS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) CORNERS=$$corner \
+	    $(PNR_CMD) flow/views.tcl > $(VIEWS_WORK)/logs/views_$$corner.log 2>&1 || exit 1; \
+	  for mode in func shift; do \
+	    VIEWS_RESULTS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) CORNERS=$$corner VIEW_MODE=$$mode \
+	      $(PNR_CMD) flow/view_sdc.tcl > $(VIEWS_WORK)/logs/view_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  cp $(FLOW)/6_final.spef $(VIEWS)/u3ta_$$corner.spef; \
 	done
 	cp $(FLOW)/6_final.gds $(VIEWS)/u3ta.gds
-	cp $(FLOW)/6_final.v $(VIEWS)/u3ta.v
-	cp $(FLOW)/6_final.spef $(VIEWS)/u3ta.spef
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  missing = [name for name in sys.argv[2:] if not layout.has_cell(name)]; \
+	  sys.exit("GDS has no cell " + ", ".join(missing) if missing else 0)' $(VIEWS)/u3ta.gds $(VIEW_MACROS)
+
+# Liberty model against the block's own timing at each corner, table in
+# $(MODEL_CHECK_WORK)/model_check.rst
+MODEL_CHECK_WORK ?= build/model_check
+
+model-check: $(VIEWS)/u3ta.lef
+	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(FLOW) VIEWS_RESULTS=$(VIEWS) MODEL_CHECK_WORK=$(MODEL_CHECK_WORK) \
+	  python3 scripts/model_check.py
+	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(FLOW) VIEWS_RESULTS=$(VIEWS) MODEL_CHECK_WORK=$(MODEL_CHECK_WORK)/case \
+	  tests/cases/model_arc_scaled/run.sh
 
 check-placed: $(FLOW)/3_3_detail_place.odb
 	$(PNR_CMD) scripts/check_placed.tcl

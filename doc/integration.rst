@@ -11,149 +11,350 @@ The block ``u3ta`` is delivered to the router top as one hard macro in ASAP7,
 closed flat at a ``core_clk`` period of 943 ps. Its outline is a rectangle of
 aspect 1.6:1, long east-west, with eight SRAM macros inside. Ports and
 behaviour are given in Snowberry-U3TA interface, and the implementation in
-Snowberry-U3TA specification.
+Snowberry-U3TA specification. The macros are listed in Snowberry-U3TA macro
+list.
 
-The outline is frozen at 238.896 um by 150.930 um (core 234.576 um by
-146.610 um inside a 2.16 um margin). The block is not yet signed off, and the
-figures below that come from the layout are those of the routed layout of
-commit 5f7c82d.
+Layout figures are those of the frozen layout (commit 5f7c82d, run 07),
+unless a table names another run. The layout will be rebuilt. The pin, macro
+and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
+which ``make views`` writes, and the timing tables of sections 5 and 6 from
+``build/model_check/model_check.rst``, which ``make model-check`` writes.
 
-1 Hand-off views
+The macros have one Liberty view, labelled typical, which the block reads at
+both corners. Every figure that depends on timing or power inside a macro is
+therefore an estimate and is marked so.
+
+1 Outline
+=========
+
+The outline is given in the next table, in um. The origin is the lower-left
+corner of the die, and the block is placed in R0, so that the edges of
+section 3 face as named.
+
+==== ============== ================== =================
+Item Lower left     Upper right        Size
+==== ============== ================== =================
+Die  (0, 0)         (238.896, 150.930) 238.896 x 150.930
+Core (2.160, 2.160) (236.736, 148.770) 234.576 x 146.610
+==== ============== ================== =================
+
+The die is 36,056 um2. Inside the outline the block uses M1 to M7 for
+signals and M8 and M9 for its grid, and the abstract blocks every layer that
+the block uses, so the top routes nothing over it.
+
+2 Hand-off views
 ================
 
-``make views`` builds the views delivered to the top in ``build/views``, as
-the next table gives.
+``make views`` builds the views from the final layout into ``build/views``
+(the make variable ``VIEWS`` moves it). Every view is written by a committed
+script, and none is committed. The files are given in the next table.
 
-================== ============================================ =====================
-File               Content                                      Corners and modes
-================== ============================================ =====================
-``u3ta.gds``       layout of the block with the macros merged   none
-``u3ta.v``         final Verilog netlist, top module ``u3ta``,  none
-                   with scan chains stitched
-``u3ta.spef``      parasitics extracted from the final layout   one extraction, valid
-                                                                at both corners
-``u3ta.lef``       abstract with outline, pins, blockages over  none
-                   every used layer and the M9 supply pins
-``u3ta_slow.lib``  timing model of the block                    SS, 0.63 V, 100 C
-``u3ta_fast.lib``  timing model of the block                    FF, 0.77 V, 0 C
-``u3ta_func.sdc``  block constraints with resolved port delays  ``func``
-``u3ta_shift.sdc`` block constraints with resolved port delays  ``shift``
-================== ============================================ =====================
+======================= ============================================== =================
+File                    Content                                        Corner or mode
+======================= ============================================== =================
+``u3ta.gds``            layout with the macro cells merged by name     none
+``u3ta.v``              routed netlist, top module ``u3ta``, no supply none
+                        pins, fill and taps left out
+``u3ta_pg.v``           the same netlist with ``VDD`` and ``VSS`` pins none
+``u3ta_slow.spef``      parasitics of the routed layout                SS
+``u3ta_fast.spef``      parasitics of the routed layout                FF
+``u3ta.lef``            abstract with outline, pins, blockages over    none
+                        every used layer and the M9 supply pins
+``u3ta_slow.lib``       timing model                                   SS, 0.63 V, 100 C
+``u3ta_fast.lib``       timing model                                   FF, 0.77 V, 0 C
+``u3ta_func_slow.sdc``  block constraints, port delays resolved        ``func``, SS
+``u3ta_func_fast.sdc``  block constraints, port delays resolved        ``func``, FF
+``u3ta_shift_slow.sdc`` block constraints, port delays resolved        ``shift``, SS
+``u3ta_shift_fast.sdc`` block constraints, port delays resolved        ``shift``, FF
+======================= ============================================== =================
 
-The LEF is the reference for pin positions and layers. Each timing model is
-written in a layout session that holds its corner alone, because with both
-corners loaded the fast model took the slow corner's clock-to-output. The
-models leave out the input drive of the block constraints, so the top's own
-drivers count at the block's inputs. The kit's extraction rules hold one
-process corner, so one SPEF serves both. The macro list, with positions and
-orientations, is Snowberry-U3TA macro list.
+The kit has one set of extraction rules, so both SPEF files hold the same
+extraction. They are named by corner so that a top reads each corner's file.
+The GDS is checked for the cells ``fakeram_256x128`` and
+``fakeregfile_128x64`` by name, and ``make views`` fails without them.
 
-2 Macros
-========
+Each timing model is written in a layout session that holds its corner
+alone, because with both corners loaded the fast model took the slow
+corner's clock-to-output. The models are written from the functional
+constraints without ``set_driving_cell``, so the top's own drivers count at
+the block's inputs. Their setup and hold arcs include the block's derates.
+Their clock-to-output arcs include none, so the top must derate the ``u3ta``
+instance with its global 5% cell derate, as it does its own cells, and give
+it no typical-only derate.
 
-The memory release withdraws the 256x256 macro of the architecture. The
-macros of the block are listed against the architecture's in the next table.
+The block's SDC counts each port delay from the clock arrival at one of its
+own registers. In the view SDC every delay is a plain value against the ideal
+edge at the clock pin, with that register's arrival at the corner added, so
+each mode has one file a corner. Read on the block, the resolved files of
+``func`` give every data input the slack of the block's own constraints, to
+within 0.001 ps. Outputs come out up to 23.9 ps (SS) and 12.5 ps (FF)
+tighter, because the block's own timing takes clock reconvergence credit
+between its launching register and the reference register, which a register
+of the top does not share.
 
-=============== ========================= =============================
-Queue           Architecture              Delivered
-=============== ========================= =============================
-Transmit data   1 x ``fakeram7_256x256``  2 x ``fakeram_256x128``
-Receive data    1 x ``fakeram7_256x256``  2 x ``fakeram_256x128``
-Transmit header 128 x 128 bits            2 x ``fakeregfile_128x64``
-Receive header  128 x 128 bits            2 x ``fakeregfile_128x64``
-=============== ========================= =============================
-
-Capacity, credits and latency are those of the architecture.
-
-3 Pins and power
-================
-
-The hub streams are on the west edge (``hub_in`` north, ``hub_out`` south),
-the transport streams on the east edge (``tun_out`` north, ``tun_in`` south),
-and the ring, clock, reset and scan pins at the centre of the south edge. The
-north edge has no pins. Inside the outline the block uses M1 to M7 for signals
-and M8 and M9 for its grid, so the top does not route over it.
-
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, and the top
-connects its grid to them on M9. The block keeps its static IR drop within 3%
-of the supply, measured from these pins. The top's drop to the pins adds to
-it, so the top must budget its share separately. In run 07 the drop was
-0.80% on VDD and 0.99% on VSS, and the workload run drew 61.6 mW at the
-typical corner. Both are estimates, because the macros' power is taken from
-the figures of the specification.
-
-4 Clocks, resets and port timing
-================================
-
-The top must provide the clocks and resets given in the next table.
-
-============== ================================= =================================
-Pin            Functional mode                   Shift mode
-============== ================================= =================================
-``core_clk``   943 ps                            10 ns
-``ring_clk``   10 ns, asynchronous to core_clk   10 ns
-``core_rst_n`` active low, at least 10 ns        held high
-``ring_rst_n`` active low, at least 10 ns        held high
-============== ================================= =================================
-
-The clock root is inside the block at the centre of the core, so the top's
-clock net ends at the ``core_clk`` pin and the insertion delay is part of the
-Liberty model. In run 07 the mean clock arrival at the port registers was
-296 ps at SS and 174 ps at FF for ``core_clk``, and 173 ps and 99 ps for
-``ring_clk``. Because the internal tree is that deep, the models ask for
-hold at the inputs relative to the ``core_clk`` pin, up to 188 ps at SS and
-126 ps at FF (``hub_in_data[122]``), with setup times near zero. The top's
-clock tree must treat the pin as a sink with the models' clock tree path, so
-that the pin gets its edge that much ahead of the top's own registers and
-these are clocked together with the block's internal ones. The resets may be asserted and released at any time and in any
-order, because they are synchronized inside. Each may be asserted alone, with
-the behaviour of Snowberry-U3TA interface, section 6.
-
-The port budgets count from the mean clock arrival at the block's port
-registers. The top must meet the external part given in the next table, with
-28 ps setup and 8 ps hold uncertainty.
-
-============================= ============= =============================
-Ports                         External part Source or load
-============================= ============= =============================
-``hub_in_*``, ``hub_out_*``   380 ps        adjacent hub neighbour
-``tun_in_*``, ``tun_out_*``   500 ps        router crossbar, far side
-``ring_in_*``, ``ring_out_*`` 5 ns          previous and next station
-============================= ============= =============================
-
-The block was closed with a ``BUFx4_ASAP7_75t_R`` driver at its inputs, 4 fF
-at the hub, ring and scan pins and 8 fF at the transport pins. The timing
-models carry no input driver.
-
-5 Register ring
-===============
-
-The block is station 5 on the register ring, and no other station may use that
-number. ``ring_in`` comes from the previous station and ``ring_out`` goes to
-the next. Each word passes with two ``ring_clk`` cycles of latency, so the
-ring's round trip grows by two cycles.
-
-6 Scan
+3 Pins
 ======
 
-The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
-to 6 are in the ``core_clk`` domain and chain 7 in the ``ring_clk`` domain,
-with 1,793 to 2,581 flops each and 19,856 in all in the layout of commit
-5f7c82d.
-The tester shifts with ``scan_en`` high and both clocks at 100 MHz, and holds
-both reset pins high, because the reset synchronizers are not on the chains.
-In functional mode ``scan_en`` must be low, and ``scan_out`` is then
-undefined.
+Signal pins are on M4 on the west and east edges and on M5 on the south
+edge, at a least pitch of 0.096 um. The north edge has none. The pins are
+placed as the next table gives, with positions in um along the edge from the
+die origin. The LEF is the reference for the pin shapes.
 
-7 Top-level connections
-=======================
+===== ============================= ===== ===== ==================== =================
+Edge  Pins                          Layer Count Span (um)            Mean spacing (um)
+===== ============================= ===== ===== ==================== =================
+West  ``hub_in_*``                  M4    139   y 75.468 to 141.612  0.479
+West  ``hub_out_*``                 M4    139   y 7.404 to 65.964    0.424
+East  ``tun_out_*``                 M4    138   y 75.468 to 148.812  0.535
+East  ``tun_in_*``                  M4    138   y 2.028 to 75.372    0.535
+South ``scan_in``                   M5    8     x 109.740 to 110.412 0.096
+South ``scan_out``                  M5    8     x 127.596 to 130.188 0.370
+South ``scan_en``                   M5    1     x 142.380
+South ``core_clk``                  M5    1     x 142.668
+South ``core_rst_n``                M5    1     x 151.788
+South ``ring_in_*``, ``ring_out_*`` M5    66    x 171.564 to 177.996 0.099
+South ``ring_rst_n``                M5    1     x 172.620
+South ``ring_clk``                  M5    1     x 175.500
+===== ============================= ===== ===== ==================== =================
+
+The ``hub_in_ready`` and ``tun_in_ready`` outputs are counted with their
+streams. The ring input and output pins are interleaved.
+
+4 Power
+=======
+
+4.1 Supply pins
+---------------
+
+The supply pins are the block's M9 straps, which run north-south over the
+full core height (y 2.151 to 148.779). They are given in the next table,
+with x at the strap centre.
+
+======= ====== ===== ====== ================== =======
+Net     Straps Layer Width  Centres (x)        Pitch
+======= ====== ===== ====== ================== =======
+``VDD`` 10     M9    1.6 um 10.16 to 226.16 um 24.0 um
+``VSS`` 10     M9    1.6 um 6.16 to 222.16 um  24.0 um
+======= ====== ===== ====== ================== =======
+
+The top connects its grid to these straps on M9, anywhere along their length.
+Below M9 the block has its own M8 mesh, M5 and M6 straps and M1 and M2 rails,
+and the top connects to nothing else inside the outline.
+
+4.2 IR drop and power
+---------------------
+
+The static drop from the block's M9 pins to its cells, and the power, were
+measured by the sign-off command in run 07 and are given in the next table.
+The drop of the top's grid to the pins adds to the block's own. With a limit
+of 3% of VDD from the bumps to the cells, the top has the remainder for its
+own drop to the block pins.
+
+========================== ======== ======= =========================
+Figure                     ``VDD``  ``VSS`` Note
+========================== ======== ======= =========================
+Block drop, % of VDD       0.80     0.99    estimate
+Left to the top, % of VDD  2.20     2.01    estimate
+Workload power at TT       61.6 mW          estimate
+Idle power, standard cells 3.187 mW         22.690 mW in the workload
+========================== ======== ======= =========================
+
+The drop and the workload power are estimates, because the macros' power is
+taken from the macro list (16.8 mW for the eight at full rate) and not from
+their views.
+
+5 Clocks
+========
+
+5.1 Clocks and modes
+--------------------
+
+The top must provide the clocks in the next table. The two clocks are
+asynchronous to each other, and every crossing between them is inside the
+block.
+
+============ ================== ===================== =========================
+Pin          Period in ``func`` Period in ``shift``   Drives
+============ ================== ===================== =========================
+``core_clk`` 943 ps (1.06 GHz)  10 ns                 streams, queues, tracker,
+                                                      credits and counters
+``ring_clk`` 10 ns (100 MHz)    10 ns                 ring station and the
+                                                      ring side of the bridge
+============ ================== ===================== =========================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both
+modes.
+
+5.2 Insertion delay
+-------------------
+
+The clock root is inside the block at the centre of the core, so the top's
+clock net ends at the ``core_clk`` and ``ring_clk`` pins. The clock arrival at
+the registers behind the data ports is given in the next table, in ps from
+the clock pin, as midway between early and late arrival with the block's
+derates. It is written by ``make model-check`` for the routed layout of the
+frozen RTL (88,131 cells, the layout of run 07).
+
+============  =========  =======  ======  ======  =======  ======  ======
+Clock         Registers  SS mean  SS min  SS max  FF mean  FF min  FF max
+============  =========  =======  ======  ======  =======  ======  ======
+``core_clk``  561        287.5    267.4   303.3   169.7    159.7   177.9
+``ring_clk``  66         147.0    145.7   147.9   92.3     90.3    93.5
+============  =========  =======  ======  ======  =======  ======  ======
+
+The timing models carry the insertion delay as the clock tree path of each
+clock pin, 256.0 to 320.5 ps at SS and 154.0 to 186.7 ps at FF for
+``core_clk``, and 135.2 to 154.9 ps and 81.8 to 96.8 ps for ``ring_clk``.
+The top's clock tree must take the ``core_clk`` pin as a sink with that
+delay, so that the pin receives its edge about 288 ps (SS) ahead of the top's
+own registers. The top's registers that face the block are then clocked
+together with the block's port registers, and the port budgets of section 6
+hold as given.
+
+6 Port timing
+=============
+
+6.1 Budgets
+-----------
+
+The port budgets count from the mean clock arrival at the block's port
+registers (section 5.2). The top must meet the external part given in the
+next table, in each mode.
+
+============================= ================================= =============== =========================
+Ports                         ``func``                          ``shift``       Source or load
+============================= ================================= =============== =========================
+``hub_in_*``, ``hub_out_*``   380 ps of 943 ps                  380 ps of 10 ns adjacent hub neighbour
+``tun_in_*``, ``tun_out_*``   500 ps of 943 ps                  500 ps of 10 ns router crossbar
+``ring_in_*``, ``ring_out_*`` 5 ns of 10 ns                     5 ns of 10 ns   previous and next station
+``scan_in``, ``scan_out``     380 ps of 943 ps (chains 0 to 6), 4 ns of 10 ns   tester
+                              5 ns of 10 ns (chain 7)
+============================= ================================= =============== =========================
+
+Every minimum delay is 0. The block was closed with a ``BUFx4_ASAP7_75t_R``
+driver at its inputs, 4 fF at the hub, ring and scan outputs and 8 fF at the
+transport outputs. ``scan_en`` is held by case analysis in both modes.
+
+6.2 Model check
+---------------
+
+``make model-check`` times a one-instance top on each timing model and
+compares it with the block's own timing of the routed netlist and SPEF at the
+same corner, from the same constraints without ``set_driving_cell`` and with
+propagated clocks. Each corner runs in a session of its own. For every port it
+compares the setup and hold that an input needs against the clock pin and
+the largest and smallest clock-to-output, for rising and falling data, and it
+fails where any difference exceeds 5 ps or a path is missing on one side. The
+next table gives the worst value of each interface, in ps, for the routed
+layout of the frozen RTL (the layout of run 07).
+
+===========  ====================  ========  ========  =======  ========  ========  =======
+Interface    Requirement           SS block  SS model  SS diff  FF block  FF model  FF diff
+===========  ====================  ========  ========  =======  ========  ========  =======
+``hub_in``   input setup           -4.2      -4.2      0.0      -14.3     -14.3     0.0
+``hub_in``   input hold            200.8     200.8     0.0      131.1     131.1     0.0
+``hub_in``   clock to output, max  561.5     561.9     0.4      310.1     310.2     0.2
+``hub_in``   clock to output, min  432.5     432.3     -0.2     243.5     243.4     -0.1
+``hub_out``  input setup           188.0     188.0     0.0      80.7      80.7      0.0
+``hub_out``  input hold            173.2     173.2     0.0      114.8     114.8     0.0
+``hub_out``  clock to output, max  590.4     590.7     0.3      320.6     321.0     0.4
+``hub_out``  clock to output, min  355.9     355.9     -0.0     203.6     203.5     -0.1
+``tun_in``   input setup           -10.0     -10.0     0.0      -12.0     -12.0     0.0
+``tun_in``   input hold            207.5     207.5     0.0      131.8     131.8     0.0
+``tun_in``   clock to output, max  509.7     510.1     0.3      282.2     282.3     0.1
+``tun_in``   clock to output, min  415.1     414.8     -0.2     230.4     230.2     -0.2
+``tun_out``  input setup           72.0      72.0      0.0      30.6      30.6      0.0
+``tun_out``  input hold            177.2     177.2     0.0      112.2     112.2     0.0
+``tun_out``  clock to output, max  560.0     560.3     0.4      301.5     301.6     0.1
+``tun_out``  clock to output, min  378.2     378.0     -0.1     214.1     214.0     -0.1
+``ring``     input setup           510.4     510.4     0.0      224.5     224.5     0.0
+``ring``     input hold            88.2      88.2      0.0      66.1      66.1      0.0
+``ring``     clock to output, max  699.8     700.8     0.9      353.0     353.5     0.5
+``ring``     clock to output, min  304.6     304.6     -0.0     166.8     166.8     0.0
+``scan``     input setup           3.4       3.4       0.0      -25.9     -25.9     0.0
+``scan``     input hold            171.8     171.8     0.0      113.9     113.9     0.0
+``scan``     clock to output, max  614.6     615.1     0.5      337.9     338.4     0.5
+``scan``     clock to output, min  426.1     426.1     -0.0     225.1     225.1     -0.0
+``resets``   input setup           -93.4     -93.4     0.0      -69.7     -69.7     0.0
+===========  ====================  ========  ========  =======  ========  ========  =======
+
+The largest difference over every port is +0.94 ps, at the rising
+clock-to-output of ``ring_out_valid`` at SS. ``scan_en`` and
+``tun_in_bytes`` are untimed on both sides, since the first is held by case
+analysis and the second is not read. The ``hub_out`` interface includes the
+``hub_out_ready`` input and the ``hub_in`` interface the ``hub_in_ready``
+output, and likewise for the transport streams.
+
+Because the internal tree is that deep, the inputs need hold of up to
+207.5 ps at SS and 131.8 ps at FF after the clock edge at the pin, and a
+setup near zero. The largest clock-to-output of ``hub_out`` is that of
+``hub_out_valid``, whose path starts at the core reset synchronizer.
+
+7 Resets
+========
+
+The resets are given in the next table. Each must be held low for at least
+10 ns, one ``ring_clk`` period, so that every synchronizer that it feeds is
+cleared.
+
+============== ======= ========== ========================================= ===============
+Pin            Active  Minimum    Clears                                    In ``shift``
+============== ======= ========== ========================================= ===============
+``core_rst_n`` low     10 ns      core registers and both sides of the      held high
+                                  register bridge
+``ring_rst_n`` low     10 ns      ring station, configuration registers,    held high
+                                  counter copies and both sides of the
+                                  bridge
+============== ======= ========== ========================================= ===============
+
+Both are asserted asynchronously and released through two flops of each
+clock that they reach, and they may be asserted and released at any time and
+in either order. The readies rise only after the first configuration
+transfer following a core reset, which needs both domains out of reset. The
+behaviour after each reset is given in Snowberry-U3TA interface, section 6.
+
+The constraints bound each reset pin to 943 ps to its synchronizers, with no
+hold check. The timing models turn that bound into a setup arc against each
+clock (section 6.2). The handshake outputs fall through the cleared
+synchronizer as soon as a reset pin falls, and this asynchronous path is not
+in the models.
+
+8 Scan
+======
+
+The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, given in
+the next table for the layout of run 07. The tester shifts with ``scan_en``
+high and both clocks at 100 MHz, and holds both reset pins high, because the
+reset synchronizers are not on the chains. In functional mode ``scan_en``
+must be low, and ``scan_out`` is then undefined.
+
+====== ============ ============== ======
+Chains Clock        Flops each     Total
+====== ============ ============== ======
+0 to 6 ``core_clk`` 2,580 or 2,581 18,063
+7      ``ring_clk`` 1,793          1,793
+====== ============ ============== ======
+
+9 Register ring
+===============
+
+The block is station 5 on the register ring, and no other station may use
+that number. ``ring_in`` comes from the previous station and ``ring_out``
+goes to the next. Every word leaves ``ring_out`` exactly two ``ring_clk``
+cycles after it entered, so the block adds two cycles to the ring's round
+trip. Frames are served as given in Snowberry-U3TA interface, section 5.
+
+10 Top-level connections
+========================
 
 The router top must provide the following:
 
-* ``core_clk`` and ``ring_clk`` at the periods above, and the two resets,
+* ``core_clk`` and ``ring_clk`` at the periods of section 5, with its tree
+  balanced against the block's insertion delay,
+* the two resets, each at least 10 ns low,
 * the hub streams from the adjacent hub on the west side and the transport
   streams from the router crossbar on the east side, within the port budgets,
 * a place on the register ring with station number 5,
 * the eight scan chains and ``scan_en``, held low in functional mode,
-* ``VDD`` and ``VSS`` on the block's M9 pins, within the top's share of the
+* ``VDD`` and ``VSS`` on the block's M9 straps, within the top's share of the
   IR drop.
