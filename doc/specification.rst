@@ -469,9 +469,12 @@ synchronously from the synchronizer output, because no ASAP7 scan flop has an
 asynchronous reset. Datapath registers without reset are qualified by valid
 bits that are reset.
 
-The stream readies and valids and ``ring_out_valid`` are registers, so they
-fall at the first edge of their clock after the reset pin falls. A beat
-transferred at that edge is discarded with the rest of the domain's state.
+The stream readies and valids are registers gated by the output of a port
+reset synchronizer (``u_hub_port_reset_sync``, ``u_tun_port_reset_sync``),
+which is cleared asynchronously, so they fall as soon as ``core_rst_n``
+falls, without a clock edge. ``ring_out_valid`` is gated in the same way by
+the ring domain's synchronizer. Every register of the domain then takes its
+reset value at the next edges of its clock.
 After release, the block behaves as given in Snowberry-U3TA interface,
 section 6. The sections below give the mechanism behind that behaviour.
 
