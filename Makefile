@@ -50,7 +50,7 @@ INPUTS_floorplan    := $(FLOORPLAN) $(NETLIST) $(TECH) $(SDC_FUNC)
 INPUTS_place        := flow/place.tcl $(FLOW)/2_6_scan_swap.odb $(TECH) $(SDC_FUNC)
 INPUTS_stitch       := flow/scan_stitch.tcl $(FLOW)/3_1_place.odb $(TECH)
 INPUTS_detail_place := flow/detail_place.tcl $(FLOW)/3_2_scan_stitch.odb $(TECH) $(SDC_FUNC)
-INPUTS_cts          := flow/cts.tcl flow/report.tcl $(FLOW)/3_3_detail_place.odb $(TECH) $(SDC_FUNC) \
+INPUTS_cts          := flow/cts.tcl flow/scan_order.tcl flow/report.tcl $(FLOW)/3_3_detail_place.odb $(TECH) $(SDC_FUNC) \
                        $(LAYOUT_HOOK_FILES)
 INPUTS_shift_hold   := flow/shift_hold.tcl flow/report.tcl $(FLOW)/4_1_cts.odb $(TECH) $(SDC_SHIFT)
 INPUTS_route        := flow/route.tcl flow/report.tcl $(FLOW)/4_2_shift_hold.odb $(TECH) $(SDC_FUNC)

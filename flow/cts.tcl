@@ -75,6 +75,15 @@ clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options
 report_cts -out_file $results/reports/cts_tree.txt
 
 # ----------------------------------------------------------------------------
+# Scan order by leaf
+# ----------------------------------------------------------------------------
+
+# Chains stitched by location joined flops on different leaves at two links
+# in three, and those links took most of the hold buffers. Each chain is put
+# in leaf order here, before any repair sees it.
+source flow/scan_order.tcl
+
+# ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 

@@ -25,6 +25,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 06  (c)     route        +26.1    0         +9.6     0        0     n/a     n/a
 07  5f7c82d route        +26.1    0         +9.6     0        0     88,131  14,360
 08  78f7c34 route        +26.1    0         +9.6     0        0     88,131  14,360
+09  (d)     route        +22.0    0         +9.9     0        0     85,124  14,139
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -38,6 +39,9 @@ bca230f, which led to those stages.
 (c) Run 05 with the narrower M8 straps of the commit that adds record 06, built from
 synthesis in a clean checkout. DRC counts the deck's markers in the rules that
 stock blocks do not break.
+
+(d) The synthesized netlist of commit 55fa572, laid out with the scan chains
+put in clock leaf order in the clock tree stage. Sign-off was not run on it.
 
 Run 07 is the layout of the frozen RTL (commit 472a54e). The sign-off command
 gave +19.5 ps of setup and +9.1 ps of hold on it, and no DRC marker outside
@@ -63,3 +67,5 @@ something.
 * ``05_signoff.rst``: the first whole sign-off run, shortened.
 * ``06_grid_drc.rst``: M8 strap width against the M6 pad rule.
 * ``07_signoff.rst``: the whole sign-off of the frozen RTL, with recording.
+* ``09_hold_repair.rst``: hold buffers by endpoint, and scan chains in
+  clock leaf order.
