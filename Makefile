@@ -88,15 +88,20 @@ murphi = rumur --threads 8 --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m && \
          $(RUMUR_CC) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread && \
          timeout 300 $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).out
 
-# The liveness runs are cut down, and each switched-off fix must fail again.
+# The liveness and clear runs are cut down, and each switched-off fix must
+# fail again, the egress ones on their own check.
 model:
 	@command -v rumur >/dev/null || { echo "rumur is missing: apt-get install rumur"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	cp model/murphi/u3ta_link.m model/murphi/u3ta_egress.m $(MODEL_DIR)/
 	sed 's/CHECK_LIVENESS : false/CHECK_LIVENESS : true/; s/PACKETS       : 5;/PACKETS       : 2;/' \
 	  model/murphi/u3ta_link.m > $(MODEL_DIR)/u3ta_link_live.m
-	sed 's/CHECK_LIVENESS : false/CHECK_LIVENESS : true/; s/ENTRIES   : 2;/ENTRIES   : 1;/; s/CLEARS    : 1;/CLEARS    : 0;/; /cover "write FIFO full"/d' \
+	sed 's/CHECK_LIVENESS : false/CHECK_LIVENESS : true/; s/length_t  : 0..2;/length_t  : 0..1;/' \
 	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_live.m
+	sed 's/CLEARS    : 0;/CLEARS    : 1;/; s/length_t  : 0..2;/length_t  : 0..1;/' \
+	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_clear.m
+	sed 's/CLEARS    : 0;/CLEARS    : 1;/; s/PACKETS   : 2;/PACKETS   : 1;/' \
+	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_clear_one.m
 	sed 's/ANSWER_STOPS_REQUEST : true/ANSWER_STOPS_REQUEST : false/; s/RESET_QUIET : true/RESET_QUIET : false/' \
 	  model/murphi/u3ta_link.m > $(MODEL_DIR)/u3ta_link_doc.m
 	sed 's/ANSWER_STOPS_REQUEST : true/ANSWER_STOPS_REQUEST : false/' \
@@ -105,11 +110,25 @@ model:
 	  model/murphi/u3ta_link.m > $(MODEL_DIR)/u3ta_link_stop_only.m
 	sed 's/READ_WAITS_FOR_WRITE : true/READ_WAITS_FOR_WRITE : false/' \
 	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_nowait.m
-	for name in u3ta_link u3ta_link_live u3ta_egress u3ta_egress_live; do \
+	sed 's/LAUNCH_HOLDS_ENTRY : true/LAUNCH_HOLDS_ENTRY : false/' \
+	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_nohold.m
+	sed 's/ACCEPT_FREES_ENTRY : true/ACCEPT_FREES_ENTRY : false/' \
+	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_wordfree.m
+	sed 's/STATE_FROM_ARRAY : true/STATE_FROM_ARRAY : false/' \
+	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_hit.m
+	sed 's/ENTRIES   : 4;/ENTRIES   : 3;/' \
+	  model/murphi/u3ta_egress.m > $(MODEL_DIR)/u3ta_egress_short.m
+	for name in u3ta_link u3ta_link_live u3ta_egress u3ta_egress_live u3ta_egress_clear u3ta_egress_clear_one; do \
 	  $(call murphi,$$name) || { echo "model $$name failed"; exit 1; }; \
 	done
 	for name in u3ta_link_doc u3ta_link_quiet_only u3ta_link_stop_only u3ta_egress_nowait; do \
 	  if $(call murphi,$$name); then echo "model $$name passed but must fail"; exit 1; fi; \
+	done
+	for run in "nohold:follows only its own" "wordfree:still holding its tracker entry" \
+	           "hit:without its data" "short:refused for want of a tracker entry"; do \
+	  name=u3ta_egress_$${run%%:*}; \
+	  if $(call murphi,$$name); then echo "model $$name passed but must fail"; exit 1; fi; \
+	  grep -q "$${run#*:}" $(MODEL_DIR)/$$name.out || { echo "model $$name failed on another check"; exit 1; }; \
 	done
 	@echo "MODEL PASS"
 

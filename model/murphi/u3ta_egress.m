@@ -9,12 +9,12 @@
 
 const
   STREAMS   : 2;      -- one stream per adapter, each with its own blocks
-  ENTRIES   : 2;      -- reorder tracker entries of all streams
+  ENTRIES   : 4;      -- reorder tracker entries of all streams
   HEADERS   : 2;      -- header entries and header credits per stream
   BLOCKS    : 2;      -- blocks and data credits per stream, one word each
   PACKETS   : 2;      -- packets sent per stream and restart
   FIFO      : 2;      -- write FIFO words, STREAMS / 2 + 1
-  CLEARS    : 1;      -- receive clears (restarts) in one run
+  CLEARS    : 0;      -- receive clears (restarts), 1 in the clear runs
 
   -- The liveness proof runs on one thread, so it is only run at small sizes.
   CHECK_LIVENESS : false;
@@ -29,14 +29,27 @@ const
   -- A clear also removes the words of that adapter from the write FIFO.
   CLEAR_SQUASHES_FIFO : true;
 
+  -- The entry of the packet being emitted lives until its final word is
+  -- launched, even when all its words are written earlier.
+  LAUNCH_HOLDS_ENTRY : true;
+
+  -- An entry also frees when its last segment is accepted and no word is
+  -- left to write. Without this only a word write frees an entry.
+  ACCEPT_FREES_ENTRY : true;
+
+  -- The rebuilder takes length, head block and DPH kind from the header
+  -- state array. Without this it takes them from a tracker hit at launch.
+  STATE_FROM_ARRAY : true;
+
 type
   stream_t  : 0..STREAMS-1;
-  entry_t   : 0..ENTRIES-1;
+  entry_t   : scalarset(ENTRIES);
   block_t   : 0..BLOCKS-1;
   tag_t     : 0..PACKETS;
   unit_t    : 0..1;
   beat_t    : 0..1;
-  length_t  : 1..2;
+  length_t  : 0..2;       -- payload beats after realignment, 0 for none
+  halves_t  : 1..2;
   slot_t    : 0..HEADERS-1;
   fill_t    : 0..HEADERS;
   depth_t   : 0..FIFO;
@@ -49,6 +62,7 @@ type
     unit   : unit_t;
     beat   : beat_t;
     last   : boolean;
+    empty  : boolean;     -- zero-length segment
     keep   : boolean;     -- passed the checks of its first beat
     block  : block_t;
   end;
@@ -57,24 +71,29 @@ type
     stream : stream_t;
     block  : block_t;
     tag    : tag_t;
-    halves : length_t;
+    entry  : entry_t;
+    halves : halves_t;
     old    : boolean;     -- pushed before a clear of its adapter
   end;
 
   tracker_t : record
-    valid  : boolean;
-    stream : stream_t;
-    tag    : tag_t;
+    valid   : boolean;
+    stream  : stream_t;
+    tag     : tag_t;
+    length  : length_t;
+    ended   : boolean;    -- last segment accepted
+    written : 0..2;       -- beats written to the data macros
   end;
 
-  -- header queue entry, in order per stream
+  -- header queue entry with its state array, in order per stream
   packet_t : record
-    tag     : tag_t;
-    entry   : entry_t;
-    length  : length_t;
-    arrived : boolean;     -- first segment seen by the tracker match
-    placed  : boolean;     -- block known
-    block   : block_t;
+    tag      : tag_t;
+    entry    : entry_t;    -- while the tracker entry is live
+    length   : length_t;
+    arrived  : boolean;    -- first segment seen by the tracker match
+    placed   : boolean;    -- head block known
+    block    : block_t;
+    complete : boolean;    -- tracker entry freed
   end;
 
   memory_t : record
@@ -119,6 +138,9 @@ var
   rebuilder  : rebuilder_t;
   out_stream : stream_t;
   out_beat   : beat_t;
+  out_length : length_t;
+  following  : boolean;                 -- packet was incomplete at launch
+  out_entry  : entry_t;
   hub_valid  : boolean;
   hub_stream : stream_t;
   hub_tag    : tag_t;
@@ -138,14 +160,36 @@ begin
   f.valid := false;
 end;
 
-function free_entry() : 0..ENTRIES;
+procedure idle_entry(e : entry_t);
+begin
+  undefine tracker[e];
+  tracker[e].valid := false;
+end;
+
+procedure idle_rebuilder();
+begin
+  rebuilder := IDLE;
+  undefine out_stream;
+  undefine out_beat;
+  undefine out_length;
+  following := false;
+  undefine out_entry;
+end;
+
+function entry_free() : boolean;
+begin
+  return exists e : entry_t do !tracker[e].valid endexists;
+end;
+
+-- Free entries are alike, so any one can be taken.
+function free_entry() : entry_t;
 begin
   for e : entry_t do
     if !tracker[e].valid then
       return e;
     endif;
   endfor;
-  return ENTRIES;
+  error "no free tracker entry";
 end;
 
 function free_block(s : stream_t) : 0..BLOCKS;
@@ -171,6 +215,26 @@ begin
   return HEADERS;
 end;
 
+-- key match of stream s and tag t against the tracker
+function entry_hit(s : stream_t; t : tag_t) : boolean;
+begin
+  return exists e : entry_t do
+           tracker[e].valid & tracker[e].stream = s & tracker[e].tag = t
+         endexists;
+end;
+
+function entry_of(s : stream_t; t : tag_t) : entry_t;
+begin
+  for e : entry_t do
+    if tracker[e].valid then
+      if tracker[e].stream = s & tracker[e].tag = t then
+        return e;
+      endif;
+    endif;
+  endfor;
+  error "no tracker hit";
+end;
+
 procedure push_word(w : word_t);
 begin
   assert fifo_count < FIFO "write FIFO overflow";
@@ -190,21 +254,57 @@ begin
   fifo_count := fifo_count - 1;
 end;
 
--- Entry, header entry and block of the oldest packet of stream s.
+-- ----------------------------------------------------------------------------
+-- Entry lifetime
+-- ----------------------------------------------------------------------------
+
+function entry_done(e : entry_t) : boolean;
+begin
+  return tracker[e].ended
+         & tracker[e].written = tracker[e].length
+         & (ACCEPT_FREES_ENTRY | tracker[e].length > 0);
+end;
+
+function entry_held(e : entry_t) : boolean;
+begin
+  return LAUNCH_HOLDS_ENTRY & rebuilder = PAYLOAD & following & out_entry = e;
+end;
+
+-- The tracker writes the completion into the header state array as it
+-- frees the entry.
+procedure release_entry(e : entry_t);
+var s : stream_t;
+    i : 0..HEADERS;
+begin
+  s := tracker[e].stream;
+  i := slot_of(s, tracker[e].tag);
+  assert i < HEADERS "tracker entry without a header entry";
+  assert !queue[s][i].complete & queue[s][i].entry = e "tracker entry freed twice";
+  queue[s][i].complete := true;
+  undefine queue[s][i].entry;
+  idle_entry(e);
+end;
+
+procedure try_release(e : entry_t);
+begin
+  if entry_done(e) & !entry_held(e) then
+    release_entry(e);
+  endif;
+end;
+
+-- Header entry and block of the oldest packet of stream s.
 procedure free_head(s : stream_t);
 var p : packet_t;
 begin
   p := queue[s][0];
-  assert tracker[p.entry].valid & tracker[p.entry].stream = s & tracker[p.entry].tag = p.tag
-    "tracker entry owned by another packet";
-  tracker[p.entry].valid := false;
-  undefine tracker[p.entry].stream;
-  undefine tracker[p.entry].tag;
-  assert p.placed & memory[s][p.block].owned "block freed twice";
-  memory[s][p.block].owned := false;
-  memory[s][p.block].written := 0;
-  undefine memory[s][p.block].tag;
-  memory[s][p.block].stale := false;
+  assert p.complete "packet left hub_out still holding its tracker entry";
+  if p.length > 0 then
+    assert p.placed & memory[s][p.block].owned "block freed twice";
+    memory[s][p.block].owned := false;
+    memory[s][p.block].written := 0;
+    undefine memory[s][p.block].tag;
+    memory[s][p.block].stale := false;
+  endif;
 
   for i : 0..HEADERS-2 do
     if i + 1 < queued[s] then
@@ -225,9 +325,7 @@ begin
   for e : entry_t do
     if tracker[e].valid then
       if tracker[e].stream = s then
-        tracker[e].valid := false;
-        undefine tracker[e].stream;
-        undefine tracker[e].tag;
+        idle_entry(e);
       endif;
     endif;
   endfor;
@@ -283,9 +381,7 @@ begin
 
   -- Payload open at hub_out is ended with an error mark.
   if rebuilder = PAYLOAD & out_stream = s then
-    rebuilder := IDLE;
-    undefine out_stream;
-    undefine out_beat;
+    idle_rebuilder();
   endif;
   if hub_valid then
     if hub_stream = s then
@@ -315,15 +411,11 @@ begin
   idle_flit(match);
   idle_flit(assembly);
   for e : entry_t do
-    tracker[e].valid := false;
-    undefine tracker[e].stream;
-    undefine tracker[e].tag;
+    idle_entry(e);
   endfor;
   undefine fifo;
   fifo_count := 0;
-  rebuilder := IDLE;
-  undefine out_stream;
-  undefine out_beat;
+  idle_rebuilder();
   hub_valid := false;
   undefine hub_stream;
   undefine hub_tag;
@@ -341,8 +433,8 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Between units, a stream may rewind to the oldest unfreed packet or to the
--- receiver's expected tag. This stands for replay requests, the replay
--- after a tracker entry frees and the rewind timer.
+-- receiver's expected tag. This stands for replay requests and the rewind
+-- timer.
 ruleset s : stream_t do
   rule "rewind to oldest"
     REWIND_TIMER
@@ -374,24 +466,26 @@ endruleset;
 -- start: 0 idle, 1 continue a unit, 2 + s start a unit of stream s
 ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
   rule "cycle"
-    (start = 1 -> burst.valid)
+    (!ready -> hub_valid)
+    & (start = 1 -> burst.valid)
     & (start >= 2 -> !burst.valid
                      & source[start - 2].send_tag < PACKETS
                      & (source[start - 2].send_tag < source[start - 2].offered
                         | source[start - 2].offered - source[start - 2].freed < HEADERS))
-    & (length = 2 -> start >= 2
-                     & source[start - 2].send_tag = source[start - 2].offered)
+    & (length != 1 -> start >= 2
+                      & source[start - 2].send_tag = source[start - 2].offered)
   ==>
   var s    : stream_t;
       i    : 0..HEADERS;
-      e    : 0..ENTRIES;
+      e    : entry_t;
       b    : 0..BLOCKS;
       w    : word_t;
       p    : packet_t;
       next : flit_t;
+      ok   : boolean;
   begin
 
-    -- hub_out transfer and entry free
+    -- hub_out transfer
     if hub_valid & ready then
       if hub_frees then
         s := hub_stream;
@@ -406,19 +500,37 @@ ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
       hub_frees := false;
     endif;
 
-    -- rebuilder and queue read
+    -- rebuilder launch
     if !hub_valid then
       if rebuilder = IDLE then
         for r : stream_t do
           if rebuilder = IDLE & queued[r] > 0 then
             if queue[r][0].arrived then
-              assert queue[r][0].tag = emitted[r] "packets of a stream leave out of order";
+              p := queue[r][0];
+              assert p.tag = emitted[r] "packets of a stream leave out of order";
+              hub_valid := true;
+              hub_stream := r;
+              hub_tag := p.tag;
+              if STATE_FROM_ARRAY then
+                ok := true;
+                following := !p.complete;
+                if following then
+                  out_entry := p.entry;
+                endif;
+                out_length := p.length;
+              else
+                ok := entry_hit(r, p.tag);
+                if ok then
+                  e := entry_of(r, p.tag);
+                  following := true;
+                  out_entry := e;
+                  out_length := tracker[e].length;
+                endif;
+              endif;
+              assert ok "DPH left hub_out without its data";
               rebuilder := PAYLOAD;
               out_stream := r;
               out_beat := 0;
-              hub_valid := true;
-              hub_stream := r;
-              hub_tag := queue[r][0].tag;
               hub_last := false;
               hub_frees := false;
             endif;
@@ -433,11 +545,24 @@ ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
           hub_tag := p.tag;
           hub_last := true;
           hub_frees := true;
-          rebuilder := IDLE;
-                undefine out_stream;
-          undefine out_beat;
+          idle_rebuilder();
+        elsif out_length = 0 then
+          -- CRC-32 alone, once the empty segment is accepted
+          if !following | tracker[out_entry].ended then
+            hub_valid := true;
+            hub_stream := s;
+            hub_tag := p.tag;
+            hub_last := true;
+            hub_frees := true;
+            if following then
+              following := false;
+              try_release(out_entry);
+            endif;
+            idle_rebuilder();
+          endif;
         elsif !phase & p.placed then
-          if READ_WAITS_FOR_WRITE & memory[s][p.block].written != p.length then
+          ok := !following | tracker[out_entry].written = out_length;
+          if READ_WAITS_FOR_WRITE & !ok then
             cover "rebuilder waits for a write" true;
           else
             assert memory[s][p.block].written = p.length "read of an unwritten word";
@@ -446,12 +571,15 @@ ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
             hub_valid := true;
             hub_stream := s;
             hub_tag := p.tag;
-            if p.length = 1 then
+            if following then
+              following := false;
+              try_release(out_entry);
+              undefine out_entry;
+            endif;
+            if out_length = 1 then
               hub_last := true;
               hub_frees := true;
-              rebuilder := IDLE;
-              undefine out_stream;
-              undefine out_beat;
+              idle_rebuilder();
             else
               hub_last := false;
               hub_frees := false;
@@ -479,10 +607,16 @@ ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
           memory[w.stream][w.block].stale := true;
         endif;
       endif;
+      if !w.old then
+        assert tracker[w.entry].valid & tracker[w.entry].stream = w.stream & tracker[w.entry].tag = w.tag
+          "word written for a freed tracker entry";
+        tracker[w.entry].written := w.halves;
+        try_release(w.entry);
+      endif;
     endif;
 
     -- word assembly into the write FIFO
-    if match.valid & match.keep & match.unit = 1 then
+    if match.valid & match.keep & match.unit = 1 & !match.empty then
       if match.beat = 0 & !match.last then
         assembly := match;
       else
@@ -493,6 +627,7 @@ ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
         w.stream := match.stream;
         w.block := match.block;
         w.tag := match.tag;
+        w.entry := entry_of(match.stream, match.tag);
         w.halves := match.beat + 1;
         w.old := false;
         push_word(w);
@@ -505,21 +640,28 @@ ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
     if next.valid & next.keep & next.unit = 1 then
       s := next.stream;
       i := slot_of(s, next.tag);
-      assert i < HEADERS "segment without a tracker entry";
-      assert tracker[queue[s][i].entry].valid
-             & tracker[queue[s][i].entry].stream = s
-             & tracker[queue[s][i].entry].tag = next.tag
-        "segment matched to another entry";
+      assert i < HEADERS "segment without a header entry";
+      assert entry_hit(s, next.tag) "segment without a tracker entry";
+      e := entry_of(s, next.tag);
+      assert !queue[s][i].complete & queue[s][i].entry = e "segment matched to another entry";
       if next.beat = 0 then
-        b := free_block(s);
-        assert b < BLOCKS "segment beyond free blocks";
-        memory[s][b].owned := true;
-        memory[s][b].written := 0;
-        queue[s][i].placed := true;
-        queue[s][i].block := b;
         queue[s][i].arrived := true;
+        if !next.empty then
+          b := free_block(s);
+          assert b < BLOCKS "segment beyond free blocks";
+          memory[s][b].owned := true;
+          memory[s][b].written := 0;
+          queue[s][i].placed := true;
+          queue[s][i].block := b;
+        endif;
       endif;
-      next.block := queue[s][i].block;
+      if !next.empty then
+        next.block := queue[s][i].block;
+      endif;
+      if next.last then
+        tracker[e].ended := true;
+        try_release(e);
+      endif;
     endif;
     match := next;
 
@@ -531,24 +673,25 @@ ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
         next.keep := false;
         if next.tag = expected_tag[s] & next.unit = expected_unit[s] then
           if next.unit = 0 then
+            assert entry_free() "DPH within its credits refused for want of a tracker entry";
             e := free_entry();
-            if e = ENTRIES then
-              cover "DPH dropped for want of a tracker entry" true;
-            else
-              assert queued[s] < HEADERS "DPH beyond free header entries";
-              tracker[e].valid := true;
-              tracker[e].stream := s;
-              tracker[e].tag := next.tag;
-              queue[s][queued[s]].tag := next.tag;
-              queue[s][queued[s]].entry := e;
-              queue[s][queued[s]].length := source[s].length[next.tag];
-              queue[s][queued[s]].arrived := false;
-              queue[s][queued[s]].placed := false;
-              undefine queue[s][queued[s]].block;
-              queued[s] := queued[s] + 1;
-              expected_unit[s] := 1;
-              next.keep := true;
-            endif;
+            assert queued[s] < HEADERS "DPH beyond free header entries";
+            tracker[e].valid := true;
+            tracker[e].stream := s;
+            tracker[e].tag := next.tag;
+            tracker[e].length := source[s].length[next.tag];
+            tracker[e].ended := false;
+            tracker[e].written := 0;
+            queue[s][queued[s]].tag := next.tag;
+            queue[s][queued[s]].entry := e;
+            queue[s][queued[s]].length := source[s].length[next.tag];
+            queue[s][queued[s]].arrived := false;
+            queue[s][queued[s]].placed := false;
+            undefine queue[s][queued[s]].block;
+            queue[s][queued[s]].complete := false;
+            queued[s] := queued[s] + 1;
+            expected_unit[s] := 1;
+            next.keep := true;
           else
             expected_tag[s] := expected_tag[s] + 1;
             expected_unit[s] := 0;
@@ -582,7 +725,8 @@ ruleset start : 0..STREAMS+1; length : length_t; ready : boolean do
         source[s].length[source[s].send_tag] := length;
         source[s].offered := source[s].offered + 1;
       endif;
-      next.last := next.unit = 0 | source[s].length[source[s].send_tag] = 1;
+      next.last := next.unit = 0 | source[s].length[source[s].send_tag] <= 1;
+      next.empty := next.unit = 1 & source[s].length[source[s].send_tag] = 0;
       port := next;
       if !next.last then
         burst := next;
@@ -628,17 +772,34 @@ invariant "every owned block belongs to one queued packet"
     endforall
   endforall;
 
-invariant "tracker entries match queued packets"
+invariant "every live tracker entry belongs to an incomplete queued packet"
   forall e : entry_t do
     tracker[e].valid
     -> exists i : slot_t do
          i < queued[tracker[e].stream]
-         & queue[tracker[e].stream][i].entry = e
          & queue[tracker[e].stream][i].tag = tracker[e].tag
+         & !queue[tracker[e].stream][i].complete
+         & queue[tracker[e].stream][i].entry = e
        endexists
   endforall;
 
-invariant "entry freed on the last beat only"
+invariant "every incomplete queued packet holds its own entry"
+  forall s : stream_t do
+    forall i : slot_t do
+      (i < queued[s] & !queue[s][i].complete)
+      -> tracker[queue[s][i].entry].valid
+         & tracker[queue[s][i].entry].stream = s
+         & tracker[queue[s][i].entry].tag = queue[s][i].tag
+    endforall
+  endforall;
+
+invariant "the rebuilder follows only its own packet's entry"
+  (rebuilder = PAYLOAD & following)
+  -> tracker[out_entry].valid
+     & tracker[out_entry].stream = out_stream
+     & tracker[out_entry].tag = queue[out_stream][0].tag;
+
+invariant "header entry freed on the last beat only"
   hub_valid & hub_frees -> hub_last;
 
 invariant "no two packets share a block or an entry"
@@ -646,11 +807,23 @@ invariant "no two packets share a block or an entry"
     forall i : slot_t do
       forall j : slot_t do
         (i < j & j < queued[s])
-        -> queue[s][i].entry != queue[s][j].entry
+        -> !(!queue[s][i].complete & !queue[s][j].complete & queue[s][i].entry = queue[s][j].entry)
            & !(queue[s][i].placed & queue[s][j].placed & queue[s][i].block = queue[s][j].block)
       endforall
     endforall
   endforall;
+
+cover "cut-through packet followed through its entry"
+  rebuilder = PAYLOAD & following;
+
+cover "complete packet emitted from the state array"
+  rebuilder = PAYLOAD & !following & out_length > 0;
+
+cover "empty payload freed before its launch"
+  exists s : stream_t do
+    queued[s] > 0 & queue[s][0].length = 0 & queue[s][0].complete
+    & !(rebuilder = PAYLOAD & out_stream = s)
+  endexists;
 
 -- Every stream can still deliver all its packets.
 liveness "all packets leave hub_out"
