@@ -330,26 +330,97 @@ from 32 to 96 are accepted. The value brings the placed instance count nearest
 50,000. Synthesis gave 78,011 cells with 64 entries and 73,492 with 32 (run
 01), both above 50,000, so the block has 32 entries.
 
-An entry is taken when a DPH is accepted and is freed when its packet has left
-``hub_out``, or when its adapter is cleared. It holds the key (adapter, type,
-tag), the payload length, the head block, the beats written so far, whether the
-last segment has arrived, and the error flag. The rebuilder emits the packet
-and finds each of its words from this state, and counts a beat as written only
-when the receive queue reports it written to the macros. A data segment is
-matched against all keys in one cycle, and the hit gives the write address of
-that segment's first word in the same cycle.
+An entry is taken when a DPH is accepted and holds the fields in the next
+table.
 
-Because entries live until emission, they bound the number of buffered data
-packets, which the credits alone would allow to reach 128 (the header entries
-of four adapters, with payloads of 64 bytes or less). A DPH that finds no free
-entry is dropped with its expected position kept. When an entry frees, a
-replay request is sent at once for each stream that lost a DPH in this way
-(Snowberry-U3TA interface, section 4.3), so ``hub_out`` does not wait for a
-replay timer while packets are outstanding. ``tun_in_ready`` does not depend
-on the tracker or the queues.
+=============== ==== ============================================================
+Field           Bits Content
+=============== ==== ============================================================
+Key             11   adapter, type and tag of the DPH
+Header entry    5    receive header entry of the DPH within its adapter
+Head block      7    first block of the payload, set by its first beat
+Beats written   7    beats of the payload written to the data macros
+Written         1    the payload is written in full
+Error           1    a segment of the payload carried ``tun_in_error``
+Taken           1    the rebuilder is emitting the packet
+=============== ==== ============================================================
 
-Throughput does not depend on ``REORDER_ENTRIES``. With 1024-byte payloads the
-data credits allow two buffered packets per adapter, eight in all.
+A data segment is matched against all keys in one cycle, and the hit gives the
+write address of that segment's first word in the same cycle. A beat counts as
+written only when the receive queue reports its word written to the macros.
+The payload is written in full when the word that holds its last beat is
+written, or, for a zero-length payload, when its one segment is accepted.
+
+An entry is freed when its payload is written in full, unless the rebuilder
+has taken it. The rebuilder takes the entry of a packet that it launches
+before the payload is written in full, follows the packet through the beats
+written, the written flag and the error flag of that entry, and releases it
+when it launches the final word, or the CRC beat of a zero-length payload.
+The entry therefore stays the packet's own for as long as the rebuilder reads
+it. Written entries are freed one per cycle. An entry is picked in one cycle
+and freed in the next, and the free is dropped if the rebuilder takes the
+entry in the cycle of the pick. A clear of an adapter frees all of its entries
+at once and drops a pending free of one of them.
+
+Each of the 128 receive header entries has a launch record in registers beside
+the header queue. It holds what the rebuilder needs in the launch cycle for a
+packet whose entry may already be gone, and it is kept apart from the header
+register file, whose one write port every accepted header packet takes. The
+fields are given in the next table.
+
+======= ==== ============================ ==============================================
+Field   Bits Written                      Use at launch
+======= ==== ============================ ==============================================
+DPH     1    with the header, by egress   header packet alone, or DPH with payload
+Length  11   with the header, by egress   beats, blocks and bytes of the last beat
+Head    5    by the tracker, at the free  first block of a payload written in full
+Error   1    by the tracker, at the free  inverted CRC-32 of a payload written in full
+======= ==== ============================ ==============================================
+
+The header register file answers two cycles after the launch, while the first
+word of a payload is launched in the cycle after its header. The length is
+therefore held in the record as well, because taking it from the header entry
+would cost two cycles per packet and halve ``hub_out`` for payloads of 12
+bytes or less. The head field holds the block within the adapter's 32, and
+the adapter gives the upper two bits.
+
+The rebuilder reads the record at the head of its candidate stream in the
+launch cycle, together with a lookup of the candidate's key in the tracker, and
+launches the packet as the next table shows. The read selects among the
+records of a stream by its read pointer and then among the eight streams, and
+it is not pipelined.
+
+===== ====== ==================================================================
+DPH   Lookup Launch
+===== ====== ==================================================================
+0     miss   header packet alone, released when it has left ``hub_out``
+1     hit    the rebuilder takes the entry and follows it up to the final word
+1     miss   payload written in full, head block and error flag from the record
+===== ====== ==================================================================
+
+The tracker does not report a hit on the entry that it frees in the same cycle.
+The record written at that edge is passed straight to the rebuilder by the
+receive queue, so a packet that completes in its launch cycle is launched as
+written in full. A clear of an adapter resets the DPH flags of its 32 records
+together with its header pointers.
+
+A DPH that finds no free entry is dropped with its expected position kept.
+When an entry frees, a replay request is sent at once for each stream that
+lost a DPH in this way (Snowberry-U3TA interface, section 4.3). This path is
+kept for safety and must not be taken by a DPH within its credits.
+``tun_in_ready`` does not depend on the tracker or the queues.
+
+The RTL checks the rules below with immediate assertions:
+
+* the rebuilder reads only an entry that it has taken and that is still valid,
+  takes an entry at most once and releases only an entry that it holds,
+* an entry is freed once, either by the rebuilder or as written in full, and
+  no word is written for an entry after its payload is written in full,
+* a record is written only for a header entry that holds a DPH not yet
+  launched, and the rebuilder launches only header entries that hold a packet,
+* a header packet launched alone is not a DPH in the header register file,
+  and a DPH is launched with its payload,
+* a DPH within its header credits always finds a free entry.
 
 4 Credits and capacity
 ======================

@@ -672,6 +672,7 @@ module u3ta
   logic                         queue_write_high;
   logic                         queue_write_final;
   logic [1:0]                   queue_write_adapter;
+  logic                         queue_write_last;
   logic [ENTRY_BITS-1:0]        queue_write_entry;
   logic [7:0]                   queue_write_address;
   logic [127:0]                 queue_write_data;
@@ -679,16 +680,23 @@ module u3ta
   logic                         commit_valid;
   logic [ENTRY_BITS-1:0]        commit_entry;
   logic [6:0]                   commit_count;
+  logic                         commit_last;
+  logic [6:0]                   header_write_index;
+  logic                         record_write_valid;
+  logic [6:0]                   record_write_index;
+  logic [4:0]                   record_write_head;
+  logic                         record_write_error;
   logic [1:0]                   lookup_adapter;
   logic                         lookup_type;
   logic [7:0]                   lookup_tag;
+  logic                         lookup_take;
   logic                         lookup_hit;
   logic [ENTRY_BITS-1:0]        lookup_entry;
-  logic [10:0]                  lookup_length;
+  logic                         progress_valid;
   logic [ENTRY_BITS-1:0]        progress_entry;
   logic [6:0]                   progress_head_block;
   logic [6:0]                   progress_beats;
-  logic                         progress_ended;
+  logic                         progress_written;
   logic                         progress_error;
   logic                         tracker_free_valid;
   logic [ENTRY_BITS-1:0]        tracker_free_entry;
@@ -696,6 +704,10 @@ module u3ta
   logic [STREAMS-1:0]           head_ready;
   logic [STREAMS-1:0]           next_ready;
   logic [STREAMS-1:0][7:0]      head_tag;
+  logic                         record_dph;
+  logic [10:0]                  record_length;
+  logic [6:0]                   record_head;
+  logic                         record_error;
   logic                         header_pop_valid;
   logic [2:0]                   header_pop_stream;
   logic [95:0]                  header_read_data;
@@ -791,7 +803,6 @@ module u3ta
     .header_write_dph    (header_write_dph),
     .header_write_stream (header_write_stream),
     .header_write_tag    (header_write_tag),
-    .header_write_length (header_write_length),
     .segment_valid       (segment_valid),
     .segment_stream      (segment_stream),
     .segment_tag         (segment_tag),
@@ -806,6 +817,7 @@ module u3ta
     .tracker_space       (tracker_space),
     .tracker_spare       (tracker_spare),
     .tracker_freed       (tracker_freed),
+    .header_write_index  (header_write_index),
     .allocate_block      (allocate_block),
     .allocate_valid      (allocate_valid),
     .allocate_adapter    (allocate_adapter),
@@ -815,6 +827,7 @@ module u3ta
     .queue_write_valid   (queue_write_valid),
     .queue_write_high    (queue_write_high),
     .queue_write_final   (queue_write_final),
+    .queue_write_last    (queue_write_last),
     .queue_write_adapter (queue_write_adapter),
     .queue_write_entry   (queue_write_entry),
     .queue_write_address (queue_write_address),
@@ -823,16 +836,22 @@ module u3ta
     .commit_valid        (commit_valid),
     .commit_entry        (commit_entry),
     .commit_count        (commit_count),
+    .commit_last         (commit_last),
+    .record_write_valid  (record_write_valid),
+    .record_write_index  (record_write_index),
+    .record_write_head   (record_write_head),
+    .record_write_error  (record_write_error),
     .lookup_adapter      (lookup_adapter),
     .lookup_type         (lookup_type),
     .lookup_tag          (lookup_tag),
+    .lookup_take         (lookup_take),
     .lookup_hit          (lookup_hit),
     .lookup_entry        (lookup_entry),
-    .lookup_length       (lookup_length),
+    .progress_valid      (progress_valid),
     .progress_entry      (progress_entry),
     .progress_head_block (progress_head_block),
     .progress_beats      (progress_beats),
-    .progress_ended      (progress_ended),
+    .progress_written    (progress_written),
     .progress_error      (progress_error),
     .tracker_free_valid  (tracker_free_valid),
     .tracker_free_entry  (tracker_free_entry)
@@ -854,6 +873,8 @@ module u3ta
     .adapter_busy        (rx_queue_adapter_busy),
     .header_write_valid  (header_write_valid),
     .header_write_stream (header_write_stream),
+    .header_write_dph    (header_write_dph),
+    .header_write_length (header_write_length),
     .header_write_data   (header_write_data),
     .segment_valid       (segment_valid),
     .segment_stream      (segment_stream),
@@ -862,6 +883,7 @@ module u3ta
     .header_space        (header_space),
     .header_spare        (header_spare),
     .block_available     (block_available),
+    .header_write_index  (header_write_index),
     .allocate_block      (allocate_block),
     .allocate_valid      (allocate_valid),
     .allocate_adapter    (allocate_adapter),
@@ -871,6 +893,7 @@ module u3ta
     .queue_write_valid   (queue_write_valid),
     .queue_write_high    (queue_write_high),
     .queue_write_final   (queue_write_final),
+    .queue_write_last    (queue_write_last),
     .queue_write_adapter (queue_write_adapter),
     .queue_write_entry   (queue_write_entry),
     .queue_write_address (queue_write_address),
@@ -879,9 +902,19 @@ module u3ta
     .commit_valid        (commit_valid),
     .commit_entry        (commit_entry),
     .commit_count        (commit_count),
+    .commit_last         (commit_last),
+    .record_write_valid  (record_write_valid),
+    .record_write_index  (record_write_index),
+    .record_write_head   (record_write_head),
+    .record_write_error  (record_write_error),
     .head_ready          (head_ready),
     .next_ready          (next_ready),
     .head_tag            (head_tag),
+    .record_stream       ({lookup_adapter, lookup_type}),
+    .record_dph          (record_dph),
+    .record_length       (record_length),
+    .record_head         (record_head),
+    .record_error        (record_error),
     .header_pop_valid    (header_pop_valid),
     .header_pop_stream   (header_pop_stream),
     .header_read_data    (header_read_data),
@@ -921,6 +954,10 @@ module u3ta
     .head_ready          (head_ready),
     .next_ready          (next_ready),
     .head_tag            (head_tag),
+    .record_dph          (record_dph),
+    .record_length       (record_length),
+    .record_head         (record_head),
+    .record_error        (record_error),
     .header_pop_valid    (header_pop_valid),
     .header_pop_stream   (header_pop_stream),
     .header_read_data    (header_read_data),
@@ -937,13 +974,14 @@ module u3ta
     .lookup_adapter      (lookup_adapter),
     .lookup_type         (lookup_type),
     .lookup_tag          (lookup_tag),
+    .lookup_take         (lookup_take),
     .lookup_hit          (lookup_hit),
     .lookup_entry        (lookup_entry),
-    .lookup_length       (lookup_length),
+    .progress_valid      (progress_valid),
     .progress_entry      (progress_entry),
     .progress_head_block (progress_head_block),
     .progress_beats      (progress_beats),
-    .progress_ended      (progress_ended),
+    .progress_written    (progress_written),
     .progress_error      (progress_error),
     .tracker_free_valid  (tracker_free_valid),
     .tracker_free_entry  (tracker_free_entry)

@@ -550,4 +550,26 @@ module u3ta_egress
   assign busy = adapter_busy != '0 || port_valid || in_packet || saved_valid || payload_valid
                 || header_write_valid || segment_valid || far_grant_valid || far_replay_valid;
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The flag is a bit, so it starts at 0 in simulation even when every
+  // register starts at a random value. The checks wait for the first reset.
+  bit reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A DPH within its header credit always finds a tracker entry, because only
+  // packets still being written, or being emitted, hold one.
+  always_ff @(posedge clock) begin
+    if (reset_n && reset_seen) begin
+      assert (!(lose_dph && header_room));
+    end
+  end
+
 endmodule

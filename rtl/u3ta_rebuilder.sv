@@ -36,6 +36,10 @@ module u3ta_rebuilder
   input  logic [STREAMS-1:0]          head_ready,
   input  logic [STREAMS-1:0]          next_ready,
   input  logic [STREAMS-1:0][7:0]     head_tag,
+  input  logic                        record_dph,
+  input  logic [10:0]                 record_length,
+  input  logic [6:0]                  record_head,
+  input  logic                        record_error,
   output logic                        header_pop_valid,
   output logic [2:0]                  header_pop_stream,
   input  logic [95:0]                 header_read_data,
@@ -54,13 +58,14 @@ module u3ta_rebuilder
   output logic [1:0]                  lookup_adapter,
   output logic                        lookup_type,
   output logic [7:0]                  lookup_tag,
+  output logic                        lookup_take,
   input  logic                        lookup_hit,
   input  logic [ENTRY_BITS-1:0]       lookup_entry,
-  input  logic [10:0]                 lookup_length,
+  output logic                        progress_valid,
   output logic [ENTRY_BITS-1:0]       progress_entry,
   input  logic [6:0]                  progress_head_block,
   input  logic [6:0]                  progress_beats,
-  input  logic                        progress_ended,
+  input  logic                        progress_written,
   input  logic                        progress_error,
   output logic                        tracker_free_valid,
   output logic [ENTRY_BITS-1:0]       tracker_free_entry
@@ -82,6 +87,7 @@ module u3ta_rebuilder
   typedef struct packed {
     logic        valid;
     logic [1:0]  kind;
+    logic        dph;
     logic        two_beats;
     logic [2:0]  stream;
     logic        first;
@@ -188,7 +194,10 @@ module u3ta_rebuilder
 
   logic                    packet_open;
   logic [2:0]              packet_stream;
+  logic                    packet_tracked;
   logic [ENTRY_BITS-1:0]   packet_entry;
+  logic [6:0]              packet_head;
+  logic                    packet_error;
   logic [6:0]              packet_beats;
   logic [4:0]              packet_last_bytes;
   logic [4:0]              packet_blocks;
@@ -200,15 +209,14 @@ module u3ta_rebuilder
   logic                    final_launched;
   logic                    launch_hold;
 
-  logic [6:0]              lookup_beats;
-  logic [4:0]              lookup_last_bytes;
-  logic [4:0]              lookup_blocks;
+  logic [6:0]              record_beats;
+  logic [4:0]              record_last_bytes;
+  logic [4:0]              record_blocks;
 
-  assign lookup_beats      = 7'((12'(lookup_length) + 12'd15) >> 4);
-  assign lookup_blocks     = 5'((12'(lookup_length) + 12'd63) >> 6);
-  assign lookup_last_bytes = (lookup_length[3:0] == 4'd0) ? 5'd16 : {1'b0, lookup_length[3:0]};
+  assign record_beats      = 7'((12'(record_length) + 12'd15) >> 4);
+  assign record_blocks     = 5'((12'(record_length) + 12'd63) >> 6);
+  assign record_last_bytes = (record_length[3:0] == 4'd0) ? 5'd16 : {1'b0, record_length[3:0]};
 
-  assign progress_entry  = packet_entry;
   assign link_read_block = packet_block;
 
   // --------------------------------------------------------------------------
@@ -219,6 +227,10 @@ module u3ta_rebuilder
   logic                    credit_one;
   logic                    credit_two;
   logic                    clear_current;
+  logic [6:0]              written_beats;
+  logic                    written_all;
+  logic [6:0]              written_head;
+  logic                    written_error;
   logic [6:0]              beats_left;
   logic                    word_two;
   logic                    word_final;
@@ -228,6 +240,7 @@ module u3ta_rebuilder
   logic                    launch_word;
   logic                    launch_tail;
   logic                    launch_abort;
+  logic                    release_entry;
   logic                    packet_close;
   logic                    normal_close;
   logic                    header_only;
@@ -240,16 +253,27 @@ module u3ta_rebuilder
 
   assign clear_current = packet_cleared || rx_clear[packet_stream[2:1]];
 
+  // A packet still being written at launch is followed through its tracker
+  // entry up to its final word. A packet written in full before its launch
+  // takes everything from its launch record, because its entry may be gone.
+  assign progress_valid = packet_open && packet_tracked && !final_launched && !clear_current;
+  assign progress_entry = packet_entry;
+
+  assign written_beats = progress_valid ? progress_beats : packet_beats;
+  assign written_all   = progress_valid ? progress_written : 1'b1;
+  assign written_head  = progress_valid ? progress_head_block : packet_head;
+  assign written_error = progress_valid ? progress_error : packet_error;
+
   assign beats_left = packet_beats - packet_beat;
   assign word_two   = beats_left >= 7'd2;
   assign word_end   = packet_beat + (word_two ? 7'd2 : 7'd1);
   assign word_final = word_end == packet_beats;
-  assign word_ready = progress_beats >= word_end && (!word_final || progress_ended);
+  assign word_ready = written_beats >= word_end && (!word_final || written_all);
 
   // A new block starts every fourth beat and comes from the link table.
   always_comb begin
     if (packet_beat == 7'd0) begin
-      word_block = progress_head_block;
+      word_block = written_head;
     end else if (packet_beat[1:0] == 2'd0) begin
       word_block = link_read_next;
     end else begin
@@ -260,7 +284,7 @@ module u3ta_rebuilder
   assign launch_abort = packet_open && !launch_hold && clear_current && !final_launched && credit_one;
 
   assign launch_tail = packet_open && !launch_hold && credit_one
-                      && (final_launched || (packet_beats == 7'd0 && progress_ended && !clear_current));
+                      && (final_launched || (packet_beats == 7'd0 && written_all && !clear_current));
 
   assign launch_word = packet_open && !launch_hold && !clear_current && !final_launched
                       && packet_beats != 7'd0 && data_read_slot && word_ready
@@ -269,11 +293,16 @@ module u3ta_rebuilder
   assign launch_header = !packet_open && !launch_hold && candidate_valid && credit_one
                         && !rx_clear[candidate_stream[2:1]];
 
-  assign header_only  = launch_header && !lookup_hit;
+  assign header_only  = launch_header && !record_dph;
   assign packet_close = launch_abort || launch_tail || (launch_word && word_final && !packet_tail);
   assign normal_close = packet_close && !launch_abort && !clear_current;
   assign release_push = normal_close || header_only;
 
+  // The entry of a tracked packet is released as soon as its final word, or
+  // the tail of an empty payload, is launched.
+  assign release_entry = packet_tracked && ((launch_word && word_final) || (launch_tail && !final_launched));
+
+  assign lookup_take       = launch_header;
   assign header_pop_valid  = launch_header;
   assign header_pop_stream = candidate_stream;
 
@@ -291,12 +320,13 @@ module u3ta_rebuilder
     slot_launch.stream      = packet_stream;
     slot_launch.last_bytes  = packet_last_bytes;
     slot_launch.keep_lanes  = keep_lanes;
-    slot_launch.error       = progress_error;
+    slot_launch.error       = written_error;
     slot_launch.tail_source = TAIL_FROM_DATA;
     slot_launch.releases    = release_push;
     if (launch_header) begin
       slot_launch.valid  = 1'b1;
       slot_launch.kind   = SLOT_HEADER;
+      slot_launch.dph    = !header_only;
       slot_launch.stream = candidate_stream;
     end else if (launch_word) begin
       slot_launch.valid      = 1'b1;
@@ -324,7 +354,10 @@ module u3ta_rebuilder
     if (!reset_n) begin
       packet_open       <= 1'b0;
       packet_stream     <= 3'd0;
+      packet_tracked    <= 1'b0;
       packet_entry      <= '0;
+      packet_head       <= 7'd0;
+      packet_error      <= 1'b0;
       packet_beats      <= 7'd0;
       packet_last_bytes <= 5'd16;
       packet_blocks     <= 5'd0;
@@ -333,23 +366,26 @@ module u3ta_rebuilder
       packet_block      <= 7'd0;
       packet_started    <= 1'b0;
       packet_cleared    <= 1'b0;
-      final_launched      <= 1'b0;
-      launch_hold        <= 1'b0;
+      final_launched    <= 1'b0;
+      launch_hold       <= 1'b0;
     end else begin
       launch_hold <= launch_word && word_two;
 
-      if (launch_header && lookup_hit) begin
+      if (launch_header && record_dph) begin
         packet_open       <= 1'b1;
         packet_stream     <= candidate_stream;
+        packet_tracked    <= lookup_hit;
         packet_entry      <= lookup_entry;
-        packet_beats      <= lookup_beats;
-        packet_last_bytes <= lookup_last_bytes;
-        packet_blocks     <= lookup_blocks;
-        packet_tail       <= lookup_beats == 7'd0 || lookup_last_bytes >= 5'd13;
+        packet_head       <= record_head;
+        packet_error      <= record_error;
+        packet_beats      <= record_beats;
+        packet_last_bytes <= record_last_bytes;
+        packet_blocks     <= record_blocks;
+        packet_tail       <= record_beats == 7'd0 || record_last_bytes >= 5'd13;
         packet_beat       <= 7'd0;
         packet_started    <= 1'b0;
         packet_cleared    <= 1'b0;
-        final_launched      <= 1'b0;
+        final_launched    <= 1'b0;
       end else if (packet_close) begin
         packet_open <= 1'b0;
       end else if (packet_open && rx_clear[packet_stream[2:1]]) begin
@@ -360,7 +396,7 @@ module u3ta_rebuilder
         packet_beat    <= word_end;
         packet_block   <= word_block;
         packet_started <= 1'b1;
-        final_launched   <= word_final;
+        final_launched <= word_final;
       end
     end
   end
@@ -725,19 +761,17 @@ module u3ta_rebuilder
   // Release queue
   // --------------------------------------------------------------------------
 
-  // A packet keeps its header entry, its data credits and its tracker entry
-  // until its last beat has left hub_out. The record is queued when the
-  // closing slot is launched and taken when that beat leaves the port. Each
-  // queued record has its closing slot among the outstanding slots, so
-  // OUTPUT_SLOTS records are enough and the queue never holds up a launch.
+  // A packet keeps its header entry and its data credits until its last beat
+  // has left hub_out. The record is queued when the closing slot is launched
+  // and taken when that beat leaves the port. Each queued record has its
+  // closing slot among the outstanding slots, so OUTPUT_SLOTS records are
+  // enough and the queue never holds up a launch.
   localparam int RELEASE_DEPTH = OUTPUT_SLOTS;
   localparam int RELEASE_BITS  = $clog2(RELEASE_DEPTH);
 
   typedef struct packed {
-    logic                  tracked;
-    logic [2:0]            stream;
-    logic [ENTRY_BITS-1:0] entry;
-    logic [4:0]            blocks;
+    logic [2:0] stream;
+    logic [4:0] blocks;
   } release_t;
 
   release_t                  release_record [RELEASE_DEPTH];
@@ -751,10 +785,8 @@ module u3ta_rebuilder
   logic                      release_due;
 
   always_comb begin
-    release_new.tracked = !header_only;
-    release_new.stream  = header_only ? candidate_stream : packet_stream;
-    release_new.entry   = packet_entry;
-    release_new.blocks  = header_only ? 5'd0 : packet_blocks;
+    release_new.stream = header_only ? candidate_stream : packet_stream;
+    release_new.blocks = header_only ? 5'd0 : packet_blocks;
   end
 
   always_comb begin
@@ -809,8 +841,8 @@ module u3ta_rebuilder
       local_free_type    <= 1'b0;
       local_free_blocks  <= 5'd0;
     end else begin
-      tracker_free_valid <= release_due && release_head.tracked;
-      tracker_free_entry <= release_head.entry;
+      tracker_free_valid <= release_entry;
+      tracker_free_entry <= packet_entry;
 
       local_free_valid   <= release_due;
       local_free_adapter <= release_head.stream[2:1];
@@ -857,6 +889,11 @@ module u3ta_rebuilder
       assert (!(store_push && store_count == 4'(STORE_DEPTH)));
       assert (!(release_push && !release_pop && release_count == (RELEASE_BITS+1)'(RELEASE_DEPTH)));
       assert (!(release_pop && release_count == '0));
+
+      // Launch records against the tracker and the header entry
+      assert (!(launch_header && lookup_hit && !record_dph));
+      assert (!(slot_arrive.valid && slot_arrive.kind == SLOT_HEADER
+                && (header_read_data[4:0] == 5'(USB_TYPE_DPH)) != slot_arrive.dph));
     end
   end
 

@@ -20,7 +20,6 @@ module u3ta_reorder
   input  logic                         header_write_dph,
   input  logic [2:0]                   header_write_stream,
   input  logic [7:0]                   header_write_tag,
-  input  logic [10:0]                  header_write_length,
   input  logic                         segment_valid,
   input  logic [2:0]                   segment_stream,
   input  logic [7:0]                   segment_tag,
@@ -37,6 +36,9 @@ module u3ta_reorder
   output logic                         tracker_freed,
 
   // Receive queue
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]                   header_write_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [ADAPTERS-1:0][6:0]     allocate_block,
   output logic                         allocate_valid,
   output logic [1:0]                   allocate_adapter,
@@ -46,6 +48,7 @@ module u3ta_reorder
   output logic                         queue_write_valid,
   output logic                         queue_write_high,
   output logic                         queue_write_final,
+  output logic                         queue_write_last,
   output logic [1:0]                   queue_write_adapter,
   output logic [ENTRY_BITS-1:0]        queue_write_entry,
   output logic [7:0]                   queue_write_address,
@@ -54,18 +57,24 @@ module u3ta_reorder
   input  logic                         commit_valid,
   input  logic [ENTRY_BITS-1:0]        commit_entry,
   input  logic [6:0]                   commit_count,
+  input  logic                         commit_last,
+  output logic                         record_write_valid,
+  output logic [6:0]                   record_write_index,
+  output logic [4:0]                   record_write_head,
+  output logic                         record_write_error,
 
   // Rebuilder
   input  logic [1:0]                   lookup_adapter,
   input  logic                         lookup_type,
   input  logic [7:0]                   lookup_tag,
+  input  logic                         lookup_take,
   output logic                         lookup_hit,
   output logic [ENTRY_BITS-1:0]        lookup_entry,
-  output logic [10:0]                  lookup_length,
+  input  logic                         progress_valid,
   input  logic [ENTRY_BITS-1:0]        progress_entry,
   output logic [6:0]                   progress_head_block,
   output logic [6:0]                   progress_beats,
-  output logic                         progress_ended,
+  output logic                         progress_written,
   output logic                         progress_error,
   input  logic                         tracker_free_valid,
   input  logic [ENTRY_BITS-1:0]        tracker_free_entry
@@ -78,11 +87,12 @@ module u3ta_reorder
   logic [REORDER_ENTRIES-1:0] entry_valid;
   logic [2:0]                 entry_stream    [REORDER_ENTRIES];
   logic [7:0]                 entry_tag       [REORDER_ENTRIES];
-  logic [10:0]                entry_length    [REORDER_ENTRIES];
+  logic [4:0]                 entry_header    [REORDER_ENTRIES];
   logic [6:0]                 entry_head      [REORDER_ENTRIES];
   logic [6:0]                 entry_committed [REORDER_ENTRIES];
-  logic [REORDER_ENTRIES-1:0] entry_ended;
+  logic [REORDER_ENTRIES-1:0] entry_written;
   logic [REORDER_ENTRIES-1:0] entry_error;
+  logic [REORDER_ENTRIES-1:0] entry_owned;
   logic [REORDER_ENTRIES-1:0] entry_cleared;
 
   always_comb begin
@@ -192,6 +202,7 @@ module u3ta_reorder
   assign queue_write_valid   = beat_take;
   assign queue_write_high    = context_beat[0];
   assign queue_write_final   = payload_final;
+  assign queue_write_last    = payload_final && context_last;
   assign queue_write_adapter = context_adapter;
   assign queue_write_entry   = context_entry;
   assign queue_write_address = {beat_block, context_beat[1]};
@@ -229,6 +240,82 @@ module u3ta_reorder
   end
 
   // --------------------------------------------------------------------------
+  // Rebuilder lookups
+  // --------------------------------------------------------------------------
+
+  logic [REORDER_ENTRIES-1:0] lookup_match;
+  logic                       lookup_found;
+  logic                       finish_free;
+  logic [ENTRY_BITS-1:0]      finish_entry;
+
+  always_comb begin
+    lookup_entry = '0;
+    for (int entry = 0; entry < REORDER_ENTRIES; entry++) begin
+      lookup_match[entry] = entry_valid[entry] && entry_stream[entry] == {lookup_adapter, lookup_type}
+                            && entry_tag[entry] == lookup_tag;
+      if (lookup_match[entry]) begin
+        lookup_entry = lookup_entry | ENTRY_BITS'(entry);
+      end
+    end
+    lookup_found = lookup_match != '0;
+  end
+
+  // An entry that frees in this cycle is not offered. Its launch record is
+  // written at the same edge and the receive queue passes it on at once.
+  assign lookup_hit = lookup_found && !(finish_free && lookup_entry == finish_entry);
+
+  assign progress_head_block = entry_head[progress_entry];
+  assign progress_beats      = entry_committed[progress_entry];
+  assign progress_written    = entry_written[progress_entry];
+  assign progress_error      = entry_error[progress_entry];
+
+  // --------------------------------------------------------------------------
+  // Written entries
+  // --------------------------------------------------------------------------
+
+  // An entry whose payload is all written leaves the tracker unless the
+  // rebuilder has taken it. One entry is picked per cycle and freed in the
+  // next, when its head block and error flag go to the launch record of its
+  // header entry. The free is dropped if the rebuilder took the entry or its
+  // adapter was cleared in between.
+  logic [REORDER_ENTRIES-1:0] finish_ready;
+  logic                       finish_any;
+  logic [ENTRY_BITS-1:0]      finish_pick;
+  logic                       finish_valid;
+
+  assign finish_ready = entry_valid & entry_written & ~entry_owned & ~entry_cleared
+                        & ~(REORDER_ENTRIES'(finish_valid) << finish_entry);
+
+  always_comb begin
+    finish_pick = '0;
+    for (int entry = REORDER_ENTRIES - 1; entry >= 0; entry--) begin
+      if (finish_ready[entry]) begin
+        finish_pick = ENTRY_BITS'(entry);
+      end
+    end
+    finish_any = finish_ready != '0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      finish_valid <= 1'b0;
+      finish_entry <= '0;
+    end else begin
+      finish_valid <= finish_any;
+      finish_entry <= finish_pick;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    record_write_index <= {entry_stream[finish_pick][2:1], entry_header[finish_pick]};
+    record_write_head  <= entry_head[finish_pick][4:0];
+    record_write_error <= entry_error[finish_pick];
+  end
+
+  assign finish_free        = finish_valid && !entry_owned[finish_entry] && !entry_cleared[finish_entry];
+  assign record_write_valid = finish_free;
+
+  // --------------------------------------------------------------------------
   // Entry updates
   // --------------------------------------------------------------------------
 
@@ -238,9 +325,10 @@ module u3ta_reorder
       tracker_freed <= 1'b0;
     end else begin
       entry_valid   <= (entry_valid & ~entry_cleared
-                        & ~(REORDER_ENTRIES'(tracker_free_valid) << tracker_free_entry))
+                        & ~(REORDER_ENTRIES'(tracker_free_valid) << tracker_free_entry)
+                        & ~(REORDER_ENTRIES'(finish_free) << finish_entry))
                        | (REORDER_ENTRIES'(allocate_entry) << free_index);
-      tracker_freed <= tracker_free_valid || entry_cleared != '0;
+      tracker_freed <= tracker_free_valid || finish_free || entry_cleared != '0;
     end
   end
 
@@ -249,21 +337,25 @@ module u3ta_reorder
       if (allocate_entry && free_index == ENTRY_BITS'(entry)) begin
         entry_stream[entry]    <= header_write_stream;
         entry_tag[entry]       <= header_write_tag;
-        entry_length[entry]    <= header_write_length;
+        entry_header[entry]    <= header_write_index[4:0];
         entry_committed[entry] <= 7'd0;
-        entry_ended[entry]     <= 1'b0;
+        entry_written[entry]   <= 1'b0;
         entry_error[entry]     <= 1'b0;
+        entry_owned[entry]     <= 1'b0;
       end else begin
         if (commit_valid && commit_entry == ENTRY_BITS'(entry)) begin
           entry_committed[entry] <= commit_count;
+          entry_written[entry]   <= entry_written[entry] || commit_last;
         end
         if (segment_take && segment_match[entry] && segment_length == 9'd0) begin
-          entry_ended[entry] <= entry_ended[entry] || segment_last;
-          entry_error[entry] <= entry_error[entry] || segment_error;
+          entry_written[entry] <= entry_written[entry] || segment_last;
+          entry_error[entry]   <= entry_error[entry] || segment_error;
         end
         if (beat_take && payload_final && context_entry == ENTRY_BITS'(entry)) begin
-          entry_ended[entry] <= entry_ended[entry] || context_last;
           entry_error[entry] <= entry_error[entry] || payload_error;
+        end
+        if (lookup_take && lookup_hit && lookup_match[entry]) begin
+          entry_owned[entry] <= 1'b1;
         end
       end
       if (beat_allocate && context_first && context_beat == 4'd0 && context_entry == ENTRY_BITS'(entry)) begin
@@ -277,31 +369,6 @@ module u3ta_reorder
       stream_tail[context_stream] <= beat_block;
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Rebuilder lookups
-  // --------------------------------------------------------------------------
-
-  logic [REORDER_ENTRIES-1:0] lookup_match;
-
-  always_comb begin
-    lookup_entry  = '0;
-    lookup_length = '0;
-    for (int entry = 0; entry < REORDER_ENTRIES; entry++) begin
-      lookup_match[entry] = entry_valid[entry] && entry_stream[entry] == {lookup_adapter, lookup_type}
-                            && entry_tag[entry] == lookup_tag;
-      if (lookup_match[entry]) begin
-        lookup_entry  = lookup_entry | ENTRY_BITS'(entry);
-        lookup_length = lookup_length | entry_length[entry];
-      end
-    end
-    lookup_hit = lookup_match != '0;
-  end
-
-  assign progress_head_block = entry_head[progress_entry];
-  assign progress_beats      = entry_committed[progress_entry];
-  assign progress_ended      = entry_ended[progress_entry];
-  assign progress_error      = entry_error[progress_entry];
 
   // --------------------------------------------------------------------------
   // Clock requests
@@ -339,6 +406,18 @@ module u3ta_reorder
     if (reset_n && reset_seen) begin
       assert (!(segment_take && !segment_hit));
       assert (!(allocate_entry && !tracker_space));
+
+      // Ownership
+      assert (!(lookup_take && lookup_hit && entry_owned[lookup_entry]));
+      assert (!(progress_valid && !(entry_valid[progress_entry] && entry_owned[progress_entry])));
+      assert (!(tracker_free_valid && !(entry_valid[tracker_free_entry] && entry_owned[tracker_free_entry])));
+
+      // Words only for a payload still being written
+      assert (!(commit_valid && !(entry_valid[commit_entry] && !entry_written[commit_entry])));
+
+      // An entry is freed once, by the rebuilder or as written in full
+      assert (!(finish_free && !(entry_valid[finish_entry] && entry_written[finish_entry])));
+      assert (!(finish_free && tracker_free_valid && finish_entry == tracker_free_entry));
     end
   end
 

@@ -26,6 +26,8 @@ module u3ta_rx_queue
   // Egress checks
   input  logic                         header_write_valid,
   input  logic [2:0]                   header_write_stream,
+  input  logic                         header_write_dph,
+  input  logic [10:0]                  header_write_length,
   input  logic [95:0]                  header_write_data,
   input  logic                         segment_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -38,6 +40,7 @@ module u3ta_rx_queue
   output logic [ADAPTERS-1:0][5:0]     block_available,
 
   // Reorder tracker
+  output logic [6:0]                   header_write_index,
   output logic [ADAPTERS-1:0][6:0]     allocate_block,
   input  logic                         allocate_valid,
   input  logic [1:0]                   allocate_adapter,
@@ -47,6 +50,7 @@ module u3ta_rx_queue
   input  logic                         queue_write_valid,
   input  logic                         queue_write_high,
   input  logic                         queue_write_final,
+  input  logic                         queue_write_last,
   input  logic [1:0]                   queue_write_adapter,
   input  logic [ENTRY_BITS-1:0]        queue_write_entry,
   input  logic [7:0]                   queue_write_address,
@@ -55,11 +59,21 @@ module u3ta_rx_queue
   output logic                         commit_valid,
   output logic [ENTRY_BITS-1:0]        commit_entry,
   output logic [6:0]                   commit_count,
+  output logic                         commit_last,
+  input  logic                         record_write_valid,
+  input  logic [6:0]                   record_write_index,
+  input  logic [4:0]                   record_write_head,
+  input  logic                         record_write_error,
 
   // Rebuilder
   output logic [STREAMS-1:0]           head_ready,
   output logic [STREAMS-1:0]           next_ready,
   output logic [STREAMS-1:0][7:0]      head_tag,
+  input  logic [2:0]                   record_stream,
+  output logic                         record_dph,
+  output logic [10:0]                  record_length,
+  output logic [6:0]                   record_head,
+  output logic                         record_error,
   input  logic                         header_pop_valid,
   input  logic [2:0]                   header_pop_stream,
   output logic [95:0]                  header_read_data,
@@ -205,6 +219,78 @@ module u3ta_rx_queue
   assign header_read_data = header_read_word[95:0];
 
   // --------------------------------------------------------------------------
+  // Launch records
+  // --------------------------------------------------------------------------
+
+  // Each header entry has a record of what the rebuilder needs to launch its
+  // packet in one cycle. The egress writes the DPH flag and the payload
+  // length with the header, and the tracker writes the head block and the
+  // error flag when it frees the entry of a payload written in full. The
+  // rebuilder reads the record at the head of its candidate stream.
+  logic [STREAMS-1:0]       stream_dph;
+  logic [STREAMS-1:0][10:0] stream_length;
+  logic [STREAMS-1:0][4:0]  stream_head;
+  logic [STREAMS-1:0]       stream_error;
+
+  assign header_write_index = entry_address(header_write_stream, write_pointer[header_write_stream]);
+
+  for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : adapter_records
+    logic        header_here;
+    logic        record_here;
+    logic [31:0] dph;
+    logic [31:0] error;
+    logic [10:0] length [32];
+    logic [4:0]  head   [32];
+
+    assign header_here = stream_write[2 * adapter] || stream_write[2 * adapter + 1];
+    assign record_here = record_write_valid && record_write_index[6:5] == 2'(adapter);
+
+    always_ff @(posedge adapter_clock[adapter]) begin
+      if (!reset_n || rx_clear[adapter]) begin
+        dph <= '0;
+      end else if (header_here) begin
+        dph[header_write_index[4:0]] <= header_write_dph;
+      end
+    end
+
+    always_ff @(posedge adapter_clock[adapter]) begin
+      if (header_here) begin
+        length[header_write_index[4:0]] <= header_write_length;
+      end
+      if (record_here) begin
+        head[record_write_index[4:0]]  <= record_write_head;
+        error[record_write_index[4:0]] <= record_write_error;
+      end
+    end
+
+    for (genvar type_bit = 0; type_bit < 2; type_bit++) begin : stream_records
+      localparam int STREAM = 2 * adapter + type_bit;
+
+      logic [4:0] offset;
+
+      assign offset = 5'(entry_address(3'(STREAM), read_pointer[STREAM]));
+
+      assign stream_dph[STREAM]    = dph[offset];
+      assign stream_length[STREAM] = length[offset];
+      assign stream_head[STREAM]   = head[offset];
+      assign stream_error[STREAM]  = error[offset];
+    end
+  end
+
+  // A record written in this cycle is passed on, because the tracker no
+  // longer offers the entry it came from.
+  logic [6:0] record_index;
+  logic       record_bypass;
+
+  assign record_index  = entry_address(record_stream, read_pointer[record_stream]);
+  assign record_bypass = record_write_valid && record_write_index == record_index;
+
+  assign record_dph    = stream_dph[record_stream];
+  assign record_length = stream_length[record_stream];
+  assign record_head   = {record_stream[2:1], record_bypass ? record_write_head : stream_head[record_stream]};
+  assign record_error  = record_bypass ? record_write_error : stream_error[record_stream];
+
+  // --------------------------------------------------------------------------
   // Block bitmaps and reservations
   // --------------------------------------------------------------------------
 
@@ -292,6 +378,7 @@ module u3ta_rx_queue
   logic [1:0]            fifo_adapter [FIFO_WORDS];
   logic [ENTRY_BITS-1:0] fifo_entry   [FIFO_WORDS];
   logic [6:0]            fifo_count_after [FIFO_WORDS];
+  logic [FIFO_WORDS-1:0] fifo_last;
 
   logic [FIFO_BITS-1:0]  fifo_head;
   logic [FIFO_BITS-1:0]  fifo_tail;
@@ -312,6 +399,7 @@ module u3ta_rx_queue
   logic [127:0]          write_high;
   logic [ENTRY_BITS-1:0] write_entry;
   logic [6:0]            write_count;
+  logic                  write_last;
 
   function automatic logic [FIFO_BITS-1:0] fifo_step(input logic [FIFO_BITS-1:0] pointer);
     return (pointer == FIFO_BITS'(FIFO_WORDS - 1)) ? '0 : pointer + 1'b1;
@@ -333,6 +421,7 @@ module u3ta_rx_queue
   logic                  head_high_enable;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [6:0]            head_count;
+  logic                  head_last;
   logic [1:0]            tail_adapter;
 
   always_comb begin
@@ -343,6 +432,7 @@ module u3ta_rx_queue
     head_high_enable = fifo_high_enable[0];
     head_entry       = fifo_entry[0];
     head_count       = fifo_count_after[0];
+    head_last        = fifo_last[0];
     tail_adapter     = fifo_adapter[0];
     for (int word = 1; word < FIFO_WORDS; word++) begin
       if (fifo_head == FIFO_BITS'(word)) begin
@@ -353,6 +443,7 @@ module u3ta_rx_queue
         head_high_enable = fifo_high_enable[word];
         head_entry       = fifo_entry[word];
         head_count       = fifo_count_after[word];
+        head_last        = fifo_last[word];
       end
       if (fifo_tail == FIFO_BITS'(word)) begin
         tail_adapter = fifo_adapter[word];
@@ -370,6 +461,7 @@ module u3ta_rx_queue
       write_high        = queue_write_data;
       write_entry       = queue_write_entry;
       write_count       = queue_write_count;
+      write_last        = queue_write_last;
     end else begin
       write_low_enable  = pop && head_low_enable;
       write_high_enable = pop && head_high_enable;
@@ -378,12 +470,14 @@ module u3ta_rx_queue
       write_high        = head_high;
       write_entry       = head_entry;
       write_count       = head_count;
+      write_last        = head_last;
     end
   end
 
   assign commit_valid = write_low_enable || write_high_enable;
   assign commit_entry = write_entry;
   assign commit_count = write_count;
+  assign commit_last  = write_last;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -441,6 +535,7 @@ module u3ta_rx_queue
     end
     if (beat_in) begin
       fifo_count_after[fifo_tail] <= queue_write_count;
+      fifo_last[fifo_tail]        <= queue_write_last;
     end
   end
 
@@ -564,12 +659,45 @@ module u3ta_rx_queue
     end
   end
 
+  // Header entries that hold a packet not yet launched, and which of them
+  // hold a DPH
+  logic [HEADER_ENTRIES-1:0] held_waiting;
+  logic [HEADER_ENTRIES-1:0] held_dph;
+  logic [6:0]                pop_index;
+
+  assign pop_index = entry_address(header_pop_stream, read_pointer[header_pop_stream]);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      held_waiting <= '0;
+      held_dph     <= '0;
+    end else begin
+      for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+        if (rx_clear[adapter]) begin
+          held_waiting[32 * adapter +: 32] <= '0;
+        end
+      end
+      if (stream_write != '0) begin
+        held_waiting[header_write_index] <= 1'b1;
+        held_dph[header_write_index]     <= header_write_dph;
+      end
+      if (stream_pop != '0) begin
+        held_waiting[pop_index] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset_n && reset_seen) begin
       assert (!(beat_close && !bypass && fifo_count == (FIFO_BITS+1)'(FIFO_WORDS)));
       assert (!(beat_in && queue_write_high && !fifo_open));
       assert (!(beat_low && fifo_open));
       assert (!(allocate_valid && !rx_clear[allocate_adapter] && free_map[allocate_adapter] == '0));
+
+      // Launch records are written and read only for waiting packets
+      assert (!(stream_write != '0 && held_waiting[header_write_index]));
+      assert (!(stream_pop != '0 && !held_waiting[pop_index]));
+      assert (!(record_write_valid && !(held_waiting[record_write_index] && held_dph[record_write_index])));
     end
   end
 
