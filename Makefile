@@ -256,6 +256,14 @@ bench:
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci
 
+# Survivors of the mutants check proved equal at unit level, two proofs side
+# by side with two engines each. Any proof that does not end proven fails.
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 scripts/mutant_proof.py --work $(MUTANT_PROOF_DIR) --jobs 2 18 23 20 10
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
