@@ -32,6 +32,7 @@ FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
 help:
 	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
 	@echo "make bench         the testbench under the sign-off command"
+	@echo "make bench-entries the stalled hub_out case at 32 and 96 tracker entries"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, fill and the merged GDS"
@@ -255,6 +256,38 @@ bench:
 # The testbench, its mutants and its coverage, as every landing runs them
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/ci
+
+# The stalled hub_out case at the smallest and the largest accepted tracker
+# size. Both builds must ask for no credited packet again and give the same
+# hub_out rate. Sign-off cannot run this, because its bench keeps the design's
+# parameters, so the testbench passes its own only under BENCH_ENTRIES. The
+# simulator's closing lines start with "- " and follow the verdict.
+ENTRIES_DIR   := build/bench_entries
+ENTRIES_FILES := $(RTL_FILES) macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv \
+                 $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+ENTRIES_RATES := stalled_hub_out_beats_per_cycle stalled_hub_out_packets_per_cycle
+
+.PHONY: bench-entries
+bench-entries:
+	@mkdir -p $(ENTRIES_DIR)
+	for entries in 32 96; do \
+	  $(call VERILATE_CMD,u3ta_tb,-DBENCH_ENTRIES -GREORDER_ENTRIES=$$entries $(ENTRIES_FILES),$(ENTRIES_DIR)/obj_$$entries) \
+	    --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+	    -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' > $(ENTRIES_DIR)/build_$$entries.log 2>&1 || exit 1; \
+	  $(ENTRIES_DIR)/obj_$$entries/u3ta_tb +test=stalled_hub_out +period_ns=0.943 > $(ENTRIES_DIR)/run_$$entries.log 2>&1; \
+	  grep '^FIGURE' $(ENTRIES_DIR)/run_$$entries.log | sed "s/^/$$entries entries: /"; \
+	done
+	for entries in 32 96; do \
+	  grep -v '^- ' $(ENTRIES_DIR)/run_$$entries.log | tail -1 | grep -qx 'BENCH PASS' && \
+	    grep -qx 'FIGURE credited_drops 0' $(ENTRIES_DIR)/run_$$entries.log || \
+	    { echo "bench-entries: the run at $$entries entries failed, see $(ENTRIES_DIR)/run_$$entries.log"; exit 1; }; \
+	done
+	for figure in $(ENTRIES_RATES); do \
+	  small=$$(grep "^FIGURE $$figure " $(ENTRIES_DIR)/run_32.log); \
+	  large=$$(grep "^FIGURE $$figure " $(ENTRIES_DIR)/run_96.log); \
+	  [ -n "$$small" ] && [ "$$small" = "$$large" ] || { echo "bench-entries: $$figure differs between 32 and 96 entries"; exit 1; }; \
+	done
+	@echo "bench-entries: no credited drop and the same hub_out rate at 32 and 96 entries"
 
 # Survivors of the mutants check proved equal at unit level, two proofs side
 # by side with two engines each. Any proof that does not end proven fails.

@@ -10,7 +10,8 @@ Snowberry-U3TA design review
 The architecture plan was reviewed before design work began, by working
 concrete cases through it and recomputing its budgets. Only faults shown by a
 failing case were reported, and the plan was fixed before the RTL was
-written. A second review found five more cases. Severity is high where data,
+written. A second review found five more cases, and a review of the change
+that S5 made to the tracker found four more. Severity is high where data,
 credit or a whole direction is lost or stopped, medium where an outcome was
 missing or throughput suffered, and low for a cost that was accepted.
 
@@ -94,20 +95,58 @@ S4   A header packet whose CRC-16 fails at  medium   It is dropped and counted b
                                                      payload is discarded up to the next
                                                      header packet (Snowberry-U3TA
                                                      interface, section 2.2).
-S5   The reorder tracker drops DPHs that    medium   The entry lifetime until emission is   ``make model`` (egress
-     hold valid credits, and ``hub_out``             kept, because the entries hold the     pipeline), review run
-     then went idle until the replay timer           state that the rebuilder uses and      (tracker full with
-     expired, with packets outstanding.              bound the buffered data packets. The   ``hub_out`` stalled)
-                                                     replay request is sent at once when
-                                                     an entry frees (Snowberry-U3TA
-                                                     interface, section 4.3). With many
-                                                     small payloads and a stalled
-                                                     ``hub_out`` some DPHs are still
-                                                     fetched twice, which is a known
-                                                     weakness.
+S5   The reorder tracker dropped DPHs that  medium   An entry lives until its last segment  review run (128 credited
+     held valid credits. With ``hub_out``            is accepted and all of its words are   small payloads with
+     stalled, four adapters may send 128             written, and the entry of the packet   ``hub_out`` stalled),
+     credited packets of 64 bytes, but               being emitted until its final word is  ``make bench-entries``
+     entries lived until emission, so 32             launched. The rebuilder reads the      (32 and 96 entries),
+     entries took 32 and the rest were               packet's state from a register array   goal
+     dropped and fetched again.                      with one place per receive header      ``bench_max_credited_drops``
+                                                     entry, so the credits alone guarantee  over every run
+                                                     buffer space.
 ==== ====================================== ======== ====================================== ========================
 
-3 Protocol models
+3 Review of the tracker change
+==============================
+
+The change for S5 frees a tracker entry once its packet is written, where
+it was freed at emission before. Cases worked through the new lifetime gave
+the findings in the next table.
+
+==== ====================================== ======== ====================================== ========================
+ID   Failing case                           Severity Fix or reason for none                 Covered by
+==== ====================================== ======== ====================================== ========================
+T1   A payload cut through to ``hub_out``   high     The entry of the packet being emitted  review run (errored
+     stalls there and its last word is               lives until the rebuilder launches its payload held at
+     written. Its entry was freed at that            final word.                            ``hub_out``, 36 short
+     write and taken by a DPH of another                                                    DPHs right behind its
+     adapter, so the rebuilder read the                                                     last segment)
+     other packet's state. ``hub_out``
+     stopped for all adapters, or an
+     errored payload left with a good
+     CRC-32.
+T2   A DPH that completed while ``hub_out`` high     A register array with one place per    review run (24 packets
+     served another adapter had no entry at          receive header entry holds the DPH     of 8 bytes completed
+     launch, so the rebuilder took it for a          flag, length, head block and error     behind an open payload,
+     plain header. Its payload never left            flag. The tracker writes it and the    then 96 more, one packet
+     and its blocks were never freed, and            rebuilder reads it in the launch       per two cycles at
+     the adapter ran out of data credits.            cycle.                                 ``hub_out``)
+     Reading the state from the header
+     register file costs two cycles per
+     packet.
+T3   A zero-length payload writes no word,  high     An entry is freed when its last        review run
+     so its entry was never freed. After 32          segment is accepted and all of its     (``REORDER_ENTRIES`` +
+     such packets every DPH was refused,             words, possibly none, are written.     16 zero-length payloads,
+     and no timer recovered.                                                                then traffic with no
+                                                                                            replay request)
+T4   A second write of the packet state     high     The register array of T2 holds the     review run (two
+     into the header register file collides          state, so each header packet writes    completions among 24
+     with header packets on its one write            the header register file once.         back-to-back header
+     port, and ``tun_in_ready`` may not                                                     packets of three
+     fall.                                                                                  adapters)
+==== ====================================== ======== ====================================== ========================
+
+4 Protocol models
 =================
 
 The protocol models of the specification, section 11, found three faults in
@@ -123,11 +162,11 @@ M1   Two ends start together. A requester   high     A requester that takes a re
      far end after it went RUNNING, so the           interface, section 4.4).
      freed counts run ahead of the packets
      sent.
-M2   An end reset while the far answer to   high     An adapter that enters REQUEST         ``make model`` only. The
-     its earlier request is in flight takes          ignores its link for one               looped testbench flushes
-     that answer for the answer to its new           ``RESTART_INTERVAL`` (section 4.4).    its channel at a core
-     request, and the far end is never               A restart number in the grant would    reset, so it has no case
-     cleared.                                        not rest on the round trip, and is     for this.
+M2   An end reset while the far answer to   high     An adapter that enters REQUEST         ``make model``,
+     its earlier request is in flight takes          ignores its link for one               reset_core run (far
+     that answer for the answer to its new           ``RESTART_INTERVAL`` (section 4.4).    answer kept on the link
+     request, and the far end is never               A restart number in the grant would    across a core reset)
+     cleared.                                        not rest on the round trip, and is
                                                      not built.
 M3   A single one-beat segment that enters  high     The rebuilder reads a word only once   ``make model``, sizes
      the write FIFO just after a write slot          the macros hold it.                    run (one-byte payload)

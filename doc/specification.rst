@@ -73,7 +73,7 @@ Credit manager      ``u3ta_credit_mgr``   far credit pools, freed counts, grant 
                                           request beats, link states and restart
 Egress              ``u3ta_egress``       ``tun_in`` port registers, HEC and position checks,
                                           replay timers, 4-byte realignment
-Reorder tracker     ``u3ta_reorder``      one entry per buffered data packet, one-cycle
+Reorder tracker     ``u3ta_reorder``      one entry per incomplete data packet, one-cycle
                                           segment match and write address
 Receive queue       ``u3ta_rx_queue``     header and data queues, block bitmaps and links,
                                           write FIFO
@@ -253,7 +253,9 @@ write of its word, so no unwritten word reaches an output.
 A header entry is 128 bits, bits 63:0 in one register file and bits 127:64 in
 the other, and holds the 12-byte USB3 header. In the transmit queue the entry
 of a DPH also holds the head block, the payload length and the error flag. In
-the receive queue that state is kept in the reorder tracker. The write port is
+the receive queue that state is kept in the reorder tracker while the payload
+arrives, and the DPH flag, length, head block and error flag in a launch
+record of each header entry (section 3.6). The write port is
 used by the segmenter or the egress unit and the read port by the scheduler or
 the rebuilder, so reads and writes do not compete. An entry is read at the
 earliest one cycle after its write. Both clock pins of each register file are
@@ -320,15 +322,17 @@ by at most one per stream, eight in all (four adapters and two types), and the
 backlog is at most 8 x 1/2 = 4 words. One word more comes from the write phase
 at which a burst starts, and one more because a word that enters a FIFO that
 is not empty reaches the macros at the earliest in the next write cycle. The
-depth is 6 words.
+depth is 6 words. The FIFO holds a seventh entry for the word that is
+being assembled, which is not yet closed.
 
 3.6 Reorder tracker
 -------------------
 
 The tracker has ``REORDER_ENTRIES`` entries. The planned size is 64, and values
-from 32 to 96 are accepted. The value brings the placed instance count nearest
-50,000. Synthesis gave 78,011 cells with 64 entries and 73,492 with 32 (run
-01), both above 50,000, so the block has 32 entries.
+from 32 to 96 are accepted. The value was to bring the placed instance count
+nearest the first estimate of 50,000. Synthesis gave 78,011 cells with 64
+entries and 73,492 with 32 (run 01), both above 50,000, so the block has 32
+entries, and the planned size is corrected in section 10.2.
 
 An entry is taken when a DPH is accepted and holds the fields in the next
 table.
@@ -371,8 +375,8 @@ fields are given in the next table.
 ======= ==== ============================ ==============================================
 Field   Bits Written                      Use at launch
 ======= ==== ============================ ==============================================
-DPH     1    with the header, by egress   header packet alone, or DPH with payload
-Length  11   with the header, by egress   beats, blocks and bytes of the last beat
+DPH     1    with the header              header packet alone, or DPH with payload
+Length  11   with the header              beats, blocks and bytes of the last beat
 Head    5    by the tracker, at the free  first block of a payload written in full
 Error   1    by the tracker, at the free  inverted CRC-32 of a payload written in full
 ======= ==== ============================ ==============================================
@@ -387,8 +391,9 @@ the adapter gives the upper two bits.
 The rebuilder reads the record at the head of its candidate stream in the
 launch cycle, together with a lookup of the candidate's key in the tracker, and
 launches the packet as the next table shows. The read selects among the
-records of a stream by its read pointer and then among the eight streams, and
-it is not pipelined.
+records of a stream by its read pointer and then among the eight streams. It
+starts from registers and is not pipelined, because it is no longer than the
+tracker lookup beside it.
 
 ===== ====== ==================================================================
 DPH   Lookup Launch
@@ -400,7 +405,7 @@ DPH   Lookup Launch
 
 The tracker does not report a hit on the entry that it frees in the same cycle.
 The record written at that edge is passed straight to the rebuilder by the
-receive queue, so a packet that completes in its launch cycle is launched as
+receive queue, so a packet whose entry frees in its launch cycle is launched as
 written in full. A clear of an adapter resets the DPH flags of its 32 records
 together with its header pointers.
 
@@ -409,6 +414,48 @@ When an entry frees, a replay request is sent at once for each stream that
 lost a DPH in this way (Snowberry-U3TA interface, section 4.3). This path is
 kept for safety and must not be taken by a DPH within its credits.
 ``tun_in_ready`` does not depend on the tracker or the queues.
+
+The entries needed at once follow from the order of acceptance. Each stream
+(adapter and type) is accepted in order, so a stream has at most one packet
+between its DPH and the end of its last segment, and an entry of a complete
+packet lives only while its last words are on their way to the macros or the
+rebuilder emits it. The next table counts the live entries in the cycle in
+which a DPH is accepted.
+
+==================================================== ===== ==================================
+Live entry                                           Count Bound
+==================================================== ===== ==================================
+the arriving DPH                                     1
+open packets of the seven other streams              7     one open packet per stream
+closed words in the write FIFO                       6     backlog of section 3.5, each word
+                                                           may end another packet
+beats in realignment and write staging               2     the last beats of the units just
+                                                           ahead of the DPH
+packet taken by the rebuilder                        1     written in full, final word not
+                                                           yet launched
+Total                                                17
+==================================================== ===== ==================================
+
+The terms cannot reach their maxima together, because a backlog of six words
+needs a growing last segment from every stream with no later DPH of that
+stream, while each open packet needs such a DPH. The sum of 17 is therefore an
+upper bound, and 32 entries leave at least 15 spare. The credits alone allow
+up to 128 buffered packets (the header credits of four adapters, with
+payloads of 64 bytes or less), but only the packets counted above hold an
+entry.
+
+No other transfer takes an entry. Every unit that go-back-N sends again after
+a lost segment, the DPH and the segments already taken, lies behind the
+expected position and is dropped as a duplicate ahead of the tracker, and the
+segment that was lost continues the entry that its DPH took. A position ahead
+of the expected one is dropped and answered by a replay request, and a
+tunneled packet beyond the credits is dropped and counted. A clear frees every
+entry of its adapter and drops that adapter's words in the write FIFO, so no
+packet from before a restart holds an entry afterwards. A DPH within its
+credits therefore always finds a free entry, and throughput does not depend
+on ``REORDER_ENTRIES``. The testbench checks this in every run (the figure
+``credited_drops``), and ``make bench-entries`` gives the same ``hub_out``
+rate with 32 and 96 entries after a stall with all credits filled.
 
 The RTL checks the rules below with immediate assertions:
 
@@ -860,12 +907,44 @@ Core at 53%                     207.4 x 129.6    26,870
 
 The synthesized standard-cell area of the frozen RTL is 11,501.7 um2, half as
 much again as planned, so the core grows to 234.6 um by 146.6 um (34,391 um2)
-at 53.0% (section 9.1). The reorder tracker is at 32 entries, the lowest
-accepted size, and the placed block holds about 88,000 instances against the
-50,000 planned. Synthesis gives 73,883 cells, 19,868 of them registers, and
-the transmit and receive queues hold 9,235 of these registers (next-block
-tables, free lists and per-stream state). The layout stages add about 14,000
-cells for buffering, the clock trees and hold repair.
+at 53.0% (section 9.1). The outline stays as frozen.
+
+The first estimate of 50,000 instances is corrected to what the design needs
+at 32 tracker entries, the lowest accepted size. The next table gives the
+cells and registers of each unit in the synthesized netlist of the RTL with
+the tracker change of review case S5. It is written by
+``scripts/size_by_unit.py``, which counts each register under its unit and
+each other cell under the unit of the nearest register or macro that it
+drives.
+
+======================== ======= ========= =========================================
+Unit                     Cells   Registers Main registers
+======================== ======= ========= =========================================
+``u_tx_queue``           23,069  5,552     next-block table, free lists, stream state
+                                           and replay positions of 8 streams
+``u_rx_queue``           14,998  6,006     next-block table, bitmaps, header pointers,
+                                           128 launch records of 18 bits
+``u_rebuilder``          10,688  1,916     launch pipeline, aligner, CRC-32
+``u_counters``           6,221   1,632     event counters of the four adapters
+``u_reorder``            5,408   1,193     32 entries
+``u_ingress``            5,357   1,399     port registers, CRC-16 and CRC-32
+``u_credit_mgr``         4,495   716       credit pools and link states
+``u_csr_bridge``         3,114   1,760     configuration and counter copies
+``u_egress``             2,994   935       port registers, positions, replay timers
+``u_segmenter``          2,377   718       segment state of 8 streams
+``u_ring_station``       1,187   159       ring frame registers
+others                   1,173   25        clock control, gates, reset synchronizers,
+                                           output logic
+Total                    81,081  22,011
+======================== ======= ========= =========================================
+
+The planned size is therefore corrected to about 81,000 synthesized cells
+and 93,000 placed instances. The layout stages add about 12,000 cells for
+port and repair buffering, the clock trees and about 3,900 hold buffers.
+Before the tracker change the frozen RTL gave 73,883 cells (19,868
+registers) and 88,131 placed instances (run 07). The change adds the 2,304
+registers of the launch records. No function is added or removed to move the
+count.
 
 10.3 Port budgets
 -----------------
@@ -975,5 +1054,45 @@ rows of the restart table.
   credit manager must hold them or merge them into the last answer and one
   pending plain grant.
 
-The results of the pipeline model are entered here when its runs are
-complete.
+The pipeline model steps the egress pipeline of section 2.2 once per core
+cycle, from the ``tun_in`` port register through the header check, the
+tracker match, word assembly, the write FIFO and the data macros to the
+rebuilder and the ``hub_out`` register, which the hub may stall in any
+cycle. Entries live as section 3.6 gives, and the rebuilder takes a packet's
+state from its launch record. The model runs with 2 streams, 4 tracker
+entries, 2 header entries and 2 blocks per stream, segments of 0 to 2 beats
+holding at most one word, 2 packets per stream and restart, and a write FIFO
+of 2 words. It leaves out payloads of more than one segment, plain header
+packets, the error flag, the byte aligner and CRC-32, and DPHs beyond their
+credits. A clear together with two-beat segments and two packets per stream
+took 270 to 291 s of the 300 s allowed, so the clear is run at two smaller
+sizes. The runs are given in the next table.
+
+======================================== =========== ======== ======
+Run                                      States      Time (s) Result
+======================================== =========== ======== ======
+without clear                            10,443,866  88       pass
+liveness, segments of 0 to 1 beats       2,735,274   158      pass
+clear, segments of 0 to 1 beats          7,996,923   80       pass
+clear, one packet per stream             266,748     1        pass
+======================================== =========== ======== ======
+
+Each part of the entry lifetime is switched off in one run, which must fail
+on the check given in the next table.
+
+==== ========================================= =============================================
+ID   Part switched off                         Check that fails
+==== ========================================= =============================================
+E1   entry of the emitted packet held until    the rebuilder follows only its own packet's
+     its final word is launched (T1)           entry
+E2   free at acceptance when no word is left   no packet leaves ``hub_out`` holding its entry
+     (T3)
+E3   state taken from the launch record (T2)   a DPH leaves ``hub_out`` with its data
+E4   one of the 4 entries                      no DPH within its credits is refused
+E5   a read waits for the write of its word    no word is read before it is written
+==== ========================================= =============================================
+
+At the model's sizes the 4 live entries equal its header credits, so the
+check that no DPH within its credits is refused would hold there for the old
+lifetime too. It shows that all four kinds of live entry occur together. The
+count at the block's sizes is derived in section 3.6.

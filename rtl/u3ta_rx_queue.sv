@@ -172,6 +172,8 @@ module u3ta_rx_queue
   logic         header_write_enable;
   logic [6:0]   header_write_address;
   logic [127:0] header_write_word;
+  logic         header_record_dph;
+  logic [10:0]  header_record_length;
   logic         header_read_enable;
   logic [6:0]   header_read_address;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -188,9 +190,13 @@ module u3ta_rx_queue
     end
   end
 
+  assign header_write_index = entry_address(header_write_stream, write_pointer[header_write_stream]);
+
   always_ff @(posedge clock) begin
-    header_write_address <= entry_address(header_write_stream, write_pointer[header_write_stream]);
+    header_write_address <= header_write_index;
     header_write_word    <= {32'd0, header_write_data};
+    header_record_dph    <= header_write_dph;
+    header_record_length <= header_write_length;
     header_read_address  <= entry_address(header_pop_stream, read_pointer[header_pop_stream]);
   end
 
@@ -223,16 +229,14 @@ module u3ta_rx_queue
   // --------------------------------------------------------------------------
 
   // Each header entry has a record of what the rebuilder needs to launch its
-  // packet in one cycle. The egress writes the DPH flag and the payload
-  // length with the header, and the tracker writes the head block and the
-  // error flag when it frees the entry of a payload written in full. The
+  // packet in one cycle. The DPH flag and the payload length are written
+  // with the header register file, and the tracker writes the head block and
+  // the error flag when it frees the entry of a payload written in full. The
   // rebuilder reads the record at the head of its candidate stream.
   logic [STREAMS-1:0]       stream_dph;
   logic [STREAMS-1:0][10:0] stream_length;
   logic [STREAMS-1:0][4:0]  stream_head;
   logic [STREAMS-1:0]       stream_error;
-
-  assign header_write_index = entry_address(header_write_stream, write_pointer[header_write_stream]);
 
   for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : adapter_records
     logic        header_here;
@@ -242,20 +246,20 @@ module u3ta_rx_queue
     logic [10:0] length [32];
     logic [4:0]  head   [32];
 
-    assign header_here = stream_write[2 * adapter] || stream_write[2 * adapter + 1];
+    assign header_here = header_write_enable && header_write_address[6:5] == 2'(adapter);
     assign record_here = record_write_valid && record_write_index[6:5] == 2'(adapter);
 
     always_ff @(posedge adapter_clock[adapter]) begin
       if (!reset_n || rx_clear[adapter]) begin
         dph <= '0;
       end else if (header_here) begin
-        dph[header_write_index[4:0]] <= header_write_dph;
+        dph[header_write_address[4:0]] <= header_record_dph;
       end
     end
 
     always_ff @(posedge adapter_clock[adapter]) begin
       if (header_here) begin
-        length[header_write_index[4:0]] <= header_write_length;
+        length[header_write_address[4:0]] <= header_record_length;
       end
       if (record_here) begin
         head[record_write_index[4:0]]  <= record_write_head;
