@@ -26,6 +26,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 07  5f7c82d route        +26.1    0         +9.6     0        0     88,131  14,360
 08  78f7c34 route        +26.1    0         +9.6     0        0     88,131  14,360
 09  (d)     route        +22.0    0         +9.9     0        0     85,124  14,139
+10  (e)     route        +26.9    0         +2.3     0        0     93,316  15,577
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -42,6 +43,9 @@ stock blocks do not break.
 
 (d) The synthesized netlist of commit 55fa572, laid out with the scan chains
 put in clock leaf order in the clock tree stage. Sign-off was not run on it.
+
+(e) The layout of release 1.0, with the tracker change of review case S5,
+built by make gds in the work tree of the release. Its sign-off is run 11.
 
 Run 07 is the layout of the frozen RTL (commit 472a54e). The sign-off command
 gave +19.5 ps of setup and +9.1 ps of hold on it, and no DRC marker outside

@@ -13,79 +13,99 @@ macros.
 
 ![Routed layout of u3ta](doc/images/layout.png)
 
-The picture shows the routed block of run 07: the transmit queue's macros
-against the north edge, right of centre, the receive queue's against the south
-edge, left of centre, the M6 (green) and M7 (violet) wiring over the cell rows
-and the M9 supply straps.
+The picture shows the routed block of release 1.0 (run 10): the transmit
+queue's macros against the north edge, right of centre, the receive queue's
+against the south edge, left of centre, the M6 (green) and M7 (violet)
+wiring over the cell rows and the M9 supply straps.
+
+## Release 1.0
+
+Release 1.0 is the commit that first names it in this README. It holds the
+RTL of the frozen outline with one change after the freeze, made for review
+case S5: tracker entries are freed once their payload is written, and each
+receive header entry has a launch record, so an advertised credit always has
+buffer space (Snowberry-U3TA specification, section 3.6). The block is not
+signed off (see State).
 
 ## Targets
 
 The table gives each target of the specification with its figure and the run
-that gave it. "Run 07" is the whole sign-off command (`signoff run
-signoff/u3ta.toml --record`) on the routed layout of commit 5f7c82d, which
-holds the frozen RTL of commit 472a54e; its figures are those of
-`runs/signoff.csv`. "Own check" is the project's script from `make
-own-checks` on the same layout. Runs are listed in `runs/README.rst`. The
-block is not signed off (see State).
+that gave it. "Run 10" is the layout of release 1.0, built by `make gds` from
+synthesis, with the flow's own timing and counts. "CI run" is `make
+bench-ci` on the same RTL and testbench. "Run 07" is the whole sign-off of
+the frozen RTL before the S5 change (commit 5f7c82d), kept where run 10 has
+no figure of its own yet. Run 11, `make signoff views` and the sign-off
+command with its release bars in a clean clone of release 1.0, gives the
+sign-off figures in `runs/11_release.rst`. Runs are listed in
+`runs/README.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +19.5 ps | sign-off, run 07 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.1 ps | sign-off, run 07 |
-| Hub, transport and ring port budgets | 380 ps, 500 ps, 5 ns | met (sdc and slack pass) | sign-off, run 07 |
-| Skew at port registers | 47.2 ps (sign-off's window) | 18.3 ps (SS) | sign-off, run 07 |
-| Core clock skew, all sinks and corners | <= 80 ps | 47.9 ps | own check, run 07 |
-| SLVT share of cells | <= 35% | 6.3% (5,584 of 88,131) | own check, run 07 |
-| Idle power against full load | <= 15% | 14.0% (estimate, typical macro view) | own check, run 07 |
-| Static IR drop per rail | <= 3% | 0.80% VDD, 0.99% VSS (estimate with the macro powers of the limits) | sign-off, run 07 |
-| Workload power at TT | none | 61.6 mW (estimate) | sign-off, run 07 |
-| Ingress and egress throughput | >= 75.5 bits per cycle | 116.8 and 113.3 | sign-off bench, run 07 |
-| Ingress latency | <= 10 cycles | 10 | sign-off bench, run 07 |
-| Egress latency | <= 12 cycles | 11 | sign-off bench, run 07 |
-| Credits per adapter | 24, 8, 32 | 24, 8, 32 | sign-off bench, run 07 |
-| Queue capacity per direction | 128 entries, 8192 bytes | 128 and 8192 both ways | sign-off bench, run 07 |
-| RTL coverage | 90% lines and branches | 98.8% and 98.3% | sign-off, run 07 |
-| Mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30), 80% (16 of 20) | sign-off, run 07 |
-| Cells | at most 100,000 (about 50,000 planned) | 73,875 synthesized, 88,131 placed | sign-off and layout, run 07 |
-| Starting utilization | 53% | 53.0% | floorplan stage, run 07 |
-| Outline, frozen at RTL freeze | 1.6:1, long east-west | core 234.576 x 146.610 um (1.600), die 238.896 x 150.930 um | sign-off goals, placement and goals checks on the layout of run 07 |
-| DRC and LVS | no class of marker beyond a stock block's | 73,742 markers, all in the 13 classes that stock blocks show; LVS passes | sign-off, run 07 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +26.9 ps (flow); +19.5 ps at sign-off before S5 | run 10; run 07 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +2.3 ps (flow); +9.1 ps at sign-off before S5 | run 10; run 07 |
+| Hub, transport and ring port budgets | 380 ps, 500 ps, 5 ns | met before S5 (sdc and slack pass) | run 07 |
+| Core clock skew, all sinks and corners | <= 80 ps | 47.9 ps before S5 | own check, run 07 |
+| SLVT share of cells | <= 35% | 6.3% before S5 | own check, run 07 |
+| Idle power against full load | <= 15% | 14.0% before S5 (estimate, typical macro view) | own check, run 07 |
+| Static IR drop per rail | <= 3% | 0.80% VDD, 0.99% VSS before S5 (estimate) | run 07 |
+| Credited packets asked for again | 0 | 0 in every run; 192 and 320 with the old lifetime | CI run |
+| Ingress and egress throughput | >= 75.5 bits per cycle | 116.8 and 113.3 | CI run |
+| `hub_out` after a stall with 128 credited packets | same at 32 and 96 entries | 1.00 beat and 0.25 packet per cycle at both | `make bench-entries` |
+| Ingress latency | <= 10 cycles | 10 | CI run |
+| Egress latency | <= 12 cycles | 11 | CI run |
+| Credits per adapter | 24, 8, 32 | 24, 8, 32 | CI run |
+| Queue capacity per direction | 128 entries, 8192 bytes | 128 and 8192 both ways | CI run |
+| RTL coverage | 90% lines and branches | 99.0% and 98.5% | CI run |
+| Mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30), 80% (16 of 20) | CI run |
+| Cells | about 81,000 synthesized (corrected from 50,000) | 81,081 synthesized (22,011 registers), 93,316 placed | run 10 |
+| Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2) | run 10 |
+| Hold buffers | none | 3,873 (6,308 before the leaf order of the scan chains) | run 10; run 09 |
+| Timing model against the block | <= 5 ps | 0.94 ps before S5 | `make model-check`, run 07 layout |
+
+The size was first estimated at 50,000 instances. At 32 tracker entries, the
+lowest accepted size, the frozen RTL gave 73,883 synthesized cells and 88,131
+placed instances (run 07), and the S5 change adds 2,304 registers of launch
+records. The specification, section 10.2, gives the cells and registers of
+each unit.
 
 ## State
 
-Closed: the interface, the specification and the review table; the protocol
-models (`make model` passes with the three rule changes they found); the RTL of
-every unit at full size, now frozen; the testbench, whose twelve runs pass on
-the RTL and on both netlists; the constraints of both modes; the layout from
-synthesis through placement, scan stitching, clock trees, routing, the GDS
-merge and the hand-off views (`make views`). In the whole sign-off run of the
-frozen RTL (run 07) every check passed but mutants. `make signoff views` in a
-clean clone of commit 78f7c34 (run 08, 56 minutes) rebuilt the same layout
-and gave SIGNOFF OPEN with mutants the only open check, and the project's own
-checks passed.
+Closed: the interface, the specification and the review table, with the S5
+change and its review cases T1 to T4; the protocol models (`make model`
+passes, and each switched-off fix fails on its own check); the RTL of every
+unit at full size; the testbench, whose twelve runs pass and print no
+credited drop; the constraints of both modes; the layout from synthesis
+through placement, scan stitching, clock trees with the scan chains in leaf
+order, routing and the GDS merge; the hand-off views (`make views`) and the
+check of the timing models against the block (`make model-check`). Before
+the S5 change, the whole sign-off of the frozen RTL (run 07) passed every
+check but mutants, and a clean clone (run 08) gave the same.
 
-RTL freeze is declared at commit 472a54e. Its synthesized area, 11,501.7 um2
-of standard cells and 6,741.5 um2 of macros, gives at 53% and 1.6:1 a core of
-234.576 um by 146.610 um inside a die of 238.896 um by 150.930 um, which the
-floorplan now keeps. Every later RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The one such change so far,
-commit 8caeec1, shares the CRC byte step between the CRC units after a code
-review; its synthesized netlist is byte-for-byte that of the frozen RTL, so
-the figures of runs 07 and 08 stand for it.
+RTL freeze is declared at commit 472a54e. Its synthesized area gives at 53%
+and 1.6:1 a core of 234.576 um by 146.610 um inside a die of 238.896 um by
+150.930 um, which the floorplan keeps. Later RTL changes need a named reason.
+Commit 8caeec1 shares the CRC byte step after a code review (same netlist),
+and commit 7ef9c64 with its follow-up in b2d19bd changes the tracker entry
+lifetime for review case S5. With it the cells fill 65% of the frozen core
+after layout.
 
-Open, as a row of `signoff/pending`:
+Open, as the one row of `signoff/pending`, so the block is not signed off:
 
-- mutants: 23 of 30 caught against 26. Five survivors change no output by
-  reasoning and two only change RAM outputs in cycles without a read (see
-  `runs/07_signoff.rst`), but the sign-off command's proofs and set-aside
-  analysis do not finish on a design of this size, so they stay survivors.
+- mutants: 23 of 30 caught against 26. The command skips its set-aside
+  analysis on a design of this size, and its note says so; the row starts
+  with "tool:" for that part. `make mutant-proofs` stands in: survivors 18
+  and 20 (set-aside classes) and 10 are proved equal to the original RTL at
+  unit level, and 23 is undecided, so the target fails. Without the three
+  set-aside survivors, 23 of 27 (85.2%) are caught. Survivors 1 and 19 were
+  traced in every run: 1 changes no output, and 19 moves `tun_out` by one
+  cycle within the latency bound, which no check of the interface can
+  reject. Survivor 6, drawn in the changed tracker, is not analysed yet.
 
-Known weaknesses: the reorder tracker is at 32 entries, the lowest accepted
-size, and the block is still about 75% above the planned 50,000 instances;
-unit placement does not follow the plan's regions, because the placer takes
-regions as hard fences; with many small payloads and a stalled `hub_out` some
-DPHs are fetched twice (design review). Every figure that passes through a
-macro rests on its typical-only Liberty view and is an estimate.
+Known weaknesses: unit placement does not follow the plan's regions, because
+the placer takes regions as hard fences; the hold slack of the flow is 2.3 ps
+at FF; the macro pins take most of the remaining hold buffers (run 09). Every
+figure that passes through a macro rests on its typical-only Liberty view
+and is an estimate.
 
 ## Use
 
@@ -96,15 +116,17 @@ since only its verdict signs the design off. The landing checks are
     make ci
 
 which runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the
-flow through detailed placement, the placed-design check, the equivalence
+checks, the flow through detailed placement, the placed-design check, the equivalence
 check of the placed netlist and the early sign-off, in about 10 minutes (a
 clean clone at commit 78f7c34 with an empty HOME). `make gds` builds the routed layout and GDS,
 `make views` the hand-off views in `build/views` (GDS, netlist, SPEF, LEF,
 Liberty at the slow and the fast corner, SDC of both modes), `make signoff`
 adds the whole sign-off command and the project's own checks (scan shift,
 four-state reset, SLVT share, clock skew, idle power), and `make model` runs
-the protocol models (it needs the Debian package rumur).
+the protocol models (it needs the Debian package rumur). `make
+bench-entries` repeats the stalled `hub_out` case at 32 and 96 tracker
+entries, `make model-check` compares the timing models with the block, and
+`make mutant-proofs` runs the unit-level proofs of surviving mutants.
 
 The documents are in `doc/`: the specification, the interface, the design
 review, the integration notes and the macro list.
