@@ -73,3 +73,5 @@ something.
 * ``07_signoff.rst``: the whole sign-off of the frozen RTL, with recording.
 * ``09_hold_repair.rst``: hold buffers by endpoint, and scan chains in
   clock leaf order.
+* ``10_tracker_lifetime.rst``: the tracker change of review case S5, its
+  tests, layout and mutants.
