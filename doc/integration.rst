@@ -14,8 +14,8 @@ behaviour are given in Snowberry-U3TA interface, and the implementation in
 Snowberry-U3TA specification. The macros are listed in Snowberry-U3TA macro
 list.
 
-Layout figures are those of the frozen layout (commit 5f7c82d, run 07),
-unless a table names another run. The layout will be rebuilt. The pin, macro
+Layout and timing figures are those of the layout of release 1.0 (run 10),
+unless a table names another run. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
 which ``make views`` writes, and the timing tables of sections 5 and 6 from
 ``build/model_check/model_check.rst``, which ``make model-check`` writes.
@@ -103,18 +103,18 @@ die origin. The LEF is the reference for the pin shapes.
 ===== ============================= ===== ===== ==================== =================
 Edge  Pins                          Layer Count Span (um)            Mean spacing (um)
 ===== ============================= ===== ===== ==================== =================
-West  ``hub_in_*``                  M4    139   y 75.468 to 141.612  0.479
-West  ``hub_out_*``                 M4    139   y 7.404 to 65.964    0.424
+West  ``hub_in_*``                  M4    139   y 90.636 to 144.876  0.393
+West  ``hub_out_*``                 M4    139   y 2.892 to 61.932    0.428
 East  ``tun_out_*``                 M4    138   y 75.468 to 148.812  0.535
 East  ``tun_in_*``                  M4    138   y 2.028 to 75.372    0.535
 South ``scan_in``                   M5    8     x 109.740 to 110.412 0.096
-South ``scan_out``                  M5    8     x 127.596 to 130.188 0.370
-South ``scan_en``                   M5    1     x 142.380
-South ``core_clk``                  M5    1     x 142.668
-South ``core_rst_n``                M5    1     x 151.788
-South ``ring_in_*``, ``ring_out_*`` M5    66    x 171.564 to 177.996 0.099
-South ``ring_rst_n``                M5    1     x 172.620
-South ``ring_clk``                  M5    1     x 175.500
+South ``scan_out``                  M5    8     x 123.852 to 124.812 0.137
+South ``core_rst_n``                M5    1     x 120.204
+South ``scan_en``                   M5    1     x 154.092
+South ``core_clk``                  M5    1     x 154.476
+South ``ring_rst_n``                M5    1     x 171.564
+South ``ring_in_*``, ``ring_out_*`` M5    66    x 171.660 to 177.996 0.113
+South ``ring_clk``                  M5    1     x 174.444
 ===== ============================= ===== ===== ==================== =================
 
 The ``hub_in_ready`` and ``tun_in_ready`` outputs are counted with their
@@ -192,19 +192,18 @@ The clock root is inside the block at the centre of the core, so the top's
 clock net ends at the ``core_clk`` and ``ring_clk`` pins. The clock arrival at
 the registers behind the data ports is given in the next table, in ps from
 the clock pin, as midway between early and late arrival with the block's
-derates. It is written by ``make model-check`` for the routed layout of the
-frozen RTL (88,131 cells, the layout of run 07).
+derates. It is written by ``make model-check`` for the routed layout of release
+1.0 (93,316 cells, run 10).
 
 ============  =========  =======  ======  ======  =======  ======  ======
 Clock         Registers  SS mean  SS min  SS max  FF mean  FF min  FF max
 ============  =========  =======  ======  ======  =======  ======  ======
-``core_clk``  561        287.5    267.4   303.3   169.7    159.7   177.9
-``ring_clk``  66         147.0    145.7   147.9   92.3     90.3    93.5
+``core_clk``  562        295.6    272.6   317.7   177.0    161.6   185.2
+``ring_clk``  66         143.6    140.4   144.5   86.6     83.0    87.3
 ============  =========  =======  ======  ======  =======  ======  ======
 
 The timing models carry the insertion delay as the clock tree path of each
-clock pin, 256.0 to 320.5 ps at SS and 154.0 to 186.7 ps at FF for
-``core_clk``, and 135.2 to 154.9 ps and 81.8 to 96.8 ps for ``ring_clk``.
+clock pin, so each port arc holds the arrival of its own register.
 The top's clock tree must take the ``core_clk`` pin as a sink with that
 delay, so that the pin receives its edge about 288 ps (SS) ahead of the top's
 own registers. The top's registers that face the block are then clocked
@@ -246,47 +245,47 @@ compares the setup and hold that an input needs against the clock pin and
 the largest and smallest clock-to-output, for rising and falling data, and it
 fails where any difference exceeds 5 ps or a path is missing on one side. The
 next table gives the worst value of each interface, in ps, for the routed
-layout of the frozen RTL (the layout of run 07).
+layout of release 1.0 (run 10).
 
 ===========  ====================  ========  ========  =======  ========  ========  =======
 Interface    Requirement           SS block  SS model  SS diff  FF block  FF model  FF diff
 ===========  ====================  ========  ========  =======  ========  ========  =======
-``hub_in``   input setup           -4.2      -4.2      0.0      -14.3     -14.3     0.0
-``hub_in``   input hold            200.8     200.8     0.0      131.1     131.1     0.0
-``hub_in``   clock to output, max  561.5     561.9     0.4      310.1     310.2     0.2
-``hub_in``   clock to output, min  432.5     432.3     -0.2     243.5     243.4     -0.1
-``hub_out``  input setup           188.0     188.0     0.0      80.7      80.7      0.0
-``hub_out``  input hold            173.2     173.2     0.0      114.8     114.8     0.0
-``hub_out``  clock to output, max  590.4     590.7     0.3      320.6     321.0     0.4
-``hub_out``  clock to output, min  355.9     355.9     -0.0     203.6     203.5     -0.1
-``tun_in``   input setup           -10.0     -10.0     0.0      -12.0     -12.0     0.0
-``tun_in``   input hold            207.5     207.5     0.0      131.8     131.8     0.0
-``tun_in``   clock to output, max  509.7     510.1     0.3      282.2     282.3     0.1
-``tun_in``   clock to output, min  415.1     414.8     -0.2     230.4     230.2     -0.2
-``tun_out``  input setup           72.0      72.0      0.0      30.6      30.6      0.0
-``tun_out``  input hold            177.2     177.2     0.0      112.2     112.2     0.0
-``tun_out``  clock to output, max  560.0     560.3     0.4      301.5     301.6     0.1
-``tun_out``  clock to output, min  378.2     378.0     -0.1     214.1     214.0     -0.1
-``ring``     input setup           510.4     510.4     0.0      224.5     224.5     0.0
-``ring``     input hold            88.2      88.2      0.0      66.1      66.1      0.0
-``ring``     clock to output, max  699.8     700.8     0.9      353.0     353.5     0.5
-``ring``     clock to output, min  304.6     304.6     -0.0     166.8     166.8     0.0
-``scan``     input setup           3.4       3.4       0.0      -25.9     -25.9     0.0
-``scan``     input hold            171.8     171.8     0.0      113.9     113.9     0.0
-``scan``     clock to output, max  614.6     615.1     0.5      337.9     338.4     0.5
-``scan``     clock to output, min  426.1     426.1     -0.0     225.1     225.1     -0.0
-``resets``   input setup           -93.4     -93.4     0.0      -69.7     -69.7     0.0
+``hub_in``   input setup           68.7      68.7      0.0      28.1      28.1      0.0
+``hub_in``   input hold            222.4     222.4     0.0      144.2     144.2     0.0
+``hub_in``   clock to output, max  618.2     618.6     0.4      330.6     331.1     0.4
+``hub_in``   clock to output, min  493.9     493.7     -0.2     271.8     271.7     -0.1
+``hub_out``  input setup           147.4     147.4     0.0      56.7      56.7      0.0
+``hub_out``  input hold            218.2     218.2     0.0      137.0     137.0     0.0
+``hub_out``  clock to output, max  579.5     580.0     0.4      315.0     315.1     0.1
+``hub_out``  clock to output, min  393.6     393.6     -0.0     223.6     223.5     -0.1
+``tun_in``   input setup           -3.1      -3.1      0.0      -19.1     -19.1     0.0
+``tun_in``   input hold            255.0     255.0     0.0      155.8     155.8     0.0
+``tun_in``   clock to output, max  592.8     593.4     0.5      317.6     317.9     0.2
+``tun_in``   clock to output, min  458.3     458.1     -0.2     249.5     249.3     -0.1
+``tun_out``  input setup           41.0      41.0      0.0      13.6      13.6      0.0
+``tun_out``  input hold            221.2     221.2     0.0      133.3     133.3     0.0
+``tun_out``  clock to output, max  581.8     582.2     0.4      313.9     314.0     0.1
+``tun_out``  clock to output, min  390.3     389.9     -0.3     220.4     220.2     -0.1
+``ring``     input setup           493.4     493.4     0.0      224.3     224.3     0.0
+``ring``     input hold            65.0      65.0      0.0      52.8      52.8      0.0
+``ring``     clock to output, max  584.3     584.8     0.5      295.2     295.5     0.3
+``ring``     clock to output, min  259.5     259.5     -0.0     140.8     140.8     -0.0
+``scan``     input setup           33.2      33.2      0.0      -3.4      -3.4      0.0
+``scan``     input hold            194.4     194.4     0.0      133.3     133.3     0.0
+``scan``     clock to output, max  636.9     637.4     0.5      355.4     355.8     0.4
+``scan``     clock to output, min  335.0     335.0     -0.0     173.4     173.4     -0.0
+``resets``   input setup           -52.5     -52.5     0.0      -45.5     -45.5     -0.0
 ===========  ====================  ========  ========  =======  ========  ========  =======
 
-The largest difference over every port is +0.94 ps, at the rising
-clock-to-output of ``ring_out_valid`` at SS. ``scan_en`` and
+The largest difference over every port is +0.67 ps, at the falling
+clock-to-output of ``hub_out_data[100]`` at SS. ``scan_en`` and
 ``tun_in_bytes`` are untimed on both sides, since the first is held by case
 analysis and the second is not read. The ``hub_out`` interface includes the
 ``hub_out_ready`` input and the ``hub_in`` interface the ``hub_in_ready``
 output, and likewise for the transport streams.
 
 Because the internal tree is that deep, the inputs need hold of up to
-207.5 ps at SS and 131.8 ps at FF after the clock edge at the pin, and a
+255.0 ps at SS and 155.8 ps at FF after the clock edge at the pin, and a
 setup near zero. The largest clock-to-output of ``hub_out`` is that of
 ``hub_out_valid``, whose path starts at the core reset synchronizer.
 
@@ -323,7 +322,7 @@ in the models.
 ======
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, given in
-the next table for the layout of run 07. The tester shifts with ``scan_en``
+the next table for the layout of release 1.0 (run 10). The tester shifts with ``scan_en``
 high and both clocks at 100 MHz, and holds both reset pins high, because the
 reset synchronizers are not on the chains. In functional mode ``scan_en``
 must be low, and ``scan_out`` is then undefined.
@@ -331,7 +330,7 @@ must be low, and ``scan_out`` is then undefined.
 ====== ============ ============== ======
 Chains Clock        Flops each     Total
 ====== ============ ============== ======
-0 to 6 ``core_clk`` 2,580 or 2,581 18,063
+0 to 6 ``core_clk`` 2,886 or 2,887 20,206
 7      ``ring_clk`` 1,793          1,793
 ====== ============ ============== ======
 
