@@ -229,7 +229,7 @@ model-check: $(VIEWS)/u3ta.lef
 
 check-placed: $(FLOW)/3_3_detail_place.odb
 	$(PNR_CMD) scripts/check_placed.tcl
-	for case in tests/cases/{macro_rotated,pin_wrong_edge}/run.sh; do PNR_CMD='$(PNR_CMD)' $$case || exit 1; done
+	for case in tests/cases/{macro_rotated,pin_wrong_edge,outline_row_removed}/run.sh; do PNR_CMD='$(PNR_CMD)' $$case || exit 1; done
 
 # Picture of the routed layout, committed for the README
 picture: $(FLOW)/6_final.odb

@@ -62,8 +62,16 @@ foreach {match master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} \
     set area [expr {$area + [$cell getWidth] * [$cell getHeight] / $dbu / $dbu}]
 }
 set start [expr {$area / ($core_width * $core_height)}]
-verdict utilization [expr {abs($start - $utilization) <= 0.01}] \
-    [format "%.1f %% at the floorplan" [expr {100 * $start}]]
+
+# The starting utilization fixed the outline at RTL freeze. A later netlist
+# keeps the frozen rows and sites, so its utilization can only be higher.
+set row_site [[lindex [$block getRows] 0] getSite]
+set frozen_width  [expr {$core_sites * [$row_site getWidth] / $dbu}]
+set frozen_height [expr {$core_rows * [$row_site getHeight] / $dbu}]
+verdict frozen_outline [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] \
+    [format "core %.3f x %.3f um against %d sites by %d rows" $core_width $core_height $core_sites $core_rows]
+verdict utilization [expr {$start >= $utilization - 0.01}] \
+    [format "%.1f %% at the floorplan, from %.0f %% at RTL freeze" [expr {100 * $start}] [expr {100 * $utilization}]]
 
 # ----------------------------------------------------------------------------
 # Macros
