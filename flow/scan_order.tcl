@@ -279,7 +279,9 @@ foreach chain $chains {
     lassign [[lindex $order end] getLocation] x y
     if {$invert} {
         set end [odb::dbInst_create $block $inverter "scan_order_invert_$index"]
-        set net [odb::dbNet_create $block "scan_order_invert_$index"]
+        # The net must not share the inverter's name, since the sign-off
+        # netlist reader refuses a cell and a net of one name.
+        set net [odb::dbNet_create $block "scan_order_inverted_$index"]
         [$end findITerm A] connect $previous
         [$end findITerm Y] connect $net
         set previous $net
