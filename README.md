@@ -20,7 +20,11 @@ wiring over the cell rows and the M9 supply straps.
 
 ## Release 1.0
 
-Release 1.0 is the commit that first names it in this README. It holds the
+Release 1.0 is the commit that carries this sentence. The README first named
+the release at commit 70da616, whose clean-clone sign-off (run 11) failed its
+parasitics check on one net, because a scan inverter added by the flow and
+its net had the same name. Commit 6887054 renames the net and changes nothing
+else in the layout. The release holds the
 RTL of the frozen outline with one change after the freeze, made for review
 case S5: tracker entries are freed once their payload is written, and each
 receive header entry has a launch record, so an advertised credit always has
@@ -34,9 +38,9 @@ that gave it. "Run 10" is the layout of release 1.0, built by `make gds` from
 synthesis, with the flow's own timing and counts. "CI run" is `make
 bench-ci` on the same RTL and testbench. "Run 07" is the whole sign-off of
 the frozen RTL before the S5 change (commit 5f7c82d), kept where run 10 has
-no figure of its own yet. Run 11, `make signoff views` and the sign-off
-command with its release bars in a clean clone of release 1.0, gives the
-sign-off figures in `runs/11_release.rst`. Runs are listed in
+no figure of its own yet. Run 12, the sign-off command with its release bars
+and the project's own checks in a clean clone of release 1.0, gives the
+sign-off figures in `runs/12_release.rst`. Runs are listed in
 `runs/README.rst`.
 
 | Target | Limit | Measured | Source |
