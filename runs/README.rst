@@ -27,6 +27,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 08  78f7c34 route        +26.1    0         +9.6     0        0     88,131  14,360
 09  (d)     route        +22.0    0         +9.9     0        0     85,124  14,139
 10  (e)     route        +26.9    0         +2.3     0        0     93,316  15,577
+11  70da616 route        +26.9    0         +2.3     0        0     93,316  15,577
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -75,3 +76,5 @@ something.
   clock leaf order.
 * ``10_tracker_lifetime.rst``: the tracker change of review case S5, its
   tests, layout and mutants.
+* ``11_release_try.rst``: the first clean-clone sign-off of release 1.0,
+  stopped on a parasitics failure of one scan net.
