@@ -28,6 +28,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 09  (d)     route        +22.0    0         +9.9     0        0     85,124  14,139
 10  (e)     route        +26.9    0         +2.3     0        0     93,316  15,577
 11  70da616 route        +26.9    0         +2.3     0        0     93,316  15,577
+12  d5bbd3a route        +26.9    0         +2.3     0        0     93,316  15,426
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -78,3 +79,5 @@ something.
   tests, layout and mutants.
 * ``11_release_try.rst``: the first clean-clone sign-off of release 1.0,
   stopped on a parasitics failure of one scan net.
+* ``12_release.rst``: the whole sign-off of release 1.0 in a clean clone,
+  with recording.

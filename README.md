@@ -38,9 +38,12 @@ that gave it. "Run 10" is the layout of release 1.0, built by `make gds` from
 synthesis, with the flow's own timing and counts. "CI run" is `make
 bench-ci` on the same RTL and testbench. "Run 07" is the whole sign-off of
 the frozen RTL before the S5 change (commit 5f7c82d), kept where run 10 has
-no figure of its own yet. Run 12, the sign-off command with its release bars
-and the project's own checks in a clean clone of release 1.0, gives the
-sign-off figures in `runs/12_release.rst`. Runs are listed in
+no figure of its own yet. Run 12, the whole sign-off command with recording and
+the project's own checks in a clean clone of commit d5bbd3a, gave SIGNOFF
+OPEN with mutants the only open check: setup +33.5 ps at SS, hold +1.6 ps at
+FF, 63.2 mW of workload power (estimate) and idle at 14.5% of the workload
+(`runs/12_release.rst`, `runs/signoff.csv`). The run with the release bars
+has not been made yet. Runs are listed in
 `runs/README.rst`.
 
 | Target | Limit | Measured | Source |
