@@ -108,6 +108,10 @@ Open, as the one row of `signoff/pending`, so the block is not signed off:
   cycle within the latency bound, which no check of the interface can
   reject. Survivor 6, drawn in the changed tracker, is not analysed yet.
 
+Not yet done: the sign-off run with the release bars (`--release`), which
+the command runs only apart from a recording run; and the IR drop and power
+table of the integration notes still gives run 07, not run 12.
+
 Known weaknesses: unit placement does not follow the plan's regions, because
 the placer takes regions as hard fences; the hold slack of the flow is 2.3 ps
 at FF; the macro pins take most of the remaining hold buffers (run 09). Every
