@@ -145,7 +145,9 @@ and the top connects to nothing else inside the outline.
 ---------------------
 
 The static drop from the block's M9 pins to its cells, and the power, were
-measured by the sign-off command in run 07 and are given in the next table.
+measured by the sign-off command in run 12 (release 1.0 layout) and are
+given in the next table; the idle power comes from the project's idle power
+check in the same clean clone.
 The drop of the top's grid to the pins adds to the block's own. With a limit
 of 3% of VDD from the bumps to the cells, the top has the remainder for its
 own drop to the block pins.
@@ -153,15 +155,17 @@ own drop to the block pins.
 ========================== ======== ======= =========================
 Figure                     ``VDD``  ``VSS`` Note
 ========================== ======== ======= =========================
-Block drop, % of VDD       0.80     0.99    estimate
-Left to the top, % of VDD  2.20     2.01    estimate
-Workload power at TT       61.6 mW          estimate
-Idle power, standard cells 3.187 mW         22.690 mW in the workload
+Block drop, % of VDD       0.80     0.73    estimate
+Left to the top, % of VDD  2.20     2.27    estimate
+Workload power at TT       63.2 mW          estimate
+Idle power, standard cells 3.52 mW          24.3 mW in the workload
+                                            (14.5%)
 ========================== ======== ======= =========================
 
-The drop and the workload power are estimates, because the macros' power is
-taken from the macro list (16.8 mW for the eight at full rate) and not from
-their views.
+Both are estimates. The drop takes the macros' current from the power in the
+macro list (16.8 mW for the eight at full rate), not from their views, and
+38.9 mW of the workload power is the macros' internal power and leakage from
+their typical-only Liberty views (run 12's power report).
 
 5 Clocks
 ========

@@ -53,8 +53,8 @@ Run 07 is the layout of the frozen RTL (commit 472a54e). The sign-off command
 gave +19.5 ps of setup and +9.1 ps of hold on it, and no DRC marker outside
 the classes that stock blocks show.
 ``runs/signoff.csv`` is written by that command (``signoff run
-signoff/u3ta.toml --record``) and holds the figures of run 07, against which
-every later whole run is compared.
+signoff/u3ta.toml --record``) and holds the figures of run 12, against which
+every later whole run is compared (run 07's before it).
 
 Run 08 is ``make signoff views`` in a clean clone of commit 78f7c34, with an
 empty HOME, in 56 minutes. It rebuilt the layout from the RTL with the frozen

@@ -20,60 +20,61 @@ wiring over the cell rows and the M9 supply straps.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this sentence. The README first named
-the release at commit 70da616, whose clean-clone sign-off (run 11) failed its
-parasitics check on one net, because a scan inverter added by the flow and
-its net had the same name. Commit 6887054 renames the net and changes nothing
-else in the layout. The release holds the
-RTL of the frozen outline with one change after the freeze, made for review
-case S5: tracker entries are freed once their payload is written, and each
-receive header entry has a launch record, so an advertised credit always has
-buffer space (Snowberry-U3TA specification, section 3.6). The block is not
-signed off (see State).
+This commit is release 1.0, tagged `v1.0`. Its RTL, constraints, flow and
+testbench are those of commit d5bbd3a, whose clean-clone sign-off is run 12;
+this commit adds that run's record (`runs/signoff.csv`), against which every
+later whole run is compared, and brings the documents up to run 12. An
+earlier commit, 70da616, was first named as the release; its clean-clone
+sign-off (run 11) failed its parasitics check on one net, because a scan
+inverter added by the flow and its net had the same name, and commit 6887054
+renamed the net and changed nothing else in the layout. The release holds
+the RTL of the frozen outline with one change after the freeze, made for
+review case S5: tracker entries are freed once their payload is written, and
+each receive header entry has a launch record, so an advertised credit
+always has buffer space (Snowberry-U3TA specification, section 3.6). The
+block is not signed off (see State).
 
 ## Targets
 
 The table gives each target of the specification with its figure and the run
-that gave it. "Run 10" is the layout of release 1.0, built by `make gds` from
-synthesis, with the flow's own timing and counts. "CI run" is `make
-bench-ci` on the same RTL and testbench. "Run 07" is the whole sign-off of
-the frozen RTL before the S5 change (commit 5f7c82d), kept where run 10 has
-no figure of its own yet. Run 12, the whole sign-off command with recording and
-the project's own checks in a clean clone of commit d5bbd3a, gave SIGNOFF
-OPEN with mutants the only open check: setup +33.5 ps at SS, hold +1.6 ps at
-FF, 63.2 mW of workload power (estimate) and idle at 14.5% of the workload
-(`runs/12_release.rst`, `runs/signoff.csv`). The run with the release bars
-has not been made yet. Runs are listed in
+that gave it. Run 12 is the whole sign-off command with recording, followed
+by the project's own checks, in a clean clone of commit d5bbd3a with an empty
+HOME; it gave SIGNOFF OPEN with mutants the only open check
+(`runs/12_release.rst`, `runs/signoff.csv`). Run 10 is the same layout built
+in the work tree, with the flow's own timing and counts. "CI run" is `make
+bench-ci` on the same RTL and testbench. Runs are listed in
 `runs/README.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +26.9 ps (flow); +19.5 ps at sign-off before S5 | run 10; run 07 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +2.3 ps (flow); +9.1 ps at sign-off before S5 | run 10; run 07 |
-| Hub, transport and ring port budgets | 380 ps, 500 ps, 5 ns | met before S5 (sdc and slack pass) | run 07 |
-| Core clock skew, all sinks and corners | <= 80 ps | 47.9 ps before S5 | own check, run 07 |
-| SLVT share of cells | <= 35% | 6.3% before S5 | own check, run 07 |
-| Idle power against full load | <= 15% | 14.0% before S5 (estimate, typical macro view) | own check, run 07 |
-| Static IR drop per rail | <= 3% | 0.80% VDD, 0.99% VSS before S5 (estimate) | run 07 |
-| Credited packets asked for again | 0 | 0 in every run; 192 and 320 with the old lifetime | CI run |
-| Ingress and egress throughput | >= 75.5 bits per cycle | 116.8 and 113.3 | CI run |
-| `hub_out` after a stall with 128 credited packets | same at 32 and 96 entries | 1.00 beat and 0.25 packet per cycle at both | `make bench-entries` |
-| Ingress latency | <= 10 cycles | 10 | CI run |
-| Egress latency | <= 12 cycles | 11 | CI run |
-| Credits per adapter | 24, 8, 32 | 24, 8, 32 | CI run |
-| Queue capacity per direction | 128 entries, 8192 bytes | 128 and 8192 both ways | CI run |
-| RTL coverage | 90% lines and branches | 99.0% and 98.5% | CI run |
-| Mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30), 80% (16 of 20) | CI run |
-| Cells | about 81,000 synthesized (corrected from 50,000) | 81,081 synthesized (22,011 registers), 93,316 placed | run 10 |
-| Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2) | run 10 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +33.5 ps (+26.9 ps in the flow) | run 12, d5bbd3a; run 10 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +1.6 ps, at input `tun_in_data[101]` against its port budget; +9.3 ps worst between registers | run 12, d5bbd3a |
+| Hub, transport and ring port budgets | 380 ps, 500 ps, 5 ns | met (timing and constraint checks pass) | run 12, d5bbd3a |
+| Core clock skew, all sinks and corners | <= 80 ps | 52.1 ps at SS, 27.5 ps at FF | own check, run 12 |
+| SLVT share of cells | <= 35% | 6.4% of 93,308 | own check, run 12 |
+| Idle power against full load | <= 15% | 14.5%, 3.52 mW against 24.3 mW in standard cells (estimate, typical macro view) | own check, run 12 |
+| Workload power at TT | none | 63.2 mW (estimate, typical macro view) | run 12, d5bbd3a |
+| Static IR drop per rail | <= 3% | 0.80% VDD, 0.73% VSS (estimate) | run 12, d5bbd3a |
+| Credited packets asked for again | 0 | 0 in every run; 192 and 320 with the old lifetime | run 12; CI run |
+| Ingress and egress throughput | >= 75.5 bits per cycle | 116.8 and 113.3 | run 12, d5bbd3a |
+| `hub_out` after a stall with 128 credited packets | same at 32 and 96 entries | 1.00 beat and 0.25 packet per cycle at both | `make bench-entries`, d5bbd3a |
+| Ingress latency | <= 10 cycles | 10 | run 12, d5bbd3a |
+| Egress latency | <= 12 cycles | 11 | run 12, d5bbd3a |
+| Credits per adapter | 24, 8, 32 | 24, 8, 32 | run 12, d5bbd3a |
+| Queue capacity per direction | 128 entries, 8192 bytes | 128 and 8192 both ways | run 12, d5bbd3a |
+| RTL coverage | 90% lines and branches | 99.5% and 98.9% | run 12, d5bbd3a |
+| Mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30), 80% (16 of 20) | run 12, d5bbd3a |
+| Cells | about 81,000 synthesized (corrected from 50,000) | 81,073 synthesized, 93,308 placed | run 12, d5bbd3a |
+| Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2) | run 12, d5bbd3a |
 | Hold buffers | none | 3,873 (6,308 before the leaf order of the scan chains) | run 10; run 09 |
-| Timing model against the block | <= 5 ps | 0.94 ps before S5 | `make model-check`, run 07 layout |
+| Timing model against the block | <= 5 ps | 0.67 ps | `make model-check`, run 10 layout |
 
 The size was first estimated at 50,000 instances. At 32 tracker entries, the
 lowest accepted size, the frozen RTL gave 73,883 synthesized cells and 88,131
 placed instances (run 07), and the S5 change adds 2,304 registers of launch
 records. The specification, section 10.2, gives the cells and registers of
-each unit.
+each unit (81,081 cells and 22,011 registers in the work tree's synthesis of
+run 10).
 
 ## State
 
@@ -83,10 +84,10 @@ passes, and each switched-off fix fails on its own check); the RTL of every
 unit at full size; the testbench, whose twelve runs pass and print no
 credited drop; the constraints of both modes; the layout from synthesis
 through placement, scan stitching, clock trees with the scan chains in leaf
-order, routing and the GDS merge; the hand-off views (`make views`) and the
-check of the timing models against the block (`make model-check`). Before
-the S5 change, the whole sign-off of the frozen RTL (run 07) passed every
-check but mutants, and a clean clone (run 08) gave the same.
+order, routing and the GDS merge; the hand-off views (`make views`), the
+check of the timing models against the block (`make model-check`) and the
+integration notes with run 12's figures. Run 12 passed every check of the
+sign-off command but mutants, and the project's own checks.
 
 RTL freeze is declared at commit 472a54e. Its synthesized area gives at 53%
 and 1.6:1 a core of 234.576 um by 146.610 um inside a die of 238.896 um by
@@ -104,19 +105,23 @@ Open, as the one row of `signoff/pending`, so the block is not signed off:
   and 20 (set-aside classes) and 10 are proved equal to the original RTL at
   unit level, and 23 is undecided, so the target fails. Without the three
   set-aside survivors, 23 of 27 (85.2%) are caught. Survivors 1 and 19 were
-  traced in every run: 1 changes no output, and 19 moves `tun_out` by one
-  cycle within the latency bound, which no check of the interface can
-  reject. Survivor 6, drawn in the changed tracker, is not analysed yet.
+  traced in every run: 1 changes no output, and 19 moves `tun_out` and
+  `hub_in_ready` by a cycle in some runs, within the latency bound, which no
+  check of the interface can reject. Survivor 6 inverts bit 4 of
+  the entry number 18 in one allocation compare; the tracker allocates the
+  lowest free entry, and the specification, section 3.6, bounds the live
+  entries at 17, so entry 18 is reached by no legal traffic. That is an
+  argument from the RTL and the bound, not a test or a proof.
 
-Not yet done: the sign-off run with the release bars (`--release`), which
-the command runs only apart from a recording run; and the IR drop and power
-table of the integration notes still gives run 07, not run 12.
+Not yet done: the sign-off run with the release bars (`--release`) on this
+commit, which the command runs only apart from a recording run.
 
 Known weaknesses: unit placement does not follow the plan's regions, because
-the placer takes regions as hard fences; the hold slack of the flow is 2.3 ps
-at FF; the macro pins take most of the remaining hold buffers (run 09). Every
-figure that passes through a macro rests on its typical-only Liberty view
-and is an estimate.
+the placer takes regions as hard fences; the hold slack at FF is 1.6 ps at
+one input port against its budget (the flow ends at 2.3 ps there though its
+hold margin is 10 ps); the macro pins take most of the remaining hold
+buffers (run 09). Every figure that passes through a macro rests on its
+typical-only Liberty view and is an estimate.
 
 ## Use
 
