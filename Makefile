@@ -33,6 +33,7 @@ help:
 	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
 	@echo "make bench         the testbench under the sign-off command"
 	@echo "make bench-entries the stalled hub_out case at 32 and 96 tracker entries"
+	@echo "make entry-high-water  highest tracker entry over the bench runs, and its failing case"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, fill and the merged GDS"
@@ -288,6 +289,23 @@ bench-entries:
 	  [ -n "$$small" ] && [ "$$small" = "$$large" ] || { echo "bench-entries: $$figure differs between 32 and 96 entries"; exit 1; }; \
 	done
 	@echo "bench-entries: no credited drop and the same hub_out rate at 32 and 96 entries"
+
+# Highest tracker entry allocated and most live entries over the twelve runs,
+# from a monitor bound into the tracker. Sign-off cannot run this, because its
+# bench may not reach inside the design. Then the case with a limit of 1.
+HIGH_WATER_DIR   := build/highwater
+HIGH_WATER_BUILD  = $(call VERILATE_CMD,u3ta_tb,$(ENTRIES_FILES) tb/u3ta_entry_monitor.sv,$(HIGH_WATER_DIR)/obj) \
+                    --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+                    -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
+ENTRY_LIMIT      ?= 16
+LIVE_LIMIT       ?= 17
+HIGH_WATER_ENV    = HIGH_WATER_BUILD="$(HIGH_WATER_BUILD)" HIGH_WATER_BENCH=$(HIGH_WATER_DIR)/obj/u3ta_tb
+
+.PHONY: entry-high-water
+entry-high-water:
+	$(HIGH_WATER_ENV) HIGH_WATER_DIR=$(HIGH_WATER_DIR) ENTRY_LIMIT=$(ENTRY_LIMIT) LIVE_LIMIT=$(LIVE_LIMIT) \
+	  scripts/entry_high_water.sh
+	$(HIGH_WATER_ENV) ENTRY_CASE_DIR=$(HIGH_WATER_DIR)/entry_limit_low tests/cases/entry_limit_low/run.sh
 
 # Survivors of the mutants check proved equal at unit level, two proofs side
 # by side with two engines each. Any proof that does not end proven fails.
