@@ -20,10 +20,12 @@ wiring over the cell rows and the M9 supply straps.
 
 ## Release 1.0
 
-This commit is release 1.0, tagged `v1.0`. Its RTL, constraints, flow and
-testbench are those of commit d5bbd3a, whose clean-clone sign-off is run 12;
-this commit adds that run's record (`runs/signoff.csv`), against which every
-later whole run is compared, and brings the documents up to run 12. An
+Release 1.0 is commit c7abd67, tagged `v1.0`. Its RTL, constraints, flow
+and testbench are those of commit d5bbd3a, whose clean-clone sign-off is run
+12; c7abd67 adds that run's record (`runs/signoff.csv`), against which every
+later whole run is compared, and brings the documents up to run 12. Later
+commits add runs and checks around the release and change no file that the
+layout or the sign-off testbench is built from. An
 earlier commit, 70da616, was first named as the release; its clean-clone
 sign-off (run 11) failed its parasitics check on one net, because a scan
 inverter added by the flow and its net had the same name, and commit 6887054
@@ -110,8 +112,10 @@ Open, as the one row of `signoff/pending`, so the block is not signed off:
   check of the interface can reject. Survivor 6 inverts bit 4 of
   the entry number 18 in one allocation compare; the tracker allocates the
   lowest free entry, and the specification, section 3.6, bounds the live
-  entries at 17, so entry 18 is reached by no legal traffic. That is an
-  argument from the RTL and the bound, not a test or a proof.
+  entries at 17, so entry 18 is reached by no legal traffic. Its twelve runs
+  traced in every cycle show no output difference, and `make
+  entry-high-water` shows entry 7 as the highest that the runs allocate
+  (8 live at most). That is an argument with runs, not a proof.
 
 Not yet done: the sign-off run with the release bars (`--release`) on this
 commit, which the command runs only apart from a recording run.
