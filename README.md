@@ -107,9 +107,11 @@ Open, as the one row of `signoff/pending`, so the block is not signed off:
   and 20 (set-aside classes) and 10 are proved equal to the original RTL at
   unit level, and 23 is undecided, so the target fails. Without the three
   set-aside survivors, 23 of 27 (85.2%) are caught. Survivors 1 and 19 were
-  traced in every run: 1 changes no output, and 19 moves `tun_out` and
-  `hub_in_ready` by a cycle in some runs, within the latency bound, which no
-  check of the interface can reject. Survivor 6 inverts bit 4 of
+  traced in every run: 1 changes no output. 19 inverts the registered busy
+  flag of the ingress, so the ingress root gate also runs in idle cycles;
+  the traced runs show `tun_out` and `hub_in_ready` moved by a cycle in some
+  runs, within the latency bound, which no check of the interface can
+  reject, and the extra clock power reaches no output. Survivor 6 inverts bit 4 of
   the entry number 18 in one allocation compare; the tracker allocates the
   lowest free entry, and the specification, section 3.6, bounds the live
   entries at 17, so entry 18 is reached by no legal traffic. Its twelve runs
@@ -145,8 +147,10 @@ adds the whole sign-off command and the project's own checks (scan shift,
 four-state reset, SLVT share, clock skew, idle power), and `make model` runs
 the protocol models (it needs the Debian package rumur). `make
 bench-entries` repeats the stalled `hub_out` case at 32 and 96 tracker
-entries, `make model-check` compares the timing models with the block, and
-`make mutant-proofs` runs the unit-level proofs of surviving mutants.
+entries, `make model-check` compares the timing models with the block, `make
+mutant-proofs` runs the unit-level proofs of surviving mutants, and `make
+entry-high-water` gives the highest tracker entry that the twelve runs
+allocate.
 
 The documents are in `doc/`: the specification, the interface, the design
 review, the integration notes and the macro list.
