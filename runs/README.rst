@@ -81,3 +81,5 @@ something.
   stopped on a parasitics failure of one scan net.
 * ``12_release.rst``: the whole sign-off of release 1.0 in a clean clone,
   with recording.
+* ``13_release_bars.rst``: ``make signoff views`` and the release bars on
+  the release commit in a clean clone.

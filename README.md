@@ -42,7 +42,8 @@ The table gives each target of the specification with its figure and the run
 that gave it. Run 12 is the whole sign-off command with recording, followed
 by the project's own checks, in a clean clone of commit d5bbd3a with an empty
 HOME; it gave SIGNOFF OPEN with mutants the only open check
-(`runs/12_release.rst`, `runs/signoff.csv`). Run 10 is the same layout built
+(`runs/12_release.rst`, `runs/signoff.csv`). Run 13, the same in a clean
+clone of the release commit, reproduced every figure of the record. Run 10 is the same layout built
 in the work tree, with the flow's own timing and counts. "CI run" is `make
 bench-ci` on the same RTL and testbench. Runs are listed in
 `runs/README.rst`.
@@ -119,8 +120,14 @@ Open, as the one row of `signoff/pending`, so the block is not signed off:
   entry-high-water` shows entry 7 as the highest that the runs allocate
   (8 live at most). That is an argument with runs, not a proof.
 
-Not yet done: the sign-off run with the release bars (`--release`) on this
-commit, which the command runs only apart from a recording run.
+Run 13 repeated `make signoff views` in a clean clone of the release commit
+c7abd67 with an empty HOME: SIGNOFF OPEN with mutants alone open, the record
+check equal on all 33 figures, the own checks and `make model-check`
+passing, and every view written. The run with the release bars
+(`signoff run signoff/u3ta.toml --release`) on the same layout gave SIGNOFF
+FAIL, because the bars allow no open item and the mutants row is open; every
+other check passed (`runs/13_release_bars.rst`). Release 1.0 goes out from
+that layout, not signed off.
 
 Known weaknesses: unit placement does not follow the plan's regions, because
 the placer takes regions as hard fences; the hold slack at FF is 1.6 ps at
