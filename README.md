@@ -13,7 +13,8 @@ macros.
 
 ![Routed layout of u3ta](doc/images/layout.png)
 
-The picture shows the routed block of release 1.0 (run 10): the transmit
+The picture shows the routed block of release 1.0 (run 10, whose DEF runs
+12 and 13 rebuilt byte for byte): the transmit
 queue's macros against the north edge, right of centre, the receive queue's
 against the south edge, left of centre, the M6 (green) and M7 (violet)
 wiring over the cell rows and the M9 supply straps.
@@ -25,8 +26,8 @@ and testbench are those of commit d5bbd3a, whose clean-clone sign-off is run
 12; c7abd67 adds that run's record (`runs/signoff.csv`), against which every
 later whole run is compared, and brings the documents up to run 12. Later
 commits add runs and checks around the release and change no file that the
-layout or the sign-off testbench is built from. An
-earlier commit, 70da616, was first named as the release; its clean-clone
+layout or the sign-off testbench is built from. An earlier commit,
+70da616, was first named as the release; its clean-clone
 sign-off (run 11) failed its parasitics check on one net, because a scan
 inverter added by the flow and its net had the same name, and commit 6887054
 renamed the net and changed nothing else in the layout. The release holds
@@ -43,15 +44,16 @@ that gave it. Run 12 is the whole sign-off command with recording, followed
 by the project's own checks, in a clean clone of commit d5bbd3a with an empty
 HOME; it gave SIGNOFF OPEN with mutants the only open check
 (`runs/12_release.rst`, `runs/signoff.csv`). Run 13, the same in a clean
-clone of the release commit, reproduced every figure of the record. Run 10 is the same layout built
-in the work tree, with the flow's own timing and counts. "CI run" is `make
+clone of the release commit, reproduced every figure of the record. Run 10
+is the same layout built in the work tree, with the flow's own timing and
+counts. "CI run" is `make
 bench-ci` on the same RTL and testbench. Runs are listed in
 `runs/README.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +33.5 ps (+26.9 ps in the flow) | run 12, d5bbd3a; run 10 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +1.6 ps, at input `tun_in_data[101]` against its port budget; +9.3 ps worst between registers | run 12, d5bbd3a |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +1.6 ps, at input `tun_in_data[101]` against its port budget; +9.3 ps worst inside the block (a register file address pin) | run 12, d5bbd3a |
 | Hub, transport and ring port budgets | 380 ps, 500 ps, 5 ns | met (timing and constraint checks pass) | run 12, d5bbd3a |
 | Core clock skew, all sinks and corners | <= 80 ps | 52.1 ps at SS, 27.5 ps at FF | own check, run 12 |
 | SLVT share of cells | <= 35% | 6.4% of 93,308 | own check, run 12 |
