@@ -148,8 +148,9 @@ since only its verdict signs the design off. The landing checks are
 
 which runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow through detailed placement, the placed-design check, the equivalence
-check of the placed netlist and the early sign-off, in about 10 minutes (a
-clean clone at commit 78f7c34 with an empty HOME). `make gds` builds the routed layout and GDS,
+check of the placed netlist and the early sign-off, in about 15 minutes
+(913 s through `.ci/run` in a clean clone of commit a80b1e2 with an empty
+HOME). `make gds` builds the routed layout and GDS,
 `make views` the hand-off views in `build/views` (GDS, netlist, SPEF, LEF,
 Liberty at the slow and the fast corner, SDC of both modes), `make signoff`
 adds the whole sign-off command and the project's own checks (scan shift,
