@@ -108,7 +108,8 @@ Open, as the one row of `signoff/pending`, so the block is not signed off:
   analysis on a design of this size, and its note says so; the row starts
   with "tool:" for that part. `make mutant-proofs` stands in: survivors 18
   and 20 (set-aside classes) and 10 are proved equal to the original RTL at
-  unit level, and 23 is undecided, so the target fails. Without the three
+  unit level, and 23 is undecided (again after 2,400 s in run 13), so the
+  target fails. Without the three
   set-aside survivors, 23 of 27 (85.2%) are caught. Survivors 1 and 19 were
   traced in every run: 1 changes no output. 19 inverts the registered busy
   flag of the ingress, so the ingress root gate also runs in idle cycles;
