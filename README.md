@@ -25,10 +25,10 @@ Release 1.0 is commit c7abd67, tagged `v1.0`. Its RTL, constraints, flow
 and testbench are those of commit d5bbd3a, whose clean-clone sign-off is run
 12; c7abd67 adds that run's record (`runs/signoff.csv`), against which every
 later whole run is compared, and brings the documents up to run 12. Later
-commits add runs and checks around the release and change no file that the
-layout or the sign-off testbench is built from. An earlier commit,
-70da616, was first named as the release; its clean-clone
-sign-off (run 11) failed its parasitics check on one net, because a scan
+commits add runs, checks and documents around the release and change no
+RTL, constraint, flow script or file of the sign-off testbench. An earlier
+commit, 70da616, was first named as the release; its clean-clone sign-off
+(run 11) failed its parasitics check on one net, because a scan
 inverter added by the flow and its net had the same name, and commit 6887054
 renamed the net and changed nothing else in the layout. The release holds
 the RTL of the frozen outline with one change after the freeze, made for
@@ -109,19 +109,20 @@ Open, as the one row of `signoff/pending`, so the block is not signed off:
   with "tool:" for that part. `make mutant-proofs` stands in: survivors 18
   and 20 (set-aside classes) and 10 are proved equal to the original RTL at
   unit level, and 23 is undecided (again after 2,400 s in run 13), so the
-  target fails. Without the three
-  set-aside survivors, 23 of 27 (85.2%) are caught. Survivors 1 and 19 were
-  traced in every run: 1 changes no output. 19 inverts the registered busy
-  flag of the ingress, so the ingress root gate also runs in idle cycles;
-  the traced runs show `tun_out` and `hub_in_ready` moved by a cycle in some
-  runs, within the latency bound, which no check of the interface can
-  reject, and the extra clock power reaches no output. Survivor 6 inverts bit 4 of
-  the entry number 18 in one allocation compare; the tracker allocates the
+  target fails. Without the three set-aside survivors, 23 of 27 (85.2%) are
+  caught. No survivor is answered by a test. Survivors 1 and 19 were traced
+  in every run: 1 changes no output. 19 inverts the registered busy flag of
+  the ingress, so the ingress root gate also runs in idle cycles; the traced
+  runs show `tun_out` and `hub_in_ready` moved by a cycle in some runs,
+  within the latency bound, which no check of the interface can reject, and
+  the extra clock power reaches no output. Survivor 6 inverts bit 4 of the
+  entry number 18 in one allocation compare; the tracker allocates the
   lowest free entry, and the specification, section 3.6, bounds the live
   entries at 17, so entry 18 is reached by no legal traffic. Its twelve runs
   traced in every cycle show no output difference, and `make
-  entry-high-water` shows entry 7 as the highest that the runs allocate
-  (8 live at most). That is an argument with runs, not a proof.
+  entry-high-water` (work tree, commit e8d36b9) shows entry 7 as the highest
+  that the runs allocate (8 live at most). That is an argument with runs,
+  not a proof.
 
 Run 13 repeated `make signoff views` in a clean clone of the release commit
 c7abd67 with an empty HOME: SIGNOFF OPEN with mutants alone open, the record
@@ -134,8 +135,10 @@ that layout, not signed off.
 
 Known weaknesses: unit placement does not follow the plan's regions, because
 the placer takes regions as hard fences; the hold slack at FF is 1.6 ps at
-one input port against its budget (the flow ends at 2.3 ps there though its
-hold margin is 10 ps); the macro pins take most of the remaining hold
+one input port against its budget, because the flow's hold repair after
+global routing left every endpoint at 10.2 ps or more, detailed routing took
+about 8 ps from this one (2.3 ps in the flow's final report), and no repair
+follows detailed routing; the macro pins take most of the remaining hold
 buffers (run 09). Every figure that passes through a macro rests on its
 typical-only Liberty view and is an estimate.
 
