@@ -27,7 +27,7 @@ FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
              flow/pins.tcl flow/scan_swap.tcl
 
 .PHONY: FORCE help lint model synth floorplan place stitch detail_place \
-        cts shift_hold route gds views model-check check-placed picture early equiv bench ci signoff clean
+        cts shift_hold route eco final gds views model-check check-placed picture early equiv bench ci signoff clean
 
 help:
 	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
@@ -36,7 +36,7 @@ help:
 	@echo "make entry-high-water  highest tracker entry over the bench runs, and its failing case"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
-	@echo "make gds           clock trees, routing, fill and the merged GDS"
+	@echo "make gds           clock trees, routing, post-route ECO, fill and the merged GDS"
 	@echo "make views         hand-off views: GDS, netlist, SPEF, LEF, Liberty, SDC"
 	@echo "make model-check   timing models against the routed block, and their failing case"
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
@@ -55,7 +55,11 @@ INPUTS_detail_place := flow/detail_place.tcl $(FLOW)/3_2_scan_stitch.odb $(TECH)
 INPUTS_cts          := flow/cts.tcl flow/scan_order.tcl flow/report.tcl $(FLOW)/3_3_detail_place.odb $(TECH) $(SDC_FUNC) \
                        $(LAYOUT_HOOK_FILES)
 INPUTS_shift_hold   := flow/shift_hold.tcl flow/report.tcl $(FLOW)/4_1_cts.odb $(TECH) $(SDC_SHIFT)
-INPUTS_route        := flow/route.tcl flow/report.tcl $(FLOW)/4_2_shift_hold.odb $(TECH) $(SDC_FUNC)
+INPUTS_route        := flow/route.tcl flow/report.tcl flow/pin_keepouts.tcl $(FLOW)/4_2_shift_hold.odb \
+                       $(TECH) $(SDC_FUNC)
+INPUTS_eco          := flow/eco.tcl flow/report.tcl flow/pin_keepouts.tcl scripts/eco_changes.py \
+                       $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef $(TECH) $(SDC_FUNC)
+INPUTS_final        := flow/final.tcl flow/report.tcl $(FLOW)/5_3_eco.odb $(TECH) $(SDC_FUNC)
 INPUTS_gds          := flow/gds.py $(FLOW)/6_final.def
 
 $(STAMPS)/%.hash: FORCE
@@ -72,6 +76,8 @@ $(STAMPS)/detail_place.hash: $(FLOW)/3_2_scan_stitch.odb
 $(STAMPS)/cts.hash:          $(FLOW)/3_3_detail_place.odb
 $(STAMPS)/shift_hold.hash:   $(FLOW)/4_1_cts.odb
 $(STAMPS)/route.hash:        $(FLOW)/4_2_shift_hold.odb
+$(STAMPS)/eco.hash:          $(FLOW)/5_2_route.odb
+$(STAMPS)/final.hash:        $(FLOW)/5_3_eco.odb
 $(STAMPS)/gds.hash:          $(FLOW)/6_final.def
 
 # ----------------------------------------------------------------------------
@@ -174,10 +180,24 @@ shift_hold: $(FLOW)/4_2_shift_hold.odb
 $(FLOW)/4_2_shift_hold.odb: $(STAMPS)/shift_hold.hash | $(INPUTS_shift_hold)
 	$(PNR_CMD) flow/shift_hold.tcl > $(FLOW)/logs/shift_hold.log 2>&1
 
-# The DEF and the netlist are written in the same run as the database.
-route: $(FLOW)/6_final.odb
-$(FLOW)/6_final.odb: $(STAMPS)/route.hash | $(INPUTS_route)
+# The DEF and the parasitics are written in the same run as the database.
+route: $(FLOW)/5_2_route.odb
+$(FLOW)/5_2_route.odb: $(STAMPS)/route.hash | $(INPUTS_route)
 	$(PNR_CMD) flow/route.tcl > $(FLOW)/logs/route.log 2>&1
+$(FLOW)/5_2_route.def $(FLOW)/5_2_route.spef: $(FLOW)/5_2_route.odb ;
+
+# Post-route repair, then the list of what it changed against the routed
+# block, which fails on a moved cell or a rerouted net that it did not touch
+eco: $(FLOW)/5_3_eco.odb
+$(FLOW)/5_3_eco.odb: $(STAMPS)/eco.hash | $(INPUTS_eco)
+	$(PNR_CMD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1
+	python3 scripts/eco_changes.py $(FLOW)/5_2_route.def $(FLOW)/5_3_eco.def \
+	  > $(FLOW)/reports/eco_changes.txt || { tail -1 $(FLOW)/reports/eco_changes.txt; rm $@; exit 1; }
+
+# The DEF and the netlist are written in the same run as the database.
+final: $(FLOW)/6_final.odb
+$(FLOW)/6_final.odb: $(STAMPS)/final.hash | $(INPUTS_final)
+	$(PNR_CMD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1
 $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb ;
 
 gds: $(FLOW)/6_final.gds
@@ -324,7 +344,8 @@ OWN_NETLIST := $(firstword $(wildcard $(FLOW)/6_final.v) $(FLOW)/3_3_detail_plac
 OWN_LAYOUT  := $(firstword $(wildcard $(FLOW)/6_final.def) $(FLOW)/3_3_detail_place.def)
 OWN_TREE    := $(lastword $(sort $(wildcard $(FLOW)/[456]_*.odb)))
 OWN_CHECKS  := scan-shift reset-xcheck slvt-share clock-skew idle-power
-OWN_CASES   := scan_link_cut reset_output_unreset slvt_renamed skew_threshold idle_power_threshold
+OWN_CASES   := scan_link_cut reset_output_unreset slvt_renamed skew_threshold idle_power_threshold \
+               eco_cell_moved
 OWN_ENV     := PNR_CMD='$(PNR_CMD)' SIM='$(SIM)' SIM_ACTIVITY='$(SIM_ACTIVITY)' \
                SIM_GATE='$(call SIM_GATE_CMD,scan_shift_tb,,1)' \
                SIM_RTL='$(call SIM_CMD,reset_xcheck_tb,,1)'
