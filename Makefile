@@ -34,6 +34,7 @@ help:
 	@echo "make bench         the testbench under the sign-off command"
 	@echo "make bench-entries the stalled hub_out case at 32 and 96 tracker entries"
 	@echo "make entry-high-water  highest tracker entry over the bench runs, and its failing case"
+	@echo "make entry-follow-case  review run with the tracker entry freed under the rebuilder (T1)"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, post-route ECO, fill and the merged GDS"
@@ -327,6 +328,21 @@ entry-high-water:
 	  scripts/entry_high_water.sh
 	$(HIGH_WATER_ENV) ENTRY_CASE_DIR=$(HIGH_WATER_DIR)/entry_limit_low tests/cases/entry_limit_low/run.sh
 
+# The review run on a copy of the RTL whose tracker frees a written entry
+# while the rebuilder still follows it (review case T1). An RTL assertion
+# must stop the run, and with assertions off a T1 check must fail. The bench
+# is compiled without optimization, because at -O1 its build took ten minutes
+# against one, and the run takes seconds either way.
+FOLLOW_CASE_DIR  ?= build/tests/entry_follow_removed
+FOLLOW_CASE_BUILD = $(call VERILATE_CMD,u3ta_tb,$(patsubst rtl/%,$(FOLLOW_CASE_DIR)/rtl/%,$(ENTRIES_FILES)),$(FOLLOW_CASE_DIR)/obj) \
+                    --x-initial unique --x-assign unique \
+                    --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+                    -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0'
+
+.PHONY: entry-follow-case
+entry-follow-case:
+	FOLLOW_CASE_BUILD="$(FOLLOW_CASE_BUILD)" FOLLOW_CASE_DIR=$(FOLLOW_CASE_DIR) tests/cases/entry_follow_removed/run.sh
+
 # Survivors of the mutants check proved equal at unit level, two proofs side
 # by side with two engines each. Any proof that does not end proven fails.
 MUTANT_PROOF_DIR ?= build/mutant_proofs
@@ -396,7 +412,7 @@ signoff: $(FLOW)/6_final.gds
 # Landing checks
 # ----------------------------------------------------------------------------
 
-ci: bench-ci detail_place check-placed equiv early
+ci: bench-ci detail_place check-placed equiv early entry-follow-case
 
 clean:
 	rm -rf build/*

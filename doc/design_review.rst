@@ -120,11 +120,13 @@ T1   A payload cut through to ``hub_out``   high     The entry of the packet bei
      stalls there and its last word is               lives until the rebuilder launches its payload held at
      written. Its entry was freed at that            final word.                            ``hub_out``, 36 short
      write and taken by a DPH of another                                                    DPHs right behind its
-     adapter, so the rebuilder read the                                                     last segment)
-     other packet's state. ``hub_out``
-     stopped for all adapters, or an
-     errored payload left with a good
-     CRC-32.
+     adapter, so the rebuilder read the                                                     last segment), seen to
+     other packet's state. ``hub_out``                                                      fail with the hold
+     stopped for all adapters, or an                                                        removed
+     errored payload left with a good                                                       (``T1_error_mark``,
+     CRC-32.                                                                                ``T1_hub_out_continues``,
+                                                                                            case
+                                                                                            ``entry_follow_removed``)
 T2   A DPH that completed while ``hub_out`` high     A register array with one place per    review run (24 packets
      served another adapter had no entry at          receive header entry holds the DPH     of 8 bytes completed
      launch, so the rebuilder took it for a          flag, length, head block and error     behind an open payload,
