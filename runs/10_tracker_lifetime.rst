@@ -79,7 +79,10 @@ T2, T3 and T4 were seen to fail on a copy of the testbench with a throttled
 ``hub_out``, a lost segment and a gappy channel. T1's checks were not seen to
 fail. The RTL's immediate assertions for T1 to T4 were each seen to fail on a
 hand-made mutant, in a Verilator build with assertions on. The sign-off bench
-builds without ``--assert``, so it does not run them.
+builds without ``--assert`` but runs them all the same, because Verilator
+compiles and runs immediate assertions unless it is told not to. An earlier
+version of this record said that it does not, which was wrong (see
+``tests/cases/README.rst``, section 8).
 
 The reset_core run replays protocol counterexample M2: the channel keeps an
 answer on the link across a core reset of the block and releases it 40
