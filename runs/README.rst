@@ -29,6 +29,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 10  (e)     route        +26.9    0         +2.3     0        0     93,316  15,577
 11  70da616 route        +26.9    0         +2.3     0        0     93,316  15,577
 12  d5bbd3a route        +26.9    0         +2.3     0        0     93,316  15,426
+14  30dbef3 eco          +26.9    0         +10.4    0        0     93,317  15,426
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -83,3 +84,5 @@ something.
   with recording.
 * ``13_release_bars.rst``: ``make signoff views`` and the release bars on
   the release commit in a clean clone.
+* ``14_post_route_eco.rst``: the post-route ECO stage, and what it changed
+  on the release 1.0 layout.
