@@ -349,7 +349,7 @@ MUTANT_PROOF_DIR ?= build/mutant_proofs
 
 .PHONY: mutant-proofs
 mutant-proofs:
-	python3 scripts/mutant_proof.py --work $(MUTANT_PROOF_DIR) --jobs 2 18 23 20 10
+	python3 scripts/mutant_proof.py --work $(MUTANT_PROOF_DIR) --jobs 2 1 18 23 20 10
 
 # ----------------------------------------------------------------------------
 # Own checks

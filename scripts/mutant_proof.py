@@ -24,17 +24,26 @@ SCRIPTS = os.path.join(ROOT, 'scripts')
 TX_QUEUE_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_tx_queue.sv', 'rtl/u3ta_ig_stream.sv',
                   'rtl/u3ta_ig_block_pool.sv', 'rtl/u3ta_sram_256x128.sv',
                   'rtl/u3ta_rf_128x64.sv']
+LINK_FILES = TX_QUEUE_FILES + ['rtl/u3ta_credit_mgr.sv', 'scripts/mutant_proof_link.sv']
 FRONT_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_ingress.sv', 'rtl/u3ta_crc16.sv',
                'rtl/u3ta_ig_crc32.sv', 'rtl/u3ta_segmenter.sv',
                'scripts/mutant_proof_front.sv']
+REGFILE_FILES = ['macros/fakeregfile_128x64.sv', 'rtl/u3ta_rf_128x64.sv',
+                 'scripts/mutant_proof_regfile.sv']
 GATE_FILES = ['rtl/u3ta_clock_gate.sv', 'macros/ICGx1_ASAP7_75t_R.sv']
 
+# cut: macros replaced by the read-data abstraction of mutant_proof_macros.sv
 UNITS = {
-    'tx_queue': dict(top='u3ta_tx_queue', files=TX_QUEUE_FILES, kind='steps',
+    'tx_queue': dict(top='u3ta_tx_queue', files=TX_QUEUE_FILES, kind='steps', cut=True,
                      clocks=['clock', 'adapter_clock'], reset='reset_n', free_running=[]),
-    'front': dict(top='u3ta_front', files=FRONT_FILES, kind='steps',
+    'link': dict(top='u3ta_link', files=LINK_FILES, kind='steps', cut=True,
+                 clocks=['clock_free', 'clock', 'adapter_clock'], reset='reset_n',
+                 free_running=['clock_free']),
+    'front': dict(top='u3ta_front', files=FRONT_FILES, kind='steps', cut=True,
                   clocks=['clock_free', 'clock', 'adapter_clock'], reset='reset_n',
                   free_running=['clock_free']),
+    'regfile': dict(top='u3ta_rf_read', files=REGFILE_FILES, kind='steps', cut=False,
+                    clocks=['clock'], reset=None, free_running=[]),
     'clock_gate': dict(top='u3ta_clock_gate', files=GATE_FILES, kind='latch',
                        clocks=['clock'], reset=None, free_running=[]),
 }
@@ -44,16 +53,27 @@ UNITS = {
 # ----------------------------------------------------------------------------
 
 # mutation: (file, line, text, replacement), applied to the gate copy only.
+# parts: proofs of one mutant on several units, each of which must hold.
 # idle: macro instances whose read data is free in cycles without a read.
 # apart: registers that may differ between the copies, with the condition
 # under which they may.
 # invariants: facts of one copy that the induction needs, proved with the rest.
 PROOFS = {
+    '1': dict(unit='link', apart={'u_credit_mgr.ctrl_confirm': r'!\gate.u_credit_mgr.ctrl_confirm '},
+              mutation=('rtl/u3ta_credit_mgr.sv', 512, 'if (output_load) begin',
+                        "ctrl_confirm <= 1'b0; if (output_load) begin")),
     '18': dict(unit='tx_queue', idle=['u_data_low.u_ram'],
                invariants=[r"\gold.fetch_first_beats  == 2'd0 || (\gold.sram_enable  == 2'b11 && !\gold.sram_write )",
                            r"\gold.fetch_second_beats  == 2'd0 || \gold.u_data_low.u_ram.read_last "]),
-    '23': dict(unit='tx_queue', idle=['u_header_low.u_regfile'],
-               invariants=[r"!\gold.return_issued  || \gold.u_header_low.u_regfile.read_last "]),
+    # The mutant lies inside the register file model. The model part shows
+    # that it changes the read data only after a cycle without a read, and
+    # the queue part that the queue drives the same pins from the same read
+    # data, with the model cut out.
+    '23': dict(parts=[dict(unit='regfile',
+                           apart={'u_rf.u_regfile.rdata_out': r'!\gold.read_valid '}),
+                      dict(unit='tx_queue')],
+               mutation=('macros/fakeregfile_128x64.sv', 28, 'rdata_out <= memory[raddr_in];',
+                         "rdata_out <= memory[raddr_in]; else rdata_out[20] <= 1'b1;")),
     '20': dict(unit='clock_gate', constants={'test_enable': 0},
                mutation=('rtl/u3ta_clock_gate.sv', 18, '.SE   (test_enable)', ".SE   (1'b0)")),
     '10': dict(unit='front', apart={'u_ingress.hub_item_last': r'\gold.u_ingress.hub_item_header '},
@@ -61,7 +81,7 @@ PROOFS = {
                          "hub_item_last    <= 1'b0;")),
 }
 
-DEFAULT = ['18', '23', '20', '10']
+DEFAULT = ['1', '18', '23', '20', '10']
 
 
 def run(command, log, cwd, timeout=None):
@@ -83,8 +103,6 @@ def esc(name):
 
 def copy_sources(proof, unit, side, folder):
     mutation = proof.get('mutation')
-    if mutation and mutation[0] not in unit['files']:
-        raise SystemExit(f'{mutation[0]} is not a file of the unit')
     paths = []
     for name in unit['files']:
         target = os.path.join(folder, side, name)
@@ -114,17 +132,17 @@ def build_side(proof, unit, side, folder):
     top = unit['top']
 
     if unit['kind'] == 'steps':
+        cut = f'read_verilog -formal -sv {define} {macros}\n' if unit['cut'] else ''
+        pins = ('expose -input w:*.read_shared w:*.idle_gold w:*.idle_gate\n'
+                'expose w:*.pins_write w:*.pins_read\n') if unit['cut'] else ''
         script = f"""
-read_verilog -formal -sv {define} {macros}
-read_slang --top {top} --ignore-assertions {' '.join(files)}
+{cut}read_slang --top {top} --ignore-assertions {' '.join(files)}
 hierarchy -check -top {top}
 proc
 flatten
 memory_map
 opt_clean
-expose -input w:*.read_shared w:*.idle_gold w:*.idle_gate
-expose w:*.pins_write w:*.pins_read
-tee -q -o {side}.outputs.txt select -list o:*
+{pins}tee -q -o {side}.outputs.txt select -list o:*
 dffunmap
 expose -dff w:*
 rename -wire t:$dff
@@ -281,13 +299,17 @@ write_aiger -zinit proof.aig
 
 
 # The clocked units go to ABC as one AIGER miter. Its sequential sweep pairs
-# the registers, which the SMT induction did not finish in 15 minutes.
+# the registers, which the SMT induction did not finish in 15 minutes. ABC's
+# own bounded search is turned off (-b), because on the large units it spent
+# the whole time limit before the sweep began, and the SMT search beside it
+# looks for a difference anyway. The closing PDR step gets 600 s (-T) instead
+# of 60, because proof 18 needed 48 s to 69 s of it and ran out under load.
 def write_aiger_job(folder):
     with open(os.path.join(folder, 'aiger.ys'), 'w') as out:
         out.write(AIGER_SCRIPT)
     with open(os.path.join(folder, 'prove.sh'), 'w') as out:
         out.write('yosys -q -l aiger.log aiger.ys > /dev/null 2>&1 || { echo ERROR > prove.status; exit 1; }\n'
-                  'yosys-abc -c "read_aiger proof.aig; fold; strash; print_stats; dprove -v" > dprove.log 2>&1\n'
+                  'yosys-abc -c "read_aiger proof.aig; fold; strash; print_stats; dprove -b -T 600 -v" > dprove.log 2>&1\n'
                   'if grep -q "Networks are equivalent" dprove.log; then echo PASS > prove.status\n'
                   'elif grep -qi "networks are not equivalent" dprove.log; then echo FAIL > prove.status\n'
                   'else echo UNKNOWN > prove.status; fi\n')
@@ -305,7 +327,8 @@ def status_of(folder, job):
 
 
 # A search for a difference runs beside the proof, because the proof engine
-# can report a failure without a trace. The first to decide stops the other.
+# can report a failure without a trace. A pass of the proof or a trace of the
+# search stops the other engine, and a failed proof waits for the trace.
 def race(folder, timeout):
     engines = {}
     for job in ('prove', 'bmc'):
@@ -318,7 +341,7 @@ def race(folder, timeout):
                                         stderr=subprocess.STDOUT, start_new_session=True)
     deadline = time.time() + timeout
     while any(engine.poll() is None for engine in engines.values()):
-        decided = status_of(folder, 'prove') in ('PASS', 'FAIL') or status_of(folder, 'bmc') == 'FAIL'
+        decided = status_of(folder, 'prove') == 'PASS' or status_of(folder, 'bmc') == 'FAIL'
         if decided or time.time() > deadline:
             for engine in engines.values():
                 if engine.poll() is None:
@@ -328,9 +351,8 @@ def race(folder, timeout):
         time.sleep(2)
 
 
-def prove(name, proof, work, timeout, depth):
+def prove_part(proof, folder, timeout, depth):
     unit = UNITS[proof['unit']]
-    folder = os.path.join(work, name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     started = time.time()
@@ -358,9 +380,40 @@ def prove(name, proof, work, timeout, depth):
         verdict = 'refuted'
     else:
         verdict = 'undecided'
-    seconds = time.time() - started
-    return dict(name=name, verdict=verdict, prove=proved, bmc=found, seconds=round(seconds),
-                outputs=compared, registers=registers)
+    result = dict(unit=proof['unit'], verdict=verdict, prove=proved, bmc=found,
+                  seconds=round(time.time() - started), outputs=compared, registers=registers)
+    trace = os.path.join(folder, 'bmc', 'engine_0', 'trace.vcd')
+    if found == 'FAIL' and os.path.exists(trace):
+        result['trace'] = trace
+    return result
+
+
+# A part whose files do not hold the mutation compares two equal copies.
+def prove(name, proof, work, timeout, depth):
+    parts = proof.get('parts', [proof])
+    mutation = proof.get('mutation')
+    if mutation and not any(mutation[0] in UNITS[part['unit']]['files'] for part in parts):
+        raise SystemExit(f'{mutation[0]} is not a file of the proof')
+
+    results = []
+    for part in parts:
+        folder = os.path.join(work, name)
+        if len(parts) > 1:
+            folder = os.path.join(folder, part['unit'])
+        held = mutation and mutation[0] in UNITS[part['unit']]['files']
+        results.append(prove_part(dict(part, mutation=mutation if held else None),
+                                  folder, timeout, depth))
+
+    verdicts = [result['verdict'] for result in results]
+    verdict = next((word for word in ('differ', 'refuted', 'undecided') if word in verdicts), 'proven')
+    total = dict(name=name, verdict=verdict, seconds=sum(result['seconds'] for result in results))
+    if len(parts) > 1:
+        total.update(prove='-', bmc='-', parts=results,
+                     outputs=sum(result['outputs'] for result in results),
+                     registers=sum(result['registers'] for result in results))
+    else:
+        total.update({key: value for key, value in results[0].items() if key != 'unit'})
+    return total
 
 
 def main():
@@ -398,13 +451,17 @@ def main():
                                     registers=0, note=str(error)))
 
     failed = 0
-    print(f'{"proof":<8}{"verdict":<11}{"prove":<9}{"bmc":<8}{"outputs":>8}{"registers":>10}{"seconds":>9}')
+    print(f'{"proof":<16}{"verdict":<11}{"prove":<9}{"bmc":<8}{"outputs":>8}{"registers":>10}{"seconds":>9}')
     for result in results:
         good = result['verdict'] == 'proven'
         failed += not good
-        print(f'{result["name"]:<8}{result["verdict"]:<11}{result["prove"]:<9}'
-              f'{result["bmc"]:<8}{result["outputs"]:>8}{result["registers"]:>10}{result["seconds"]:>9}'
-              + ('' if good else '  FAIL') + (f'  {result["note"]}' if 'note' in result else ''))
+        rows = [(result['name'], result, not good)]
+        rows += [(f'{result["name"]}:{part["unit"]}', part, False) for part in result.get('parts', [])]
+        for label, row, flagged in rows:
+            print(f'{label:<16}{row["verdict"]:<11}{row["prove"]:<9}'
+                  f'{row["bmc"]:<8}{row["outputs"]:>8}{row["registers"]:>10}{row["seconds"]:>9}'
+                  + ('  FAIL' if flagged else '') + (f'  {row["note"]}' if 'note' in row else '')
+                  + (f'  trace {row["trace"]}' if 'trace' in row else ''))
     with open(os.path.join(args.work, 'results.json'), 'w') as out:
         json.dump(results, out, indent=2)
     print('MUTANT PROOFS ' + ('PASS' if not failed else f'FAIL ({failed} of {len(results)})'))

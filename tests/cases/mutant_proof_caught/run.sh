@@ -9,31 +9,39 @@ cd "$(dirname "$0")/../../.."
 work=${MUTANT_CASE_DIR:-build/tests/mutant_proof_caught}
 mkdir -p "$work"
 
-# proof, then file, line, text and replacement of the mutant
+# Proof, then file, line, text and replacement of the mutant. Mutants 97 and
+# 3 of the mutants check stand for the credit manager and the transmit queue.
+# No mutant of the register file model is caught, so its case sets bit 20 of
+# the data of every read, which fails the latency and workload runs.
 cases=(
+  "1|rtl/u3ta_credit_mgr.sv|686|grant_adapter  <= far_grant_adapter;|grant_adapter  <= grant_adapter;"
   "18|rtl/u3ta_tx_queue.sv|872|engine_active && engine_hop|!engine_active && engine_hop"
   "23|rtl/u3ta_tx_queue.sv|872|engine_active && engine_hop|!engine_active && engine_hop"
+  "23|macros/fakeregfile_128x64.sv|28|rdata_out <= memory[raddr_in];|rdata_out <= memory[raddr_in] | 64'h100000;"
   "10|rtl/u3ta_ingress.sv|322|!clearing && head_present|!clearing && !head_present"
   "20|rtl/u3ta_clock_gate.sv|17|.ENA  (enable)|.ENA  (1'b0)"
 )
 
+# The search looks ten steps deep, because a far grant first moves an output
+# of the credit manager and transmit queue in the eighth step from reset.
 missed=0
-for entry in "${cases[@]}"; do
-  IFS='|' read -r proof file line text replacement <<< "$entry"
-  log="$work/$proof.log"
-  python3 scripts/mutant_proof.py --work "$work" --jobs 1 --timeout 900 \
+for number in "${!cases[@]}"; do
+  IFS='|' read -r proof file line text replacement <<< "${cases[$number]}"
+  log="$work/case_$number.log"
+  python3 scripts/mutant_proof.py --work "$work/case_$number" --jobs 1 --timeout 900 --depth 10 \
     --mutation "$file" "$line" "$text" "$replacement" "$proof" > "$log" 2>&1
   status=$?
   verdict=$(awk -v name="$proof" '$1 == name { print $2 }' "$log")
   echo "$proof with $file:$line changed: exit $status, $verdict"
-  # refuted: a register pair of the unit parts, with no output trace found
-  if [ "$status" -ne 1 ] || { [ "$verdict" != "differ" ] && [ "$verdict" != "refuted" ]; }; then
+  grep -o 'trace .*' "$log" | sed 's/^/  /'
+  # A refuted proof names no output, so only a trace of a difference counts.
+  if [ "$status" -ne 1 ] || [ "$verdict" != "differ" ]; then
     missed=1
   fi
 done
 
 if [ "$missed" -ne 0 ]; then
-  echo "CASE FAIL: a caught mutant was not refuted"
+  echo "CASE FAIL: a caught mutant showed no difference"
   exit 1
 fi
 echo "CASE PASS"
