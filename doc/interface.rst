@@ -501,6 +501,93 @@ Egress   first beat of a segment accepted at tun_in   first beat holding its pay
 Each direction takes one beat per cycle. A DPH leaves ``hub_out`` only once
 the first segment of its payload has arrived.
 
+7.1 Exact first-beat cycles
+---------------------------
+
+A packet that meets no contention leaves in a fixed cycle, counted as for the
+bounds: cycle 0 is the cycle whose closing edge takes the first beat at the
+input port, and the count ends in the first cycle in which the output beat is
+valid. The data queue of each direction writes in every second cycle of its
+clock branch, so the first segment of a payload also depends on whether cycle 6
+is a write cycle of its direction. The cycles are given in the next table. For
+a payload, cycle 0 is the cycle of its first payload beat.
+
+======== =========================== ============ ================= =========
+Path     Packet                      Data length  Cycle 6 is a      Otherwise
+                                     (bytes)      write cycle
+======== =========================== ============ ================= =========
+Ingress  header packet, DPH included any          9                 9
+Ingress  first segment of a payload  0            10                10
+Ingress  first segment of a payload  1 to 12      10                9
+Ingress  first segment of a payload  13 to 16     9                 9
+Ingress  first segment of a payload  17 to 1024   9                 10
+Egress   header packet, not a DPH    any          9                 9
+Egress   first segment of a payload  0            9                 9
+Egress   first segment of a payload  1 to 16      10                9
+Egress   first segment of a payload  17 to 1024   10                11
+======== =========================== ============ ================= =========
+
+An egress DPH leaves in cycle 8 of its first segment. The clock gates add no
+cycle in any situation, as the next table shows, because the port registers
+and skid buffers run on the free-running branch and the first edge that a
+closed gate holds back is not on the path. They only decide where the write
+cycles stand.
+
+=========================== ====================================== ============== ===========================
+Situation                   State of the branches in cycle 0       Cycles added   Write cycles
+=========================== ====================================== ============== ===========================
+Gates open                  clocked                                none           alternate every cycle
+After idle                  stopped, opened by the packet          none           as the branch stopped
+After a core reset          clocked for 32 cycles after release    none           from the reset
+After ``ring_rst_n`` alone  unchanged, the core is not reset       none           run on
+=========================== ====================================== ============== ===========================
+
+A core reset is ``core_rst_n`` low, alone or with ``ring_rst_n``. Let cycle r
+be the first cycle in which ``core_rst_n`` is sampled high after it. Cycle
+r + 2 is the first clocked cycle of both branches. It is an ingress write
+cycle and not an egress write cycle. After a clocked cycle the next one is of
+the other kind, and after a stopped cycle it is of the same kind. From the ports, a branch is clocked in cycle c when a valid beat was at
+``hub_in`` or ``tun_in`` in one of the cycles c - 32 to c - 1, or c is at most
+r + 33. The ingress branch is also clocked while a packet taken at ``hub_in``
+has not left ``hub_out``, and when ``tun_out`` is valid in one of the cycles
+c - 2 to c + 2. The egress branch is also clocked while a packet taken at
+``tun_in`` has not left ``hub_out``, when ``hub_out`` is valid in one of the
+cycles c - 3 to c - 1, and when a credit grant becomes valid at ``tun_out`` in
+cycle c + 1 or c + 2. A branch is stopped when none of these holds, every
+packet has left ``hub_out``, every grant owed for them has been sent and taken
+back at ``tun_in``, and no link has changed state in the last 48 cycles. In
+other states, such as a lost or held packet, a stall or a replay, the write
+cycles cannot be told from the ports until the next payload shows them.
+
+A packet meets no contention when all of the following hold, with E its exit
+cycle:
+
+1. The link of its adapter is running and has not been restarted, cleared or
+   enabled in the 48 cycles before cycle 0, and no core reset falls between
+   cycle -2 and E.
+2. On ingress, the far credits for the packet are available, counting only the
+   grants taken at ``tun_in`` at least 10 cycles before cycle 0, and no grant
+   of its adapter is taken at ``tun_in`` from cycle -8 to E.
+3. On ingress, ``hub_in`` takes no beat of another packet in cycles -12 to -1,
+   nor between the last beat of the packet and E. A payload's DPH, taken in
+   cycle -1, belongs to the payload. Every packet taken at ``hub_in`` before it
+   has started its last unit at ``tun_out`` before cycle 0 (before the DPH for
+   a payload).
+4. On ingress, ``tun_out`` carries no beat of another packet from cycle -2 to
+   E - 1, except the header beat of a payload's own DPH, and
+   ``tun_out_ready`` is high whenever ``tun_out`` is valid in that window.
+5. On egress, ``tun_in`` takes no beat of another packet in cycles -12 to -1,
+   nor between the last beat of the packet and E. A segment's own DPH, taken
+   before it, belongs to the segment. Every packet taken at ``tun_in`` before
+   it (before the DPH for a segment) has left ``hub_out``.
+6. On egress, ``hub_out`` carries no beat of another packet from cycle -4 to
+   E - 1, except the beat of the segment's own DPH, and ``hub_out_ready`` is
+   high whenever ``hub_out`` is valid in that window.
+7. For a payload, the DPH comes directly before it at ``hub_in``, its CRC-32 and
+   length are right, and its first four beats at ``hub_in`` and the first five
+   beats of its first segment at ``tun_in`` (all, if fewer) come in
+   consecutive cycles.
+
 8 Scan
 ======
 

@@ -113,40 +113,47 @@ and read on odd ones, and the tables count the worse of the two phases.
 2.1 Ingress
 -----------
 
-A header packet passes through the header queue alone. The first beat of a
-payload takes two cycles more, because its first word must be written to the
-data queue first. The word of the latest write slot is still held in the write
-data register, and while the read buffer is empty it is taken from there
+A header packet passes through the header queue alone and leaves ``tun_out``
+in cycle 9. The first segment of a payload must have its first word written to
+the data queue first. The word of the latest write cycle is still held in the
+write data register, and while the read buffer is empty it is taken from there
 instead of from the macros, which saves the two cycles of a macro read. The
-stages are given in the next table.
+stages are given in the next table, for a payload of more than 16 bytes whose
+first word misses the write cycle.
 
-===== ===================================== =========================================
-Cycle Header packet                         First beat of a payload
-===== ===================================== =========================================
-0     transfer at ``hub_in``                transfer at ``hub_in``
-1     port register and skid buffer         port register and skid buffer
-2     CRC-16 check, type and length decode  CRC-32 update, decode
-3     segmenter (tag, header entry)         segmenter (block and word address)
-4     header queue write, scheduler         write staging, first beat
-5     header queue read                     write staging, second beat
-6     tunnel header and HEC insertion       data queue write (even cycle)
-7     ``tun_out`` valid                     word taken from the write data register
-8                                           4-byte shift, tunnel header insertion
-9                                           ``tun_out`` valid
-===== ===================================== =========================================
+===== ====================================== ==========================================
+Cycle Header packet                          First beat of a payload
+===== ====================================== ==========================================
+0     transfer at ``hub_in``                 transfer at ``hub_in``, DPH in cycle -1
+1     port register, CRC-16 check, decode    port register
+2     skid buffer, header taken              skid buffer, beat taken
+3     segmenter (tag, header entry)          lookahead register
+4     header queue write                     segmenter, first beat to write staging
+5     stream ready, scheduler pick           second beat completes the first word
+6     header queue read                      scheduler pick, word waits for a write cycle
+7     read data returned                     data queue write, read engine loaded
+8     tunnel header and HEC insertion        word taken from the write data register
+9     ``tun_out`` valid                      4-byte shift, tunnel header insertion
+10                                           ``tun_out`` valid
+===== ====================================== ==========================================
 
-The table shows a payload whose first word meets a write slot at once. A word
-that waits one cycle for the write slot makes the count 10 cycles, which is the
-bound, and the latency run of the testbench measures 10. The scheduler selects
-the segment in cycle 6, knowing that its first word is written at the end of
-that cycle.
+When cycle 6 is a write cycle the word is written there and the segment leaves
+in cycle 9, right behind the header of its DPH, which leaves in cycle 8. A
+payload of 1 to 12 bytes completes its word in cycle 5 and leaves in cycle 9
+when cycle 5 is a write cycle, else in cycle 10. One of 13 to 16 bytes always
+leaves in cycle 9, because it waits for the DPH's header beat in either case,
+and a zero-length payload leaves in cycle 10. The write cycles alternate on the
+edges of the ingress branch (section 5.2). After idle they stand where the
+branch stopped, so either count can follow an idle period. The counts by
+length and phase are given in Snowberry-U3TA interface, section 7.1.
 
 2.2 Egress
 ----------
 
 A segment's first payload word needs its first three beats, because the
 realignment takes bytes 0 to 3 of each beat into the beat before. The stages
-of the first beat are given in the next table.
+of the first beat are given in the next table, for a segment of more than 16
+bytes whose first word misses the egress write cycle.
 
 ===== ==================================================================
 Cycle First beat of a segment
@@ -154,20 +161,25 @@ Cycle First beat of a segment
 0     transfer at ``tun_in``
 1     port register
 2     HEC, kind and expected-position check
-3     tracker match (entry and write address), realignment with beat 1
-4     first realigned beat to write staging
-5     second realigned beat completes the word, word enters the write FIFO
-6     FIFO head waits for the write phase
-7     data queue write (even cycle)
-8     rebuilder selects the packet, data queue read (odd cycle)
-9     byte aligner on the read word
-10    CRC-32 update and insertion
+3     tracker match gives the write address, first realigned beat enters
+      the write FIFO, the rebuilder launches the DPH
+4     second realigned beat completes the first word
+5     data queue write in the egress write cycle
+6     rebuilder launches the word, data queue read
+7     macro read
+8     byte aligner on the read word, DPH beat valid at ``hub_out``
+9     CRC-32 update
+10    CRC-32 insertion, ``hub_out`` port register
 11    ``hub_out`` valid
 ===== ==================================================================
 
-The egress count is therefore 11 cycles against the bound of 12. The rebuilder
-starts a DPH at ``hub_out`` once the first word of its payload is written, so
-that the payload can follow the DPH directly.
+When cycle 4 is a write cycle the word is written there and read in cycle 5,
+and the beat leaves in cycle 10. A segment of 1 to 16 bytes completes its word
+in cycle 3 and leaves in cycle 9 or 10 in the same way. A zero-length payload
+leaves in cycle 9, and a header packet that is not a DPH leaves in cycle 9.
+The DPH leaves in cycle 8 in every case, so one or two idle cycles can lie
+between it and its payload at ``hub_out``. The count is at most 11 cycles
+against the bound of 12.
 
 2.3 Cut-through rules
 ---------------------
