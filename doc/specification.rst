@@ -107,8 +107,10 @@ Wrapper               Contains                  Used for
 The latency bounds are those of Snowberry-U3TA interface, section 7: 10 cycles
 on ingress and 12 on egress, in order and without contention. Cycle 0 below is
 the cycle of the transfer at the input port, and the count ends in the first
-cycle in which the output beat is valid. The data queues write on even cycles
-and read on odd ones, and the tables count the worse of the two phases.
+cycle in which the output beat is valid. Each data queue writes and reads in
+alternate cycles of its own clock branch, so the first segment of a payload
+takes one cycle more or less with the phase of that branch. The exact counts
+are given in Snowberry-U3TA interface, section 7.1.
 
 2.1 Ingress
 -----------
