@@ -30,6 +30,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 11  70da616 route        +26.9    0         +2.3     0        0     93,316  15,577
 12  d5bbd3a route        +26.9    0         +2.3     0        0     93,316  15,426
 14  30dbef3 eco          +26.9    0         +10.4    0        0     93,317  15,426
+15  1e0fd76 eco          +26.9    0         +10.4    0        0     93,317  15,426
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -54,8 +55,8 @@ Run 07 is the layout of the frozen RTL (commit 472a54e). The sign-off command
 gave +19.5 ps of setup and +9.1 ps of hold on it, and no DRC marker outside
 the classes that stock blocks show.
 ``runs/signoff.csv`` is written by that command (``signoff run
-signoff/u3ta.toml --record``) and holds the figures of run 12, against which
-every later whole run is compared (run 07's before it).
+signoff/u3ta.toml --record``) and holds the figures of run 15 (release 1.1), against which
+every later whole run is compared (run 12's and run 07's before it).
 
 Run 08 is ``make signoff views`` in a clean clone of commit 78f7c34, with an
 empty HOME, in 56 minutes. It rebuilt the layout from the RTL with the frozen
@@ -86,3 +87,5 @@ something.
   the release commit in a clean clone.
 * ``14_post_route_eco.rst``: the post-route ECO stage, and what it changed
   on the release 1.0 layout.
+* ``15_release_record.rst``: the whole sign-off of release 1.1 in a clean
+  clone, with recording.
