@@ -14,7 +14,7 @@ behaviour are given in Snowberry-U3TA interface, and the implementation in
 Snowberry-U3TA specification. The macros are listed in Snowberry-U3TA macro
 list.
 
-Layout and timing figures are those of the layout of release 1.0 (run 10),
+Layout and timing figures are those of the layout of release 1.1 (run 16),
 unless a table names another run. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
 which ``make views`` writes, and the timing tables of sections 5 and 6 from
@@ -145,9 +145,9 @@ and the top connects to nothing else inside the outline.
 ---------------------
 
 The static drop from the block's M9 pins to its cells, and the power, were
-measured by the sign-off command in run 12 (release 1.0 layout) and are
+measured by the sign-off command in run 15 (release 1.1 layout) and are
 given in the next table; the idle power comes from the project's idle power
-check in the same clean clone.
+check in run 16, in the same clean clone.
 The drop of the top's grid to the pins adds to the block's own. With a limit
 of 3% of VDD from the bumps to the cells, the top has the remainder for its
 own drop to the block pins.
@@ -155,17 +155,18 @@ own drop to the block pins.
 ========================== ======== ======= =========================
 Figure                     ``VDD``  ``VSS`` Note
 ========================== ======== ======= =========================
-Block drop, % of VDD       0.80     0.73    estimate
-Left to the top, % of VDD  2.20     2.27    estimate
-Workload power at TT       63.2 mW          estimate
-Idle power, standard cells 3.52 mW          24.3 mW in the workload
-                                            (14.5%)
+Block drop, % of VDD       0.81     0.74    estimate
+Left to the top, % of VDD  2.19     2.26    estimate
+Workload power at TT       63.7 mW          estimate
+Idle power, standard cells 3.53 mW          24.2 mW in the workload
+                                            (14.6%)
 ========================== ======== ======= =========================
 
 Both are estimates. The drop takes the macros' current from the power in the
 macro list (16.8 mW for the eight at full rate), not from their views, and
-38.9 mW of the workload power is the macros' internal power and leakage from
-their typical-only Liberty views (run 12's power report).
+in run 12, on the release 1.0 layout, 38.9 mW of the workload power was the
+macros' internal power and leakage from their typical-only Liberty views.
+That share was not taken again from run 15.
 
 5 Clocks
 ========
@@ -197,7 +198,7 @@ clock net ends at the ``core_clk`` and ``ring_clk`` pins. The clock arrival at
 the registers behind the data ports is given in the next table, in ps from
 the clock pin, as midway between early and late arrival with the block's
 derates. It is written by ``make model-check`` for the routed layout of release
-1.0 (93,316 cells, run 10).
+1.1 (93,309 placed cells, run 16).
 
 ============  =========  =======  ======  ======  =======  ======  ======
 Clock         Registers  SS mean  SS min  SS max  FF mean  FF min  FF max
@@ -249,7 +250,7 @@ compares the setup and hold that an input needs against the clock pin and
 the largest and smallest clock-to-output, for rising and falling data, and it
 fails where any difference exceeds 5 ps or a path is missing on one side. The
 next table gives the worst value of each interface, in ps, for the routed
-layout of release 1.0 (run 10).
+layout of release 1.1 (run 16).
 
 ===========  ====================  ========  ========  =======  ========  ========  =======
 Interface    Requirement           SS block  SS model  SS diff  FF block  FF model  FF diff
@@ -263,7 +264,7 @@ Interface    Requirement           SS block  SS model  SS diff  FF block  FF mod
 ``hub_out``  clock to output, max  579.5     580.0     0.4      315.0     315.1     0.1
 ``hub_out``  clock to output, min  393.6     393.6     -0.0     223.6     223.5     -0.1
 ``tun_in``   input setup           -3.1      -3.1      0.0      -19.1     -19.1     0.0
-``tun_in``   input hold            255.0     255.0     0.0      155.8     155.8     0.0
+``tun_in``   input hold            240.4     240.4     0.0      147.1     147.1     0.0
 ``tun_in``   clock to output, max  592.8     593.4     0.5      317.6     317.9     0.2
 ``tun_in``   clock to output, min  458.3     458.1     -0.2     249.5     249.3     -0.1
 ``tun_out``  input setup           41.0      41.0      0.0      13.6      13.6      0.0
@@ -289,7 +290,7 @@ analysis and the second is not read. The ``hub_out`` interface includes the
 output, and likewise for the transport streams.
 
 Because the internal tree is that deep, the inputs need hold of up to
-255.0 ps at SS and 155.8 ps at FF after the clock edge at the pin, and a
+240.4 ps at SS and 147.1 ps at FF after the clock edge at the pin, and a
 setup near zero. The largest clock-to-output of ``hub_out`` is that of
 ``hub_out_valid``, whose path starts at the core reset synchronizer.
 
@@ -326,7 +327,7 @@ in the models.
 ======
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, given in
-the next table for the layout of release 1.0 (run 10). The tester shifts with ``scan_en``
+the next table for the layout of release 1.1 (run 16). The tester shifts with ``scan_en``
 high and both clocks at 100 MHz, and holds both reset pins high, because the
 reset synchronizers are not on the chains. In functional mode ``scan_en``
 must be low, and ``scan_out`` is then undefined.
