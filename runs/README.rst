@@ -89,3 +89,5 @@ something.
   on the release 1.0 layout.
 * ``15_release_record.rst``: the whole sign-off of release 1.1 in a clean
   clone, with recording.
+* ``16_release_bars.rst``: ``make signoff views``, the model check, the
+  mutant proofs and the release bars of release 1.1 in the same clone.
