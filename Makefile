@@ -361,7 +361,7 @@ OWN_LAYOUT  := $(firstword $(wildcard $(FLOW)/6_final.def) $(FLOW)/3_3_detail_pl
 OWN_TREE    := $(lastword $(sort $(wildcard $(FLOW)/[456]_*.odb)))
 OWN_CHECKS  := scan-shift reset-xcheck slvt-share clock-skew idle-power
 OWN_CASES   := scan_link_cut reset_output_unreset slvt_renamed skew_threshold idle_power_threshold \
-               eco_cell_moved
+               eco_cell_moved power_breakdown_gate_missing
 OWN_ENV     := PNR_CMD='$(PNR_CMD)' SIM='$(SIM)' SIM_ACTIVITY='$(SIM_ACTIVITY)' \
                SIM_GATE='$(call SIM_GATE_CMD,scan_shift_tb,,1)' \
                SIM_RTL='$(call SIM_CMD,reset_xcheck_tb,,1)'
@@ -387,6 +387,40 @@ clock-skew:
 # Four testbench runs on the netlist, about three minutes
 idle-power:
 	$(OWN_ENV) POWER_NETLIST=$(OWN_NETLIST) POWER_MAX_PCT=$(POWER_MAX_PCT) scripts/idle_power.sh
+
+# The idle power check on the database after the clock tree, to judge a
+# change before routing
+TREE_DB      := $(FLOW)/4_2_shift_hold.odb
+TREE_NETLIST := $(FLOW)/4_2_shift_hold.v
+
+.PHONY: idle-power-tree
+idle-power-tree: $(TREE_DB)
+	NETLIST_DB=$(TREE_DB) NETLIST_OUT=$(TREE_NETLIST) $(PNR_CMD) scripts/write_netlist.tcl \
+	  > $(FLOW)/logs/tree_netlist.log 2>&1 || { tail -3 $(FLOW)/logs/tree_netlist.log; exit 1; }
+	$(OWN_ENV) POWER_NETLIST=$(TREE_NETLIST) POWER_DB=$(TREE_DB) POWER_MAX_PCT=$(POWER_MAX_PCT) \
+	  POWER_WORK=build/own_checks/idle_power_tree scripts/idle_power.sh
+
+# Idle and full-load power by clock branch, at the typical and the slow
+# corner, from the activity files of the idle power check
+POWER_DB        ?= $(OWN_NETLIST:.v=.odb)
+POWER_WORK      ?= build/own_checks/idle_power
+BREAKDOWN_DIR   := build/own_checks/power_breakdown
+BREAKDOWN_RUNS  := idle workload
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	for corner in typical slow; do \
+	  for run in $(BREAKDOWN_RUNS); do \
+	    POWER_DB=$(POWER_DB) POWER_SAIF=$(POWER_WORK)/$${run}_pins.saif CORNERS=$$corner \
+	      POWER_INSTANCES=$(BREAKDOWN_DIR)/$${run}_$$corner.tsv \
+	      $(PNR_CMD) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/$${run}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  python3 scripts/power_breakdown.py \
+	    $(foreach run,$(BREAKDOWN_RUNS),--run $(run) $(BREAKDOWN_DIR)/$(run)_$$corner.tsv $(BREAKDOWN_DIR)/$(run)_$$corner.log) \
+	    > $(BREAKDOWN_DIR)/$$corner.txt || { tail -1 $(BREAKDOWN_DIR)/$$corner.txt; exit 1; }; \
+	  grep '^TOTAL' $(BREAKDOWN_DIR)/$$corner.txt; \
+	done
 
 # Every check runs, and the target fails if any one failed.
 own-checks:

@@ -91,3 +91,5 @@ something.
   clone, with recording.
 * ``16_release_bars.rst``: ``make signoff views``, the model check, the
   mutant proofs and the release bars of release 1.1 in the same clone.
+* ``17_idle_breakdown.rst``: idle and full-load power of release 1.1 by
+  clock branch, and the levers ranked by size.
