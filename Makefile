@@ -35,6 +35,7 @@ help:
 	@echo "make bench-entries the stalled hub_out case at 32 and 96 tracker entries"
 	@echo "make entry-high-water  highest tracker entry over the bench runs, and its failing case"
 	@echo "make entry-follow-case  review run with the tracker entry freed under the rebuilder (T1)"
+	@echo "make gate-lockstep the twelve runs against a copy with the adapter clock gates open"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, post-route ECO, fill and the merged GDS"
@@ -343,6 +344,22 @@ FOLLOW_CASE_BUILD = $(call VERILATE_CMD,u3ta_tb,$(patsubst rtl/%,$(FOLLOW_CASE_D
 entry-follow-case:
 	FOLLOW_CASE_BUILD="$(FOLLOW_CASE_BUILD)" FOLLOW_CASE_DIR=$(FOLLOW_CASE_DIR) tests/cases/entry_follow_removed/run.sh
 
+# The twelve runs with a copy of the design bound in whose eight adapter clock
+# gates are forced open, and every output compared in every cycle. Then the
+# case with one adapter gate of the design shut, which must fail. Set
+# GATE_LOCKSTEP_ROOT to check the design of another checkout. The bench is
+# built without optimization, because two copies of the design took 13 min
+# to build at -O1 and run in seconds either way.
+GATE_LOCKSTEP_DIR     ?= build/gate_lockstep
+GATE_LOCKSTEP_VERILATE = $(call VERILATE_CMD,u3ta_tb,,$(GATE_LOCKSTEP_DIR)/obj) \
+                         --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+                         -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0'
+
+.PHONY: gate-lockstep
+gate-lockstep:
+	GATE_LOCKSTEP_VERILATE="$(GATE_LOCKSTEP_VERILATE)" GATE_LOCKSTEP_DIR=$(GATE_LOCKSTEP_DIR) \
+	  GATE_LOCKSTEP_JOBS=$(NUM_CORES) tests/cases/gate_lockstep/run.sh
+
 # Survivors of the mutants check proved equal at unit level, two proofs side
 # by side with two engines each. Any proof that does not end proven fails.
 MUTANT_PROOF_DIR ?= build/mutant_proofs
@@ -446,7 +463,7 @@ signoff: $(FLOW)/6_final.gds
 # Landing checks
 # ----------------------------------------------------------------------------
 
-ci: bench-ci detail_place check-placed equiv early entry-follow-case
+ci: bench-ci detail_place check-placed equiv early entry-follow-case gate-lockstep
 
 clean:
 	rm -rf build/*
