@@ -27,7 +27,7 @@ FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
              flow/pins.tcl flow/scan_swap.tcl
 
 .PHONY: FORCE help lint model synth floorplan place stitch detail_place \
-        cts shift_hold route eco final gds views model-check check-placed picture early equiv bench ci signoff clean
+        cts shift_hold route eco vt_swap final gds views model-check check-placed picture early equiv bench ci signoff clean
 
 help:
 	@echo "make ci            landing checks: lock, design, bench, flow to placement, equivalence, early sign-off"
@@ -38,7 +38,7 @@ help:
 	@echo "make gate-lockstep the twelve runs against a copy with the adapter clock gates open"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
-	@echo "make gds           clock trees, routing, post-route ECO, fill and the merged GDS"
+	@echo "make gds           clock trees, routing, post-route ECO, threshold swap, fill and the merged GDS"
 	@echo "make views         hand-off views: GDS, netlist, SPEF, LEF, Liberty, SDC"
 	@echo "make model-check   timing models against the routed block, and their failing case"
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
@@ -61,7 +61,9 @@ INPUTS_route        := flow/route.tcl flow/report.tcl flow/pin_keepouts.tcl $(FL
                        $(TECH) $(SDC_FUNC)
 INPUTS_eco          := flow/eco.tcl flow/report.tcl flow/pin_keepouts.tcl scripts/eco_changes.py \
                        $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef $(TECH) $(SDC_FUNC)
-INPUTS_final        := flow/final.tcl flow/report.tcl $(FLOW)/5_3_eco.odb $(TECH) $(SDC_FUNC)
+INPUTS_vt_swap      := flow/vt_swap.tcl scripts/eco_changes.py $(FLOW)/5_3_eco.odb $(FLOW)/5_3_eco.spef \
+                       $(FLOW)/5_3_eco.def $(TECH) $(SDC_FUNC)
+INPUTS_final        := flow/final.tcl flow/report.tcl $(FLOW)/5_4_vt.odb $(TECH) $(SDC_FUNC)
 INPUTS_gds          := flow/gds.py $(FLOW)/6_final.def
 
 $(STAMPS)/%.hash: FORCE
@@ -79,7 +81,8 @@ $(STAMPS)/cts.hash:          $(FLOW)/3_3_detail_place.odb
 $(STAMPS)/shift_hold.hash:   $(FLOW)/4_1_cts.odb
 $(STAMPS)/route.hash:        $(FLOW)/4_2_shift_hold.odb
 $(STAMPS)/eco.hash:          $(FLOW)/5_2_route.odb
-$(STAMPS)/final.hash:        $(FLOW)/5_3_eco.odb
+$(STAMPS)/vt_swap.hash:      $(FLOW)/5_3_eco.odb
+$(STAMPS)/final.hash:        $(FLOW)/5_4_vt.odb
 $(STAMPS)/gds.hash:          $(FLOW)/6_final.def
 
 # ----------------------------------------------------------------------------
@@ -195,6 +198,19 @@ $(FLOW)/5_3_eco.odb: $(STAMPS)/eco.hash | $(INPUTS_eco)
 	$(PNR_CMD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1
 	python3 scripts/eco_changes.py $(FLOW)/5_2_route.def $(FLOW)/5_3_eco.def \
 	  > $(FLOW)/reports/eco_changes.txt || { tail -1 $(FLOW)/reports/eco_changes.txt; rm $@; exit 1; }
+
+# Higher threshold masters where timing allows, at SS and FF for timing and
+# TT for leakage. The change list against the ECO may then show resized
+# cells only: no cell added, removed or moved, and no net added, removed or
+# rerouted.
+vt_swap: $(FLOW)/5_4_vt.odb
+$(FLOW)/5_4_vt.odb: $(STAMPS)/vt_swap.hash | $(INPUTS_vt_swap)
+	CORNERS='slow fast typical' $(PNR_CMD) flow/vt_swap.tcl > $(FLOW)/logs/vt_swap.log 2>&1
+	python3 scripts/eco_changes.py $(FLOW)/5_3_eco.def $(FLOW)/5_4_vt.def > $(FLOW)/reports/vt_changes.txt && \
+	awk '$$1 ~ /^(Cells|Nets)$$/ && $$2 ~ /^(added|removed|moved|rerouted)$$/ { rows++; if ($$3 != 0) bad = 1 } \
+	  END { exit rows != 6 || bad }' $(FLOW)/reports/vt_changes.txt || \
+	  { echo "vt_swap: more than masters changed, see $(FLOW)/reports/vt_changes.txt"; rm $@; exit 1; }
+$(FLOW)/5_4_vt.def $(FLOW)/5_4_vt.spef: $(FLOW)/5_4_vt.odb ;
 
 # The DEF and the netlist are written in the same run as the database.
 final: $(FLOW)/6_final.odb

@@ -7,7 +7,7 @@ source flow/tech.tcl
 source flow/settings.tcl
 source flow/report.tcl
 
-read_db $results/5_3_eco.odb
+read_db $results/5_4_vt.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

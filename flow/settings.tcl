@@ -182,4 +182,21 @@ set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                        FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# ----------------------------------------------------------------------------
+# Threshold voltages
+# ----------------------------------------------------------------------------
+
+# Master name endings of the kit's flavours, lowest threshold first
+set vt_flavours       {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
+
+# Setup slack kept at SS after the swap, in ps. The sign-off timer reads port
+# paths about 3 ps lower than the flow, and the swap leaves many paths at this
+# slack rather than one. A margin of 10 ps left +9.4 ps at sign-off on the
+# release 1.1 layout; 20 ps keeps room for later changes. Hold keeps
+# hold_margin at FF.
+set vt_setup_margin   20
+
+# Cells swapped before the timer is asked, at most
+set vt_batch          256
+
 set_thread_count $threads
