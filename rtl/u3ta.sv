@@ -80,6 +80,8 @@ module u3ta
   logic                egress_enable;
   logic [ADAPTERS-1:0] ingress_adapter_enable;
   logic [ADAPTERS-1:0] egress_adapter_enable;
+  logic [ADAPTERS-1:0] ingress_adapter_open;
+  logic [ADAPTERS-1:0] egress_adapter_open;
 
   logic                core_reset_n;
   logic                ring_reset_n;
@@ -104,6 +106,11 @@ module u3ta
     .test_enable (scan_en),
     .gated_clock (clk_eg)
   );
+
+  // Whether each adapter gate passes the edge that ends the cycle, for the
+  // checks behind the gates
+  assign ingress_adapter_open = ingress_adapter_enable | {ADAPTERS{scan_en}};
+  assign egress_adapter_open  = egress_adapter_enable | {ADAPTERS{scan_en}};
 
   for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : adapter_gates
     u3ta_clock_gate u_gate_ig_adapter (
@@ -203,6 +210,7 @@ module u3ta
   logic [ADAPTERS-1:0]                link_quiet;
   logic [ADAPTERS-1:0]                tx_clear;
   logic [ADAPTERS-1:0]                rx_clear;
+  logic [ADAPTERS-1:0]                clear_next;
   logic                               control_pending;
 
   // Transmit side
@@ -267,6 +275,8 @@ module u3ta
   logic [ADAPTERS-1:0]                ingress_adapter_busy;
   logic                               egress_busy;
   logic [ADAPTERS-1:0]                egress_adapter_busy;
+  logic [ADAPTERS-1:0]                ingress_adapter_work;
+  logic [ADAPTERS-1:0]                egress_adapter_work;
 
   // --------------------------------------------------------------------------
   // Control group
@@ -334,6 +344,7 @@ module u3ta
     .link_quiet           (link_quiet),
     .tx_clear             (tx_clear),
     .rx_clear             (rx_clear),
+    .clear_next           (clear_next),
     .grant_valid          (grant_valid),
     .grant_adapter        (grant_adapter),
     .grant_t1_freed       (grant_t1_freed),
@@ -386,6 +397,8 @@ module u3ta
     .clock                   (clock_free),
     .ingress_adapter_clock   (clk_ig_adapter),
     .egress_adapter_clock    (clk_eg_adapter),
+    .ingress_adapter_open    (ingress_adapter_open),
+    .egress_adapter_open     (egress_adapter_open),
     .reset_n                 (core_reset_n),
     .ig_count_packets        (ig_count_packets),
     .ig_count_header_errors  (ig_count_header_errors),
@@ -410,6 +423,8 @@ module u3ta
     .reset_n                (core_reset_n),
     .hub_in_valid           (hub_in_valid),
     .tun_in_valid           (tun_in_valid),
+    .tun_in_ready           (tun_in_ready_register),
+    .tun_in_adapter         (tun_in_adapter),
     .ingress_busy           (ingress_busy),
     .ingress_adapter_busy   (ingress_adapter_busy),
     .egress_busy            (egress_busy),
@@ -417,6 +432,9 @@ module u3ta
     .control_pending        (control_pending),
     .ingress_count_activity (ingress_count_activity),
     .egress_count_activity  (egress_count_activity),
+    .clear_next             (clear_next),
+    .ingress_adapter_work   (ingress_adapter_work),
+    .egress_adapter_work    (egress_adapter_work),
     .ingress_enable         (ingress_enable),
     .egress_enable          (egress_enable),
     .ingress_adapter_enable (ingress_adapter_enable),
@@ -446,6 +464,9 @@ module u3ta
   logic [4:0]                   queue_release_blocks;
   logic                         front_busy;
   logic [ADAPTERS-1:0]          front_adapter_busy;
+  logic [ADAPTERS-1:0]          front_work;
+  logic [ADAPTERS-1:0]          segment_work;
+  logic [ADAPTERS-1:0]          queue_work;
 
   logic                         entry_write_enable;
   logic [6:0]                   entry_write_address;
@@ -471,10 +492,13 @@ module u3ta
   logic                         segment_busy;
   logic [ADAPTERS-1:0]          segment_adapter_busy;
 
+  assign ingress_adapter_work = front_work | segment_work | queue_work;
+
   u3ta_ingress u_ingress (
     .clock_free              (clock_free),
     .clock                   (clk_ig),
     .adapter_clock           (clk_ig_adapter),
+    .adapter_open            (ingress_adapter_open),
     .reset_n                 (core_reset_n),
     .config_loaded           (config_loaded),
     .adapter_accept          (adapter_accept),
@@ -510,12 +534,15 @@ module u3ta
     .ig_count_discards       (ig_count_discards),
     .ig_restart_discards     (ig_restart_discards),
     .front_busy              (front_busy),
-    .front_adapter_busy      (front_adapter_busy)
+    .front_adapter_busy      (front_adapter_busy),
+    .adapter_work            (front_work)
   );
 
   u3ta_segmenter u_segmenter (
+    .clock_free              (clock_free),
     .clock                   (clk_ig),
     .adapter_clock           (clk_ig_adapter),
+    .adapter_open            (ingress_adapter_open),
     .reset_n                 (core_reset_n),
     .tx_clear                (tx_clear),
     .hub_item_valid          (hub_item_valid),
@@ -556,12 +583,15 @@ module u3ta
     .front_busy              (front_busy),
     .front_adapter_busy      (front_adapter_busy),
     .segment_busy            (segment_busy),
-    .segment_adapter_busy    (segment_adapter_busy)
+    .segment_adapter_busy    (segment_adapter_busy),
+    .adapter_work            (segment_work)
   );
 
   u3ta_tx_queue u_tx_queue (
+    .clock_free              (clock_free),
     .clock                   (clk_ig),
     .adapter_clock           (clk_ig_adapter),
+    .adapter_open            (ingress_adapter_open),
     .reset_n                 (core_reset_n),
     .rewind_timeout          (rewind_timeout),
     .ctrl_valid              (ctrl_valid),
@@ -621,7 +651,8 @@ module u3ta
     .segment_busy            (segment_busy),
     .segment_adapter_busy    (segment_adapter_busy),
     .busy                    (ingress_busy),
-    .adapter_busy            (ingress_adapter_busy)
+    .adapter_busy            (ingress_adapter_busy),
+    .adapter_work            (queue_work)
   );
 
   // --------------------------------------------------------------------------
@@ -636,6 +667,9 @@ module u3ta
   logic [ADAPTERS-1:0]          rx_queue_adapter_busy;
   logic                         rebuilder_busy;
   logic [ADAPTERS-1:0]          rebuilder_adapter_busy;
+  logic [ADAPTERS-1:0]          egress_unit_work;
+  logic [ADAPTERS-1:0]          rx_queue_work;
+  logic [ADAPTERS-1:0]          rebuilder_work;
 
   logic [STREAMS-1:0]           header_space;
   logic [STREAMS-1:0]           header_spare;
@@ -728,10 +762,18 @@ module u3ta
                              | rx_queue_adapter_busy
                              | rebuilder_adapter_busy;
 
+  // The tracker's busy terms are its entries and write context of each
+  // adapter, which are exactly its work for the receive queue.
+  assign egress_adapter_work = egress_unit_work
+                             | reorder_adapter_busy
+                             | rx_queue_work
+                             | rebuilder_work;
+
   u3ta_egress u_egress (
     .clock_free          (clock_free),
     .clock               (clk_eg),
     .adapter_clock       (clk_eg_adapter),
+    .adapter_open        (egress_adapter_open),
     .reset_n             (core_reset_n),
     .config_loaded       (config_loaded),
     .replay_timeout      (replay_timeout),
@@ -765,6 +807,7 @@ module u3ta
     .eg_count_duplicates (eg_count_duplicates),
     .busy                (egress_unit_busy),
     .adapter_busy        (egress_unit_adapter_busy),
+    .adapter_work        (egress_unit_work),
     .header_space        (header_space),
     .header_spare        (header_spare),
     .block_available     (block_available),
@@ -860,8 +903,10 @@ module u3ta
   u3ta_rx_queue #(
     .REORDER_ENTRIES (REORDER_ENTRIES)
   ) u_rx_queue (
+    .clock_free          (clock_free),
     .clock               (clk_eg),
     .adapter_clock       (clk_eg_adapter),
+    .adapter_open        (egress_adapter_open),
     .reset_n             (core_reset_n),
     .rx_clear            (rx_clear),
     .eg_restart_discards (eg_restart_discards),
@@ -871,6 +916,7 @@ module u3ta
     .local_free_blocks   (local_free_blocks),
     .busy                (rx_queue_busy),
     .adapter_busy        (rx_queue_adapter_busy),
+    .adapter_work        (rx_queue_work),
     .header_write_valid  (header_write_valid),
     .header_write_stream (header_write_stream),
     .header_write_dph    (header_write_dph),
@@ -951,6 +997,7 @@ module u3ta
     .eg_count_packets    (eg_count_packets),
     .busy                (rebuilder_busy),
     .adapter_busy        (rebuilder_adapter_busy),
+    .adapter_work        (rebuilder_work),
     .head_ready          (head_ready),
     .next_ready          (next_ready),
     .head_tag            (head_tag),

@@ -11,6 +11,8 @@ module u3ta_clock_ctrl
 
   input  logic                      hub_in_valid,
   input  logic                      tun_in_valid,
+  input  logic                      tun_in_ready,
+  input  logic [1:0]                tun_in_adapter,
   input  logic                      ingress_busy,
   input  logic [ADAPTERS-1:0]       ingress_adapter_busy,
   input  logic                      egress_busy,
@@ -18,6 +20,9 @@ module u3ta_clock_ctrl
   input  logic                      control_pending,
   input  logic [ADAPTERS-1:0]       ingress_count_activity,
   input  logic [ADAPTERS-1:0]       egress_count_activity,
+  input  logic [ADAPTERS-1:0]       clear_next,
+  input  logic [ADAPTERS-1:0]       ingress_adapter_work,
+  input  logic [ADAPTERS-1:0]       egress_adapter_work,
 
   output logic                      ingress_enable,
   output logic                      egress_enable,
@@ -87,6 +92,39 @@ module u3ta_clock_ctrl
                      || egress_active_last;
 
   // --------------------------------------------------------------------------
+  // Adapter work
+  // --------------------------------------------------------------------------
+
+  // A first beat loads the stream checks of its adapter at the edge after it
+  // enters the port register, so the transfer itself is taken as work.
+  logic [ADAPTERS-1:0] tun_in_transfer;
+  logic [ADAPTERS-1:0] ingress_work;
+  logic [ADAPTERS-1:0] egress_work;
+  logic [ADAPTERS-1:0] ingress_work_last;
+  logic [ADAPTERS-1:0] egress_work_last;
+
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      tun_in_transfer[adapter] = tun_in_valid && tun_in_ready && tun_in_adapter == 2'(adapter);
+    end
+  end
+
+  assign ingress_work = ingress_adapter_work | ingress_count_activity | clear_next;
+  assign egress_work  = egress_adapter_work | egress_count_activity | clear_next | tun_in_transfer;
+
+  // The work of the last cycle holds a gate open for one more cycle, in which
+  // a state loaded at the edge before shows its own work.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ingress_work_last <= '1;
+      egress_work_last  <= '1;
+    end else begin
+      ingress_work_last <= ingress_work;
+      egress_work_last  <= egress_work;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Enable registers
   // --------------------------------------------------------------------------
 
@@ -101,8 +139,8 @@ module u3ta_clock_ctrl
     end else begin
       ingress_enable         <= ingress_next;
       egress_enable          <= egress_next;
-      ingress_adapter_enable <= {ADAPTERS{ingress_next}} | ingress_count_activity;
-      egress_adapter_enable  <= {ADAPTERS{egress_next}} | egress_count_activity;
+      ingress_adapter_enable <= ingress_work | ingress_work_last;
+      egress_adapter_enable  <= egress_work | egress_work_last;
     end
   end
 

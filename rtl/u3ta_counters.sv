@@ -9,6 +9,8 @@ module u3ta_counters
   input  logic                                     clock,
   input  logic [ADAPTERS-1:0]                      ingress_adapter_clock,
   input  logic [ADAPTERS-1:0]                      egress_adapter_clock,
+  input  logic [ADAPTERS-1:0]                      ingress_adapter_open,
+  input  logic [ADAPTERS-1:0]                      egress_adapter_open,
   input  logic                                     reset_n,
 
   input  logic [ADAPTERS-1:0]                      ig_count_packets,
@@ -114,6 +116,35 @@ module u3ta_counters
       end
 
       assign counter_value[COUNTERS * adapter + number] = value;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Each increment must meet an open gate, or it is lost. The flag is a bit,
+  // so it starts at 0 in simulation even when every register starts at a
+  // random value. The checks wait for the first reset.
+  bit reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_n && reset_seen) begin
+      for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+        for (int number = 0; number < COUNTERS; number++) begin
+          if (number >= CNT_EG_PACKETS && number <= CNT_RX_REPLAY_REQUESTS) begin
+            assert (egress_adapter_open[adapter] || increment[adapter][number] == 2'd0);
+          end else begin
+            assert (ingress_adapter_open[adapter] || increment[adapter][number] == 2'd0);
+          end
+        end
+      end
     end
   end
 

@@ -30,6 +30,7 @@ module u3ta_credit_mgr
   output logic [ADAPTERS-1:0]          link_quiet,
   output logic [ADAPTERS-1:0]          tx_clear,
   output logic [ADAPTERS-1:0]          rx_clear,
+  output logic [ADAPTERS-1:0]          clear_next,
 
   // Transmit side
   output logic                         grant_valid,
@@ -314,6 +315,9 @@ module u3ta_credit_mgr
       end
     end
   end
+
+  // The clock control opens the adapter gates one cycle ahead of a clear.
+  assign clear_next = clear_now;
 
   // --------------------------------------------------------------------------
   // Control beat selection

@@ -9,6 +9,7 @@ module u3ta_egress
   input  logic                         clock_free,
   input  logic                         clock,
   input  logic [ADAPTERS-1:0]          adapter_clock,
+  input  logic [ADAPTERS-1:0]          adapter_open,
   input  logic                         reset_n,
 
   // Configuration and control
@@ -50,6 +51,7 @@ module u3ta_egress
   output logic [ADAPTERS-1:0]          eg_count_duplicates,
   output logic                         busy,
   output logic [ADAPTERS-1:0]          adapter_busy,
+  output logic [ADAPTERS-1:0]          adapter_work,
 
   // Room in the queues and the tracker
   input  logic [STREAMS-1:0]           header_space,
@@ -172,6 +174,8 @@ module u3ta_egress
   logic [STREAMS-1:0][10:0] remaining;
   logic [STREAMS-1:0]       requested;
   logic [STREAMS-1:0]       lost_dph;
+  logic [STREAMS-1:0]       timer_running;
+  logic [STREAMS-1:0]       check_load;
 
   always_comb begin
     for (int index = 0; index < STREAMS; index++) begin
@@ -478,8 +482,67 @@ module u3ta_egress
     assign timer_run     = unit != 3'd0 || asked;
     assign timer_expired = timer_run && count >= timeout_last;
 
+    logic [7:0]  tag_next;
+    logic [2:0]  unit_next;
+    logic [10:0] left_next;
+    logic        asked_next;
+    logic        lost_next;
+    logic [15:0] count_next;
+    logic        need_next;
+
+    always_comb begin
+      tag_next   = tag;
+      unit_next  = unit;
+      left_next  = left;
+      asked_next = asked;
+      lost_next  = lost;
+      if (rx_clear[index / 2]) begin
+        tag_next   = 8'd0;
+        unit_next  = 3'd0;
+        left_next  = 11'd0;
+        asked_next = 1'b0;
+        lost_next  = 1'b0;
+        count_next = 16'd0;
+        need_next  = 1'b0;
+      end else begin
+        if (advance) begin
+          if (is_header && is_dph) begin
+            unit_next = 3'd1;
+            left_next = dph_length[10:0];
+          end else if (is_header || header.last) begin
+            tag_next  = header.tag + 8'd1;
+            unit_next = 3'd0;
+            left_next = 11'd0;
+          end else begin
+            unit_next = header.unit + 3'd1;
+            left_next = left - 11'(header.length);
+          end
+        end
+
+        if (advance) begin
+          asked_next = 1'b0;
+        end else if (ask_ahead) begin
+          asked_next = 1'b1;
+        end
+
+        if (lose_dph && here) begin
+          lost_next = 1'b1;
+        end else if (ask_tracker) begin
+          lost_next = 1'b0;
+        end
+
+        if (advance || ask_ahead || !timer_run || timer_expired) begin
+          count_next = 16'd0;
+        end else begin
+          count_next = count + 16'd1;
+        end
+
+        need_next = (need && !replay_sent[index]) || ask_ahead || ask_tracker || (timer_expired && !advance);
+      end
+    end
+
     always_ff @(posedge adapter_clock[index / 2]) begin
-      if (!reset_n || rx_clear[index / 2]) begin
+      if (!reset_n) begin
         tag   <= 8'd0;
         unit  <= 3'd0;
         left  <= 11'd0;
@@ -488,41 +551,19 @@ module u3ta_egress
         count <= 16'd0;
         need  <= 1'b0;
       end else begin
-        if (advance) begin
-          if (is_header && is_dph) begin
-            unit <= 3'd1;
-            left <= dph_length[10:0];
-          end else if (is_header || header.last) begin
-            tag  <= header.tag + 8'd1;
-            unit <= 3'd0;
-            left <= 11'd0;
-          end else begin
-            unit <= header.unit + 3'd1;
-            left <= left - 11'(header.length);
-          end
-        end
-
-        if (advance) begin
-          asked <= 1'b0;
-        end else if (ask_ahead) begin
-          asked <= 1'b1;
-        end
-
-        if (lose_dph && here) begin
-          lost <= 1'b1;
-        end else if (ask_tracker) begin
-          lost <= 1'b0;
-        end
-
-        if (advance || ask_ahead || !timer_run || timer_expired) begin
-          count <= 16'd0;
-        end else begin
-          count <= count + 16'd1;
-        end
-
-        need <= (need && !replay_sent[index]) || ask_ahead || ask_tracker || (timer_expired && !advance);
+        tag   <= tag_next;
+        unit  <= unit_next;
+        left  <= left_next;
+        asked <= asked_next;
+        lost  <= lost_next;
+        count <= count_next;
+        need  <= need_next;
       end
     end
+
+    assign timer_running[index] = timer_run;
+    assign check_load[index]    = {tag_next, unit_next, left_next, asked_next, lost_next, count_next, need_next}
+                              !== {tag, unit, left, asked, lost, count, need};
 
     assign expected_tag[index]  = tag;
     assign expected_unit[index] = unit;
@@ -551,6 +592,25 @@ module u3ta_egress
                 || header_write_valid || segment_valid || far_grant_valid || far_replay_valid;
 
   // --------------------------------------------------------------------------
+  // Adapter work
+  // --------------------------------------------------------------------------
+
+  // A tunneled first beat in the port register leads to a header or segment
+  // record of its adapter, and each record to a write of its receive queue
+  // state. Grants and replay requests load no register of the adapter.
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      adapter_work[adapter] = (port_valid && (is_header || is_segment) && port_adapter == 2'(adapter))
+                           || (header_write_valid && header_write_stream[2:1] == 2'(adapter))
+                           || (segment_valid && segment_stream[2:1] == 2'(adapter))
+                           || expected_unit[2 * adapter] != 3'd0 || expected_unit[2 * adapter + 1] != 3'd0
+                           || requested[2 * adapter +: 2] != 2'd0
+                           || lost_dph[2 * adapter +: 2] != 2'd0
+                           || replay_need[2 * adapter +: 2] != 2'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
 
@@ -569,6 +629,18 @@ module u3ta_egress
   always_ff @(posedge clock) begin
     if (reset_n && reset_seen) begin
       assert (!(lose_dph && header_room));
+    end
+  end
+
+  // The stream checks must not be due to change in a cycle whose edge their
+  // gate holds back.
+  always_ff @(posedge clock_free) begin
+    if (reset_n && reset_seen) begin
+      for (int index = 0; index < STREAMS; index++) begin
+        assert (adapter_open[index / 2] || !rx_clear[index / 2]);
+        assert (adapter_open[index / 2] || !timer_running[index]);
+        assert (adapter_open[index / 2] || !check_load[index]);
+      end
     end
   end
 

@@ -6,7 +6,9 @@
 module u3ta_ig_block_pool
   import u3ta_pkg::*;
 (
+  input  logic                     clock_free,
   input  logic [ADAPTERS-1:0]      adapter_clock,
+  input  logic [ADAPTERS-1:0]      adapter_open,
   input  logic                     reset_n,
   input  logic [ADAPTERS-1:0]      clear,
 
@@ -42,8 +44,19 @@ module u3ta_ig_block_pool
     end
   end
 
+  // The flag is a bit, so it starts at 0 in simulation even when every
+  // register starts at a random value. The checks wait for the first reset.
+  bit reset_seen;
+
+  always_ff @(posedge clock_free) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : g_adapter
     logic [PER_ADAPTER-1:0]      bitmap;
+    logic [PER_ADAPTER-1:0]      bitmap_next;
     logic [PER_ADAPTER-1:0][4:0] owner;
     logic [PER_ADAPTER-1:0][6:0] next;
     logic [PER_ADAPTER-1:0]      freed;
@@ -73,17 +86,26 @@ module u3ta_ig_block_pool
       end
     end
 
-    always_ff @(posedge adapter_clock[adapter]) begin
-      if (!reset_n || clear[adapter]) begin
-        bitmap <= '0;
+    always_comb begin
+      bitmap_next = bitmap;
+      if (clear[adapter]) begin
+        bitmap_next = '0;
       end else begin
         for (int block = 0; block < PER_ADAPTER; block++) begin
           if (allocate_here && allocate_block[4:0] == 5'(block)) begin
-            bitmap[block] <= 1'b1;
+            bitmap_next[block] = 1'b1;
           end else if (freed[block]) begin
-            bitmap[block] <= 1'b0;
+            bitmap_next[block] = 1'b0;
           end
         end
+      end
+    end
+
+    always_ff @(posedge adapter_clock[adapter]) begin
+      if (!reset_n) begin
+        bitmap <= '0;
+      end else begin
+        bitmap <= bitmap_next;
       end
     end
 
@@ -100,6 +122,16 @@ module u3ta_ig_block_pool
     assign allocated[adapter]  = |bitmap;
     assign link[PER_ADAPTER * adapter +: PER_ADAPTER]      = next;
     assign freed_all[PER_ADAPTER * adapter +: PER_ADAPTER] = freed;
+
+    // Checks against the adapter gate. Owners and links change only by their
+    // writes, so the writes stand for their next values.
+    always_ff @(posedge clock_free) begin
+      if (reset_n && reset_seen) begin
+        assert (adapter_open[adapter] || !clear[adapter]);
+        assert (adapter_open[adapter] || bitmap_next === bitmap);
+        assert (adapter_open[adapter] || !(allocate_here || link_here));
+      end
+    end
   end
 
 endmodule

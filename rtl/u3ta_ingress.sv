@@ -9,6 +9,7 @@ module u3ta_ingress
   input  logic                clock_free,
   input  logic                clock,
   input  logic [ADAPTERS-1:0] adapter_clock,
+  input  logic [ADAPTERS-1:0] adapter_open,
   input  logic                reset_n,
 
   input  logic                config_loaded,
@@ -51,7 +52,8 @@ module u3ta_ingress
   output logic [ADAPTERS-1:0] ig_restart_discards,
 
   output logic                front_busy,
-  output logic [ADAPTERS-1:0] front_adapter_busy
+  output logic [ADAPTERS-1:0] front_adapter_busy,
+  output logic [ADAPTERS-1:0] adapter_work
 );
 
   localparam int SKID_DEPTH = 3;
@@ -206,6 +208,7 @@ module u3ta_ingress
   logic [STREAMS-1:0][4:0]  entries_available;
   logic [ADAPTERS-1:0][5:0] blocks_available;
   logic [ADAPTERS-1:0][6:0] discard_backlog;
+  logic [ADAPTERS-1:0]      room_load;
 
   logic [2:0] head_stream;
   logic       head_forward;
@@ -222,6 +225,10 @@ module u3ta_ingress
     logic [4:0] t2_available;
     logic [5:0] blocks;
     logic [6:0] backlog;
+    logic [4:0] t1_next;
+    logic [4:0] t2_next;
+    logic [5:0] blocks_next;
+    logic [6:0] backlog_next;
     logic [5:0] live;
     logic       block_taken;
     logic [5:0] block_freed;
@@ -247,6 +254,19 @@ module u3ta_ingress
     assign blocks_released = blocks + block_freed;
     assign live         = 6'(T1_CREDITS) - 6'(t1_available) + 6'(T2_CREDITS) - 6'(t2_available);
 
+    always_comb begin
+      if (tx_clear[adapter]) begin
+        t1_next     = 5'(T1_CREDITS);
+        t2_next     = 5'(T2_CREDITS);
+        blocks_next = 6'(DATA_CREDITS);
+      end else begin
+        t1_next     = t1_taken ? t1_released - 5'd1 : t1_released;
+        t2_next     = t2_taken ? t2_released - 5'd1 : t2_released;
+        blocks_next = block_taken ? blocks_released - 6'(head.blocks) : blocks_released;
+      end
+      backlog_next = backlog - 7'(backlog != 7'd0) + (tx_clear[adapter] ? 7'(live) : 7'd0);
+    end
+
     always_ff @(posedge adapter_clock[adapter]) begin
       if (!reset_n) begin
         t1_available <= 5'(T1_CREDITS);
@@ -254,18 +274,15 @@ module u3ta_ingress
         blocks       <= 6'(DATA_CREDITS);
         backlog      <= '0;
       end else begin
-        if (tx_clear[adapter]) begin
-          t1_available <= 5'(T1_CREDITS);
-          t2_available <= 5'(T2_CREDITS);
-          blocks       <= 6'(DATA_CREDITS);
-        end else begin
-          t1_available <= t1_taken ? t1_released - 5'd1 : t1_released;
-          t2_available <= t2_taken ? t2_released - 5'd1 : t2_released;
-          blocks       <= block_taken ? blocks_released - 6'(head.blocks) : blocks_released;
-        end
-        backlog <= backlog - 7'(backlog != 7'd0) + (tx_clear[adapter] ? 7'(live) : 7'd0);
+        t1_available <= t1_next;
+        t2_available <= t2_next;
+        blocks       <= blocks_next;
+        backlog      <= backlog_next;
       end
     end
+
+    assign room_load[adapter] = {t1_next, t2_next, blocks_next, backlog_next}
+                            !== {t1_available, t2_available, blocks, backlog};
 
     assign entries_available[2 * adapter]     = t1_available;
     assign entries_available[2 * adapter + 1] = t2_available;
@@ -549,6 +566,61 @@ module u3ta_ingress
                                  || ig_count_discards[adapter]
                                  || ig_restart_discards[adapter];
       front_busy = front_busy || front_adapter_busy[adapter];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Adapter work
+  // --------------------------------------------------------------------------
+
+  // Any live skid entry can be the head of the next cycle, so the headers of
+  // all of them count, with the one in the port register.
+  logic [SKID_DEPTH-1:0] skid_live;
+
+  always_comb begin
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      logic [1:0] offset;
+      offset = (2'(entry) >= skid_read) ? 2'(entry) - skid_read : 2'(entry + SKID_DEPTH) - skid_read;
+      skid_live[entry] = offset < skid_count;
+    end
+  end
+
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      adapter_work[adapter] = (port_valid && port_header && port_adapter == 2'(adapter))
+                           || (look_valid && look.header && look.adapter == 2'(adapter))
+                           || (hub_item_valid && hub_item_adapter == 2'(adapter))
+                           || discard_backlog[adapter] != 7'd0;
+      for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+        if (skid_live[entry] && skid[entry].header && skid[entry].adapter == 2'(adapter)) begin
+          adapter_work[adapter] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The adapter registers must not be due to change in a cycle whose edge
+  // their gate holds back. The checks run on the free clock and wait for the
+  // first reset, because the simulation may start from random values.
+  bit reset_seen;
+
+  always_ff @(posedge clock_free) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock_free) begin
+    if (reset_n && reset_seen) begin
+      for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+        assert (adapter_open[adapter] || !tx_clear[adapter]);
+        assert (adapter_open[adapter] || discard_backlog[adapter] == 7'd0);
+        assert (adapter_open[adapter] || !room_load[adapter]);
+      end
     end
   end
 

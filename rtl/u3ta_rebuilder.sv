@@ -31,6 +31,7 @@ module u3ta_rebuilder
   output logic [ADAPTERS-1:0]         eg_count_packets,
   output logic                        busy,
   output logic [ADAPTERS-1:0]         adapter_busy,
+  output logic [ADAPTERS-1:0]         adapter_work,
 
   // Receive queue
   input  logic [STREAMS-1:0]          head_ready,
@@ -866,6 +867,22 @@ module u3ta_rebuilder
                               || (final_free && packet_stream[2:1] == 2'(adapter))
                               || (block_free_valid && block_free_block[6:5] == 2'(adapter))
                               || (abort_valid && abort_adapter == 2'(adapter));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Adapter work
+  // --------------------------------------------------------------------------
+
+  // The candidate pops its header entry, the open packet frees blocks or is
+  // aborted, and the release at the head of the queue returns its entry and
+  // blocks to the receive queue, each in the next cycle.
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      adapter_work[adapter] = (candidate_valid && candidate_stream[2:1] == 2'(adapter))
+                              || (packet_open && packet_stream[2:1] == 2'(adapter))
+                              || (final_free && packet_stream[2:1] == 2'(adapter))
+                              || (release_count != '0 && release_head.stream[2:1] == 2'(adapter));
     end
   end
 

@@ -9,8 +9,10 @@ module u3ta_rx_queue
   parameter  int REORDER_ENTRIES = 64,
   localparam int ENTRY_BITS      = $clog2(REORDER_ENTRIES)
 ) (
+  input  logic                         clock_free,
   input  logic                         clock,
   input  logic [ADAPTERS-1:0]          adapter_clock,
+  input  logic [ADAPTERS-1:0]          adapter_open,
   input  logic                         reset_n,
   input  logic [ADAPTERS-1:0]          rx_clear,
 
@@ -22,6 +24,7 @@ module u3ta_rx_queue
   input  logic [4:0]                   local_free_blocks,
   output logic                         busy,
   output logic [ADAPTERS-1:0]          adapter_busy,
+  output logic [ADAPTERS-1:0]          adapter_work,
 
   // Egress checks
   input  logic                         header_write_valid,
@@ -103,6 +106,7 @@ module u3ta_rx_queue
   logic [STREAMS-1:0]      stream_write;
   logic [STREAMS-1:0]      stream_pop;
   logic [STREAMS-1:0]      stream_free;
+  logic [STREAMS-1:0]      pointer_load;
 
   function automatic logic [4:0] stream_capacity(input int stream);
     return (stream % 2 == 1) ? 5'(T2_CREDITS) : 5'(T1_CREDITS);
@@ -137,26 +141,53 @@ module u3ta_rx_queue
     logic [4:0] count_next;
     logic [4:0] held_next;
     logic [7:0] tag_next;
+    logic [4:0] write_load;
+    logic [4:0] read_load;
+    logic [4:0] count_load;
+    logic [4:0] held_load;
+    logic [7:0] tag_load;
+
+    always_comb begin
+      write_load = write_next;
+      read_load  = read_next;
+      tag_load   = tag_next;
+      if (rx_clear[stream / 2]) begin
+        write_load = 5'd0;
+        read_load  = 5'd0;
+        count_load = 5'd0;
+        held_load  = 5'd0;
+        tag_load   = 8'd0;
+      end else begin
+        if (stream_write[stream]) begin
+          write_load = (write_next == LAST_POINTER) ? 5'd0 : write_next + 5'd1;
+        end
+        if (stream_pop[stream]) begin
+          read_load = (read_next == LAST_POINTER) ? 5'd0 : read_next + 5'd1;
+          tag_load  = tag_next + 8'd1;
+        end
+        count_load = count_next + 5'(stream_write[stream]) - 5'(stream_pop[stream]);
+        held_load  = held_next + 5'(stream_write[stream]) - 5'(stream_free[stream]);
+      end
+    end
 
     always_ff @(posedge adapter_clock[stream / 2]) begin
-      if (!reset_n || rx_clear[stream / 2]) begin
+      if (!reset_n) begin
         write_next <= 5'd0;
         read_next  <= 5'd0;
         count_next <= 5'd0;
         held_next  <= 5'd0;
         tag_next   <= 8'd0;
       end else begin
-        if (stream_write[stream]) begin
-          write_next <= (write_next == LAST_POINTER) ? 5'd0 : write_next + 5'd1;
-        end
-        if (stream_pop[stream]) begin
-          read_next <= (read_next == LAST_POINTER) ? 5'd0 : read_next + 5'd1;
-          tag_next  <= tag_next + 8'd1;
-        end
-        count_next <= count_next + 5'(stream_write[stream]) - 5'(stream_pop[stream]);
-        held_next  <= held_next + 5'(stream_write[stream]) - 5'(stream_free[stream]);
+        write_next <= write_load;
+        read_next  <= read_load;
+        count_next <= count_load;
+        held_next  <= held_load;
+        tag_next   <= tag_load;
       end
     end
+
+    assign pointer_load[stream] = {write_load, read_load, count_load, held_load, tag_load}
+                              !== {write_next, read_next, count_next, held_next, tag_next};
 
     assign write_pointer[stream] = write_next;
     assign read_pointer[stream]  = read_next;
@@ -237,6 +268,7 @@ module u3ta_rx_queue
   logic [STREAMS-1:0][10:0] stream_length;
   logic [STREAMS-1:0][4:0]  stream_head;
   logic [STREAMS-1:0]       stream_error;
+  logic [ADAPTERS-1:0]      record_load;
 
   for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : adapter_records
     logic        header_here;
@@ -249,13 +281,28 @@ module u3ta_rx_queue
     assign header_here = header_write_enable && header_write_address[6:5] == 2'(adapter);
     assign record_here = record_write_valid && record_write_index[6:5] == 2'(adapter);
 
-    always_ff @(posedge adapter_clock[adapter]) begin
-      if (!reset_n || rx_clear[adapter]) begin
-        dph <= '0;
+    logic [31:0] dph_next;
+
+    always_comb begin
+      dph_next = dph;
+      if (rx_clear[adapter]) begin
+        dph_next = '0;
       end else if (header_here) begin
-        dph[header_write_address[4:0]] <= header_record_dph;
+        dph_next[header_write_address[4:0]] = header_record_dph;
       end
     end
+
+    always_ff @(posedge adapter_clock[adapter]) begin
+      if (!reset_n) begin
+        dph <= '0;
+      end else begin
+        dph <= dph_next;
+      end
+    end
+
+    // The lengths, heads and error flags change only by their writes, so the
+    // writes stand for their next values.
+    assign record_load[adapter] = dph_next !== dph || header_here || record_here;
 
     always_ff @(posedge adapter_clock[adapter]) begin
       if (header_here) begin
@@ -299,6 +346,7 @@ module u3ta_rx_queue
   // --------------------------------------------------------------------------
 
   logic [ADAPTERS-1:0][31:0] free_map;
+  logic [ADAPTERS-1:0]       block_load;
   logic [2:0]                reserve_blocks;
 
   assign reserve_blocks = 3'((10'(segment_length) + 10'd63) >> 6);
@@ -325,30 +373,44 @@ module u3ta_rx_queue
     logic        reserve_here;
     logic [31:0] map;
     logic [5:0]  available;
+    logic [31:0] map_next;
+    logic [5:0]  available_next;
 
     assign allocate_here = allocate_valid && allocate_adapter == 2'(adapter);
     assign free_here     = block_free_valid && block_free_block[6:5] == 2'(adapter);
     assign return_here   = local_free_valid && local_free_adapter == 2'(adapter);
     assign reserve_here  = segment_valid && segment_stream[2:1] == 2'(adapter);
 
+    always_comb begin
+      map_next = map;
+      if (rx_clear[adapter]) begin
+        map_next       = '1;
+        available_next = 6'(DATA_CREDITS);
+      end else begin
+        if (allocate_here) begin
+          map_next[allocate_block[adapter][4:0]] = 1'b0;
+        end
+        if (free_here) begin
+          map_next[block_free_block[4:0]] = 1'b1;
+        end
+        available_next = available + (return_here ? 6'(local_free_blocks) : 6'd0)
+                                   - (reserve_here ? 6'(reserve_blocks) : 6'd0);
+      end
+    end
+
     always_ff @(posedge adapter_clock[adapter]) begin
-      if (!reset_n || rx_clear[adapter]) begin
+      if (!reset_n) begin
         map       <= '1;
         available <= 6'(DATA_CREDITS);
       end else begin
-        if (allocate_here) begin
-          map[allocate_block[adapter][4:0]] <= 1'b0;
-        end
-        if (free_here) begin
-          map[block_free_block[4:0]] <= 1'b1;
-        end
-        available <= available + (return_here ? 6'(local_free_blocks) : 6'd0)
-                               - (reserve_here ? 6'(reserve_blocks) : 6'd0);
+        map       <= map_next;
+        available <= available_next;
       end
     end
 
     assign free_map[adapter]        = map;
     assign block_available[adapter] = available;
+    assign block_load[adapter]      = {map_next, available_next} !== {map, available};
   end
 
   // --------------------------------------------------------------------------
@@ -603,11 +665,14 @@ module u3ta_rx_queue
   // --------------------------------------------------------------------------
 
   logic [ADAPTERS-1:0][5:0] discards_pending;
+  logic [ADAPTERS-1:0]      discards_load;
 
   for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : adapter_discards
     logic [5:0] discards_new;
     logic [5:0] pending;
     logic       pulse;
+    logic [5:0] pending_next;
+    logic       pulse_next;
 
     always_comb begin
       discards_new = 6'(abort_valid && abort_adapter == 2'(adapter));
@@ -618,18 +683,22 @@ module u3ta_rx_queue
       end
     end
 
+    assign pulse_next   = pending != 6'd0;
+    assign pending_next = pending + discards_new - 6'(pending != 6'd0);
+
     always_ff @(posedge adapter_clock[adapter]) begin
       if (!reset_n) begin
         pending <= 6'd0;
         pulse   <= 1'b0;
       end else begin
-        pulse   <= pending != 6'd0;
-        pending <= pending + discards_new - 6'(pending != 6'd0);
+        pulse   <= pulse_next;
+        pending <= pending_next;
       end
     end
 
     assign discards_pending[adapter]    = pending;
     assign eg_restart_discards[adapter] = pulse;
+    assign discards_load[adapter]       = {pending_next, pulse_next} !== {pending, pulse};
   end
 
   // --------------------------------------------------------------------------
@@ -648,6 +717,20 @@ module u3ta_rx_queue
 
   assign busy = adapter_busy != '0 || fifo_count != '0 || fifo_open
                 || ram_enable_low || ram_enable_high || header_write_enable || header_read_enable;
+
+  // --------------------------------------------------------------------------
+  // Adapter work
+  // --------------------------------------------------------------------------
+
+  // A waiting header entry can be picked by the rebuilder and popped in the
+  // next cycle. Restart discards count down by themselves.
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      adapter_work[adapter] = entry_count[2 * adapter] != 5'd0 || entry_count[2 * adapter + 1] != 5'd0
+                              || discards_pending[adapter] != 6'd0
+                              || eg_restart_discards[adapter];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks
@@ -702,6 +785,21 @@ module u3ta_rx_queue
       assert (!(stream_write != '0 && held_waiting[header_write_index]));
       assert (!(stream_pop != '0 && !held_waiting[pop_index]));
       assert (!(record_write_valid && !(held_waiting[record_write_index] && held_dph[record_write_index])));
+    end
+  end
+
+  // The adapter registers must not be due to change in a cycle whose edge
+  // their gate holds back.
+  always_ff @(posedge clock_free) begin
+    if (reset_n && reset_seen) begin
+      for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+        assert (adapter_open[adapter] || !rx_clear[adapter]);
+        assert (adapter_open[adapter] || discards_pending[adapter] == 6'd0);
+        assert (adapter_open[adapter] || !(pointer_load[2 * adapter] || pointer_load[2 * adapter + 1]));
+        assert (adapter_open[adapter] || !record_load[adapter]);
+        assert (adapter_open[adapter] || !block_load[adapter]);
+        assert (adapter_open[adapter] || !discards_load[adapter]);
+      end
     end
   end
 

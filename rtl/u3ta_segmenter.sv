@@ -6,8 +6,10 @@
 module u3ta_segmenter
   import u3ta_pkg::*;
 (
+  input  logic                     clock_free,
   input  logic                     clock,
   input  logic [ADAPTERS-1:0]      adapter_clock,
+  input  logic [ADAPTERS-1:0]      adapter_open,
   input  logic                     reset_n,
   input  logic [ADAPTERS-1:0]      tx_clear,
 
@@ -55,7 +57,8 @@ module u3ta_segmenter
   input  logic                     front_busy,
   input  logic [ADAPTERS-1:0]      front_adapter_busy,
   output logic                     segment_busy,
-  output logic [ADAPTERS-1:0]      segment_adapter_busy
+  output logic [ADAPTERS-1:0]      segment_adapter_busy,
+  output logic [ADAPTERS-1:0]      adapter_work
 );
 
   localparam int VERDICTS = 3;
@@ -65,6 +68,7 @@ module u3ta_segmenter
   // --------------------------------------------------------------------------
 
   logic [STREAMS-1:0][4:0] write_index;
+  logic [STREAMS-1:0]      stream_load;
   logic                    header_take;
   logic [2:0]              header_stream;
 
@@ -75,16 +79,32 @@ module u3ta_segmenter
 
     logic [4:0] index;
     logic [7:0] tag;
+    logic [4:0] index_next;
+    logic [7:0] tag_next;
 
-    always_ff @(posedge adapter_clock[stream / 2]) begin
-      if (!reset_n || tx_clear[stream / 2]) begin
-        index <= '0;
-        tag   <= '0;
+    always_comb begin
+      index_next = index;
+      tag_next   = tag;
+      if (tx_clear[stream / 2]) begin
+        index_next = '0;
+        tag_next   = '0;
       end else if (header_take && header_stream == 3'(stream)) begin
-        index <= (index == LAST_INDEX) ? 5'd0 : index + 5'd1;
-        tag   <= tag + 8'd1;
+        index_next = (index == LAST_INDEX) ? 5'd0 : index + 5'd1;
+        tag_next   = tag + 8'd1;
       end
     end
+
+    always_ff @(posedge adapter_clock[stream / 2]) begin
+      if (!reset_n) begin
+        index <= '0;
+        tag   <= '0;
+      end else begin
+        index <= index_next;
+        tag   <= tag_next;
+      end
+    end
+
+    assign stream_load[stream] = {index_next, tag_next} !== {index, tag};
 
     assign write_index[stream]      = index;
     assign stream_write_tag[stream] = tag;
@@ -413,5 +433,39 @@ module u3ta_segmenter
 
   assign segment_busy         = front_busy || own_busy;
   assign segment_adapter_busy = front_adapter_busy | {ADAPTERS{own_busy}};
+
+  // --------------------------------------------------------------------------
+  // Adapter work
+  // --------------------------------------------------------------------------
+
+  // An open payload allocates and links blocks of its adapter and closes its
+  // entry with the CRC-32 verdict.
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      adapter_work[adapter] = open_valid && open_adapter == 2'(adapter);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The flag is a bit, so it starts at 0 in simulation even when every
+  // register starts at a random value. The checks wait for the first reset.
+  bit reset_seen;
+
+  always_ff @(posedge clock_free) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock_free) begin
+    if (reset_n && reset_seen) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        assert (adapter_open[stream / 2] || !stream_load[stream]);
+      end
+    end
+  end
 
 endmodule

@@ -6,8 +6,10 @@
 module u3ta_tx_queue
   import u3ta_pkg::*;
 (
+  input  logic                      clock_free,
   input  logic                      clock,
   input  logic [ADAPTERS-1:0]       adapter_clock,
+  input  logic [ADAPTERS-1:0]       adapter_open,
   input  logic                      reset_n,
 
   input  logic [15:0]               rewind_timeout,
@@ -77,7 +79,8 @@ module u3ta_tx_queue
   input  logic                      segment_busy,
   input  logic [ADAPTERS-1:0]       segment_adapter_busy,
   output logic                      busy,
-  output logic [ADAPTERS-1:0]       adapter_busy
+  output logic [ADAPTERS-1:0]       adapter_busy,
+  output logic [ADAPTERS-1:0]       adapter_work
 );
 
   localparam int DESCRIPTORS = 3;
@@ -207,7 +210,9 @@ module u3ta_tx_queue
   logic [4:0]          release_blocks;
 
   u3ta_ig_block_pool u_blocks (
+    .clock_free        (clock_free),
     .adapter_clock     (adapter_clock),
+    .adapter_open      (adapter_open),
     .reset_n           (reset_n),
     .clear             (tx_clear),
     .allocate_valid    (block_allocate_valid),
@@ -235,6 +240,7 @@ module u3ta_tx_queue
   logic [HEADER_ENTRIES-1:0]      table_dph;
   logic [HEADER_ENTRIES-1:0][4:0] table_blocks;
   logic [HEADER_ENTRIES-1:0]      table_error;
+  logic [ADAPTERS-1:0]            table_write;
 
   for (genvar adapter = 0; adapter < ADAPTERS; adapter++) begin : g_table
     localparam int PER_ADAPTER = HEADER_ENTRIES / ADAPTERS;
@@ -259,6 +265,8 @@ module u3ta_tx_queue
         end
       end
     end
+
+    assign table_write[adapter] = write_here || close_here;
 
     assign table_dph[PER_ADAPTER * adapter +: PER_ADAPTER]    = dph;
     assign table_blocks[PER_ADAPTER * adapter +: PER_ADAPTER] = blocks;
@@ -364,6 +372,7 @@ module u3ta_tx_queue
   logic [STREAMS-1:0][6:0]  info_block;
   logic [STREAMS-1:0]       info_hop;
   logic [STREAMS-1:0]       stream_held;
+  logic [STREAMS-1:0]       stream_work;
 
   logic [STREAMS-1:0]       schedule;
   logic [STREAMS-1:0]       schedule_dph;
@@ -397,7 +406,9 @@ module u3ta_tx_queue
     u3ta_ig_stream #(
       .SIZE ((stream % 2 == 1) ? T2_CREDITS : T1_CREDITS)
     ) u_stream (
+      .clock_free      (clock_free),
       .clock           (adapter_clock[ADAPTER]),
+      .clock_open      (adapter_open[ADAPTER]),
       .reset_n         (reset_n),
       .clear           (tx_clear[ADAPTER]),
       .rewind_timeout  (rewind_timeout),
@@ -430,7 +441,8 @@ module u3ta_tx_queue
       .info_length     (info_length[stream]),
       .info_block      (info_block[stream]),
       .info_hop        (info_hop[stream]),
-      .held            (stream_held[stream])
+      .held            (stream_held[stream]),
+      .work            (stream_work[stream])
     );
   end
 
@@ -1150,6 +1162,53 @@ module u3ta_tx_queue
                            || stream_held[2 * adapter + 1]
                            || blocks_allocated[adapter];
       busy = busy || adapter_busy[adapter];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Adapter work
+  // --------------------------------------------------------------------------
+
+  // Segments that the read engine has still to read advance the block
+  // pointer of their stream.
+  logic [ADAPTERS-1:0] engine_adapter;
+
+  always_comb begin
+    engine_adapter = '0;
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      logic [1:0] offset;
+      offset = (2'(slot) >= queue_engine) ? 2'(slot) - queue_engine
+                                          : 2'(slot + DESCRIPTORS) - queue_engine;
+      if (offset < engine_count && queue[slot].segment) begin
+        engine_adapter[queue[slot].stream[2:1]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+      adapter_work[adapter] = (grant_valid && grant_adapter == 2'(adapter))
+                           || (rewind_valid && rewind_adapter == 2'(adapter))
+                           || (replay_hold && replay_hold_stream[2:1] == 2'(adapter))
+                           || (rf_read_enable && return_stream[2:1] == 2'(adapter))
+                           || (free_pending && free_stream[2:1] == 2'(adapter))
+                           || engine_adapter[adapter]
+                           || ready_stream[2 * adapter +: 2] != 2'b00
+                           || stream_work[2 * adapter +: 2] != 2'b00;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The entry table changes only by its writes, so the writes stand for its
+  // next value.
+  always_ff @(posedge clock_free) begin
+    if (reset_n && reset_seen) begin
+      for (int adapter = 0; adapter < ADAPTERS; adapter++) begin
+        assert (adapter_open[adapter] || !table_write[adapter]);
+      end
     end
   end
 
