@@ -165,10 +165,13 @@ while {$round < $eco_rounds} {
     set figures [eco_figures round$round]
 }
 
+# Without a round the routed block's extraction stands, and the later
+# stages read it under this stage's name.
 if {$round > 0} {
     set markers_after [count_markers $results/reports/eco_drc.rpt]
 } else {
     set markers_after $markers_before
+    file copy -force $results/5_2_route.spef $results/5_3_eco.spef
 }
 
 # ----------------------------------------------------------------------------
