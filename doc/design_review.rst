@@ -11,7 +11,10 @@ The architecture plan was reviewed before design work began, by working
 concrete cases through it and recomputing its budgets. Only faults shown by a
 failing case were reported, and the plan was fixed before the RTL was
 written. A second review found five more cases, and a review of the change
-that S5 made to the tracker found four more. Severity is high where data,
+that S5 made to the tracker found four more. The change of the adapter clock
+gates (specification, section 5.2) was reviewed from the specification, the
+interface and the proposed text alone, before the RTL changed, and gave eight
+findings. Severity is high where data,
 credit or a whole direction is lost or stopped, medium where an outcome was
 missing or throughput suffered, and low for a cost that was accepted.
 
@@ -174,4 +177,67 @@ M3   A single one-beat segment that enters  high     The rebuilder reads a word 
      the write FIFO just after a write slot          the macros hold it.                    run (one-byte payload)
      is read one cycle before it is
      written.
+==== ====================================== ======== ====================================== ========================
+
+5 Review of the adapter gate change
+===================================
+
+The change opens each adapter clock gate only for its own adapter's work,
+where release 1.1 opened all eight with the enable of their direction. The
+review worked clears, link restarts, ring accesses, counter increments,
+grants with packets waiting, each reset alone and together, scan shift and
+the exact cycles of Snowberry-U3TA interface, section 7.1 through the
+proposed text. Its findings are given in the next table.
+
+==== ====================================== ======== ====================================== ========================
+ID   Failing case                           Severity Fix or reason for none                 Covered by
+==== ====================================== ======== ====================================== ========================
+G1   A packet of adapter a leaves           high     None needed. A release popped from     workload run with the
+     ``hub_out`` right after one of                  the head is registered as a local      release-head term taken
+     adapter b. The release of a reaches             free, which loads the header           out of a copy of the
+     the head of the release queue in the            pointers and block count of a at the   RTL: the receive queue
+     cycle in which it is freed, so the              following edge. The head of a is       check stops it; lockstep
+     only work term named for the load               work in that cycle, so the gate is     run, twelve runs equal
+     comes one cycle late and the free is            open. The specification now says
+     lost.                                           so.
+G2   The configuration transfer runs        medium   The rewind timer holds while nothing   idle run: each adapter
+     without writes, one load about every            is outstanding and takes               gate is open 42 of
+     42 core cycles. As proposed, each               ``REWIND_TIMEOUT`` when its stream is  10,604 idle cycles;
+     load opened all four ingress adapter            picked, so the configuration load is   workload and credits
+     gates for two cycles, about twelve              no work. The timer is unchanged in     runs (rewinds); lockstep
+     times what the idle estimate                    every cycle with a packet              run
+     counted.                                        outstanding.
+G3   The stream checks load at the edge     medium   The term stays: the checks are         timing after the tree
+     after the first beat enters the                 evaluated on the port register in      (``tun_in`` pins to the
+     ``tun_in`` port register, so the                cycle 1 and their results are the      egress enable registers
+     transfer at the pins is work. It is             records of cycle 2. The budget is      +70.8 ps at SS);
+     an input path into the enable                   415 ps as section 10.3 gives.          assertion on the stream
+     registers far from the pins.                                                           checks under a shut gate
+G4   The assertions were derived from the   medium   Every register group behind an         twelve runs with the
+     same list of load conditions as the             adapter gate has its next value as a   checks on, each check
+     enables, so a condition missing from            signal, and a check fails when it      seen to fire on a copy
+     the list escapes both.                          differs from the present value while   of the RTL with one
+                                                     the gate is shut. Arrays without       work term removed;
+                                                     reset are checked on their write       lockstep run against
+                                                     enables. The lockstep run compares     gates held open (make
+                                                     every output and both common enables   gate-lockstep)
+                                                     with a copy whose adapter gates are
+                                                     held open.
+G5   The argument for the held cycle was    low      The text states that every load has    next-value checks of G4
+     one cycle off: a load announced two             work of its adapter in the cycle
+     cycles early would find the gate                before, and that the held cycle
+     shut.                                           serves only the first cycle of a
+                                                     state just set.
+G6   The gate and event source of each      low      Section 5.2 lists the twelve counters  errors, reset_core and
+     counter were not given, and                     with their gate and event source.      review runs (counters
+     ``RESTART_DISCARDS`` also counts                Increments are registered on the free  read through the ring)
+     egress discards.                                branch, and the egress pulse is
+                                                     ingress work.
+G7   ``RETRY_LIMIT`` and the other          low      Section 5.2 states where each field    ring and reset_ring
+     configuration fields were not                   is used. None is held behind an        runs
+     placed.                                         adapter gate.
+G8   The idle counts were off by one gate   low      A far grant opens the egress gate of   idle run (42 open cycles
+     cycle per grant, and the release 1.1            its adapter for two cycles and the     per adapter gate)
+     figures had no run.                             ingress gate for two. The release
+                                                     1.1 figures are those of run 17.
 ==== ====================================== ======== ====================================== ========================

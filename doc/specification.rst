@@ -549,10 +549,8 @@ Free              1     input port registers and skid buffers, timers,   tied hi
                         bridge
 Ingress           1     common ingress datapath, transmit queue macros   ingress active
 Egress            1     common egress datapath, receive queue macros     egress active
-Ingress adapter   4     per-adapter ingress state and counters           ingress active, or a counter
-                                                                         increment of the adapter
-Egress adapter    4     per-adapter egress state and counters            egress active, or a counter
-                                                                         increment of the adapter
+Ingress adapter   4     per-adapter ingress state and counters           ingress work of the adapter
+Egress adapter    4     per-adapter egress state and counters            egress work of the adapter
 ================= ===== ================================================ ================================
 
 A direction is active in a cycle when its group was busy in either of the two
@@ -560,15 +558,105 @@ previous cycles, when a valid beat was present at ``hub_in`` or ``tun_in`` in
 any of the 32 previous cycles, or when the control group has a control beat or
 a clear pending. A group is busy while a pipeline stage holds a beat, a queue
 or table holds an entry, a timer of the group runs, or a request to another
-group is pending. The enables are registered, and they are all set during
-reset so that the registers behind the gates see the reset edges. Each gate is
-a ``u3ta_clock_gate`` with its test enable driven by ``scan_en``.
+group is pending. The data queues write in alternate cycles of the two common
+branches (Snowberry-U3TA interface, section 7.1), so these two enables do not
+depend on the adapter gates.
+
+An adapter gate opens only for its own adapter. Adapter a has work in a cycle
+when an event of that cycle can load one of its registers at the next edge, or
+when its registers hold a state that loads them by itself, such as a running
+timer. The work of each direction is given in the next table.
+
+========= ======================================================================
+Direction Work of adapter a
+========= ======================================================================
+both      a clear of a decided by the credit manager, which reaches the
+          adapter's registers as a pulse in the next cycle
+both      a counter event of a for a counter behind the gate of that direction
+ingress   a header beat of a in the ``hub_in`` port register, in a live skid
+          entry, in the lookahead register or in the item register
+ingress   a payload of a open in the segmenter
+ingress   a grant of a with taken counts or a replay request of a issued by the
+          credit manager, or a replay request of a held in the transmit queue
+ingress   a header queue read for a stream of a, a segment of a not yet read by
+          the read engine, or a release of a picked for its blocks
+ingress   a stream of a that is ready for the scheduler, has a packet written
+          and not sent, is inside a packet, has packets to release or
+          outstanding, or has a rewind due, and restart discards of a still
+          being counted
+egress    a transfer at ``tun_in`` with ``tun_in_adapter`` equal to a
+egress    a header or segment beat of a in the ``tun_in`` port register, a
+          header or segment record of a, or a tracker entry or write context
+          of a
+egress    a candidate, open packet or final block free of a in the rebuilder,
+          or a release of a at the head of its release queue
+egress    a header entry of a waiting for launch, an expected position of a
+          inside a payload, a replay request of a outstanding or owed, a lost
+          DPH of a, and restart discards of a still being counted
+========= ======================================================================
+
+Each event of the table comes in the cycle before the edge that it loads. A
+release at the head of the release queue in cycle t - 1, for example, is
+registered as a local free and loads the receive queue at the edge that ends
+cycle t. The enable of each adapter gate is registered from the work of its
+adapter and held for one more cycle, so the gate is open in cycle t when the
+adapter had work in cycle t - 1 or t - 2. The held cycle only covers the first
+cycle of a state that a load has just set, before the state shows as work.
+The transfer term comes from the ``tun_in`` ports, because a first beat loads
+the expected position of its stream at the edge after it enters the port
+register. Its path ends at the egress adapter enable registers and must meet
+the transport budget of section 10.3.
+
+Every counter event is first registered on the free branch, and the
+registered increment loads the counter at the next edge. The gate that clocks
+each counter and the source of its events are given in the next table.
+
+====================== =============== ==========================================
+Counter                Gate            Events from
+====================== =============== ==========================================
+``IG_PACKETS``         ingress adapter ingress unit
+``IG_HEADER_ERRORS``   ingress adapter ingress unit
+``IG_PAYLOAD_ERRORS``  ingress adapter ingress unit
+``IG_DISCARDS``        ingress adapter ingress unit
+``TX_REWINDS``         ingress adapter transmit queue
+``EG_PACKETS``         egress adapter  rebuilder
+``EG_HEC_ERRORS``      egress adapter  egress unit
+``EG_DROPS``           egress adapter  egress unit
+``EG_DUPLICATES``      egress adapter  egress unit
+``RX_REPLAY_REQUESTS`` egress adapter  credit manager
+``RESTARTS``           ingress adapter credit manager
+``RESTART_DISCARDS``   ingress adapter ingress discard backlog and receive queue
+                                       restart discards, summed
+====================== =============== ==========================================
+
+The configuration reaches no register behind an adapter gate outside the
+work of the table. ``CONTROL``, ``RETRY_LIMIT``, ``GRANT_INTERVAL`` and
+``RESTART_INTERVAL`` are used by the credit manager on the free branch, and a
+change of ``CONTROL`` reaches the adapters as a clear. ``REPLAY_TIMEOUT`` is
+compared with the replay timers, which run only while their gate is open. The
+rewind timer of a stream takes ``REWIND_TIMEOUT`` at a clear, when a grant
+moves its release position, when it rewinds, and when the scheduler picks the
+stream with no packet outstanding. With nothing outstanding it holds its value
+otherwise, so the configuration transfers that run continuously (section 7)
+open no gate, and a first transmission still starts the timer from the
+current value.
+
+The enables of all eleven gates and their held cycles are set during reset so
+that the registers behind the gates see the reset edges. Each gate is a
+``u3ta_clock_gate`` with its test enable driven by ``scan_en``. Immediate
+assertions on the free branch check after the first reset that no register
+behind an adapter gate is due to change in a cycle whose edge the gate holds
+back, and name clears, counter increments and running timers on their own.
 
 The idle target is set for all tunnels linked, no traffic and the ring clock
 running. In that state each far adapter repeats its grant every
 ``GRANT_INTERVAL`` cycles (512 after reset), and each grant keeps both
-directions active for at least 32 cycles. The gated branches then run for
-about a quarter of the idle cycles.
+directions active for at least 32 cycles. In the idle run of the testbench
+the four far grants arrive close together, so the common branches run for
+about 8% of the idle cycles. A grant of adapter a opens the egress gate of a
+for two cycles as it arrives at ``tun_in``, and the ingress gate of a for two
+cycles as its counts reach the transmit queue, which is 0.4% of the idle
+cycles. No other event opens an adapter gate at idle.
 
 5.3 Clock tree
 --------------
