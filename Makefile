@@ -36,6 +36,7 @@ help:
 	@echo "make entry-high-water  highest tracker entry over the bench runs, and its failing case"
 	@echo "make entry-follow-case  review run with the tracker entry freed under the rebuilder (T1)"
 	@echo "make gate-lockstep the twelve runs against a copy with the adapter clock gates open"
+	@echo "make fifo-clear-case  receive queue write FIFO cleared at its tail, RTL and mutant"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, post-route ECO, threshold swap, fill and the merged GDS"
@@ -376,13 +377,25 @@ gate-lockstep:
 	GATE_LOCKSTEP_VERILATE="$(GATE_LOCKSTEP_VERILATE)" GATE_LOCKSTEP_DIR=$(GATE_LOCKSTEP_DIR) \
 	  GATE_LOCKSTEP_JOBS=$(NUM_CORES) tests/cases/gate_lockstep/run.sh
 
+# Unit testbench of the receive queue, which clears adapter 1 in the cycle
+# that writes an adapter-0 beat over an old adapter-1 word at the write FIFO
+# tail. It must pass on the RTL and fail on a copy whose clear drops that
+# beat. The object folder is relative, because the script builds each copy in
+# its own folder.
+FIFO_CLEAR_DIR     ?= build/fifo_clear_case
+FIFO_CLEAR_VERILATE = $(call VERILATE_CMD,fifo_clear_tail_tb,,obj) --build-jobs 2 --verilate-jobs 2
+
+.PHONY: fifo-clear-case
+fifo-clear-case:
+	FIFO_CLEAR_VERILATE="$(FIFO_CLEAR_VERILATE)" FIFO_CLEAR_DIR=$(FIFO_CLEAR_DIR) tests/cases/fifo_clear_tail/run.sh
+
 # Survivors of the mutants check proved equal at unit level, two proofs side
 # by side with two engines each. Any proof that does not end proven fails.
 MUTANT_PROOF_DIR ?= build/mutant_proofs
 
 .PHONY: mutant-proofs
 mutant-proofs:
-	python3 scripts/mutant_proof.py --work $(MUTANT_PROOF_DIR) --jobs 2 1 18 23 20 10
+	python3 scripts/mutant_proof.py --work $(MUTANT_PROOF_DIR) --jobs 2 0 19 23 20 11
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -479,7 +492,7 @@ signoff: $(FLOW)/6_final.gds
 # Landing checks
 # ----------------------------------------------------------------------------
 
-ci: bench-ci detail_place check-placed equiv early entry-follow-case gate-lockstep
+ci: bench-ci detail_place check-placed equiv early entry-follow-case gate-lockstep fifo-clear-case
 
 clean:
 	rm -rf build/*

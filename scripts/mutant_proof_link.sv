@@ -9,6 +9,7 @@ module u3ta_link
   input  logic                         clock_free,
   input  logic                         clock,
   input  logic [ADAPTERS-1:0]          adapter_clock,
+  input  logic [ADAPTERS-1:0]          adapter_open,
   input  logic                         reset_n,
 
   input  logic                         config_loaded,
@@ -24,6 +25,8 @@ module u3ta_link
   output logic [ADAPTERS-1:0]          link_quiet,
   output logic [ADAPTERS-1:0]          tx_clear,
   output logic [ADAPTERS-1:0]          rx_clear,
+  output logic [ADAPTERS-1:0]          clear_next,
+  output logic [ADAPTERS-1:0]          adapter_work,
 
   input  logic                         far_grant_valid,
   input  logic [1:0]                   far_grant_adapter,

@@ -9,16 +9,17 @@ cd "$(dirname "$0")/../../.."
 work=${MUTANT_CASE_DIR:-build/tests/mutant_proof_caught}
 mkdir -p "$work"
 
-# Proof, then file, line, text and replacement of the mutant. Mutants 97 and
-# 3 of the mutants check stand for the credit manager and the transmit queue.
+# Proof, then file, line, text and replacement of the mutant. Two mutants
+# that the testbench catches stand for the credit manager and the transmit
+# queue.
 # No mutant of the register file model is caught, so its case sets bit 20 of
 # the data of every read, which fails the latency and workload runs.
 cases=(
-  "1|rtl/u3ta_credit_mgr.sv|686|grant_adapter  <= far_grant_adapter;|grant_adapter  <= grant_adapter;"
-  "18|rtl/u3ta_tx_queue.sv|872|engine_active && engine_hop|!engine_active && engine_hop"
-  "23|rtl/u3ta_tx_queue.sv|872|engine_active && engine_hop|!engine_active && engine_hop"
+  "0|rtl/u3ta_credit_mgr.sv|690|grant_adapter  <= far_grant_adapter;|grant_adapter  <= grant_adapter;"
+  "19|rtl/u3ta_tx_queue.sv|884|engine_active && engine_hop|!engine_active && engine_hop"
+  "23|rtl/u3ta_tx_queue.sv|884|engine_active && engine_hop|!engine_active && engine_hop"
   "23|macros/fakeregfile_128x64.sv|28|rdata_out <= memory[raddr_in];|rdata_out <= memory[raddr_in] | 64'h100000;"
-  "10|rtl/u3ta_ingress.sv|322|!clearing && head_present|!clearing && !head_present"
+  "11|rtl/u3ta_ingress.sv|339|!clearing && head_present|!clearing && !head_present"
   "20|rtl/u3ta_clock_gate.sv|17|.ENA  (enable)|.ENA  (1'b0)"
 )
 
