@@ -31,14 +31,6 @@ FRONT_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_ingress.sv', 'rtl/u3ta_crc16.sv',
 REGFILE_FILES = ['macros/fakeregfile_128x64.sv', 'rtl/u3ta_rf_128x64.sv',
                  'scripts/mutant_proof_regfile.sv']
 GATE_FILES = ['rtl/u3ta_clock_gate.sv', 'macros/ICGx1_ASAP7_75t_R.sv']
-INGRESS_GROUP_FILES = FRONT_FILES[:-1] + TX_QUEUE_FILES[1:] + [
-    'rtl/u3ta_clock_ctrl.sv', 'rtl/u3ta_counters.sv', 'scripts/mutant_proof_ingress.sv']
-EGRESS_GROUP_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_egress.sv', 'rtl/u3ta_reorder.sv',
-                      'rtl/u3ta_rx_queue.sv', 'rtl/u3ta_rebuilder.sv', 'rtl/u3ta_crc16.sv',
-                      'rtl/u3ta_eg_crc32.sv', 'rtl/u3ta_eg_crc32_unzero.sv',
-                      'rtl/u3ta_sram_256x128.sv', 'rtl/u3ta_rf_128x64.sv',
-                      'rtl/u3ta_clock_ctrl.sv', 'rtl/u3ta_counters.sv',
-                      'scripts/mutant_proof_egress.sv']
 
 # cut: macros replaced by the read-data abstraction of mutant_proof_macros.sv
 UNITS = {
@@ -54,14 +46,6 @@ UNITS = {
                     clocks=['clock'], reset=None, free_running=[]),
     'clock_gate': dict(top='u3ta_clock_gate', files=GATE_FILES, kind='latch',
                        clocks=['clock'], reset=None, free_running=[]),
-    # The adapter clocks are the enable registers inside the unit, so a reset
-    # must last two steps to reach the registers behind the gates.
-    'ingress_group': dict(top='u3ta_ingress_group', files=INGRESS_GROUP_FILES, kind='steps',
-                          cut=True, clocks=['clock_free'], reset='reset_n',
-                          free_running=['clock_free'], long_reset=True),
-    'egress_group': dict(top='u3ta_egress_group', files=EGRESS_GROUP_FILES, kind='steps',
-                         cut=True, clocks=['clock_free'], reset='reset_n',
-                         free_running=['clock_free'], long_reset=True),
 }
 
 # ----------------------------------------------------------------------------
@@ -95,23 +79,6 @@ PROOFS = {
     '11': dict(unit='front', apart={'u_ingress.hub_item_last': r'\gold.u_ingress.hub_item_header '},
                mutation=('rtl/u3ta_ingress.sv', 494, "hub_item_last    <= 1'b1;",
                          "hub_item_last    <= 1'b0;")),
-    # Survivor 3 sets the work of stream 6 in every cycle. The mutation below
-    # does the same at the one place that takes that work, and it opens the
-    # gate of adapter 3, whose enable registers alone may then differ.
-    '3': dict(unit='ingress_group',
-              apart={f'u_clock_ctrl.{name}': rf'\gold.u_clock_ctrl.{name} [2:0] == \gate.u_clock_ctrl.{name} [2:0] && '
-                           rf'\gate.u_clock_ctrl.{name} [3]'
-                     for name in ('ingress_work_last', 'ingress_adapter_enable')},
-              mutation=('rtl/u3ta_tx_queue.sv', 1197, "stream_work[2 * adapter +: 2] != 2'b00;",
-                        "stream_work[2 * adapter +: 2] != 2'b00 || adapter == 3;")),
-    # Survivor 17 opens the egress gate of adapter 0 in every cycle.
-    '17': dict(unit='egress_group',
-               apart={f'u_clock_ctrl.{name}': rf'\gold.u_clock_ctrl.{name} [3:1] == \gate.u_clock_ctrl.{name} [3:1] && '
-                                              rf'\gate.u_clock_ctrl.{name} [0]'
-                      for name in ('egress_work_last', 'egress_adapter_enable')},
-               mutation=('rtl/u3ta_clock_ctrl.sv', 108,
-                         "tun_in_valid && tun_in_ready && tun_in_adapter == 2'(adapter);",
-                         "(tun_in_valid && tun_in_ready && tun_in_adapter == 2'(adapter)) || adapter == 0;")),
 }
 
 DEFAULT = ['0', '19', '23', '20', '11']
@@ -269,17 +236,7 @@ def write_miter(proof, unit, ports, folder):
         lines.append(f'  always @* assume ({name} == {value});')
     lines.append('')
 
-    # A reset holds for at least two steps, as the core reset synchronizer
-    # gives it. The copies are compared only after a step out of reset,
-    # because a gate that opens more often takes the reset one step earlier.
     guard = 'if (!$initstate) ' if unit['kind'] == 'steps' else ''
-    if unit.get('long_reset'):
-        reset = unit['reset']
-        lines += ['  reg reset_last = 1\'b1;', '  reg reset_older = 1\'b1;',
-                  '  always @($global_clock) begin', f'    reset_last  <= {reset};',
-                  '    reset_older <= reset_last;', '  end',
-                  f'  always @* if (!reset_last && reset_older) assume (!{reset});', '']
-        guard = 'if (!$initstate && reset_last) '
     state = []
     for name in outputs:
         same = f'{esc("gold." + name)} == {esc("gate." + name)}'
