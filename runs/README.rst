@@ -31,6 +31,8 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 12  d5bbd3a route        +26.9    0         +2.3     0        0     93,316  15,426
 14  30dbef3 eco          +26.9    0         +10.4    0        0     93,317  15,426
 15  1e0fd76 eco          +26.9    0         +10.4    0        0     93,317  15,426
+18  (f)     vt swap      +20.0    0         +10.1    0        0     93,238  15,448
+19  2d14dce vt swap      +20.0    0         +10.1    0        0     93,238  15,448
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -51,12 +53,16 @@ put in clock leaf order in the clock tree stage. Sign-off was not run on it.
 (e) The layout of release 1.0, with the tracker change of review case S5,
 built by make gds in the work tree of the release. Its sign-off is run 11.
 
+(f) The RTL of commit a8a6674 (adapter gates opened by their own adapter's
+work) with the threshold swap stage and the ECO fix of commit ffa6e23, built
+from synthesis in the work tree. Run 19 built the same DEF in a clean clone.
+
 Run 07 is the layout of the frozen RTL (commit 472a54e). The sign-off command
 gave +19.5 ps of setup and +9.1 ps of hold on it, and no DRC marker outside
 the classes that stock blocks show.
 ``runs/signoff.csv`` is written by that command (``signoff run
-signoff/u3ta.toml --record``) and holds the figures of run 15 (release 1.1), against which
-every later whole run is compared (run 12's and run 07's before it).
+signoff/u3ta.toml --record``) and holds the figures of run 19 (release 1.2), against which
+every later whole run is compared (run 15's, run 12's and run 07's before it).
 
 Run 08 is ``make signoff views`` in a clean clone of commit 78f7c34, with an
 empty HOME, in 56 minutes. It rebuilt the layout from the RTL with the frozen
@@ -93,3 +99,10 @@ something.
   mutant proofs and the release bars of release 1.1 in the same clone.
 * ``17_idle_breakdown.rst``: idle and full-load power of release 1.1 by
   clock branch, and the levers ranked by size.
+* ``18_idle_recovery.rst``: the levers of idle power tried one by one after
+  the clock tree, and the routed result of the two that were taken.
+* ``19_release_record.rst``: the whole sign-off of release 1.2 in a clean
+  clone, with recording.
+* ``20_release_bars.rst``: ``make signoff views``, the model check, the
+  mutant proofs, the cases and the release bars of release 1.2 in the same
+  clone.
