@@ -14,7 +14,7 @@ behaviour are given in Snowberry-U3TA interface, and the implementation in
 Snowberry-U3TA specification. The macros are listed in Snowberry-U3TA macro
 list.
 
-Layout and timing figures are those of the layout of release 1.1 (run 16),
+Layout and timing figures are those of the layout of release 1.2 (run 20),
 unless a table names another run. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
 which ``make views`` writes, and the timing tables of sections 5 and 6 from
@@ -145,9 +145,9 @@ and the top connects to nothing else inside the outline.
 ---------------------
 
 The static drop from the block's M9 pins to its cells, and the power, were
-measured by the sign-off command in run 15 (release 1.1 layout) and are
+measured by the sign-off command in run 19 (release 1.2 layout) and are
 given in the next table; the idle power comes from the project's idle power
-check in run 16, in the same clean clone.
+check in run 20, in the same clean clone.
 The drop of the top's grid to the pins adds to the block's own. With a limit
 of 3% of VDD from the bumps to the cells, the top has the remainder for its
 own drop to the block pins.
@@ -157,16 +157,19 @@ Figure                     ``VDD``  ``VSS`` Note
 ========================== ======== ======= =========================
 Block drop, % of VDD       0.81     0.74    estimate
 Left to the top, % of VDD  2.19     2.26    estimate
-Workload power at TT       63.7 mW          estimate
-Idle power, standard cells 3.53 mW          24.2 mW in the workload
-                                            (14.6%)
+Workload power at TT       61.6 mW          estimate
+Idle power, standard cells 2.46 mW          22.3 mW in the workload
+                                            (11.0%)
 ========================== ======== ======= =========================
 
 Both are estimates. The drop takes the macros' current from the power in the
 macro list (16.8 mW for the eight at full rate), not from their views, and
 in run 12, on the release 1.0 layout, 38.9 mW of the workload power was the
 macros' internal power and leakage from their typical-only Liberty views.
-That share was not taken again from run 15.
+That share was not taken again from run 19. The idle figure is the
+standard cells' alone. Each adapter clock gate opens at idle for two cycles
+per far grant (Snowberry-U3TA specification, section 5.2), and release 1.1
+gave 3.53 mW against 24.2 mW (14.6%).
 
 5 Clocks
 ========
@@ -198,19 +201,19 @@ clock net ends at the ``core_clk`` and ``ring_clk`` pins. The clock arrival at
 the registers behind the data ports is given in the next table, in ps from
 the clock pin, as midway between early and late arrival with the block's
 derates. It is written by ``make model-check`` for the routed layout of release
-1.1 (93,309 placed cells, run 16).
+1.2 (93,238 placed cells, run 20).
 
 ============  =========  =======  ======  ======  =======  ======  ======
 Clock         Registers  SS mean  SS min  SS max  FF mean  FF min  FF max
 ============  =========  =======  ======  ======  =======  ======  ======
-``core_clk``  562        295.6    272.6   317.7   177.0    161.6   185.2
-``ring_clk``  66         143.6    140.4   144.5   86.6     83.0    87.3
+``core_clk``  560        286.3    263.4   309.4   169.0    156.9   179.4
+``ring_clk``  67         136.9    135.4   139.8   83.4     81.9    84.1
 ============  =========  =======  ======  ======  =======  ======  ======
 
 The timing models carry the insertion delay as the clock tree path of each
 clock pin, so each port arc holds the arrival of its own register.
 The top's clock tree must take the ``core_clk`` pin as a sink with that
-delay, so that the pin receives its edge about 288 ps (SS) ahead of the top's
+delay, so that the pin receives its edge about 286 ps (SS) ahead of the top's
 own registers. The top's registers that face the block are then clocked
 together with the block's port registers, and the port budgets of section 6
 hold as given.
@@ -250,48 +253,48 @@ compares the setup and hold that an input needs against the clock pin and
 the largest and smallest clock-to-output, for rising and falling data, and it
 fails where any difference exceeds 5 ps or a path is missing on one side. The
 next table gives the worst value of each interface, in ps, for the routed
-layout of release 1.1 (run 16).
+layout of release 1.2 (run 20).
 
 ===========  ====================  ========  ========  =======  ========  ========  =======
 Interface    Requirement           SS block  SS model  SS diff  FF block  FF model  FF diff
 ===========  ====================  ========  ========  =======  ========  ========  =======
-``hub_in``   input setup           68.7      68.7      0.0      28.1      28.1      0.0
-``hub_in``   input hold            222.4     222.4     0.0      144.2     144.2     0.0
-``hub_in``   clock to output, max  618.2     618.6     0.4      330.6     331.1     0.4
-``hub_in``   clock to output, min  493.9     493.7     -0.2     271.8     271.7     -0.1
-``hub_out``  input setup           147.4     147.4     0.0      56.7      56.7      0.0
-``hub_out``  input hold            218.2     218.2     0.0      137.0     137.0     0.0
-``hub_out``  clock to output, max  579.5     580.0     0.4      315.0     315.1     0.1
-``hub_out``  clock to output, min  393.6     393.6     -0.0     223.6     223.5     -0.1
-``tun_in``   input setup           -3.1      -3.1      0.0      -19.1     -19.1     0.0
-``tun_in``   input hold            240.4     240.4     0.0      147.1     147.1     0.0
-``tun_in``   clock to output, max  592.8     593.4     0.5      317.6     317.9     0.2
-``tun_in``   clock to output, min  458.3     458.1     -0.2     249.5     249.3     -0.1
-``tun_out``  input setup           41.0      41.0      0.0      13.6      13.6      0.0
-``tun_out``  input hold            221.2     221.2     0.0      133.3     133.3     0.0
-``tun_out``  clock to output, max  581.8     582.2     0.4      313.9     314.0     0.1
-``tun_out``  clock to output, min  390.3     389.9     -0.3     220.4     220.2     -0.1
-``ring``     input setup           493.4     493.4     0.0      224.3     224.3     0.0
-``ring``     input hold            65.0      65.0      0.0      52.8      52.8      0.0
-``ring``     clock to output, max  584.3     584.8     0.5      295.2     295.5     0.3
-``ring``     clock to output, min  259.5     259.5     -0.0     140.8     140.8     -0.0
-``scan``     input setup           33.2      33.2      0.0      -3.4      -3.4      0.0
-``scan``     input hold            194.4     194.4     0.0      133.3     133.3     0.0
-``scan``     clock to output, max  636.9     637.4     0.5      355.4     355.8     0.4
-``scan``     clock to output, min  335.0     335.0     -0.0     173.4     173.4     -0.0
-``resets``   input setup           -52.5     -52.5     0.0      -45.5     -45.5     -0.0
+``hub_in``   input setup           166.3     166.3     0.0      51.5      51.5      0.0
+``hub_in``   input hold            197.8     197.8     0.0      128.3     128.3     0.0
+``hub_in``   clock to output, max  698.2     698.6     0.5      361.5     362.0     0.4
+``hub_in``   clock to output, min  536.7     536.4     -0.3     287.1     287.0     -0.2
+``hub_out``  input setup           207.8     207.8     0.0      105.6     105.6     0.0
+``hub_out``  input hold            161.7     161.7     0.0      103.7     103.7     0.0
+``hub_out``  clock to output, max  644.5     645.0     0.5      339.0     339.5     0.4
+``hub_out``  clock to output, min  354.5     354.5     -0.0     202.8     202.7     -0.1
+``tun_in``   input setup           86.3      86.3      0.0      20.4      20.4      0.0
+``tun_in``   input hold            201.4     201.4     0.0      125.5     125.5     0.0
+``tun_in``   clock to output, max  629.1     629.5     0.4      334.4     334.8     0.4
+``tun_in``   clock to output, min  526.3     526.1     -0.2     285.7     285.5     -0.2
+``tun_out``  input setup           85.9      85.9      0.0      30.4      30.4      0.0
+``tun_out``  input hold            160.7     160.7     0.0      106.8     106.8     0.0
+``tun_out``  clock to output, max  611.4     612.0     0.6      322.8     323.2     0.4
+``tun_out``  clock to output, min  378.9     378.8     -0.1     213.7     213.6     -0.1
+``ring``     input setup           374.8     374.8     0.0      171.8     171.8     0.0
+``ring``     input hold            80.7      80.7      0.0      56.9      56.9      0.0
+``ring``     clock to output, max  507.4     507.8     0.5      254.6     254.8     0.2
+``ring``     clock to output, min  253.1     253.1     -0.0     137.8     137.8     -0.0
+``scan``     input setup           51.0      51.0      0.0      -5.9      -5.9      0.0
+``scan``     input hold            178.5     178.5     0.0      121.9     121.9     0.0
+``scan``     clock to output, max  706.5     707.0     0.5      377.4     377.9     0.5
+``scan``     clock to output, min  355.7     355.7     -0.0     181.4     181.4     -0.0
+``resets``   input setup           -31.6     -31.6     0.0      -42.1     -42.1     0.0
 ===========  ====================  ========  ========  =======  ========  ========  =======
 
-The largest difference over every port is +0.67 ps, at the falling
-clock-to-output of ``hub_out_data[100]`` at SS. ``scan_en`` and
+The largest difference over every port is +0.63 ps, at the falling
+clock-to-output of ``hub_out_data[5]`` at SS. ``scan_en`` and
 ``tun_in_bytes`` are untimed on both sides, since the first is held by case
 analysis and the second is not read. The ``hub_out`` interface includes the
 ``hub_out_ready`` input and the ``hub_in`` interface the ``hub_in_ready``
 output, and likewise for the transport streams.
 
 Because the internal tree is that deep, the inputs need hold of up to
-240.4 ps at SS and 147.1 ps at FF after the clock edge at the pin, and a
-setup near zero. The largest clock-to-output of ``hub_out`` is that of
+201.4 ps at SS and 128.3 ps at FF after the clock edge at the pin, and a
+setup of up to 207.8 ps at SS (``hub_out_ready``). The largest clock-to-output of ``hub_out`` is that of
 ``hub_out_valid``, whose path starts at the core reset synchronizer.
 
 7 Resets
@@ -327,7 +330,7 @@ in the models.
 ======
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, given in
-the next table for the layout of release 1.1 (run 16). The tester shifts with ``scan_en``
+the next table for the layout of release 1.2 (run 20). The tester shifts with ``scan_en``
 high and both clocks at 100 MHz, and holds both reset pins high, because the
 reset synchronizers are not on the chains. In functional mode ``scan_en``
 must be low, and ``scan_out`` is then undefined.
@@ -335,7 +338,7 @@ must be low, and ``scan_out`` is then undefined.
 ====== ============ ============== ======
 Chains Clock        Flops each     Total
 ====== ============ ============== ======
-0 to 6 ``core_clk`` 2,886 or 2,887 20,206
+0 to 6 ``core_clk`` 2,888 or 2,889 20,220
 7      ``ring_clk`` 1,793          1,793
 ====== ============ ============== ======
 

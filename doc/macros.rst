@@ -58,7 +58,7 @@ the supply pins are M4 strips reached by the block's M5 straps.
 The instances are placed as the next table gives, with the lower-left corner
 of the placed outline in um from the die origin of the frozen outline
 (238.896 by 150.930 um), as ``make views`` reports it for the layout of run
-07 and again for release 1.1 (run 16), which keeps every macro in place. MY is mirrored about the vertical axis, so that the pins face east.
+07 and again for release 1.2 (run 20), which keeps every macro in place. MY is mirrored about the vertical axis, so that the pins face east.
 
 ====================================== ====================== ================== ===========
 Instance                               Macro                  Lower left (um)    Orientation

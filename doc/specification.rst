@@ -1092,6 +1092,37 @@ the channel from both macros and pass the aligner's byte multiplexers in the
 same cycle. The macro inputs are registered in the channel right before the
 macros, and their paths are short.
 
+10.5 Power
+----------
+
+Idle standard-cell power must stay within 15% of full load at the typical
+corner, measured with the testbench's idle and workload runs on the routed
+netlist. Idle means all tunnels linked, no traffic and the ring clock
+running (section 5.2). The figures of the release 1.2 layout are given in
+the next table by clock branch, in uW, against those of release 1.1. They
+come from ``make power-breakdown``, which shares every instance's power
+among the branches as run 17 describes.
+
+====================== ============= ============= ================ ================
+Branch                 Idle, 1.1     Idle, 1.2     Full load, 1.1   Full load, 1.2
+====================== ============= ============= ================ ================
+Above the root gates   60            65            60               65
+Free-running           1,546         1,448         2,932            2,894
+Ingress (common)       221           207           4,764            4,704
+Egress (common)        582           560           7,971            7,925
+Ingress adapters (4)   606           39            4,853            3,790
+Egress adapters (4)    397           28            3,390            2,549
+Ring                   110           102           111              103
+Ports and other        6             5             201              215
+Total                  3,528         2,455         24,283           22,245
+====================== ============= ============= ================ ================
+
+Leakage is 106 uW at idle in release 1.1 and 52 uW in release 1.2, after the
+threshold swap of the layout. The macros are left out. Their power comes from
+a typical-only view, so every figure here is an estimate. The idle power
+check sums the timer's rounded groups and gives 3.527 against 24.230 mW in
+release 1.1 and 2.456 against 22.290 mW (11.0%) in release 1.2 (run 20).
+
 11 Protocol models
 ==================
 
