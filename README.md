@@ -21,7 +21,7 @@ outline, the pins and the macro placement.
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`. Against release 1.1
+Release 1.2 is commit 01d39c1, tagged `v1.2`. Against release 1.1
 (commit 4312c8c, tag `v1.1`, still buildable from its tag) it lowers the
 standard-cell power at idle and changes nothing that the ports show. Each
 adapter clock gate now opens only for its own adapter's work (Snowberry-U3TA
