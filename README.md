@@ -31,10 +31,11 @@ logic cells to higher threshold voltages where timing allows. Run 17 breaks
 the power of release 1.1 down by clock branch, and run 18 gives each lever
 with its result and the reason it was taken or left. The clean-clone
 sign-off with recording is run 19 (commit 2d14dce; the commits after it up
-to the release change only documents, tests, proofs and the pending row),
-and run 20 repeats `make signoff views`, `make model-check`, `make
-mutant-proofs`, the cases and the release bars in the same clone on the
-release commit. The block is not signed off (see State).
+to the release change only documents, tests, proofs, their make targets and
+the pending row), and run 20 repeats `make signoff views`, `make
+model-check`, `make mutant-proofs`, the cases and the release bars in the
+same clone, on commits 1059ed9 and 230c577, whose later commits change only
+documents and records. The block is not signed off (see State).
 
 Release 1.1 added the post-route ECO stage, the exact first-beat checks of
 the testbench and the proofs of two survivors to the RTL of release 1.0,
