@@ -203,6 +203,11 @@ def summarise(insts, kind, branch):
     return table, macros, counts
 
 
+def columns(power):
+    """Internal, switching, leakage and total of one run, in uW."""
+    return f" | {power[0]*1e6:10.1f} {power[1]*1e6:8.1f} {power[2]*1e6:8.1f} {sum(power)*1e6:8.1f}"
+
+
 def timer_total(log):
     sums = {}
     with open(log) as handle:
@@ -260,23 +265,23 @@ def main():
                 for i in range(3):
                     branch_sum[r[0]][i] += v[i]
                     grand[r[0]][i] += v[i]
-                line += f" | {v[0]*1e6:10.1f} {v[1]*1e6:8.1f} {v[2]*1e6:8.1f} {sum(v)*1e6:8.1f}"
+                line += columns(v)
             print(line)
         if b != "physical":
             line = f"{b:20s} {'all':9s} {'':7s}"
             for n in names:
                 v = branch_sum[n]
-                line += f" | {v[0]*1e6:10.1f} {v[1]*1e6:8.1f} {v[2]*1e6:8.1f} {sum(v)*1e6:8.1f}"
+                line += columns(v)
             print(line)
     line = f"{'standard cells':20s} {'all':9s} {'':7s}"
     for n in names:
         v = grand[n]
-        line += f" | {v[0]*1e6:10.1f} {v[1]*1e6:8.1f} {v[2]*1e6:8.1f} {sum(v)*1e6:8.1f}"
+        line += columns(v)
     print(line)
     line = f"{'macros (apart)':20s} {'':9s} {'':7s}"
     for r in results:
         v = r[6]
-        line += f" | {v[0]*1e6:10.1f} {v[1]*1e6:8.1f} {v[2]*1e6:8.1f} {sum(v)*1e6:8.1f}"
+        line += columns(v)
     print(line)
 
     # Leakage by threshold voltage, and the hold buffers
