@@ -13,11 +13,12 @@ macros.
 
 ![Routed layout of u3ta](doc/images/layout.png)
 
-The picture shows the routed block of release 1.1 (run 15): the transmit
-queue's macros against the north edge, right of centre, the receive queue's
-against the south edge, left of centre, the M6 (green) and M7 (violet)
-wiring over the cell rows and the M9 supply straps. Release 1.2 keeps the
-outline, the pins and the macro placement.
+The picture shows the routed block of release 1.2 (the final DEF of runs
+19 and 20, drawn by `make picture`): the transmit queue's macros against the
+north edge, right of centre, the receive queue's against the south edge,
+left of centre, the M6 (green) and M7 (violet) wiring over the cell rows and
+the M9 supply straps. Release 1.2 keeps the outline, the pins and the macro
+placement of release 1.1.
 
 ## Release 1.2
 
