@@ -74,5 +74,9 @@ if missing:
     print(f"cells without a layout: {', '.join(missing)}")
     sys.exit(1)
 
-layout.write(gds_file)
+# Without timestamps the same DEF gives the same GDS, byte for byte, which
+# the base checksum of a metal-only change relies on.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"wrote {gds_file}: top cell {top.name}, {layout.cells() - 1} cells below it")
