@@ -14,7 +14,8 @@ written. A second review found five more cases, and a review of the change
 that S5 made to the tracker found four more. The change of the adapter clock
 gates (specification, section 5.2) was reviewed from the specification, the
 interface and the proposed text alone, before the RTL changed, and gave eight
-findings. Severity is high where data,
+findings. The retry limit change of release 1.3.1 was reviewed in the same
+way and gave eleven (section 6). Severity is high where data,
 credit or a whole direction is lost or stopped, medium where an outcome was
 missing or throughput suffered, and low for a cost that was accepted.
 
@@ -240,4 +241,80 @@ G8   The idle counts were off by one gate   low      A far grant opens the egres
      cycle per grant, and the release 1.1            its adapter for two cycles and the     per adapter gate)
      figures had no run.                             ingress gate for two. The release
                                                      1.1 figures are those of run 17.
+==== ====================================== ======== ====================================== ========================
+
+6 Review of the retry limit change
+==================================
+
+Release 1.3.1 gives a ``RETRY_LIMIT`` of zero the meaning that an adapter is
+never restarted for its retries, where zero restarted it at its first retry
+before. The review worked through the proposed text of Snowberry-U3TA
+interface, sections 4.3, 4.4 and 5.2 a write of zero while retries are
+counted, a write below the count already reached, a write loaded in the
+cycle of a retry, a ring reset, a core reset and the configuration transfer,
+with both retry sources and progress in one cycle, and a link that never
+recovers. The RTL change (one term of the retry compare) was held until the
+texts were fixed. The findings are given in the next table.
+
+==== ====================================== ======== ====================================== ========================
+ID   Failing case                           Severity Fix or reason for none                 Covered by
+==== ====================================== ======== ====================================== ========================
+L1   RETRY_LIMIT is 0 and adapter 1's       high     No fallback in the RTL: zero is asked  retry_zero run of
+     far-to-near path stops after the first          for as the value that never restarts   release 1.3.1
+     segment of a payload that the                   for retries. Interface, section 4.3
+     rebuilder has started. The payload              states the hold of ``hub_out`` and the
+     holds ``hub_out`` for all four                  way out (a disable held until
+     adapters, and no restart for retries            ``STATUS`` reads DOWN), and the
+     comes to end it.                                specification, section 2.3 names the
+                                                     ends of a held payload under zero.
+L2   RETRY_LIMIT is 0 and no grant of       high     As L1: the interface states the hold   retry_zero run of
+     adapter 1 arrives. Its packets are              of the hub stream under zero and the   release 1.3.1
+     never released, its next hub packet             way out.
+     waits at the head of the hub stream
+     and ``hub_in_ready`` falls for every
+     adapter.
+L3   RETRY_LIMIT is 0 and REPLAY_TIMEOUT is medium   Interface, section 4.3 gives lower     none (bound stated);
+     50. A lost unit 4 of a 1024-byte                bounds for REPLAY_TIMEOUT and          every run uses values
+     payload is never sent again, because            REWIND_TIMEOUT and says that under     above it
+     every request rewinds the far                   zero a link below them may never
+     transmitter before it reaches unit 4.           recover. The reset values meet them.
+L4   A retry restart meets a far restart    medium   Interface, section 4.3 gives the order none new; order
+     request, an answer or a disable in one          that the RTL has and the change keeps: unchanged since release
+     cycle. The next state and the count             a disable, then a request or answer    1.0
+     after the clear were not given.                 taken, then the restart for retries.
+                                                     The count is zero after every clear.
+L5   Under zero a stuck adapter reads       medium   Wording: the retries change neither    retry_zero run reads the
+     RUNNING in ``STATUS`` and its                   the link state nor ``RESTARTS``. The   counters and ``STATUS``
+     ``RESTARTS`` stays flat. The proposed           counters that show a stuck link are
+     words that ``RESTARTS`` does not count          named. No status bit is added, because
+     contradicted section 5.3, since                 the change must fit in metal and keeps
+     far-started restarts still count.               the register map.
+L6   ``CONTROL`` written to disable and     medium   Interface, section 5.2 says that a     none new; behaviour
+     re-enable three ``ring_clk`` cycles             value is certain to reach the core     unchanged since release
+     apart. The core can miss the first              only when it stays for 12 ``ring_clk`` 1.0
+     value, so the disable that is the way           cycles, and that a disable is held
+     out of L1 is lost.                              until ``STATUS`` reads DOWN.
+L7   Section 5.2 treats timer values of     low      Section 5.2 names the four timers and  retry_zero run (over 255
+     zero as one. Read as applying to                says that RETRY_LIMIT is used as       retries at zero, no
+     RETRY_LIMIT, zero never reaches the             written.                               restart)
+     compare.
+L8   Both streams of an adapter rewind in   low      Not a fault: the transmitter rewinds   none new
+     one cycle together with a replay                at most one stream of an adapter in a
+     request, three retries that the text            cycle and the other waits a cycle, so
+     did not count.                                  at most two retries fall in one cycle.
+                                                     Section 4.3 says so.
+L9   A limit of 1 is loaded and the next    low      The table's rows say "at the next      none new
+     retry falls in a cycle with progress.           retry compared with the new value",
+     The paragraph gives a restart and the           and the paragraph gives the count in a
+     table's words "without progress" gave           cycle with progress.
+     none.
+L10  The window in which a retry may meet   low      The core changes over once, in one     none new
+     either value started too late, and              cycle between the entry of the data
+     read word by word it let the value              word at ``ring_in`` and 12
+     change back.                                    ``ring_clk`` cycles after the frame
+                                                     leaves ``ring_out``.
+L11  The proposed table repeated sections   low      The rows keep what concerns the count  none, wording
+     5.2, 6.1 and 6.2 and gave an                    and refer to those sections. The row
+     unobservable reset value of the core            of the configuration transfer is
+     copy.                                           dropped.
 ==== ====================================== ======== ====================================== ========================
