@@ -19,12 +19,16 @@ CONFIG    := signoff/u3ta.toml
 export FLOW_RESULTS := $(FLOW)
 export SYNTH_NETLIST := $(NETLIST)
 
+# Routed parasitics come from OpenROAD's extractor, as in sign-off.
+export EXTRACT_CMD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if not f.startswith('macros/')))")
 TECH      := flow/tech.tcl flow/rc.tcl flow/dont_use.txt flow/settings.tcl
 SDC_FUNC  := constraints/func.sdc /opt/signoff/sdc.tcl
 SDC_SHIFT := constraints/shift.sdc /opt/signoff/sdc.tcl
 FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
              flow/pins.tcl flow/scan_swap.tcl
+EXTRACTION := flow/extraction.tcl flow/rcx.tcl $(LAYOUT_HOOK_FILES)
 
 .PHONY: FORCE help lint model synth floorplan place stitch detail_place \
         cts shift_hold route eco vt_swap final gds views model-check check-placed picture early equiv bench ci signoff clean
@@ -61,10 +65,11 @@ INPUTS_shift_hold   := flow/shift_hold.tcl flow/report.tcl $(FLOW)/4_1_cts.odb $
 INPUTS_route        := flow/route.tcl flow/report.tcl flow/pin_keepouts.tcl $(FLOW)/4_2_shift_hold.odb \
                        $(TECH) $(SDC_FUNC)
 INPUTS_eco          := flow/eco.tcl flow/report.tcl flow/pin_keepouts.tcl scripts/eco_changes.py \
-                       $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef $(TECH) $(SDC_FUNC)
+                       $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.def $(EXTRACTION) $(TECH) $(SDC_FUNC)
 INPUTS_vt_swap      := flow/vt_swap.tcl scripts/eco_changes.py $(FLOW)/5_3_eco.odb $(FLOW)/5_3_eco.spef \
-                       $(FLOW)/5_3_eco.def $(TECH) $(SDC_FUNC)
-INPUTS_final        := flow/final.tcl flow/report.tcl $(FLOW)/5_4_vt.odb $(TECH) $(SDC_FUNC)
+                       $(FLOW)/5_3_eco.def $(EXTRACTION) $(TECH) $(SDC_FUNC)
+INPUTS_final        := flow/final.tcl flow/report.tcl $(FLOW)/5_4_vt.odb $(FLOW)/5_4_vt.spef $(EXTRACTION) \
+                       $(TECH) $(SDC_FUNC)
 INPUTS_gds          := flow/gds.py $(FLOW)/6_final.def
 
 $(STAMPS)/%.hash: FORCE
@@ -266,6 +271,24 @@ model-check: $(VIEWS)/u3ta.lef
 	  python3 scripts/model_check.py
 	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(FLOW) VIEWS_RESULTS=$(VIEWS) MODEL_CHECK_WORK=$(MODEL_CHECK_WORK)/case \
 	  tests/cases/model_arc_scaled/run.sh
+
+# Flow slack against sign-off slack on the worst hundred endpoints of each
+# side at SS setup and FF hold, read as the threshold swap reads the layout.
+# SIGNOFF_TIMING names the func timing folder of a sign-off run on the same
+# layout. The case drops one endpoint from the flow's list, which must fail.
+GAP_DIR        ?= build/timing_gap
+SIGNOFF_TIMING ?= build/signoff/u3ta/timing/func
+
+.PHONY: timing-gap timing-gap-case
+timing-gap: $(FLOW)/6_final.odb
+	@mkdir -p $(GAP_DIR)
+	GAP_DIR=$(GAP_DIR) CORNERS='slow fast typical' $(PNR_CMD) scripts/timing_gap.tcl > $(GAP_DIR)/flow.log 2>&1 || \
+	  { tail -3 $(GAP_DIR)/flow.log; exit 1; }
+	python3 scripts/timing_gap.py --signoff $(SIGNOFF_TIMING) --flow $(GAP_DIR) --tsv $(GAP_DIR)/timing_gap.tsv \
+	  > $(GAP_DIR)/timing_gap.txt; status=$$?; cat $(GAP_DIR)/timing_gap.txt; exit $$status
+
+timing-gap-case:
+	GAP_DIR=$(GAP_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING) tests/cases/timing_gap_end_missing/run.sh
 
 check-placed: $(FLOW)/3_3_detail_place.odb
 	$(PNR_CMD) scripts/check_placed.tcl

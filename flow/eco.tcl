@@ -7,25 +7,16 @@ source flow/tech.tcl
 source flow/settings.tcl
 source flow/report.tcl
 source flow/pin_keepouts.tcl
+source flow/extraction.tcl
 
-read_db $results/5_2_route.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+# The routed block is extracted again on sign-off's basis, and this stage's
+# parasitics start from it.
+extract_routed $results/5_2_route.def $results/5_3_eco.spef
+read_routed $results/5_2_route.odb $results/5_3_eco.spef
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-
-# The kit has one set of extraction rules, so both corners read the same
-# extraction.
-proc read_extraction {spef} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-
-read_extraction $results/5_2_route.spef
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -159,19 +150,17 @@ while {$round < $eco_rounds} {
         -output_drc $results/reports/eco_drc.rpt -verbose 1
     remove_pin_keepouts $keepouts
 
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/5_3_eco.spef
+    write_def $results/5_3_eco.def
+    extract_routed $results/5_3_eco.def $results/5_3_eco.spef
     read_extraction $results/5_3_eco.spef
     set figures [eco_figures round$round]
 }
 
-# Without a round the routed block's extraction stands, and the later
-# stages read it under this stage's name.
+# Without a round the routed block's extraction stands.
 if {$round > 0} {
     set markers_after [count_markers $results/reports/eco_drc.rpt]
 } else {
     set markers_after $markers_before
-    file copy -force $results/5_2_route.spef $results/5_3_eco.spef
 }
 
 # ----------------------------------------------------------------------------

@@ -6,11 +6,9 @@
 source flow/tech.tcl
 source flow/settings.tcl
 source flow/report.tcl
+source flow/extraction.tcl
 
-read_db $results/5_4_vt.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_routed $results/5_4_vt.odb $results/5_4_vt.spef
 
 # ----------------------------------------------------------------------------
 # Fill and supplies
@@ -42,9 +40,8 @@ write_verilog -remove_cells [lsort -unique $physical_only] $results/6_final.v
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef  $results/6_final.spef
+extract_routed $results/6_final.def $results/6_final.spef
+read_extraction $results/6_final.spef
 stage_summary final
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
     > $results/reports/final_setup_ends.txt

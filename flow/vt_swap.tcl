@@ -15,22 +15,8 @@ foreach corner {slow fast typical} {
     }
 }
 
-read_db $results/5_3_eco.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-
-# The kit has one set of extraction rules, so every corner reads the same
-# extraction.
-proc read_extraction {spef} {
-    global corners
-
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
-}
-
-read_extraction $results/5_3_eco.spef
+source flow/extraction.tcl
+read_routed $results/5_3_eco.odb $results/5_3_eco.spef
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -465,9 +451,9 @@ if {[llength $moved] || [llength [$block getInsts]] != [dict size $placement]} {
 }
 
 # Extraction is unchanged by masters of the same pins, but the parasitics
-# are written from this database, as the final stage does.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_4_vt.spef
+# are taken from this database, as the final stage does.
+write_def $results/5_4_vt.def
+extract_routed $results/5_4_vt.def $results/5_4_vt.spef
 read_extraction $results/5_4_vt.spef
 set after [vt_figures after]
 
