@@ -191,14 +191,14 @@ set vt_flavours       {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
 
 # Setup slack kept at SS after the swap, in ps. The swap leaves many paths
 # at this slack rather than one, so it covers the flow's error against
-# sign-off. On the release 1.2 layout, read on sign-off's extraction, the
-# flow was 0.0 ps off on internal paths and 2.7 to 3.0 ps above sign-off on
-# port paths, whose budgets count from a register picked over all three
-# corners here and over SS alone in sign-off (worst hundred ends, -0.1 to
-# +3.0 ps). The margin is that 3 ps and 2 ps for a changed layout, and left
-# +2.6 ps at sign-off on the layout it rebuilt. Hold keeps hold_margin at FF,
-# where the flow was within 0.1 ps of sign-off.
-set vt_setup_margin   5
+# sign-off and the room that a metal-only change needs. On the release 1.2
+# layout, read on sign-off's extraction, the flow was 0.0 ps off on internal
+# paths and up to 3.0 ps above sign-off on port paths (run 21). A change
+# through spare cells puts a spare gate and its detour into a path, about
+# 20 ps for an LVT AND2 at SS and some 5 ps of wire to a spare within reach
+# (specification, section 9.5). Hold keeps hold_margin at FF, where the flow
+# was within 0.1 ps of sign-off.
+set vt_setup_margin   30
 
 # Cells swapped before the timer is asked, at most
 set vt_batch          256
