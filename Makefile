@@ -26,7 +26,7 @@ SDC_SHIFT := constraints/shift.sdc /opt/signoff/sdc.tcl
 FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
              flow/pins.tcl flow/scan_swap.tcl
 
-.PHONY: FORCE help lint model synth floorplan place stitch detail_place \
+.PHONY: FORCE help lint model synth floorplan spares place stitch detail_place \
         cts shift_hold route eco vt_swap final gds views model-check check-placed picture early equiv bench ci signoff clean
 
 help:
@@ -52,7 +52,8 @@ help:
 # content changes, so a fresh checkout does not redo a finished stage.
 INPUTS_synth        := tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) flow/dont_use.txt flow/rc.tcl
 INPUTS_floorplan    := $(FLOORPLAN) $(NETLIST) $(TECH) $(SDC_FUNC)
-INPUTS_place        := flow/place.tcl $(FLOW)/2_6_scan_swap.odb $(TECH) $(SDC_FUNC)
+INPUTS_spares       := flow/spares.tcl $(FLOW)/2_6_scan_swap.odb $(TECH)
+INPUTS_place        := flow/place.tcl $(FLOW)/2_7_spares.odb $(TECH) $(SDC_FUNC)
 INPUTS_stitch       := flow/scan_stitch.tcl $(FLOW)/3_1_place.odb $(TECH)
 INPUTS_detail_place := flow/detail_place.tcl $(FLOW)/3_2_scan_stitch.odb $(TECH) $(SDC_FUNC)
 INPUTS_cts          := flow/cts.tcl flow/scan_order.tcl flow/report.tcl $(FLOW)/3_3_detail_place.odb $(TECH) $(SDC_FUNC) \
@@ -75,7 +76,8 @@ $(STAMPS)/%.hash: FORCE
 # The hash of a stage is taken only after the stage before it is built, or
 # make hashes the old database and redoes the stage at the next call.
 $(STAMPS)/floorplan.hash:    $(NETLIST)
-$(STAMPS)/place.hash:        $(FLOW)/2_6_scan_swap.odb
+$(STAMPS)/spares.hash:       $(FLOW)/2_6_scan_swap.odb
+$(STAMPS)/place.hash:        $(FLOW)/2_7_spares.odb
 $(STAMPS)/stitch.hash:       $(FLOW)/3_1_place.odb
 $(STAMPS)/detail_place.hash: $(FLOW)/3_2_scan_stitch.odb
 $(STAMPS)/cts.hash:          $(FLOW)/3_3_detail_place.odb
@@ -161,6 +163,11 @@ $(FLOW)/2_6_scan_swap.odb: $(STAMPS)/floorplan.hash | $(INPUTS_floorplan)
 	for script in $(FLOORPLAN); do \
 	  $(PNR_CMD) $$script > $(FLOW)/logs/$$(basename $$script .tcl).log 2>&1 || exit 1; \
 	done
+
+# Spare cell groups, fixed before the logic is placed
+spares: $(FLOW)/2_7_spares.odb
+$(FLOW)/2_7_spares.odb: $(STAMPS)/spares.hash | $(INPUTS_spares)
+	$(PNR_CMD) flow/spares.tcl > $(FLOW)/logs/spares.log 2>&1
 
 place: $(FLOW)/3_1_place.odb
 $(FLOW)/3_1_place.odb: $(STAMPS)/place.hash | $(INPUTS_place)
@@ -405,9 +412,9 @@ mutant-proofs:
 OWN_NETLIST := $(firstword $(wildcard $(FLOW)/6_final.v) $(FLOW)/3_3_detail_place.v)
 OWN_LAYOUT  := $(firstword $(wildcard $(FLOW)/6_final.def) $(FLOW)/3_3_detail_place.def)
 OWN_TREE    := $(lastword $(sort $(wildcard $(FLOW)/[456]_*.odb)))
-OWN_CHECKS  := scan-shift reset-xcheck slvt-share clock-skew idle-power
+OWN_CHECKS  := scan-shift reset-xcheck slvt-share clock-skew idle-power spare-distance
 OWN_CASES   := scan_link_cut reset_output_unreset slvt_renamed skew_threshold idle_power_threshold \
-               eco_cell_moved power_breakdown_gate_missing
+               eco_cell_moved power_breakdown_gate_missing spare_group_removed
 OWN_ENV     := PNR_CMD='$(PNR_CMD)' SIM='$(SIM)' SIM_ACTIVITY='$(SIM_ACTIVITY)' \
                SIM_GATE='$(call SIM_GATE_CMD,scan_shift_tb,,1)' \
                SIM_RTL='$(call SIM_CMD,reset_xcheck_tb,,1)'
@@ -415,6 +422,7 @@ OWN_ENV     := PNR_CMD='$(PNR_CMD)' SIM='$(SIM)' SIM_ACTIVITY='$(SIM_ACTIVITY)' 
 SKEW_MAX_PS   ?= 80
 SLVT_MAX_PCT  ?= 35
 POWER_MAX_PCT ?= 15
+SPARE_MAX_UM  ?= 32
 
 .PHONY: own-checks own-cases $(OWN_CHECKS)
 
@@ -429,6 +437,10 @@ slvt-share:
 
 clock-skew:
 	$(OWN_ENV) SKEW_DB=$(OWN_TREE) SKEW_MAX_PS=$(SKEW_MAX_PS) scripts/clock_skew.sh
+
+# Nearest spare of each type from every logic cell
+spare-distance:
+	python3 scripts/spare_distance.py $(OWN_LAYOUT) --max-um $(SPARE_MAX_UM)
 
 # Four testbench runs on the netlist, about three minutes
 idle-power:

@@ -956,6 +956,123 @@ analysis takes the standard-cell power of the workload run and 3.0 mW for each
 data pair and its register files, so the straps over the two data pairs carry
 the densest load. The 3% is the block's share, measured from its M9 pins.
 
+9.5 Spare cells
+---------------
+
+The block carries spare cells, so that a late functional change can be made
+in metal and vias alone. They stand in groups, and every group holds the cells
+of the next table.
+
+============= ======================= ===== ==========
+Function      Cell                    Count Width (um)
+============= ======================= ===== ==========
+Scan flop     ``SDFHx1_ASAP7_75t_L``  2     1.350
+Inverter      ``INVx2_ASAP7_75t_L``   4     0.216
+Buffer        ``BUFx4_ASAP7_75t_L``   2     0.378
+NAND2         ``NAND2x1_ASAP7_75t_L`` 2     0.324
+NOR2          ``NOR2x1_ASAP7_75t_L``  2     0.324
+AND2          ``AND2x2_ASAP7_75t_L``  2     0.324
+OR2           ``OR2x2_ASAP7_75t_L``   1     0.324
+NAND3         ``NAND3x1_ASAP7_75t_L`` 1     0.594
+NOR3          ``NOR3x1_ASAP7_75t_L``  1     0.594
+AND3          ``AND3x1_ASAP7_75t_L``  1     0.324
+OR3           ``OR3x1_ASAP7_75t_L``   1     0.324
+AOI21         ``AOI21x1_ASAP7_75t_L`` 1     0.432
+OAI21         ``OAI21x1_ASAP7_75t_L`` 1     0.432
+AOI22         ``AOI22x1_ASAP7_75t_L`` 1     0.540
+OAI22         ``OAI22x1_ASAP7_75t_L`` 1     0.540
+XOR2          ``XOR2x2_ASAP7_75t_L``  1     0.594
+AO22          ``AO22x1_ASAP7_75t_L``  2     0.486
+Tie low       ``TIELOx1_ASAP7_75t_L`` 4     0.162
+============= ======================= ===== ==========
+
+A group is 30 cells (26 spares and 4 ties), 12.58 um of row and 3.40 um2. The kit has no
+two-input multiplexer, so one is made from an AO22 and an inverter of the
+group, with the select on A2 and, through the inverter, on B2. An XNOR is an
+XOR2 followed by an inverter. The two AND2 cells also serve the reset of the
+two flops (see below).
+
+Every spare is an LVT cell. A change most often lands on a path that must
+still meet the 943 ps clock at SS, and a spare cannot change its threshold
+later without new base layers, so the faster LVT is taken over RVT. SLVT
+leaks about nine times as much as LVT at TT in this block. Each gate has the
+smallest drive that the flow allows (fractional drives are barred), and the
+inverters (x2) and buffers (x4) are stronger to drive the longer wire of a
+change. The XOR2 is the x2 cell because it is smaller than the x1.
+
+The core is divided into tiles of 29.32 um, 8 columns by 5 rows, which is the
+group pitch. A trial placement of the logic, without timing, gives the logic
+area of each tile before any cell is placed for real. Each tile with free
+rows gets one group for every 250 um2 of that area, rounded up, and at least
+one. A tile of n groups is split into k by k parts, with k the square root of
+n rounded up, and its groups stand at the centres of the n parts that hold
+the most logic. At the placement density of 0.55 the placer spreads the logic
+evenly, so the count follows the free row area. Tiles clear of the macros hold
+about 485 um2 and get two groups, and tiles that the macros cover hold 137 to
+280 um2 and get one or two. The totals are given in the next table.
+
+================================ ======================
+Item                             Value
+================================ ======================
+Tiles                            40, 29.32 x 29.32 um
+Groups                           69 (11 tiles of one, 29 of two)
+Spare cells                      2,070, of which 276 ties
+Spare area                       234.4 um2
+Share of the logic at placement  1.63% of 14,352.8 um2
+Share of the final cells         1.52% of 15,453 um2
+================================ ======================
+
+Each cell takes the free site nearest to its group's centre, outside the
+macro halos, the taps and the block at the core centre where the clock tree
+stage packs the root gates. The supply straps and the macro pin keep-outs are
+on M5 and above, so they do not limit the rows. Every logic cell of the final
+layout has a spare of each function of the table within D = 32 um, measured
+between cell centres along x plus y. The worst distance of each function is
+checked on the final layout by ``make spare-distance``, which fails above D.
+In the final layout it is 28.6 um (INV) to 30.3 um (XOR2), and 99% of the
+logic cells lie within 25.0 to 25.9 um. The farthest cells stand in the
+corners of the core and by the ports, a half tile from the group centres in
+both directions.
+
+Every input of a spare is tied low by a tie cell of its own group, with at
+most 16 inputs on a tie, and every output is left open. A tie cell keeps the
+input off the supply rails, so that a change frees the pin by cutting a short
+branch of an ordinary signal net. Low ties give every gate a known output and
+hold a spare flop still with its clock, scan enable and data low. One kind of
+tie serves every pin, so the cut is the same for each. The connections of a
+spare flop are given in the next table.
+
+======= ============ ======================================================
+Pin     Base         When a change uses the flop
+======= ============ ======================================================
+``CLK`` tied low     the nearest leaf net of the clock tree that serves the
+                     registers of the same clock branch as the changed logic
+``D``   tied low     a spare AND2 of the group, whose inputs take the new
+                     data and the active-low synchronized reset of the
+                     domain
+``SI``  tied low     stays tied, so the flop stays off the scan chains
+``SE``  tied low     stays tied
+``QN``  open         the changed logic
+======= ============ ======================================================
+
+The design resets synchronously, because the kit's scan flop has no reset
+pin. The reset of the core domain is the output of ``u_core_reset_sync``
+(``core_reset_n``), which the netlist carries as the inverted ``QN`` of
+``u_core_reset_sync.stages[1]`` and its buffer tree. The ring domain takes
+``ring_reset_n`` of ``u_ring_reset_sync`` in the same way. The change connects
+the AND2 to the nearest net of that tree with the active-low polarity.
+
+The spares are placed and fixed before the logic is placed. Every instance is
+named ``spare_<group>_<function>_<index>`` (ties ``spare_<group>_tie_<index>``
+on nets ``spare_<group>_low_<index>``), so that a query by prefix finds them.
+The gates, the ties and the tie nets are marked dont_touch, so repair never
+removes or resizes them. The flops are not marked, because the clock tree
+builder stops on a register that carries the mark. Scan stitching skips them,
+the scan order stops on a chain that reaches one, and the clock tree does not
+take them, since their clock pin is tied. The threshold swap leaves every
+spare as it is, the post-route ECO fails if a spare was resized or moved, and
+the fill goes around them.
+
 10 Sizes and margins
 ====================
 

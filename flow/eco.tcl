@@ -115,6 +115,17 @@ proc hold_cells_in_place {} {
     }
 }
 
+# Spare cells must leave the rounds as they entered them.
+proc spare_cells {} {
+    global block spare_prefix
+
+    lmap inst [$block getInsts] {
+        if {![string match "${spare_prefix}*" [$inst getName]]} continue
+        list [$inst getName] [[$inst getMaster] getName] [$inst getLocation]
+    }
+}
+set spares [spare_cells]
+
 set before [eco_figures before]
 set markers_before [count_markers $results/reports/route_drc.rpt]
 
@@ -180,6 +191,9 @@ if {$round > 0} {
 
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+if {[spare_cells] ne $spares} {
+    error "the ECO resized or moved spare cells"
 }
 
 write_db  $results/5_3_eco.odb

@@ -133,6 +133,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set link_cells {}
     while {[lindex $stop 0] eq "flop"} {
         set inst [[lindex $stop 1] getInst]
+        if {[string match "${spare_prefix}*" [$inst getName]]} {
+            error "chain $index reaches spare flop [$inst getName]"
+        }
         lappend members $inst
         if {[llength $members] > 1} {
             lappend link_cells {*}[lindex $stop 3]

@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^SDF([HL])x} $master -> edge]} continue
     set name [$inst getName]
-    if {[string match $reset_sync $name]} continue
+    if {[string match $reset_sync $name] || [string match "${spare_prefix}*" $name]} continue
     set source [clock_source [$inst findITerm CLK]]
     if {$source in {none logic}} {
         error "scan flop $name has no clock from a port ($source)"
@@ -317,7 +317,7 @@ close $order
 
 # Ties that no longer drive anything
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [string match "${spare_prefix}*" [$inst getName]]} continue
     foreach term [$inst getITerms] {
         if {![$term isOutputSignal]} continue
         set net [$term getNet]

@@ -128,6 +128,41 @@ set reset_sync    *reset_sync.stages*
 set scan_strip    8.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare instance and tie net starts with this prefix.
+set spare_prefix  spare_
+
+# Edge of the tiles of the group grid, in um, and the logic area of the
+# trial placement that earns a tile each further group, in um2
+set spare_pitch   29.3
+set spare_quota   250.0
+
+# One group. LVT at the smallest drive the flow allows, inverters at x2 and
+# buffers at x4 for the longer wires of a change.
+#                 name    master                 count
+set spare_group   {{flop   SDFHx1_ASAP7_75t_L     2}
+                   {inv    INVx2_ASAP7_75t_L      4}
+                   {buf    BUFx4_ASAP7_75t_L      2}
+                   {nand2  NAND2x1_ASAP7_75t_L    2}
+                   {nor2   NOR2x1_ASAP7_75t_L     2}
+                   {and2   AND2x2_ASAP7_75t_L     2}
+                   {or2    OR2x2_ASAP7_75t_L      1}
+                   {nand3  NAND3x1_ASAP7_75t_L    1}
+                   {nor3   NOR3x1_ASAP7_75t_L     1}
+                   {and3   AND3x1_ASAP7_75t_L     1}
+                   {or3    OR3x1_ASAP7_75t_L      1}
+                   {aoi21  AOI21x1_ASAP7_75t_L    1}
+                   {oai21  OAI21x1_ASAP7_75t_L    1}
+                   {aoi22  AOI22x1_ASAP7_75t_L    1}
+                   {oai22  OAI22x1_ASAP7_75t_L    1}
+                   {xor2   XOR2x2_ASAP7_75t_L     1}
+                   {ao22   AO22x1_ASAP7_75t_L     2}}
+set spare_tie     TIELOx1_ASAP7_75t_L
+set spare_fanout  16
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

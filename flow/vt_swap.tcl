@@ -233,7 +233,9 @@ foreach inst [$block getInsts] {
     if {$flavour == $top_flavour} continue
 
     set cell [sta::db_inst_to_sta $inst]
-    if {[get_property $cell is_sequential]} {
+    if {[string match "${spare_prefix}*" $name]} {
+        dict incr kept "spare cells"
+    } elseif {[get_property $cell is_sequential]} {
         dict incr kept "registers"
     } elseif {[get_property $cell is_clock_gate] || [on_clock_network $cell]} {
         dict incr kept "clock network"

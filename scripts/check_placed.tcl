@@ -322,9 +322,10 @@ proc follow {net} {
     return [list none "" 0]
 }
 
+# Spare flops stay off the chains.
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match "${spare_prefix}*" [$inst getName]]} {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -362,7 +363,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         lappend problems "chain $index ends on $last"
     }
     foreach name $members {
-        if {[string match $reset_sync $name]} {
+        if {[string match $reset_sync $name] || [string match "${spare_prefix}*" $name]} {
             lappend problems "chain $index holds $name"
         }
     }
