@@ -36,7 +36,7 @@ help:
 	@echo "make entry-high-water  highest tracker entry over the bench runs, and its failing case"
 	@echo "make entry-follow-case  review run with the tracker entry freed under the rebuilder (T1)"
 	@echo "make gate-lockstep the twelve runs against a copy with the adapter clock gates open"
-	@echo "make fifo-clear-case  receive queue write FIFO cleared at its tail, RTL and mutant"
+	@echo "make fifo-clear-case  receive queue write FIFO cleared at its tail, unit and review run, RTL and mutant"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, post-route ECO, threshold swap, fill and the merged GDS"
@@ -379,15 +379,21 @@ gate-lockstep:
 
 # Unit testbench of the receive queue, which clears adapter 1 in the cycle
 # that writes an adapter-0 beat over an old adapter-1 word at the write FIFO
-# tail. It must pass on the RTL and fail on a copy whose clear drops that
-# beat. The object folder is relative, because the script builds each copy in
-# its own folder.
+# tail, then the review run of the testbench with a monitor that counts such
+# clears. Both must pass on the RTL and fail on a copy whose clear drops that
+# beat. The object folders are relative, because the script builds each copy
+# in its own folder. The testbench is built without optimization, as for the
+# other cases.
 FIFO_CLEAR_DIR     ?= build/fifo_clear_case
 FIFO_CLEAR_VERILATE = $(call VERILATE_CMD,fifo_clear_tail_tb,,obj) --build-jobs 2 --verilate-jobs 2
+FIFO_CLEAR_BENCH_VERILATE = $(call VERILATE_CMD,u3ta_tb,,obj) --x-initial unique --x-assign unique \
+                            --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+                            -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0'
 
 .PHONY: fifo-clear-case
 fifo-clear-case:
-	FIFO_CLEAR_VERILATE="$(FIFO_CLEAR_VERILATE)" FIFO_CLEAR_DIR=$(FIFO_CLEAR_DIR) tests/cases/fifo_clear_tail/run.sh
+	FIFO_CLEAR_VERILATE="$(FIFO_CLEAR_VERILATE)" FIFO_CLEAR_BENCH_VERILATE="$(FIFO_CLEAR_BENCH_VERILATE)" \
+	  FIFO_CLEAR_DIR=$(FIFO_CLEAR_DIR) tests/cases/fifo_clear_tail/run.sh
 
 # Survivors of the mutants check proved equal at unit level, two proofs side
 # by side with two engines each. Any proof that does not end proven fails.
