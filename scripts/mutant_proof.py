@@ -16,6 +16,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, 'scripts')
+ADAPTERS = 4
 
 # ----------------------------------------------------------------------------
 # Units
@@ -31,6 +32,10 @@ FRONT_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_ingress.sv', 'rtl/u3ta_crc16.sv',
 REGFILE_FILES = ['macros/fakeregfile_128x64.sv', 'rtl/u3ta_rf_128x64.sv',
                  'scripts/mutant_proof_regfile.sv']
 GATE_FILES = ['rtl/u3ta_clock_gate.sv', 'macros/ICGx1_ASAP7_75t_R.sv']
+INGRESS_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_ingress.sv', 'rtl/u3ta_crc16.sv', 'rtl/u3ta_ig_crc32.sv']
+SEGMENTER_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_segmenter.sv']
+COUNTERS_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_counters.sv']
+CREDIT_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_credit_mgr.sv']
 
 # cut: macros replaced by the read-data abstraction of mutant_proof_macros.sv
 UNITS = {
@@ -46,13 +51,88 @@ UNITS = {
                     clocks=['clock'], reset=None, free_running=[]),
     'clock_gate': dict(top='u3ta_clock_gate', files=GATE_FILES, kind='latch',
                        clocks=['clock'], reset=None, free_running=[]),
+    'ingress': dict(top='u3ta_ingress', files=INGRESS_FILES, kind='steps', cut=False,
+                    clocks=['clock_free', 'clock', 'adapter_clock'], reset='reset_n',
+                    free_running=['clock_free']),
+    'segmenter': dict(top='u3ta_segmenter', files=SEGMENTER_FILES, kind='steps', cut=False,
+                      clocks=['clock_free', 'clock', 'adapter_clock'], reset='reset_n',
+                      free_running=['clock_free']),
+    'counters': dict(top='u3ta_counters', files=COUNTERS_FILES, kind='steps', cut=False,
+                     clocks=['clock', 'ingress_adapter_clock', 'egress_adapter_clock'],
+                     reset='reset_n', free_running=['clock']),
+    'credit_mgr': dict(top='u3ta_credit_mgr', files=CREDIT_FILES, kind='steps', cut=False,
+                       clocks=['clock'], reset='reset_n', free_running=['clock']),
 }
 
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
 
+# Facts of the transmit queue that the induction needs. The descriptor ring
+# has three slots, so its 2-bit indices never reach 3 and the counts follow
+# from them. The read engine is never behind the output stage, because every
+# payload beat that the output has taken, and every beat in the buffer or in
+# flight, belongs to a segment that the engine has read or is reading.
+def descriptor_beats(slot):
+    return (f"(\\queue[{slot}] [31] ? ((\\queue[{slot}] [8:0] + 32'd15) >> 4) : 32'd0)")
+
+
+def beats_at(index):
+    return (f"(({index}) == 0 ? {descriptor_beats(0)} : ({index}) == 1 ? {descriptor_beats(1)} : "
+            f"{descriptor_beats(2)})")
+
+
+def segment_at(index):
+    return f"(({index}) == 0 ? \\queue[0] [31] : ({index}) == 1 ? \\queue[1] [31] : \\queue[2] [31])"
+
+
+def length_at(index):
+    return (f"(({index}) == 0 ? \\queue[0] [8:0] : ({index}) == 1 ? \\queue[1] [8:0] : "
+            f"\\queue[2] [8:0])")
+
+
+def queue_facts():
+    ahead = ' + '.join(f"((queue_count - engine_count) > {offset} ? "
+                       f"{beats_at(f'(queue_out + {offset}) % 3')} : 32'd0)" for offset in range(3))
+    out_beats = beats_at('queue_out')
+    taken = f"(out_beat < {out_beats} ? out_beat : {out_beats})"
+    engine_beats = beats_at('queue_engine')
+    return [
+        "queue_write != 2'd3 && queue_engine != 2'd3 && queue_out != 2'd3",
+        "queue_write == ((queue_out + queue_count) % 3)",
+        "queue_write == ((queue_engine + engine_count) % 3)",
+        "engine_count <= queue_count",
+        "!engine_active || engine_count != 2'd0",
+        f"!engine_active || (engine_word <= engine_last_word"
+        f" && engine_last_word == ({engine_beats} - 1) >> 1 && engine_odd == {engine_beats} % 2)",
+        f"buffer_count + fetch_first_beats + fetch_second_beats + {taken}"
+        f" == {ahead} + (engine_active ? 2 * engine_word : 0)",
+        "queue_count != 2'd0 || out_beat == 5'd0",
+        "buffer_count + fetch_first_beats + fetch_second_beats <= 8",
+        f"queue_count == 2'd0 || ({segment_at('queue_out')} ? out_beat < ({length_at('queue_out')} + 19) >> 4"
+        f" : out_beat == 5'd0)",
+    ] + [f"((({slot} + 3 - queue_out) % 3) >= queue_count) || !\\queue[{slot}] [31]"
+         f" || (!\\queue[{slot}] [32] && \\queue[{slot}] [8:0] <= 9'd256)" for slot in range(3)
+    ] + [f"ready_length[{9 * stream + 8}:{9 * stream}] <= 9'd256" for stream in range(8)]
+
+
+QUEUE_EXPOSE = ['queue_write', 'queue_engine', 'queue_out', 'queue_count', 'engine_count',
+                'engine_active', 'engine_word', 'engine_last_word', 'engine_odd', 'out_beat',
+                'buffer_count', 'fetch_first_beats', 'fetch_second_beats', 'ready_length',
+                'queue?0?', 'queue?1?', 'queue?2?']
+
+INGRESS_BUSY = 'busy || (|adapter_busy)'
+ITEM = "hub_item_valid && hub_item_adapter == 2'd{a}"
+ITEM_HEADER = "hub_item_valid && hub_item_header && hub_item_adapter == 2'd{a}"
+QUEUE_WRITES = ["entry_write_enable && entry_write_address[6:5] == 2'd{a}",
+                "close_valid && close_entry[6:5] == 2'd{a}",
+                "block_allocate_valid && block_allocate_block[6:5] == 2'd{a}",
+                "block_allocate_valid && block_allocate_link && block_allocate_previous[6:5] == 2'd{a}"]
+
 # mutation: (file, line, text, replacement), applied to the gate copy only.
+# kind hold: the proof shows that the registers behind the gates of the
+# listed adapters keep their value while the gate enable is low, see
+# write_hold_top for the conditions of its parts.
 # parts: proofs of one mutant on several units, each of which must hold.
 # idle: macro instances whose read data is free in cycles without a read.
 # apart: registers that may differ between the copies, with the condition
@@ -79,9 +159,43 @@ PROOFS = {
     '11': dict(unit='front', apart={'u_ingress.hub_item_last': r'\gold.u_ingress.hub_item_header '},
                mutation=('rtl/u3ta_ingress.sv', 494, "hub_item_last    <= 1'b1;",
                          "hub_item_last    <= 1'b0;")),
+    # Survivor 3 sets the work of transmit stream 6, and with it the enable
+    # of the ingress gate of adapter 3, in every cycle. That work feeds the
+    # gate enable and nothing else, apart from the gate checks. The parts
+    # prove on the unmodified units that no register behind that gate is due
+    # to change in a cycle outside reset whose enable is low. An extra edge
+    # then loads every such register with its own value, so the mutant can
+    # change no output. Each part assumes only what an earlier part proved.
+    '3': dict(kind='hold', adapters=[3], parts=[
+        dict(label='credit_mgr', unit='credit_mgr', gated=None, work='clear_next',
+             guarantee_last=['tx_clear[{a}]']),
+        dict(label='queue_release', unit='tx_queue', gated='adapter_clock', work='adapter_work',
+             common={'clock': INGRESS_BUSY}, holds=False,
+             guarantee=["queue_release_valid && queue_release_stream[2:1] == 2'd{a}"]),
+        dict(label='ingress', unit='ingress', gated='adapter_clock', work='adapter_work', engine='pdr',
+             common={'clock': 'front_busy || (|front_adapter_busy)'},
+             assume_last=['tx_clear[{a}]'],
+             assume=["queue_release_valid && queue_release_stream[2:1] == 2'd{a}"],
+             guarantee=[ITEM_HEADER],
+             guarantee_work=[ITEM]),
+        dict(label='segmenter', unit='segmenter', gated='adapter_clock', work='adapter_work', engine='pdr',
+             common={'clock': 'segment_busy || (|segment_adapter_busy)'},
+             assume_last=['tx_clear[{a}]'],
+             assume=[ITEM_HEADER],
+             assume_work=[ITEM],
+             guarantee=QUEUE_WRITES),
+        dict(label='counters', unit='counters', gated='ingress_adapter_clock',
+             work='ingress_count_activity'),
+        dict(label='tx_queue', unit='tx_queue', gated='adapter_clock', work='adapter_work',
+             common={'clock': INGRESS_BUSY},
+             expose=QUEUE_EXPOSE,
+             invariants=queue_facts(),
+             assume_last=['tx_clear[{a}]'],
+             assume=QUEUE_WRITES),
+    ]),
 }
 
-DEFAULT = ['0', '19', '23', '20', '11']
+DEFAULT = ['0', '19', '23', '20', '11', '3']
 
 
 def run(command, log, cwd, timeout=None):
@@ -256,6 +370,216 @@ def write_miter(proof, unit, ports, folder):
 
 
 # ----------------------------------------------------------------------------
+# Registers behind a closed adapter gate
+# ----------------------------------------------------------------------------
+
+# Every flop clocked by bit N of the gate's clock input is retyped
+# hold_flop_N, so that the map gives it a moved_N flag. The netlist stops
+# if a flop takes its clock from anything but an input, which would hide it
+# from the selection.
+def build_hold_side(proof, part, unit, folder):
+    files = copy_sources(proof, unit, 'gate', folder)
+    macros = os.path.join(SCRIPTS, 'mutant_proof_macros.sv')
+    maps = ' '.join('-map ' + os.path.join(SCRIPTS, name)
+                    for name in ('mutant_proof_hold_flops.v', 'mutant_proof_flops.v'))
+    top = unit['top']
+    gated = part['gated']
+    cut = f'read_verilog -formal -sv {macros}\n' if unit['cut'] else ''
+    pins = 'expose -input w:*.read_shared w:*.idle_gold\n' if unit['cut'] else ''
+    retype = ''.join(f'chtype -set hold_flop_{adapter} w:{gated}?{adapter}? %co:+[CLK] t:$dff %i\n'
+                     for adapter in range(ADAPTERS)) if gated else ''
+    split = f'splitnets -ports w:{gated}\nopt_clean\n' if gated else ''
+    script = f"""
+{cut}read_slang --top {top} --ignore-assertions {' '.join(files)}
+hierarchy -check -top {top}
+proc
+flatten
+memory_map
+opt_clean
+{pins}dffunmap
+{split}select -assert-none t:$dff %ci1:+[CLK] t:$dff %d i:* %d
+rename -wire t:$dff
+{retype}techmap {maps}
+opt_clean
+select -assert-none t:$dff t:$adff t:$aldff t:$dffsr t:$dlatch t:$mem* t:$memrd* t:$memwr* t:hold_flop_*
+rename {top} unit
+write_rtlil unit.raw.il
+"""
+    with open(os.path.join(folder, 'unit.ys'), 'w') as out:
+        out.write(script)
+    if run(['yosys', '-q', '-l', 'unit.log', 'unit.ys'], 'unit.out', folder) != 0:
+        raise SystemExit(f'netlist of {top} failed, see {folder}/unit.log')
+
+    with open(os.path.join(folder, 'unit.raw.il')) as raw:
+        text = raw.read()
+    text = re.sub(r'\$techmap[0-9]+\\(\S*)\$dff\.start', r'\\start.\1', text)
+    text = re.sub(r'\$techmap[0-9]+\\(\S*)\$dff\.moved_([0-9])', r'\\moved_\2.\1', text)
+    with open(os.path.join(folder, 'unit.named.il'), 'w') as named:
+        named.write(text)
+    shown = ''.join(f'expose w:{name}\n' for name in part.get('expose', []))
+    script = ('read_rtlil unit.named.il\nexpose -input w:start.*\nexpose w:moved_*\n' + shown +
+              'write_rtlil unit.il\nwrite_json -compat-int unit.json\n')
+    with open(os.path.join(folder, 'unit.ports.ys'), 'w') as out:
+        out.write(script)
+    if run(['yosys', '-q', 'unit.ports.ys'], 'unit.ports.out', folder) != 0:
+        raise SystemExit(f'ports of {top} failed, see {folder}/unit.ports.out')
+    with open(os.path.join(folder, 'unit.json')) as ports:
+        return json.load(ports)['modules']['unit']['ports']
+
+
+# The gate enables are modelled as u3ta_clock_ctrl registers them, from the
+# unit's own work and a free input for the work of every other unit. The
+# gates under proof are held open, so a flop behind them takes its next
+# value in every step, and every other gate is a free input. The claim then
+# holds for the design with those gates open, which the mutant and the
+# design both match. Conditions name the adapter as {a}.
+def write_hold_top(proof, part, unit, ports, folder):
+    gated = part['gated']
+    adapters = proof['adapters']
+    inputs, moved = {}, {}
+    for name, port in ports.items():
+        if port['direction'] == 'input':
+            inputs[name] = len(port['bits'])
+        elif re.fullmatch(r'moved_[0-9]\..*', name):
+            moved.setdefault(int(name[6]), []).append(name)
+    tied = set(unit['free_running'])
+    if gated:
+        tied |= {f'{gated}[{adapter}]' for adapter in adapters}
+    free = {name: width for name, width in inputs.items() if name not in tied}
+
+    lines = ['module proof_top (',
+             ',\n'.join([f'  input wire [{w - 1}:0] {esc(n)}' for n, w in free.items()]
+                        + [f'  input wire [{ADAPTERS - 1}:0] other_work']),
+             ');', '']
+    for name, port in ports.items():
+        if port['direction'] == 'output':
+            lines.append(f'  wire [{len(port["bits"]) - 1}:0] {esc(name)};')
+    connections = []
+    for name, port in ports.items():
+        signal = "1'b1" if name in tied else esc(name)
+        connections.append(f'    .{esc(name)}({signal})')
+    lines += ['  unit u_unit (', ',\n'.join(connections), '  );', '']
+
+    lines += [f'  wire [{ADAPTERS - 1}:0] own  = {part["work"]};',
+              f'  wire [{ADAPTERS - 1}:0] work = own | other_work;',
+              f'  reg  [{ADAPTERS - 1}:0] work_last;',
+              f'  reg  [{ADAPTERS - 1}:0] own_last;',
+              f'  reg  [{ADAPTERS - 1}:0] enable;',
+              '',
+              '  always @($global_clock) begin',
+              '    own_last  <= own;',
+              f"    work_last <= !reset_n ? {ADAPTERS}'hf : work;",
+              f"    enable    <= !reset_n ? {ADAPTERS}'hf : work | work_last;",
+              '  end',
+              '',
+              '  always @* if ($initstate) assume (!reset_n);',
+              '']
+
+    # Every other gate opens in the step after a reset step, as its enable
+    # register is reset to 1. A common gate also opens for the unit's own
+    # activity of the two steps before, as the clock control registers it.
+    others = [name for name in unit['clocks'] if name in free]
+    if others:
+        opened = ' && '.join(f'&{esc(name)}' for name in others)
+        lines += ['  reg reset_last;',
+                  '  always @($global_clock) reset_last <= !reset_n;',
+                  f'  always @* if ($initstate || reset_last) assume ({opened});',
+                  '']
+    for number, (clock, activity) in enumerate(part.get('common', {}).items()):
+        lines += [f'  wire active_{number} = {activity};',
+                  f'  reg  active_last_{number};',
+                  f'  reg  opened_{number};',
+                  '',
+                  '  always @($global_clock) begin',
+                  f'    active_last_{number} <= !reset_n || active_{number};',
+                  f'    opened_{number}      <= !reset_n || active_{number} || active_last_{number};',
+                  '  end',
+                  '',
+                  f'  always @* if (!$initstate && opened_{number}) assume ({esc(clock)});',
+                  '']
+
+    checked = 0
+    for fact in part.get('invariants', []):
+        lines.append(f'  always @* if (!$initstate) assert ({fact});')
+        checked += 1
+    # assume and guarantee: the gate is open in a step where the condition
+    # holds. The _work forms claim that the work of the step covers the
+    # condition, and the _last forms the work of the step before. The
+    # guarantees claim this of the unit's own work.
+    claims = [('assume', 'assume', 'enable'), ('assume_work', 'assume', 'work'),
+              ('assume_last', 'assume', 'work_last'),
+              ('guarantee', 'assert', 'enable'), ('guarantee_work', 'assert', 'own'),
+              ('guarantee_last', 'assert', 'own_last')]
+    # No claim is made in a reset step, as the registers take their reset
+    # values there whatever their inputs.
+    for adapter in adapters:
+        for key, kind, cover in claims:
+            for condition in part.get(key, []):
+                lines.append(f'  always @* if (!$initstate && reset_n) {kind} ({cover}[{adapter}] || '
+                             f'!({condition.format(a=adapter)}));')
+                checked += kind == 'assert'
+        if part.get('holds', True):
+            for name in moved.get(adapter, []):
+                lines.append(f'  always @* if (!$initstate && reset_n) assert (enable[{adapter}] || '
+                             f'!{esc(name)});')
+            checked += len(moved.get(adapter, []))
+    lines.append('endmodule')
+    with open(os.path.join(folder, 'proof_top.sv'), 'w') as out:
+        out.write('\n'.join(lines) + '\n')
+    held = sum(len(moved.get(adapter, [])) for adapter in adapters) if part.get('holds', True) else 0
+    return checked, held
+
+
+# k-induction over three steps covers the two work cycles that a gate
+# enable looks back on. Parts that need facts of their own state beyond
+# that go to ABC's PDR, which finds them itself.
+HOLD_DEPTH = 3
+
+
+def write_hold_job(folder, job, mode, engine, depth=None):
+    options = [f'mode {mode}'] + ([f'depth {depth}'] if depth else [])
+    with open(os.path.join(folder, f'{job}.sby'), 'w') as out:
+        out.write('[options]\n' + '\n'.join(options) + '\n\n'
+                  f'[engines]\n{engine}\n\n'
+                  '[script]\nread_rtlil unit.il\n'
+                  'read_verilog -formal proof_top.sv\nprep -top proof_top\n\n'
+                  '[files]\nunit.il\nproof_top.sv\n')
+
+
+def prove_hold_part(proof, part, folder, timeout, depth):
+    unit = UNITS[part['unit']]
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    started = time.time()
+    ports = build_hold_side(proof, part, unit, folder)
+    checked, flops = write_hold_top(proof, part, unit, ports, folder)
+    if checked == 0:
+        raise SystemExit(f'{part["unit"]}: nothing to check behind the gate')
+    if part.get('engine') == 'pdr':
+        write_hold_job(folder, 'prove', 'prove', 'abc pdr')
+    else:
+        write_hold_job(folder, 'prove', 'prove', 'smtbmc yices', HOLD_DEPTH)
+    write_hold_job(folder, 'bmc', 'bmc', 'smtbmc yices', depth)
+    race(folder, timeout)
+
+    proved = status_of(folder, 'prove')
+    found = status_of(folder, 'bmc')
+    if proved == 'PASS':
+        verdict = 'proven'
+    elif found == 'FAIL' or proved == 'FAIL':
+        verdict = 'differ'
+    else:
+        verdict = 'undecided'
+    result = dict(unit=part['label'], verdict=verdict, prove=proved, bmc=found,
+                  seconds=round(time.time() - started), outputs=checked, registers=flops)
+    for job in ('bmc', 'prove'):
+        trace = os.path.join(folder, job, 'engine_0', 'trace.vcd')
+        if status_of(folder, job) == 'FAIL' and os.path.exists(trace):
+            result['trace'] = trace
+    return result
+
+
+# ----------------------------------------------------------------------------
 # Engines
 # ----------------------------------------------------------------------------
 
@@ -399,10 +723,14 @@ def prove(name, proof, work, timeout, depth):
     for part in parts:
         folder = os.path.join(work, name)
         if len(parts) > 1:
-            folder = os.path.join(folder, part['unit'])
+            folder = os.path.join(folder, part.get('label', part['unit']))
         held = mutation and mutation[0] in UNITS[part['unit']]['files']
-        results.append(prove_part(dict(part, mutation=mutation if held else None),
-                                  folder, timeout, depth))
+        if proof.get('kind') == 'hold':
+            results.append(prove_hold_part(dict(proof, mutation=mutation if held else None),
+                                           part, folder, timeout, depth))
+        else:
+            results.append(prove_part(dict(part, mutation=mutation if held else None),
+                                      folder, timeout, depth))
 
     verdicts = [result['verdict'] for result in results]
     verdict = next((word for word in ('differ', 'refuted', 'undecided') if word in verdicts), 'proven')
