@@ -11,7 +11,7 @@ Release 1.2 had no spare cells, so no functional change could be made in
 metal and vias alone. The stage ``spares`` of ``make gds`` (``flow/spares.tcl``)
 now places fixed groups of spare cells after the scan swap and before the
 logic is placed (specification, section 9.5). The layout was built from
-synthesis in the work tree of commit a5f8afc with the flow of run 21 and the
+synthesis in the work tree of commit cf6d74b with the flow of run 21 and the
 threshold swap at 30 ps, and the results were compared with release 1.2
 (runs 19 and 20). The RTL is that of release 1.2.
 

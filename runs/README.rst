@@ -12,7 +12,8 @@ is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros
 and 28 ps of uncertainty; hold is at the fast corner with 8 ps. Before the
 clock tree both are read with ideal clocks. Area is the standard-cell area as
 placed, macros excluded. Overflow and DRC counts come from routing, and the
-figures of a routed run from the flow's own extraction.
+figures of a routed run from the flow's own extraction, which from run 22 on
+is sign-off's extractor (run 21).
 
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell area (um2)
@@ -33,6 +34,8 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 15  1e0fd76 eco          +26.9    0         +10.4    0        0     93,317  15,426
 18  (f)     vt swap      +20.0    0         +10.1    0        0     93,238  15,448
 19  2d14dce vt swap      +20.0    0         +10.1    0        0     93,238  15,448
+22  cf6d74b vt swap      +23.6    0         +10.1    0        0     95,733  15,676
+23  dbc6369 vt swap      +23.6    0         +10.1    0        0     95,733  15,676
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -106,3 +109,7 @@ something.
 * ``20_release_bars.rst``: ``make signoff views``, the model check, the
   mutant proofs, the cases and the release bars of release 1.2 in the same
   clone.
+* ``21_timing_gap.rst``: the flow's routed timing against sign-off's, its
+  causes, and the flow on sign-off's extraction.
+* ``22_spare_cells.rst``: the spare-cell groups of release 1.3 in the base
+  layout.
