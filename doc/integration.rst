@@ -365,3 +365,15 @@ The router top must provide the following:
 * the eight scan chains and ``scan_en``, held low in functional mode,
 * ``VDD`` and ``VSS`` on the block's M9 straps, within the top's share of the
   IR drop.
+
+11 Spare cells
+==============
+
+From release 1.3 the block holds 1,794 spare cells in 69 groups for a later
+change in metal and vias alone (Snowberry-U3TA specification, section 9.5).
+They are ordinary instances of the netlist views, named ``spare_*`` with
+their tie cells, and carry no function: every input is tied low and every
+output is open. They add no port, pin or arc, and the LEF outline, the pins
+and the timing model are those of the logic alone. A revision made on them
+keeps the base layers of its release, so the router top can take it by a
+change of its metal and via masks only.
