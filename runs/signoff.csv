@@ -17,16 +17,16 @@ u3ta,bench_stalled_hub_out_beats_per_cycle,1
 u3ta,bench_stalled_hub_out_packets_per_cycle,0.25
 u3ta,bench_t1_credits,24
 u3ta,bench_t2_credits,8
-u3ta,cell_area_um2,15448
+u3ta,cell_area_um2,15707.8
 u3ta,core_area_um2,34391.2
 u3ta,die_area_um2,36056.6
 u3ta,excepted_endpoints,6548
 u3ta,exceptions,14
-u3ta,hold_slack_ns,0.009724
+u3ta,hold_slack_ns,0.010059
 u3ta,max_delays_ns,10.943
 u3ta,period_ns,0.943
-u3ta,power_mw,61.6141
-u3ta,setup_slack_ns,0.010057
+u3ta,power_mw,61.9162
+u3ta,setup_slack_ns,0.025794
 u3ta,synth_cells,81492
 u3ta,timed_endpoints,93474
-u3ta,wire_length_um,646601
+u3ta,wire_length_um,642698
