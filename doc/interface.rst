@@ -295,8 +295,64 @@ transmitter also rewinds a stream to its oldest held packet when packets are
 outstanding and the freed counts have not moved for ``REWIND_TIMEOUT``
 cycles.
 
-After ``RETRY_LIMIT`` replay requests or rewinds in a row without progress for
-one adapter, the block restarts that adapter (section 4.4).
+Each adapter counts its retries since its last progress. A retry is a replay
+request that the adapter sends or a rewind of its transmitter. The
+transmitter rewinds at most one stream of an adapter in a cycle, and a
+second rewind waits for the next cycle, so at most two retries fall in one
+cycle and both count. Progress is a position accepted by the adapter's
+receiver or a packet released by its transmitter, and it sets the count to
+the retries of that cycle alone. The count stops at 255 and returns to zero
+whenever the adapter is cleared (section 4.4). When a retry brings the count
+to ``RETRY_LIMIT`` or above while the adapter is in ANSWERED or RUNNING, the
+block restarts that adapter (section 4.4).
+
+From release 1.3.1 on, a ``RETRY_LIMIT`` of zero turns this restart off.
+Replay requests and rewinds then go on until progress is made, and the
+retries change neither the link state nor ``RESTARTS``. A far restart
+request, a disable or a reset still clears the adapter as before. A link
+that does not recover under zero keeps its payload open at ``hub_out``, or
+its packet at the head of the hub stream, and so holds those for all four
+adapters until the adapter is disabled or the core is reset. Such a link
+shows as rising ``RX_REPLAY_REQUESTS`` or ``TX_REWINDS`` with
+``EG_PACKETS`` flat, while ``STATUS`` still reads RUNNING. In release 1.3
+and earlier a zero restarts the adapter at its first retry.
+
+``REPLAY_TIMEOUT`` must exceed the round trip of the link plus the time that
+the far transmitter takes to resend the longest packet from its unit 0, and
+``REWIND_TIMEOUT`` must exceed the round trip plus the far receiver's
+``GRANT_INTERVAL``. Shorter values can repeat a retry before the lost unit
+has been sent again, and under zero such a link may never recover. The
+reset values meet both bounds for the router.
+
+The count goes on under every value, zero included, and the core's copy of
+``RETRY_LIMIT`` is compared with the count already reached. A disable of
+the adapter comes first in a cycle, then a restart request or answer that is
+taken, then the restart for retries, and the count is zero after every
+clear. The outcomes where a change of the value meets the count are given
+in the next table.
+
+==================================== ===========================================
+Event                                Outcome
+==================================== ===========================================
+zero written while retries are       no restart for retries from the first retry
+counted                              compared with zero, and the count goes on
+                                     and stops at 255
+non-zero value written below the     restart at the next retry compared with the
+count already reached                new value
+retry in the cycle in which the      compared with the value held before that
+core loads a new value               load
+ring reset                           the core loads 16 (section 6.2), so an
+                                     adapter whose count has reached 16 restarts
+                                     at its next retry compared with 16
+core reset                           every count returns to zero, and no adapter
+                                     leaves DOWN before the core has loaded the
+                                     ring register's value, zero included
+                                     (section 6.1)
+==================================== ===========================================
+
+Seen from the ring, the core changes over to a written value once, in one
+cycle between the entry of the data word at ``ring_in`` and 12 ``ring_clk``
+cycles after the frame leaves ``ring_out`` (section 5.2).
 
 4.4 Restart exchange
 --------------------
@@ -355,7 +411,7 @@ A plain grant is one with neither flag, and no grant has both. Because the
 requester sends its plain grant before any tunneled packet, and grants repeat
 after ``GRANT_INTERVAL``, a lost confirmation is repaired. An adapter that is
 disabled goes to DOWN, which clears it in the same way. A restart caused by
-``RETRY_LIMIT``, and the enabling of an adapter, go to REQUEST.
+``RETRY_LIMIT`` (section 4.3), and the enabling of an adapter, go to REQUEST.
 
 A packet that was on the link when its sender restarted can still be
 delivered by the far adapter before that adapter is cleared. A packet counted
@@ -394,7 +450,10 @@ low and ``ring_in`` is ignored.
 
 Configuration registers live in the ring domain. The core loads all of them
 at once in a continuous transfer, so a write takes effect in the core within
-12 ``ring_clk`` cycles after its frame leaves ``ring_out``. Counters live in
+12 ``ring_clk`` cycles after its frame leaves ``ring_out``. A value is
+certain to reach the core only when it stays in its register for those 12
+cycles, so a disable that is to clear an adapter is held until ``STATUS``
+reads DOWN. Counters live in
 the core domain and are read from ring-domain copies, each refreshed at least
 every 256 ``ring_clk`` cycles. Undefined addresses read as zero and ignore
 writes.
@@ -408,14 +467,16 @@ Address  Name                   Mode Reset        Content
 0x00C    ``REWIND_TIMEOUT``     RW   4096         bits 15:0, cycles
 0x010    ``GRANT_INTERVAL``     RW   512          bits 15:0, cycles
 0x014    ``RESTART_INTERVAL``   RW   256          bits 15:0, cycles
-0x018    ``RETRY_LIMIT``        RW   16           bits 7:0
+0x018    ``RETRY_LIMIT``        RW   16           bits 7:0, retries before a
+                                                  restart, 0 for none (4.3)
 0x01C    ``STATUS``             RO   0            bits 2a+1:2a link state of
                                                   adapter a, bit 8 configuration
                                                   loaded
 0x100    counters               RO   0            see 5.3
 ======== ====================== ==== ============ ================================
 
-Timer values of zero are treated as one. Writes to read-only registers are
+Values of zero in the four timer registers are treated as one, and
+``RETRY_LIMIT`` is used as written. Writes to read-only registers are
 ignored.
 
 5.3 Counters

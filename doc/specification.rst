@@ -194,9 +194,11 @@ which they are read, so a cut-through packet does not overtake its data.
 
 A payload that is held at ``hub_out`` because a later segment is lost or late
 holds ``hub_out`` for all four adapters. The replay timers fetch the segment
-again (Snowberry-U3TA interface, section 4.3), and a restart, disable or
-``RETRY_LIMIT`` of the adapter ends the payload at once (Snowberry-U3TA
-interface, section 4.4).
+again (Snowberry-U3TA interface, section 4.3), and a restart (by the far
+adapter, or for retries under a non-zero ``RETRY_LIMIT``) or a disable of
+the adapter ends the payload at once (Snowberry-U3TA interface, section
+4.4). Under a ``RETRY_LIMIT`` of zero only the far adapter, a disable or a
+core reset ends it.
 
 2.4 Critical paths
 ------------------
