@@ -16,6 +16,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, 'scripts')
+SOURCES = ROOT
 ADAPTERS = 4
 
 # ----------------------------------------------------------------------------
@@ -215,18 +216,30 @@ def esc(name):
 # Copies of the RTL
 # ----------------------------------------------------------------------------
 
+# A patched copy of the sources can move a line a few places, so the
+# mutated text is looked for near its line when it is not on it.
+def mutation_line(name, lines, number, text, reach=10):
+    if number <= len(lines) and lines[number - 1].count(text) == 1:
+        return number
+    near = [index + 1 for index in range(max(0, number - 1 - reach), min(len(lines), number + reach))
+            if lines[index].count(text) == 1]
+    if len(near) != 1:
+        raise SystemExit(f'{name}:{number} does not hold "{text}" exactly once, nor one line within {reach}')
+    return near[0]
+
+
 def copy_sources(proof, unit, side, folder):
     mutation = proof.get('mutation')
     paths = []
     for name in unit['files']:
         target = os.path.join(folder, side, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
-        with open(os.path.join(ROOT, name)) as source:
+        base = SOURCES if name.startswith(('rtl/', 'macros/')) else ROOT
+        with open(os.path.join(base, name)) as source:
             lines = source.readlines()
         if side == 'gate' and mutation and mutation[0] == name:
             _, number, text, replacement = mutation
-            if lines[number - 1].count(text) != 1:
-                raise SystemExit(f'{name}:{number} does not hold "{text}" exactly once')
+            number = mutation_line(name, lines, number, text)
             lines[number - 1] = lines[number - 1].replace(text, replacement)
         with open(target, 'w') as copy:
             copy.writelines(lines)
@@ -753,7 +766,12 @@ def main():
     parser.add_argument('--depth', type=int, default=6, help='steps of the search for a difference')
     parser.add_argument('--mutation', nargs=4, metavar=('FILE', 'LINE', 'TEXT', 'REPLACEMENT'),
                         help='another mutant in place of the survivor')
+    parser.add_argument('--sources', default=ROOT,
+                        help='folder that holds the rtl/ and macros/ to prove, such as a patched copy')
     args = parser.parse_args()
+
+    global SOURCES
+    SOURCES = os.path.abspath(args.sources)
 
     unknown = [name for name in args.proofs if name not in PROOFS]
     if unknown:
