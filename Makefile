@@ -47,6 +47,9 @@ help:
 	@echo "make views         hand-off views: GDS, netlist, SPEF, LEF, Liberty, SDC"
 	@echo "make model-check   timing models against the routed block, and their failing case"
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
+	@echo "make eco-gds       release 1.3.1: the base layout, then the metal-only change on its spare cells"
+	@echo "make eco-signoff   the whole sign-off of the metal-only change and the own checks on its layout"
+	@echo "make eco-views     hand-off views of the metal-only change"
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -252,22 +255,27 @@ INPUTS_views := flow/views.tcl flow/view_sdc.tcl $(FLOW)/6_final.odb $(FLOW)/6_f
                 $(TECH) $(SDC_FUNC) $(SDC_SHIFT)
 $(STAMPS)/views.hash: $(FLOW)/6_final.gds
 
+# $(call VIEWS_RECIPE,flow results,views,views work)
+define VIEWS_RECIPE
+@mkdir -p $(2) $(3)/logs
+for corner in $(VIEW_CORNERS); do \
+  FLOW_RESULTS=$(1) VIEWS_RESULTS=$(2) VIEWS_WORK=$(3) CORNERS=$$corner \
+    $(PNR_CMD) flow/views.tcl > $(3)/logs/views_$$corner.log 2>&1 || exit 1; \
+  for mode in func shift; do \
+    FLOW_RESULTS=$(1) VIEWS_RESULTS=$(2) VIEWS_WORK=$(3) CORNERS=$$corner VIEW_MODE=$$mode \
+      $(PNR_CMD) flow/view_sdc.tcl > $(3)/logs/view_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+  done; \
+  cp $(1)/6_final.spef $(2)/u3ta_$$corner.spef; \
+done
+cp $(1)/6_final.gds $(2)/u3ta.gds
+$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+  missing = [name for name in sys.argv[2:] if not layout.has_cell(name)]; \
+  sys.exit("GDS has no cell " + ", ".join(missing) if missing else 0)' $(2)/u3ta.gds $(VIEW_MACROS)
+endef
+
 views: $(VIEWS)/u3ta.lef
 $(VIEWS)/u3ta.lef: $(STAMPS)/views.hash | $(INPUTS_views)
-	@mkdir -p $(VIEWS) $(VIEWS_WORK)/logs
-	for corner in $(VIEW_CORNERS); do \
-	  VIEWS_RESULTS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) CORNERS=$$corner \
-	    $(PNR_CMD) flow/views.tcl > $(VIEWS_WORK)/logs/views_$$corner.log 2>&1 || exit 1; \
-	  for mode in func shift; do \
-	    VIEWS_RESULTS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) CORNERS=$$corner VIEW_MODE=$$mode \
-	      $(PNR_CMD) flow/view_sdc.tcl > $(VIEWS_WORK)/logs/view_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  done; \
-	  cp $(FLOW)/6_final.spef $(VIEWS)/u3ta_$$corner.spef; \
-	done
-	cp $(FLOW)/6_final.gds $(VIEWS)/u3ta.gds
-	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  missing = [name for name in sys.argv[2:] if not layout.has_cell(name)]; \
-	  sys.exit("GDS has no cell " + ", ".join(missing) if missing else 0)' $(VIEWS)/u3ta.gds $(VIEW_MACROS)
+	$(call VIEWS_RECIPE,$(FLOW),$(VIEWS),$(VIEWS_WORK))
 
 # Liberty model against the block's own timing at each corner, table in
 # $(MODEL_CHECK_WORK)/model_check.rst
@@ -528,6 +536,147 @@ signoff: $(FLOW)/6_final.gds
 	signoff run $(CONFIG) -j 4 --out build/signoff/u3ta || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+# The RTL and scripts of release 1.3 stay as they are. The change is a patch
+# that is applied to a copy in build/eco/src, synthesized, and then placed on
+# free spare cells of the released layout and wired in metal and vias only.
+# signoff/u3ta_eco.toml judges the result.
+ECO_DIR       := build/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_FLOW      := $(ECO_DIR)/flow
+ECO_WORK      := $(ECO_DIR)/metal
+ECO_VIEWS     := $(ECO_DIR)/views
+ECO_PATCH     := eco/retry_limit_zero.patch
+ECO_CONFIG    := signoff/u3ta_eco.toml
+ECO_BASE_SUMS := eco/base.sha256
+ECO_TREES     := rtl tb model macros
+ECO_DATA      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['data']))")
+ECO_APPLIED   := $(ECO_SRC)/applied.txt
+ECO_NETLIST   ?= $(ECO_DIR)/synth/u3ta.synth.v
+ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('eco/design.json'))['files'] if '/macros/' not in f))")
+ECO_OPERAND   := u_csr_bridge.retry_limit[*
+ECO_REACH     ?= 60
+
+INPUTS_eco_src   := $(ECO_PATCH) $(sort $(shell find $(ECO_TREES) -type f)) $(ECO_DATA)
+INPUTS_eco_synth := tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) flow/dont_use.txt flow/rc.tcl
+$(STAMPS)/eco_synth.hash: $(ECO_APPLIED)
+
+.PHONY: eco-src eco-synth eco-base eco-metal eco-gds eco-signoff eco-views eco-model-check \
+        eco-mutant-proofs eco-bench eco-bench-ci eco-retry-case eco-metal-case
+
+# The patch must apply without fuzz, so that a moved source fails here.
+eco-src: $(ECO_APPLIED)
+$(ECO_APPLIED): $(STAMPS)/eco_src.hash | $(INPUTS_eco_src)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	for file in $(ECO_DATA); do mkdir -p $(ECO_SRC)/$$(dirname $$file) && cp $$file $(ECO_SRC)/$$file || exit 1; done
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(STAMPS)/eco_synth.hash
+	@mkdir -p $(@D)
+	$(call SYNTH_CMD,u3ta,$(ECO_RTL_FILES),constraints/func.sdc,$@) > $(@D)/synth.log 2>&1
+
+# The layout must be the release that the change is planned on.
+eco-base:
+	grep -v '^#' $(ECO_BASE_SUMS) | sha256sum --check --strict - || \
+	  { echo "eco-base: $(FLOW)/6_final.def or .gds is not the released base"; exit 1; }
+
+# The base is named by its checksums only: a prerequisite on its files would
+# let make rebuild the layout that the change must start from.
+$(ECO_WORK)/slack.tsv: $(ECO_BASE_SUMS) flow/metal_slack.tcl | eco-base
+	@mkdir -p $(ECO_WORK)
+	ECO_WORK=$(ECO_WORK) $(PNR_CMD) flow/metal_slack.tcl > $(ECO_WORK)/slack.log 2>&1
+
+$(ECO_WORK)/patch.json: $(ECO_WORK)/slack.tsv $(ECO_NETLIST) scripts/metal_patch.py
+	python3 scripts/metal_patch.py derive --base $(FLOW)/6_final.v --new $(ECO_NETLIST) --source '$(ECO_OPERAND)' \
+	  --slack $(ECO_WORK)/slack.tsv --out $@ > $(ECO_WORK)/derive.txt || \
+	  { cat $(ECO_WORK)/derive.txt; rm -f $@; exit 1; }
+
+# The scan chains are the base's, so their report goes with the layout.
+eco-metal: eco-base $(ECO_WORK)/patch.json
+	@mkdir -p $(ECO_FLOW)/reports
+	cat $(ECO_WORK)/derive.txt
+	python3 scripts/metal_patch.py map --base $(FLOW)/6_final.v --def $(FLOW)/6_final.def --patch $(ECO_WORK)/patch.json \
+	  --reach $(ECO_REACH) --out $(ECO_WORK)/plan.json --tcl $(ECO_WORK)/plan.tcl > $(ECO_WORK)/spares.txt || \
+	  { cat $(ECO_WORK)/spares.txt; exit 1; }
+	cat $(ECO_WORK)/spares.txt
+	ECO_WORK=$(ECO_WORK) ECO_RESULTS=$(ECO_FLOW) $(PNR_CMD) flow/metal_eco.tcl > $(ECO_WORK)/metal_eco.log 2>&1 || \
+	  { cat $(ECO_FLOW)/reports/metal_eco.txt; tail -1 $(ECO_WORK)/metal_eco.log; exit 1; }
+	cat $(ECO_FLOW)/reports/metal_eco.txt
+	python3 scripts/eco_changes.py --metal-only $(FLOW)/6_final.def $(ECO_FLOW)/6_final.def \
+	  > $(ECO_FLOW)/reports/eco_changes.txt || { cat $(ECO_FLOW)/reports/eco_changes.txt; exit 1; }
+	cat $(ECO_FLOW)/reports/eco_changes.txt
+	python3 scripts/metal_patch.py check --patched $(ECO_FLOW)/6_final.v --new $(ECO_NETLIST) --source '$(ECO_OPERAND)'
+	cp $(FLOW)/reports/scan_chains.txt $(ECO_FLOW)/reports/
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$(ECO_FLOW)/6_final.gds \
+	  > $(ECO_WORK)/gds.log 2>&1
+
+# The base layout first, then the change on it
+eco-gds: $(FLOW)/6_final.gds
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-metal
+
+# The whole sign-off of the revision, then the project's own checks on its
+# layout. Spare distance is left out, because the change uses spares.
+ECO_OWN_CHECKS := scan-shift reset-xcheck slvt-share clock-skew idle-power
+
+eco-signoff:
+	@failed=0; \
+	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/u3ta_eco || failed=1; \
+	$(MAKE) --no-print-directory own-checks FLOW=$(ECO_FLOW) OWN_CHECKS='$(ECO_OWN_CHECKS)' \
+	  RESET_RTL=$(ECO_SRC)/rtl POWER_WORK=$(ECO_DIR)/own_checks/idle_power || failed=1; \
+	exit $$failed
+
+eco-views: $(ECO_VIEWS)/u3ta.lef
+$(ECO_VIEWS)/u3ta.lef: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.odb
+	$(call VIEWS_RECIPE,$(ECO_FLOW),$(ECO_VIEWS),$(ECO_VIEWS)_work)
+
+eco-model-check: $(ECO_VIEWS)/u3ta.lef
+	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(ECO_FLOW) VIEWS_RESULTS=$(ECO_VIEWS) MODEL_CHECK_WORK=$(ECO_DIR)/model_check \
+	  python3 scripts/model_check.py
+
+# The proofs of the survivors on the patched copy of the RTL
+eco-mutant-proofs: $(ECO_APPLIED)
+	python3 scripts/mutant_proof.py --work $(ECO_DIR)/mutant_proofs --jobs 2 --sources $(ECO_SRC) 0 19 23 20 11 3
+
+eco-bench: $(ECO_APPLIED)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+eco-bench-ci: $(ECO_APPLIED)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/eco_ci
+
+# The patched testbench on the frozen RTL, where a RETRY_LIMIT of zero still
+# restarts at the first retry. The retry_zero run must fail on its own checks.
+# The bench is built without optimization, as for the other cases.
+ECO_CASE_DIR   := $(ECO_DIR)/case
+ECO_CASE_FILES := $(RTL_FILES) macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv \
+                  $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))"))
+
+eco-retry-case: $(ECO_APPLIED)
+	@mkdir -p $(ECO_CASE_DIR)
+	$(call VERILATE_CMD,u3ta_tb,$(ECO_CASE_FILES),$(ECO_CASE_DIR)/obj) \
+	  --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(ECO_CASE_DIR)/build.log 2>&1
+	$(ECO_CASE_DIR)/obj/u3ta_tb +test=retry_zero +period_ns=0.943 > $(ECO_CASE_DIR)/run.log 2>&1 || true
+	grep '^CHECK retry_' $(ECO_CASE_DIR)/run.log
+	grep -v '^- ' $(ECO_CASE_DIR)/run.log | tail -1 | grep -q '^BENCH FAIL' && \
+	  grep -Eq '^CHECK retry_zero_no_restart +FAILED' $(ECO_CASE_DIR)/run.log && \
+	  grep -Eq '^CHECK retry_zero_status +FAILED' $(ECO_CASE_DIR)/run.log || \
+	  { echo "eco-retry-case: the retry_zero run did not fail on the frozen RTL, see $(ECO_CASE_DIR)/run.log"; exit 1; }
+	@echo "eco-retry-case: the retry_zero run fails on the frozen RTL"
+
+# The change with no spare in reach of the cells it joins must stop at the
+# spare map.
+eco-metal-case: eco-base $(ECO_WORK)/patch.json
+	ECO_WORK=$(ECO_WORK) tests/cases/eco_no_spare/run.sh
 
 # ----------------------------------------------------------------------------
 # Landing checks

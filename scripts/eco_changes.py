@@ -70,6 +70,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('before', help='DEF of the routed block')
     parser.add_argument('after', help='DEF after the ECO')
+    parser.add_argument('--metal-only', action='store_true',
+                        help='fail on added and resized cells too, for a change in metal and vias')
     args = parser.parse_args()
     dbu = read_units(args.after)
 
@@ -139,10 +141,17 @@ def main():
         faults.append(f'{len(untouched)} untouched nets rerouted')
     if gone_nets:
         faults.append(f'{len(gone_nets)} nets removed')
+    if args.metal_only and added:
+        faults.append(f'{len(added)} cells added')
+    if args.metal_only and resized:
+        faults.append(f'{len(resized)} cells resized')
     if faults:
         print('ECO CHANGES FAIL: ' + ', '.join(faults))
         return 1
-    print('ECO CHANGES PASS: new cells only in free sites, only touched nets rerouted')
+    if args.metal_only:
+        print('ECO CHANGES PASS: no cell changed, only touched nets rerouted')
+    else:
+        print('ECO CHANGES PASS: new cells only in free sites, only touched nets rerouted')
     return 0
 
 
