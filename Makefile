@@ -566,7 +566,7 @@ INPUTS_eco_synth := tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) flow/dont_use.t
 $(STAMPS)/eco_synth.hash: $(ECO_APPLIED)
 
 .PHONY: eco-src eco-synth eco-base eco-metal eco-gds eco-signoff eco-views eco-model-check \
-        eco-mutant-proofs eco-bench eco-bench-ci eco-retry-case eco-metal-case
+        eco-equiv eco-mutant-proofs eco-bench eco-bench-ci eco-retry-case eco-metal-case
 
 # The patch must apply without fuzz, so that a moved source fails here.
 eco-src: $(ECO_APPLIED)
@@ -642,6 +642,18 @@ $(ECO_VIEWS)/u3ta.lef: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.odb
 eco-model-check: $(ECO_VIEWS)/u3ta.lef
 	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(ECO_FLOW) VIEWS_RESULTS=$(ECO_VIEWS) MODEL_CHECK_WORK=$(ECO_DIR)/model_check \
 	  python3 scripts/model_check.py
+
+# The registers that the sign-off command's equivalence engine leaves
+# undecided between the revision's netlist and the resynthesized RTL, proved
+# register by register with the registers matched by name. A missing list of
+# points fails.
+ECO_EQUIV_POINTS ?= build/signoff/u3ta_eco/equiv/points.txt
+
+eco-equiv:
+	@test -f $(ECO_EQUIV_POINTS) || { echo "eco-equiv: no list of points in $(ECO_EQUIV_POINTS)"; exit 1; }
+	ECO_EQUIV_TOP=u3ta ECO_EQUIV_LIBS='$(strip $(EQUIV_LIBS))' ECO_EQUIV_POINTS='$(ECO_EQUIV_POINTS)' \
+	  scripts/eco_equiv.sh $(ECO_NETLIST) $(ECO_FLOW)/6_final.v $(ECO_DIR)/equiv
+	rm -f $(ECO_DIR)/equiv/*.il
 
 # The proofs of the survivors on the patched copy of the RTL
 eco-mutant-proofs: $(ECO_APPLIED)
