@@ -1348,3 +1348,75 @@ At the model's sizes the 4 live entries equal its header credits, so the
 check that no DPH within its credits is refused would hold there for the old
 lifetime too. It shows that all four kinds of live entry occur together. The
 count at the block's sizes is derived in section 3.6.
+
+12 Metal-only change
+====================
+
+12.1 Method
+-----------
+
+A change after release 1.3 keeps the RTL and the scripts of that release, so
+that ``make gds`` still builds its layout. The change is a patch in ``eco/``
+that ``make eco-src`` applies to a copy of the sources, and ``make
+eco-synth`` synthesizes the copy. ``make eco-metal`` then starts from the
+release 1.3 layout, which ``make eco-base`` first compares with the recorded
+checksums of its final DEF and GDS, and makes the change in metal and vias
+only, in the steps below.
+
+1. The gates to add are derived from the base netlist and the changed one.
+   The stage finds every net on a path from the registers whose use changed
+   (the operand of the change) to the registers they reach, and a minimum
+   cut of those paths nearest the operand. Each cut is then moved to load
+   pins of the cut nets, or to other inputs of their loads, where the setup
+   slack at SS is largest. The value that each gated pin must take when the
+   change applies is found by simulation of both netlists at their
+   registers, which must agree in 4,096 random vectors. Every other choice of
+   values, and every gate flipped alone, must disagree.
+2. Each gate goes to the nearest free spare of its function (section 9.5)
+   within 60 um of its anchor cell. A gate without such a spare stops the
+   stage.
+3. The spares' inputs leave their tie nets, their outputs drive the gated
+   pins, and only the nets whose pins changed are routed again. No cell is
+   added, removed, moved or resized, and the fill stays. The stage compares
+   its DEF with the base DEF and fails on any other change.
+4. The result is extracted and timed as the final stage does, and the
+   netlist is simulated against the changed netlist once more.
+
+The revision has its own sign-off configuration (``signoff/u3ta_eco.toml``),
+with the limits of the block and a frozen table that holds the base layers,
+the pins, their order and the outline of release 1.3.
+
+12.2 Release 1.3.1
+------------------
+
+Release 1.3.1 gives a ``RETRY_LIMIT`` of zero the meaning that an adapter is
+never restarted for its retries (Snowberry-U3TA interface, section 4.3). In
+``u3ta_credit_mgr`` the restart for retries takes the further term that the
+core copy of the limit is not zero. The operand is the eight registers of
+``u_csr_bridge.retry_limit``, whose cone reaches 466 register bits of the
+credit manager and the clock control through 686 nets. The minimum cut is
+four nets on paths with 29.8 to 30.7 ps of setup slack at SS, so each gate
+was moved to load pins with over 320 ps. The zero test is made of three
+NAND gates over the registers' inverted outputs and a NOR3 and an OR3, and
+four AND2 and OR2 gates apply it. The spares used are given in the next
+table.
+
+=================== ======== ========= ========== =============== =========== =========
+Spare               Function x (um)    y (um)     Gated pins      Setup SS    Hold FF
+=================== ======== ========= ========== =============== =========== =========
+spare_21_and2_1     AND2     142.24    53.32      2 of one cell   279.9 ps    128.4 ps
+spare_21_or2_0      OR2      141.43    54.41      1               231.8 ps    135.2 ps
+spare_21_and2_0     AND2     142.24    53.59      1               261.4 ps    120.0 ps
+spare_07_or2_0      OR2      141.75    24.71      1               272.9 ps    129.9 ps
+spare_07_nand3_0    NAND3    140.43    24.17      zero test       231.8 ps    137.2 ps
+spare_21_nand3_0    NAND3    141.40    52.52      zero test       239.7 ps    135.5 ps
+spare_07_nand2_1    NAND2    140.94    24.44      zero test       238.5 ps    134.0 ps
+spare_07_nor3_0     NOR3     140.91    24.71      zero test       231.8 ps    134.0 ps
+spare_21_or3_0      OR3      140.56    53.59      zero test       261.4 ps    134.5 ps
+=================== ======== ========= ========== =============== =========== =========
+
+Nine of the 1,656 free spares are used, each within 16.1 um of its anchor.
+Nine nets are added and 16 are routed again: the eight outputs of the limit
+registers, the four gated nets and four tie nets of the two groups. The
+flow's worst slack stays at +23.6 ps of setup at SS and +10.1 ps of hold at
+FF, and the cut drivers' own paths lose at most 1.8 ps.
