@@ -27,17 +27,17 @@ Every other check passed, parasitics among them, after the scan net fix of
 run 11. The figures against the frozen RTL before the S5 change are given
 in the next table.
 
-============================== ================ ================
+============================== ================ ===================
 Figure                         Run 07           Run 12
-============================== ================ ================
+============================== ================ ===================
 Setup slack at SS              +19.5 ps         +33.5 ps
 Hold slack at FF               +9.1 ps          +1.6 ps
 Synthesized cells              73,875           81,073
 Cell area (um2)                14,360           15,426
-Workload power at TT           61.6 mW         63.2 mW (estimate)
+Workload power at TT           61.6 mW          63.2 mW (estimate)
 Idle against workload          14.0%            14.5% (own check)
 credited_drops                 not printed      0
-============================== ================ ================
+============================== ================ ===================
 
 The own checks passed. Not run: the ``--release`` run, ``make
 mutant-proofs`` in the clone, and ``make model-check`` in the clone (it

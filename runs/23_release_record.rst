@@ -43,8 +43,8 @@ release 1.2.
 ================================ ============================== ==============================
 Figure                           Run 19 (1.2)                   Run 23 (1.3)
 ================================ ============================== ==============================
-Setup slack at SS                +10.1 ps, ``tun_in_adapter[1]`` +25.8 ps,
-                                 to an egress adapter enable    ``u_rebuilder.store_count[3]``
+Setup slack at SS                +10.1 ps, from                 +25.8 ps,
+                                 ``tun_in_adapter[1]``          ``u_rebuilder.store_count[3]``
 Hold slack at FF                 +9.7 ps                        +10.1 ps, a scan input
 Synthesized cells                81,492                         81,492
 Cell area                        15,448 um2                     15,708 um2
