@@ -32,8 +32,8 @@ known, to free the machine for the corrected run.
    PASS  coverage     3 of 3 items passed, 1225 s
 
 The net was routed. The command's netlist reader stopped on it with
-"Cannot add cell `\scan_order_invert_5' because a signal with the same name
-was already created", and the timing reader could not place the SPEF nodes
+``Cannot add cell `\scan_order_invert_5' because a signal with the same
+name was already created``, and the timing reader could not place the SPEF nodes
 of that net. The clock tree stage adds an inverter when the leaf order would
 make a chain invert. With the netlist of the S5 change chain 5 needed one,
 and the stage gave the inverter and its new net the same name. On the
