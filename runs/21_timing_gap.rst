@@ -88,12 +88,12 @@ came out the same as release 1.2 byte for byte. On sign-off's extraction the
 ECO found 9 ends under the 10 ps hold margin at FF, where release 1.2 found
 none, and took one round with 9 hold buffers.
 
-``vt_setup_margin`` went from 20 to 5 ps: the residual of 3.0 ps and 2 ps
-for a changed layout. ``hold_margin`` stays at 10 ps. The hold gap of 0.1 ps
-does not call for more, and it also sets the ECO's hold repair, which was
-not to be changed here.
+A first trial set ``vt_setup_margin`` from 20 to 5 ps, the residual of
+3.0 ps and 2 ps for a changed layout. ``hold_margin`` stays at 10 ps. The
+hold gap of 0.1 ps does not call for more, and it also sets the ECO's hold
+repair, which was not to be changed here.
 
-The following table compares the rebuilt layout with release 1.2.
+The following table compares the layout of that trial with release 1.2.
 
 =====================================  ============  ============
 Figure                                 Release 1.2   Rebuilt
@@ -109,6 +109,12 @@ ECO rounds                             0             1
 
 The worst sign-off path is ``hub_out_ready`` into
 ``u_rebuilder.hub_out_data[79]`` at +2.6 ps, which the flow read at +5.4 ps.
+
+Release 1.3 keeps 30 ps instead. A metal-only change puts a spare gate and
+its detour into a path, which cost 36 ps on a cut net at SS in the first
+trial of the change of release 1.3.1, so the swap leaves room for one such
+gate above the flow's error of 3 ps. With the spare cells of run 22 the
+layout of that margin gave +25.8 ps of setup at sign-off (run 23).
 
 5. Not checked
 ==============
