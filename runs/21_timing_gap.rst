@@ -110,11 +110,13 @@ ECO rounds                             0             1
 The worst sign-off path is ``hub_out_ready`` into
 ``u_rebuilder.hub_out_data[79]`` at +2.6 ps, which the flow read at +5.4 ps.
 
-Release 1.3 keeps 30 ps instead. A metal-only change puts a spare gate and
-its detour into a path, which cost 36 ps on a cut net at SS in the first
-trial of the change of release 1.3.1, so the swap leaves room for one such
-gate above the flow's error of 3 ps. With the spare cells of run 22 the
-layout of that margin gave +25.8 ps of setup at sign-off (run 23).
+Release 1.3 keeps 30 ps instead: the flow's error of 3 ps and about 25 ps
+for a spare gate and its wire on one load pin at SS, so that a metal-only
+change can land on paths that the swap has slowed. A spare gate that drives
+a whole net costs more, 36 ps on a cut net in the first trial of release
+1.3.1's change, which therefore gates load pins with over 300 ps of slack
+(specification, section 12.2). With the spare cells of run 22 the layout of
+that margin gave +25.8 ps of setup at sign-off (run 23).
 
 5. Not checked
 ==============
