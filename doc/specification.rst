@@ -1392,8 +1392,10 @@ the pins, their order and the outline of release 1.3.
 Release 1.3.1 gives a ``RETRY_LIMIT`` of zero the meaning that an adapter is
 never restarted for its retries (Snowberry-U3TA interface, section 4.3). In
 ``u3ta_credit_mgr`` the restart for retries takes the further term that the
-core copy of the limit is not zero. The operand is the eight registers of
-``u_csr_bridge.retry_limit``, whose cone reaches 466 register bits of the
+core copy of the limit is not zero. The reference model of the testbench and the
+protocol models of section 11 hold no retry limit (the link model's restart
+is a fault that may come at any time), so they stay as they are. The operand
+is the eight registers of ``u_csr_bridge.retry_limit``, whose cone reaches 466 register bits of the
 credit manager and the clock control through 686 nets. The minimum cut is
 four nets on paths with 29.8 to 30.7 ps of setup slack at SS, so each gate
 was moved to load pins with over 320 ps. The zero test is made of three
