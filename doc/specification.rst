@@ -1021,7 +1021,7 @@ Groups                           69 (11 tiles of one, 29 of two)
 Spare cells                      2,070, of which 276 ties
 Spare area                       234.4 um2
 Share of the logic at placement  1.63% of 14,352.8 um2
-Share of the final cells         1.52% of 15,453 um2
+Share of the final cells         1.49% of 15,708 um2
 ================================ ======================
 
 Each cell takes the free site nearest to its group's centre, outside the
@@ -1031,8 +1031,8 @@ on M5 and above, so they do not limit the rows. Every logic cell of the final
 layout has a spare of each function of the table within D = 32 um, measured
 between cell centres along x plus y. The worst distance of each function is
 checked on the final layout by ``make spare-distance``, which fails above D.
-In the final layout it is 28.6 um (INV) to 30.3 um (XOR2), and 99% of the
-logic cells lie within 25.0 to 25.9 um. The farthest cells stand in the
+In the final layout of release 1.3 (run 23) it is 28.6 um (INV) to 30.3 um
+(XOR2), and 99% of the logic cells lie within 25.0 to 25.9 um. The farthest cells stand in the
 corners of the core and by the ports, a half tile from the group centres in
 both directions.
 
