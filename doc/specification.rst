@@ -1031,7 +1031,7 @@ on M5 and above, so they do not limit the rows. Every logic cell of the final
 layout has a spare of each function of the table within D = 32 um, measured
 between cell centres along x plus y. The worst distance of each function is
 checked on the final layout by ``make spare-distance``, which fails above D.
-In the final layout of release 1.3 (run 23) it is 28.6 um (INV) to 30.3 um
+In the final layout of release 1.3 (run 24) it is 28.6 um (INV) to 30.3 um
 (XOR2), and 99% of the logic cells lie within 25.0 to 25.9 um. The farthest cells stand in the
 corners of the core and by the ports, a half tile from the group centres in
 both directions.
