@@ -40,7 +40,7 @@ for _a in range(4):
 BRANCH_ORDER = (["core root", "free", "ingress", "egress"]
                 + [f"ingress adapter {a}" for a in range(4)]
                 + [f"egress adapter {a}" for a in range(4)]
-                + ["ring", "ports", "constants"])
+                + ["ring", "ports", "constants", "spare"])
 KINDS = ["clock", "register", "logic"]
 CLOCK_PORTS = {"core_clk": "core root", "ring_clk": "ring"}
 
@@ -48,6 +48,9 @@ REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|ICG|CKINV|HB)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 TIE = re.compile(r"^TIE")
+
+# Spare cells and their ties, whose clock and inputs are tied off
+SPARE = re.compile(r"^spare_")
 MACRO = re.compile(r"^fake")
 
 
@@ -134,6 +137,9 @@ def classify(insts):
             continue
         if PHYSICAL.match(master):
             kind[name] = "physical"
+        elif SPARE.match(name):
+            kind[name] = "register" if REGISTER.match(master) else "logic"
+            branch[name] = "spare" if REGISTER.match(master) else {"spare"}
         elif TIE.match(master):
             kind[name] = "logic"
             branch[name] = {"constants"}
