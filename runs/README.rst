@@ -36,6 +36,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 19  2d14dce vt swap      +20.0    0         +10.1    0        0     93,238  15,448
 22  cf6d74b vt swap      +23.6    0         +10.1    0        0     95,733  15,676
 23  dbc6369 vt swap      +23.6    0         +10.1    0        0     95,733  15,676
+25  5a214f7 metal ECO    +23.6    0         +10.1    0        0     95,733  15,676
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -64,8 +65,10 @@ Run 07 is the layout of the frozen RTL (commit 472a54e). The sign-off command
 gave +19.5 ps of setup and +9.1 ps of hold on it, and no DRC marker outside
 the classes that stock blocks show.
 ``runs/signoff.csv`` is written by that command (``signoff run
-signoff/u3ta.toml --record``) and holds the figures of run 19 (release 1.2), against which
-every later whole run is compared (run 15's, run 12's and run 07's before it).
+signoff/u3ta.toml --record``) and holds the figures of run 23 (release 1.3),
+against which every later whole run is compared (run 19's, run 15's, run
+12's and run 07's before it), and those of run 25 under the name
+``u3ta_eco`` (release 1.3.1).
 
 Run 08 is ``make signoff views`` in a clean clone of commit 78f7c34, with an
 empty HOME, in 56 minutes. It rebuilt the layout from the RTL with the frozen
@@ -113,3 +116,14 @@ something.
   causes, and the flow on sign-off's extraction.
 * ``22_spare_cells.rst``: the spare-cell groups of release 1.3 in the base
   layout.
+* ``23_release_record.rst``: the whole sign-off of release 1.3 in a clean
+  clone, with recording.
+* ``24_release_bars.rst``: ``make signoff views``, the model check, the
+  mutant proofs, the cases and the release bars of release 1.3 in the same
+  clone.
+* ``25_change_record.rst``: the base rebuilt by checksum, the metal-only
+  change of release 1.3.1 and its whole sign-off in a clean clone, with
+  recording.
+* ``26_change_bars.rst``: ``make eco-signoff eco-views``, the model check,
+  the own proof of the undecided registers, the mutant proofs, the cases and
+  the release bars of release 1.3.1 in the same clone.
