@@ -7,7 +7,7 @@
 Run 13: clean-clone sign-off and release bars
 ==================================================
 
-In a clean clone of commit c7abd67 (tag ``v1.0``) with an empty HOME,
+In a clean clone of commit c7abd67 (release 1.0) with an empty HOME,
 ``make -k signoff views NUM_CORES=8`` rebuilt the layout from synthesis, ran
 the whole sign-off command (``-j 4``) and the project's own checks, and
 wrote the hand-off views, in 3,582 s. Then ``signoff run signoff/u3ta.toml
