@@ -14,8 +14,10 @@ behaviour are given in Snowberry-U3TA interface, and the implementation in
 Snowberry-U3TA specification. The macros are listed in Snowberry-U3TA macro
 list.
 
-Layout and timing figures are those of the layout of release 1.2 (run 20),
-unless a table names another run. The pin, macro
+Layout and timing figures are those of the layout of release 1.3.1 (runs 25
+and 26), which release 1.3 shares but for its spare wiring, unless a table
+names another run. Sections 11 and 12 give what releases 1.3
+and 1.3.1 change. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
 which ``make views`` writes, and the timing tables of sections 5 and 6 from
 ``build/model_check/model_check.rst``, which ``make model-check`` writes.
@@ -145,9 +147,10 @@ and the top connects to nothing else inside the outline.
 ---------------------
 
 The static drop from the block's M9 pins to its cells, and the power, were
-measured by the sign-off command in run 19 (release 1.2 layout) and are
+measured by the sign-off command in run 26 (release 1.3.1 layout) and are
 given in the next table; the idle power comes from the project's idle power
-check in run 20, in the same clean clone.
+check of the same run. Release 1.3 gives the same
+figures (runs 23 and 24).
 The drop of the top's grid to the pins adds to the block's own. With a limit
 of 3% of VDD from the bumps to the cells, the top has the remainder for its
 own drop to the block pins.
@@ -157,19 +160,20 @@ Figure                     ``VDD``  ``VSS`` Note
 ========================== ======== ======= =========================
 Block drop, % of VDD       0.81     0.74    estimate
 Left to the top, % of VDD  2.19     2.26    estimate
-Workload power at TT       61.6 mW          estimate
-Idle power, standard cells 2.46 mW          22.3 mW in the workload
-                                            (11.0%)
+Workload power at TT       61.9 mW          estimate
+Idle power, standard cells 2.67 mW          22.5 mW in the workload
+                                            (11.8%)
 ========================== ======== ======= =========================
 
 Both are estimates. The drop takes the macros' current from the power in the
 macro list (16.8 mW for the eight at full rate), not from their views, and
 in run 12, on the release 1.0 layout, 38.9 mW of the workload power was the
 macros' internal power and leakage from their typical-only Liberty views.
-That share was not taken again from run 19. The idle figure is the
+In run 26 it was 39.3 mW. The idle figure is the
 standard cells' alone. Each adapter clock gate opens at idle for two cycles
-per far grant (Snowberry-U3TA specification, section 5.2), and release 1.1
-gave 3.53 mW against 24.2 mW (14.6%).
+per far grant (Snowberry-U3TA specification, section 5.2). Release 1.1
+gave 3.53 mW against 24.2 mW (14.6%) and release 1.2 2.46 mW against
+22.3 mW (11.0%).
 
 5 Clocks
 ========
@@ -200,20 +204,21 @@ The clock root is inside the block at the centre of the core, so the top's
 clock net ends at the ``core_clk`` and ``ring_clk`` pins. The clock arrival at
 the registers behind the data ports is given in the next table, in ps from
 the clock pin, as midway between early and late arrival with the block's
-derates. It is written by ``make model-check`` for the routed layout of release
-1.2 (93,238 placed cells, run 20).
+derates. It is written by ``make eco-model-check`` for the routed layout of release
+1.3.1 (95,733 placed cells, run 26). Release 1.3 gives the same figures
+(run 24).
 
 ============  =========  =======  ======  ======  =======  ======  ======
 Clock         Registers  SS mean  SS min  SS max  FF mean  FF min  FF max
 ============  =========  =======  ======  ======  =======  ======  ======
-``core_clk``  560        286.3    263.4   309.4   169.0    156.9   179.4
-``ring_clk``  67         136.9    135.4   139.8   83.4     81.9    84.1
+``core_clk``  561        289.1    268.9   304.5   171.9    164.1   179.8
+``ring_clk``  67         143.9    141.2   144.8   88.4     84.7    89.2
 ============  =========  =======  ======  ======  =======  ======  ======
 
 The timing models carry the insertion delay as the clock tree path of each
 clock pin, so each port arc holds the arrival of its own register.
 The top's clock tree must take the ``core_clk`` pin as a sink with that
-delay, so that the pin receives its edge about 286 ps (SS) ahead of the top's
+delay, so that the pin receives its edge about 289 ps (SS) ahead of the top's
 own registers. The top's registers that face the block are then clocked
 together with the block's port registers, and the port budgets of section 6
 hold as given.
@@ -253,48 +258,49 @@ compares the setup and hold that an input needs against the clock pin and
 the largest and smallest clock-to-output, for rising and falling data, and it
 fails where any difference exceeds 5 ps or a path is missing on one side. The
 next table gives the worst value of each interface, in ps, for the routed
-layout of release 1.2 (run 20).
+layout of release 1.3.1 (run 26).
 
 ===========  ====================  ========  ========  =======  ========  ========  =======
 Interface    Requirement           SS block  SS model  SS diff  FF block  FF model  FF diff
 ===========  ====================  ========  ========  =======  ========  ========  =======
-``hub_in``   input setup           166.3     166.3     0.0      51.5      51.5      0.0
-``hub_in``   input hold            197.8     197.8     0.0      128.3     128.3     0.0
-``hub_in``   clock to output, max  698.2     698.6     0.5      361.5     362.0     0.4
-``hub_in``   clock to output, min  536.7     536.4     -0.3     287.1     287.0     -0.2
-``hub_out``  input setup           207.8     207.8     0.0      105.6     105.6     0.0
-``hub_out``  input hold            161.7     161.7     0.0      103.7     103.7     0.0
-``hub_out``  clock to output, max  644.5     645.0     0.5      339.0     339.5     0.4
-``hub_out``  clock to output, min  354.5     354.5     -0.0     202.8     202.7     -0.1
-``tun_in``   input setup           86.3      86.3      0.0      20.4      20.4      0.0
-``tun_in``   input hold            201.4     201.4     0.0      125.5     125.5     0.0
-``tun_in``   clock to output, max  629.1     629.5     0.4      334.4     334.8     0.4
-``tun_in``   clock to output, min  526.3     526.1     -0.2     285.7     285.5     -0.2
-``tun_out``  input setup           85.9      85.9      0.0      30.4      30.4      0.0
-``tun_out``  input hold            160.7     160.7     0.0      106.8     106.8     0.0
-``tun_out``  clock to output, max  611.4     612.0     0.6      322.8     323.2     0.4
-``tun_out``  clock to output, min  378.9     378.8     -0.1     213.7     213.6     -0.1
-``ring``     input setup           374.8     374.8     0.0      171.8     171.8     0.0
-``ring``     input hold            80.7      80.7      0.0      56.9      56.9      0.0
-``ring``     clock to output, max  507.4     507.8     0.5      254.6     254.8     0.2
-``ring``     clock to output, min  253.1     253.1     -0.0     137.8     137.8     -0.0
-``scan``     input setup           51.0      51.0      0.0      -5.9      -5.9      0.0
-``scan``     input hold            178.5     178.5     0.0      121.9     121.9     0.0
-``scan``     clock to output, max  706.5     707.0     0.5      377.4     377.9     0.5
-``scan``     clock to output, min  355.7     355.7     -0.0     181.4     181.4     -0.0
-``resets``   input setup           -31.6     -31.6     0.0      -42.1     -42.1     0.0
+``hub_in``   input setup           122.5     122.5     0.0      26.1      26.1      0.0
+``hub_in``   input hold            218.0     218.0     0.0      136.6     136.6     0.0
+``hub_in``   clock to output, max  674.4     674.8     0.4      352.2     352.6     0.4
+``hub_in``   clock to output, min  515.2     515.0     -0.2     282.6     282.5     -0.2
+``hub_out``  input setup           190.3     190.3     0.0      81.0      81.0      0.0
+``hub_out``  input hold            192.5     192.5     0.0      124.3     124.3     0.0
+``hub_out``  clock to output, max  612.3     612.8     0.5      332.1     332.5     0.4
+``hub_out``  clock to output, min  368.3     368.3     -0.0     214.7     214.6     -0.1
+``tun_in``   input setup           60.6      60.8      0.1      14.7      14.7      0.0
+``tun_in``   input hold            231.4     231.4     0.0      135.4     135.4     0.0
+``tun_in``   clock to output, max  642.5     643.1     0.5      344.2     344.7     0.5
+``tun_in``   clock to output, min  512.8     512.5     -0.2     280.0     279.9     -0.1
+``tun_out``  input setup           68.3      68.3      0.0      21.2      21.2      0.0
+``tun_out``  input hold            199.7     199.7     0.0      131.5     131.5     0.0
+``tun_out``  clock to output, max  613.9     614.5     0.5      322.2     322.4     0.2
+``tun_out``  clock to output, min  391.1     390.9     -0.1     220.5     220.4     -0.1
+``ring``     input setup           469.1     469.1     0.0      202.6     202.6     0.0
+``ring``     input hold            69.4      69.4      0.0      55.9      55.9      0.0
+``ring``     clock to output, max  495.2     495.7     0.5      250.1     250.3     0.2
+``ring``     clock to output, min  268.2     268.2     -0.0     146.1     146.1     0.0
+``scan``     input setup           23.3      23.3      0.0      -18.6     -18.6     0.0
+``scan``     input hold            198.0     198.0     0.0      130.7     130.7     0.0
+``scan``     clock to output, max  773.2     773.7     0.5      394.9     395.3     0.4
+``scan``     clock to output, min  300.8     300.7     -0.0     158.3     158.3     -0.0
+``resets``   input setup           -57.1     -57.1     0.0      -58.0     -58.0     0.0
 ===========  ====================  ========  ========  =======  ========  ========  =======
 
-The largest difference over every port is +0.63 ps, at the falling
-clock-to-output of ``hub_out_data[5]`` at SS. ``scan_en`` and
+The largest difference over every port is +0.80 ps, at the rising
+clock-to-output of ``scan_out[2]`` at SS, and 0.80 ps for release 1.3 as
+well (run 24). ``scan_en`` and
 ``tun_in_bytes`` are untimed on both sides, since the first is held by case
 analysis and the second is not read. The ``hub_out`` interface includes the
 ``hub_out_ready`` input and the ``hub_in`` interface the ``hub_in_ready``
 output, and likewise for the transport streams.
 
 Because the internal tree is that deep, the inputs need hold of up to
-201.4 ps at SS and 128.3 ps at FF after the clock edge at the pin, and a
-setup of up to 207.8 ps at SS (``hub_out_ready``). The largest clock-to-output of ``hub_out`` is that of
+231.4 ps at SS and 136.6 ps at FF after the clock edge at the pin, and a
+setup of up to 190.3 ps at SS (``hub_out_ready``). The largest clock-to-output of ``hub_out`` is that of
 ``hub_out_valid``, whose path starts at the core reset synchronizer.
 
 7 Resets
@@ -330,7 +336,8 @@ in the models.
 ======
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, given in
-the next table for the layout of release 1.2 (run 20). The tester shifts with ``scan_en``
+the next table for the layouts of releases 1.2 to 1.3.1, which keep the
+same chains (runs 20, 24 and 26). The tester shifts with ``scan_en``
 high and both clocks at 100 MHz, and holds both reset pins high, because the
 reset synchronizers are not on the chains. In functional mode ``scan_en``
 must be low, and ``scan_out`` is then undefined.
@@ -377,3 +384,48 @@ output is open. They add no port, pin or arc, and the LEF outline, the pins
 and the timing model are those of the logic alone. A revision made on them
 keeps the base layers of its release, so the router top can take it by a
 change of its metal and via masks only.
+
+12 Release 1.3.1
+================
+
+Release 1.3.1 changes one rule of the interface: a ``RETRY_LIMIT`` of zero
+turns the restart after retries off (Snowberry-U3TA interface, sections 4.3
+and 5.2). The ports, the register map and every reset value are those of
+release 1.3. ``make eco-views`` writes the views of the revision into
+``build/eco/views``, with the files of section 2.
+
+The change is made in metal and vias on the layout of release 1.3. The
+frozen check of its sign-off (run 25) found every cell of release 1.3 in its
+place, fill included, and the pins, their order and the outline unchanged.
+The router top can therefore keep the base layers of release 1.3 and take
+the block's metal and via layers M1 to M7 again. Nine spare cells of the
+base now carry logic (Snowberry-U3TA specification, section 12.2), and 25
+nets of the block have new wires.
+
+No register is added, removed or renamed. The next-state logic of 466
+register bits takes the new term: in ``u_credit_mgr`` the link state, the
+retry count, the credit pools, the seen and freed counts, the grant age and
+the pending flags of each adapter, and in ``u_clock_ctrl`` the adapter and
+direction clock enables. They behave as before for every non-zero value of
+the register.
+
+The LEF abstract is that of release 1.3, byte for byte. The timing models
+of ``make eco-views`` differ from release 1.3's only where the rerouted
+wires pass, as the next table shows for the values of the Liberty tables
+(runs 24 and 26).
+
+======= ============ ================ ============================================
+Corner  Values moved Largest change   Pins with changes over 0.1 ps
+======= ============ ================ ============================================
+SS      70,845 of    1.21 ps          ``tun_in_data[7]``, ``tun_in_data[92]``,
+        146,618                       ``tun_in_valid``, ``tun_in_data[1]``,
+                                      ``[10]``, ``[11]``, ``scan_in[5]``,
+                                      ``scan_out[5]``
+FF      47,929 of    0.58 ps          ``tun_in_data[7]``, ``tun_in_data[92]``,
+        146,320                       ``tun_in_valid``, ``tun_out_ready``
+======= ============ ================ ============================================
+
+Every other value moved by at most 0.1 ps, most of them by 0.01 ps, because
+the port budgets count from a register whose clock arrival the new wires
+shift slightly. The model check of the revision gives a largest difference
+of +0.80 ps against its own layout, as for release 1.3.
