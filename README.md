@@ -114,12 +114,12 @@ listed in `runs/README.rst`.
 
 | Target | Limit | Release 1.3 | Release 1.3.1 | Source |
 |---|---|---|---|---|
-| Idle power against full load, standard cells at TT | <= 15% (12% from release 1.2) | 11.8%, 2.666 mW against 22.540 mW (11.0%, 2.456 against 22.290 mW); estimate, typical macro view | not yet run (run 26) | own check, runs 24 and 26 |
+| Idle power against full load, standard cells at TT | <= 15% (12% from release 1.2) | 11.8%, 2.666 mW against 22.540 mW (11.0%, 2.456 against 22.290 mW); estimate, typical macro view | 11.8%, 2.666 mW against 22.540 mW | own check, runs 24 and 26 |
 | Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +25.8 ps, into `u_rebuilder.store_count[3]` (+10.1 ps); +23.6 ps in the flow | +26.6 ps; +23.6 ps in the flow | runs 23 and 25 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +10.1 ps (+9.7 ps), equal in the flow | +10.1 ps | runs 23 and 25 |
 | Hub, transport and ring port budgets | 380 ps, 500 ps, 5 ns | met (timing and constraint checks pass) | met | runs 23 and 25 |
-| Core clock skew, all sinks and corners | <= 80 ps | 44.7 ps at SS, 27.2 ps at FF (52.6 and 32.1 ps) | not yet run (run 26) | own check, runs 24 and 26 |
-| SLVT share of cells | <= 35% | 1.4% of 95,733 (1.6% of 93,238) | not yet run (run 26) | own check, runs 24 and 26 |
+| Core clock skew, all sinks and corners | <= 80 ps | 44.7 ps at SS, 27.2 ps at FF (52.6 and 32.1 ps) | 44.7 ps at SS, 27.2 ps at FF | own check, runs 24 and 26 |
+| SLVT share of cells | <= 35% | 1.4% of 95,733 (1.6% of 93,238) | 1.4% of 95,733 | own check, runs 24 and 26 |
 | Workload power at TT | none | 61.9 mW (61.6 mW); estimate, typical macro view | 61.9 mW | runs 23 and 25 |
 | Static IR drop per rail | <= 3% | 0.81% VDD, 0.74% VSS (estimate) | 0.81%, 0.74% | runs 24 and 25 |
 | Credited packets asked for again | 0 | 0 in every run | 0 in every run | runs 23 and 25 |
@@ -137,7 +137,7 @@ listed in `runs/README.rst`.
 | Cells | about 81,000 synthesized (corrected from 50,000) | 81,492 synthesized, 95,733 placed with the spares (93,238) | 81,227 synthesized from the changed RTL, 95,733 placed | runs 23 and 25 |
 | Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2), unchanged | unchanged | runs 23 and 25 |
 | Hold buffers | none | 3,665 (3,695) | 3,665 | run 22 |
-| Timing model against the block | <= 5 ps | 0.80 ps (0.63 ps) | not yet run (run 26) | model check, runs 24 and 26 |
+| Timing model against the block | <= 5 ps | 0.80 ps (0.63 ps) | 0.80 ps; models within 1.21 ps of release 1.3's | model check, runs 24 and 26 |
 
 The specification's idle limit is 15%. Release 1.2 set itself 12%, because
 the 0.4 points of release 1.1 left no room for an error in the estimate, and
