@@ -209,11 +209,13 @@ Open, as rows of `signoff/pending`, so the block is not signed off:
   not a proof.
 - equiv (release 1.3.1 only): against the resynthesized RTL the command's
   equivalence engine leaves 65 registers of the CRC logic of `u_ingress` and
-  `u_rebuilder` undecided, the same 65 as for release 1.3's unchanged
-  netlist, so the row starts with "tool:". `make eco-equiv` proves those
-  registers' next states and clocks equal register by register, and fails
-  on a copy with one CRC gate swapped. The command's rtl check proves the
-  routed netlist against the changed RTL.
+  `u_rebuilder` undecided, the same 65 that it leaves for release 1.3's
+  unchanged netlist against the same resynthesis (a trial run), so the row
+  starts with "tool:". `make eco-equiv` proves those registers' next states
+  and clocks equal register by register, and fails on a copy with one CRC
+  gate swapped. The command's rtl check passes the routed netlist against
+  the changed RTL, with 129 of 67,527 compare points resting on its random
+  cycles.
 
 The release bars of release 1.3 (run 24) failed on the mutants row alone,
 with every other check passing and the record equal on all 33 figures, so
