@@ -66,7 +66,23 @@ Step                         Seconds  Result
 3 Release bars
 ==============
 
-RELEASEBARS
+``signoff run signoff/u3ta_eco.toml --release -j 4`` ran on commit 22f04b1
+in 3,405 s from its second start. Its lines for the open items and its
+verdict are given below.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 318 s
+   ERROR equiv        5 of 6 items passed, 1647 s
+           error registers: 65 of 22029 registers' next states are undecided: u_ingress.skid[0][17], u_ingress.skid[1][17], u_ingress.skid[2][17], u_ingress.u_crc32.part[27], u_rebuilder.crc_data[104] and 60 more
+   FAIL  mutants      1 of 2 items passed, 3388 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF FAIL u3ta_eco (not signed off): 28 passed; failed: mutants, equiv; not applicable: antenna, rebuilt, levels, faults
+
+The release bars allow no open item, so the mutants row and the row of the
+undecided registers fail them. Every other check passed, the frozen check
+among them, and the record check was equal on all 35 figures. Release 1.3.1
+goes out from this layout, not signed off.
 
 4 Not run
 =========

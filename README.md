@@ -108,9 +108,8 @@ mutant-proofs`, the cases and the release bars in the same clone, on the
 release commit (`runs/24_release_bars.rst`). Runs 25 and 26 do the same for
 release 1.3.1 with `signoff/u3ta_eco.toml`, in a clean clone of commit
 5a214f7 and on the release commit. Both recorded runs gave SIGNOFF OPEN
-(`runs/signoff.csv`). Release 1.2's figure follows in brackets where it
-differs. "CI run" is `make ci` in a clean clone of commit 5a214f7. Runs are
-listed in `runs/README.rst`.
+(`runs/signoff.csv`), and both release bars SIGNOFF FAIL on the open rows. Release 1.2's figure follows in brackets where it
+differs. Runs are listed in `runs/README.rst`.
 
 | Target | Limit | Release 1.3 | Release 1.3.1 | Source |
 |---|---|---|---|---|
@@ -218,9 +217,10 @@ Open, as rows of `signoff/pending`, so the block is not signed off:
   cycles.
 
 The release bars of release 1.3 (run 24) failed on the mutants row alone,
-with every other check passing and the record equal on all 33 figures, so
-release 1.3 goes out not signed off. Run 26, the second phase of release
-1.3.1 with its release bars, was still running when this was written.
+with every other check passing and the record equal on all 33 figures. Those
+of release 1.3.1 (run 26) failed on the mutants row and the undecided CRC
+registers, with every other check, the frozen check among them, passing and
+the record equal on all 35 figures. Both releases go out not signed off.
 
 Known weaknesses. A fault of the RTL since release 1.0 was found while the
 retry limit case was written, and is not fixed in these releases: when a
@@ -271,9 +271,8 @@ which runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow through detailed placement with the spare cells, the
 placed-design check, the equivalence check of the placed netlist, the early
 sign-off, the tracker entry follow case, the adapter gate lockstep run and
-the write FIFO clear case, in about 25 minutes (1,522 s through `.ci/run` in
-a clean clone of commit 5a214f7 with an empty HOME, beside two sign-off
-runs). `make gds` builds the routed layout of release 1.3 through the spare
+the write FIFO clear case, in about 22 minutes (1,320 s through `.ci/run` in
+a clean clone of commit 39a1263 with an empty HOME, beside a sign-off run). `make gds` builds the routed layout of release 1.3 through the spare
 cells, the post-route ECO, the threshold swap and the GDS, `make views` the
 hand-off views in `build/views` (GDS, netlist, SPEF, LEF, Liberty at the
 slow and the fast corner, SDC of both modes), `make signoff` adds the whole
