@@ -72,7 +72,7 @@ INPUTS_eco          := flow/eco.tcl flow/report.tcl flow/pin_keepouts.tcl script
                        $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.def $(EXTRACTION) $(TECH) $(SDC_FUNC)
 INPUTS_vt_swap      := flow/vt_swap.tcl scripts/eco_changes.py $(FLOW)/5_3_eco.odb $(FLOW)/5_3_eco.spef \
                        $(FLOW)/5_3_eco.def $(EXTRACTION) $(TECH) $(SDC_FUNC)
-INPUTS_final        := flow/final.tcl flow/report.tcl $(FLOW)/5_4_vt.odb $(FLOW)/5_4_vt.spef $(EXTRACTION) \
+INPUTS_final        := flow/final.tcl flow/results.tcl flow/report.tcl $(FLOW)/5_4_vt.odb $(FLOW)/5_4_vt.spef $(EXTRACTION) \
                        $(TECH) $(SDC_FUNC)
 INPUTS_gds          := flow/gds.py $(FLOW)/6_final.def
 

@@ -8,6 +8,7 @@ source flow/settings.tcl
 source flow/report.tcl
 source flow/pin_keepouts.tcl
 source flow/extraction.tcl
+source flow/results.tcl
 
 set eco_work    [from_env ECO_WORK build/eco/metal]
 set eco_results [from_env ECO_RESULTS build/eco/flow]
@@ -144,30 +145,7 @@ set route_seconds [expr {[clock seconds] - $started}]
 # ----------------------------------------------------------------------------
 
 set results $eco_results
-write_db  $results/6_final.odb
-write_def $results/6_final.def
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $results/6_final.v
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-
-extract_routed $results/6_final.def $results/6_final.spef
-read_extraction $results/6_final.spef
-stage_summary final
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
-    > $results/reports/final_setup_ends.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
-    > $results/reports/final_hold_ends.txt
+write_final_results
 
 # Paths through each added cell, by its output pin
 set listing [open $results/reports/metal_eco.txt w]

@@ -560,55 +560,6 @@ def find_polarity(base, new, sources, cut, points, scan_enable, width, rounds):
 
 
 # ----------------------------------------------------------------------------
-# Netlist edits
-# ----------------------------------------------------------------------------
-
-def escaped(name):
-    return name if re.fullmatch(r'[A-Za-z_][\w$]*', name) else f'\\{name} '
-
-
-def edit_verilog(source, target, reconnections, instances, wires):
-    """Copy of a netlist with pins moved to other nets and cells added."""
-    with open(source) as listing:
-        text = listing.read()
-    moves = {}
-    for name, pin, net in reconnections:
-        moves.setdefault(name, {})[pin] = net
-    pieces = []
-    last = 0
-    declared = False
-    for match in STATEMENT.finditer(text):
-        if not declared and match.group(1) not in ('module', 'input', 'output', 'inout', 'wire', 'assign'):
-            pieces.append(text[last:match.start()])
-            pieces.append(''.join(f' wire {escaped(net)};\n' for net in wires))
-            last = match.start()
-            declared = True
-        name = net_name(match.group(2))
-        if name not in moves:
-            continue
-        body = match.group(3)
-        for pin, net in moves.pop(name).items():
-            body, count = re.subn(rf'\.{pin}\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)', f'.{pin}({escaped(net)})', body)
-            if count != 1:
-                fail(f'pin {name}/{pin} found {count} times in {source}')
-        pieces.append(text[last:match.start(3)])
-        pieces.append(body)
-        last = match.end(3)
-    if moves:
-        fail(f'no instance {", ".join(sorted(moves))} in {source}')
-    pieces.append(text[last:])
-    text = ''.join(pieces)
-    added = []
-    for master, name, pins in instances:
-        connections = ',\n    '.join(f'.{pin}({escaped(net)})' for pin, net in pins.items())
-        added.append(f' {master} {escaped(name)} ({connections});')
-    end = text.rfind('endmodule')
-    text = text[:end] + '\n'.join(added) + '\n' + text[end:]
-    with open(target, 'w') as listing:
-        listing.write(text)
-
-
-# ----------------------------------------------------------------------------
 # Moving a cut off a tight path
 # ----------------------------------------------------------------------------
 
@@ -983,16 +934,8 @@ def derive(arguments):
 
 
 # ----------------------------------------------------------------------------
-# Patched netlist with new cells
+# Gates of the patch
 # ----------------------------------------------------------------------------
-
-# Kit cells of each added function, for a netlist that is simulated and
-# proved before the spares are chosen
-NEW_CELLS = {'nand2': 'NAND2x1_ASAP7_75t_R', 'nand3': 'NAND3x1_ASAP7_75t_R',
-             'or2': 'OR2x2_ASAP7_75t_R', 'or3': 'OR3x1_ASAP7_75t_R',
-             'nor2': 'NOR2x1_ASAP7_75t_R', 'nor3': 'NOR3x1_ASAP7_75t_R',
-             'and2': 'AND2x2_ASAP7_75t_R'}
-
 
 def table(function, size):
     """Truth table of a named function of 2 or 3 inputs, as an integer."""
@@ -1002,13 +945,12 @@ def table(function, size):
     return sum(1 << row for row in rows if ones(row))
 
 
-def logic(patch, flip=(), replace=None):
+def logic(patch):
     """Added gates as (function, name, input nets, output net).
 
     The spare groups hold gates of two and three inputs, so the zero test is
     a NAND of each three register outputs, then an OR for nonzero and a NOR
     for zero."""
-    replace = replace or {}
     literals = [source['net'] for source in patch['sources']]
     if not all(source['inverted'] for source in patch['sources']):
         fail('the zero test is written for inverted register outputs only')
@@ -1021,44 +963,18 @@ def logic(patch, flip=(), replace=None):
     for index, chunk in enumerate(chunks):
         ones.append(f'eco_bits_{index}')
         gates.append((f'nand{len(chunk)}', f'eco_nand_bits_{index}', chunk, ones[-1]))
-    values = {gate['inactive'] ^ (gate['net'] in flip) for gate in patch['gates']}
+    values = {gate['inactive'] for gate in patch['gates']}
     if 1 in values:
         gates.append((f'nor{count}', 'eco_nor_zero', ones, 'eco_zero'))
     if 0 in values:
         gates.append((f'or{count}', 'eco_or_nonzero', ones, 'eco_nonzero'))
     for index, gate in enumerate(patch['gates']):
-        net = replace.get(gate['net'], gate['net'])
-        inactive = gate['inactive'] ^ (gate['net'] in flip)
-        if inactive == 0:
+        net = gate['net']
+        if gate['inactive'] == 0:
             gates.append(('and2', f'eco_and_gate_{index}', [net, 'eco_nonzero'], f'eco_gated_{index}'))
         else:
             gates.append(('or2', f'eco_or_gate_{index}', [net, 'eco_zero'], f'eco_gated_{index}'))
     return gates
-
-
-def write_netlist(arguments):
-    with open(arguments.patch) as listing:
-        patch = json.load(listing)
-    replace = dict(item.split('=') for item in arguments.replace)
-    cells = read_liberty(kit_libraries())
-    base = Netlist(arguments.base, cells)
-    instances = []
-    wires = []
-    moves = []
-    for function, name, inputs, output in logic(patch, set(arguments.flip), replace):
-        master = NEW_CELLS[function]
-        pins = dict(zip(cells[master].inputs, inputs))
-        pins[cells[master].outputs[0]] = output
-        instances.append((master, name, pins))
-        wires.append(output)
-        if name.startswith(('eco_and_gate_', 'eco_or_gate_')):
-            gate = patch['gates'][int(name.rpartition('_')[2])]
-            loads = base.loads[inputs[0]] if inputs[0] != gate['net'] else gate['loads']
-            for load, pin in loads:
-                moves.append((load, pin, output))
-    edit_verilog(arguments.base, arguments.out, moves, instances, wires)
-    print(f'{len(instances)} cells added, {len(moves)} pins moved, written to {arguments.out}')
-    return 0
 
 
 # ----------------------------------------------------------------------------
@@ -1297,12 +1213,6 @@ def main():
     command.add_argument('--rounds', type=int, default=2)
     command.add_argument('--seed', type=int, default=1)
     command.add_argument('--out', required=True)
-    command = commands.add_parser('netlist', help='base netlist with the patch in new cells')
-    command.add_argument('--base', required=True)
-    command.add_argument('--patch', required=True)
-    command.add_argument('--out', required=True)
-    command.add_argument('--flip', action='append', default=[], help='gated net to take at the wrong value')
-    command.add_argument('--replace', action='append', default=[], help='OLD=NEW, gate another net')
     command = commands.add_parser('map', help='free spare cell of each added gate')
     command.add_argument('--base', required=True, help='netlist of the routed block')
     command.add_argument('--def', dest='def_file', required=True, help='DEF of the routed block')
@@ -1319,7 +1229,7 @@ def main():
     command.add_argument('--rounds', type=int, default=2)
     command.add_argument('--seed', type=int, default=2)
     arguments = parser.parse_args()
-    commands = {'derive': derive, 'netlist': write_netlist, 'map': map_spares, 'check': check}
+    commands = {'derive': derive, 'map': map_spares, 'check': check}
     return commands[arguments.command](arguments)
 
 
