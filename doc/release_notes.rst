@@ -1,0 +1,303 @@
+.. ----------------------------------------------------------------------------
+.. release_notes.rst
+.. Releases of u3ta with their commits and runs
+.. ----------------------------------------------------------------------------
+
+============================
+Snowberry-U3TA release notes
+============================
+
+Every release of the block ``u3ta`` is named by its commit, because a clone
+of the branch carries no tags. Each release has two runs, named in its
+section. The first is the whole sign-off with recording in a clean clone
+with an empty HOME. The second repeats the sign-off with the project's own
+checks, the views and the release bars, on the commits that the section
+names. Each run has a record of its own in ``runs/``, listed in
+Snowberry-U3TA runs. No release is signed off, because the release bars
+allow no open item and the mutants row of the sign-off command has stayed
+open in every release.
+
+The releases are given in the next table, newest first.
+
+======= ======= ================================================== ========
+Release Commit  Content                                            Runs
+======= ======= ================================================== ========
+1.3.1   22f04b1 a ``RETRY_LIMIT`` of zero turns the restart after  25, 26
+                retries off, made in metal and vias on the layout
+                of release 1.3
+1.3     9567808 spare cells in the base layers, the flow's routed  23, 24
+                timing on sign-off's extraction, the review run
+                reaching the write FIFO clear at its tail
+1.2     01d39c1 adapter clock gates opened by their own adapter's  19, 20
+                work, threshold swap, idle at 11.0% of full load
+1.1     4312c8c post-route ECO stage, exact first-beat checks,     15, 16
+                proofs of two survivors
+1.0     c7abd67 first release, with the tracker change of review   12, 13
+                case S5
+======= ======= ================================================== ========
+
+An earlier release is built from its commit in a work tree of its own, for
+example release 1.2::
+
+    git worktree add ../u3ta-1.2 01d39c1
+    cd ../u3ta-1.2 && make gds
+
+Release 1.3.1
+=============
+
+Release 1.3.1 is commit 22f04b1. It makes one functional change of the
+interface on the layout of release 1.3, in metal and vias only: a
+``RETRY_LIMIT`` of zero turns the restart after retries off, where it
+restarted the adapter at its first retry before (Snowberry-U3TA interface,
+sections 4.3 and 5.2). The cases in which accesses meet on the register were
+worked through the proposed text in review before the RTL changed
+(Snowberry-U3TA design review, section 6, findings L1 to L11).
+
+The RTL of release 1.3 and its scripts stay as they are. The change is a
+patch (``eco/retry_limit_zero.patch``) that ``make eco-src`` applies to a
+copy of the sources, with a testbench case that holds a link without
+progress for over 255 retries under a zero limit. The commit builds the base
+layout of release 1.3 with ``make gds`` and the revision on it with ``make
+eco-gds``, whose layout is in ``build/eco/flow``.
+
+``make eco-gds`` builds the release 1.3 layout from its committed files and
+checks by SHA-256 that its final DEF and GDS are those of release 1.3, byte
+for byte. It then runs the stage ``eco-metal``, which derives the gates to
+add from the base and the changed netlists, maps them onto the nearest free
+spares and routes only the nets that changed (Snowberry-U3TA specification,
+section 12). The change uses 9 of the 1,794 spares and reroutes 16 nets. No
+cell is added, removed, moved or resized, and the frozen check of
+``signoff/u3ta_eco.toml`` against the final DEF of release 1.3 passes.
+
+The clean-clone sign-off with recording is run 25 (commit 5a214f7). Run 26
+repeats ``make eco-signoff eco-views``, the model check, the proofs, the
+cases and the release bars in the same clone, on the release commit. Run 25
+gave SIGNOFF OPEN with two rows open. The mutants row is that of release
+1.3. In the equiv row the equivalence engine leaves 65 registers of the CRC
+logic undecided against the resynthesized RTL, the same 65 that it leaves
+for the unchanged netlist of release 1.3, and ``make eco-equiv`` proves
+them register by register. The release bars of run 26 failed on those two
+rows, with every other check passing, the frozen check among them, and the
+record equal on all 35 figures. Release 1.3.1 goes out not signed off.
+
+The figures that differ from release 1.3 are given in the next table. The
+other targets keep the figures of release 1.3, except the flow against
+sign-off and the stalled ``hub_out`` case, which were not run on release
+1.3.1.
+
+================================ ======================= =======================
+Figure                           Release 1.3 (run 23)    Release 1.3.1 (run 25)
+================================ ======================= =======================
+Setup slack at SS                +25.8 ps                +26.6 ps
+Synthesized cells                81,492                  81,227, changed RTL
+Branch coverage                  99.0%                   99.1%
+Spare cells used                 none                    9 of 1,794
+Nets with new wires              none                    25 (16 rerouted,
+                                                         9 added)
+Timing models against 1.3        n/a                     within 1.21 ps
+                                                         (run 26)
+================================ ======================= =======================
+
+Release 1.3
+===========
+
+Release 1.3 is commit 9567808. It has the RTL of release 1.2 and adds spare
+cells to the base layers, so that a late functional change can be made in
+metal and vias alone. The stage ``spares`` of ``make gds`` places 69 fixed
+groups of 26 LVT spares (flip-flops, inverters, buffers, two- and
+three-input gates, AOI, OAI, AO22 and XOR2) with tied inputs and open
+outputs before the logic is placed. They take 1.63% of the standard-cell
+area and are denser where a trial placement puts more logic
+(Snowberry-U3TA specification, section 9.5, and run 22). Every logic cell
+lies within 30.3 um of a spare of each type, where the specification allows
+32 um (``make spare-distance``). The outline, the pins and the macro
+placement are those of release 1.1.
+
+The flow now reads routed timing as the sign-off command does (run 21). The
+post-route stages extract with sign-off's extractor, read the parasitics
+before the constraints and time the inputs of a gate one at a time. Over the
+worst hundred endpoints the flow's setup at SS was 24.7 ps below to 11.6 ps
+above sign-off on the release 1.2 layout, and on the release 1.3 layout it
+is 1.0 ps below to 0.1 ps above. Hold at FF agrees within 0.1 ps (``make
+timing-gap``, run 24). The threshold swap keeps 30 ps of setup at SS, which
+holds the flow's remaining error and room for a metal-only change.
+
+The review run of the testbench now reaches the write FIFO clear at its tail
+and catches survivor 14, and ``make mutant-proofs`` proves survivor 3
+equivalent. The final DEF and GDS are recorded in ``eco/base.sha256`` for
+the metal-only change.
+
+The clean-clone sign-off with recording is run 23 (commit dbc6369), and run
+24 repeats ``make signoff views``, ``make model-check``, ``make
+mutant-proofs``, the cases and the release bars in the same clone, on the
+release commit. Run 23 passed every check of the sign-off command but
+mutants. The release bars of run 24 failed on the mutants row alone, with
+every other check passing and the record equal on all 33 figures. Release
+1.3 goes out not signed off.
+
+Idle power rose by 0.21 mW from release 1.2, in the free-running, egress and
+ring branches (run 24). The final stage now extracts with sign-off's
+extractor and the clock tree was built again around the spare cells, and the
+two causes were not separated.
+
+The figures that differ from release 1.2 are given in the next table.
+
+================================ ========================= =========================
+Figure                           Release 1.2 (runs 19, 20) Release 1.3 (runs 23, 24)
+================================ ========================= =========================
+Idle against full load           11.0%, 2.456 against      11.8%, 2.666 against
+                                 22.290 mW                 22.540 mW
+Setup slack at SS                +10.1 ps, into an egress  +25.8 ps, into
+                                 adapter enable            ``u_rebuilder.store_count[3]``
+Hold slack at FF                 +9.7 ps                   +10.1 ps
+Clock skew at SS, FF             52.6 ps, 32.1 ps          44.7 ps, 27.2 ps
+SLVT share                       1.6% of 93,238            1.4% of 95,733
+Workload power at TT             61.6 mW                   61.9 mW
+Mutants caught                   21 of 30                  22 of 30
+Placed cells                     93,238                    95,733 with the spares
+Hold buffers                     3,695                     3,665
+Timing model against the block   0.63 ps                   0.80 ps
+Flow against sign-off, setup     24.7 ps below to          1.0 ps below to
+                                 11.6 ps above             0.1 ps above
+================================ ========================= =========================
+
+Release 1.2
+===========
+
+Release 1.2 is commit 01d39c1. It lowers the standard-cell power at idle
+and changes nothing that the ports show. Each adapter clock gate opens only
+for its own adapter's work (Snowberry-U3TA specification, section 5.2),
+which was reviewed before the RTL changed (Snowberry-U3TA design review,
+section 5, findings G1 to G8) and made in commit a8a6674. A stage of ``make
+gds`` after the post-route ECO moves logic cells to higher threshold
+voltages where timing allows, and in this release it kept 20 ps of setup at
+SS in the flow.
+
+Run 17 breaks the power of release 1.1 down by clock branch, and run 18 gives
+each lever with its result and the reason it was taken or left. Each adapter
+reports its own work one cycle ahead, and registers behind the adapter gates
+have explicit next values, which RTL assertions check. ``make
+gate-lockstep`` runs the twelve runs against a copy of the design whose
+eight adapter gates are held open and finds every output and both common
+enables equal in every cycle.
+
+The specification's idle limit is 15%. Release 1.2 set itself 12%, with idle
+below release 1.1's 3.527 mW and full load not above its 24.230 mW, because
+the 0.4 points of release 1.1 left no room for an error in the estimate.
+Idle fell by 1.071 mW and full load by 1.940 mW.
+
+The clean-clone sign-off with recording is run 19 (commit 2d14dce). Run 20
+repeated ``make signoff views`` and ``make model-check`` in the same clone
+on commit 1059ed9. The disk of the machine filled up during that run, so the
+release bars, ``make mutant-proofs`` and the cases were repeated in the same
+clone on commit 230c577. The commits after 2d14dce up to the release change
+only documents, tests, proofs, their make targets and the pending row, and
+those after 230c577 only documents and records. The release bars failed on
+the mutants row alone, with every other check passing and the record equal
+on all 33 figures. Release 1.2 goes out not signed off.
+
+The mutants draw changed with the RTL text. Survivors 3 and 17 hold a work
+term of an adapter gate at 1, and survivor 14 drops a write FIFO word when a
+clear of the slot's earlier adapter meets a new beat. On the RTL of this
+release ``make bench-entries`` (commit fe16d18) gave the same ``hub_out``
+rate at 32 and 96 tracker entries after a stall with 128 credited packets
+(1.00 beat and 0.25 packet per cycle) and no credited drop.
+
+The figures that differ from release 1.1 are given in the next table.
+
+================================ ========================= =========================
+Figure                           Release 1.1 (runs 15, 16) Release 1.2 (runs 19, 20)
+================================ ========================= =========================
+Idle against full load           14.6%, 3.527 against      11.0%, 2.456 against
+                                 24.230 mW                 22.290 mW
+Setup slack at SS                +33.5 ps                  +10.1 ps, from
+                                                           ``tun_in_adapter[1]`` into
+                                                           an egress adapter enable
+Hold slack at FF                 +8.7 ps                   +9.7 ps
+Clock skew at SS, FF             52.1 ps, 27.5 ps          52.6 ps, 32.1 ps
+SLVT share                       6.4% of 93,309            1.6% of 93,238
+Workload power at TT             63.7 mW                   61.6 mW
+Mutants caught, control          24 of 30, 16 of 20        21 of 30, 18 of 20
+Branch coverage                  98.9%                     99.0%
+Synthesized cells                81,073                    81,492
+Hold buffers                     3,878                     3,695
+Timing model against the block   0.67 ps                   0.63 ps
+================================ ========================= =========================
+
+Release 1.1
+===========
+
+Release 1.1 is commit 4312c8c. It has the RTL and the constraints of release
+1.0 and adds a post-route ECO stage to the flow, which repairs hold at FF to
+the flow's 10 ps margin after detailed routing (run 14). On the release 1.0
+layout the stage added one buffer at ``tun_in_data[101]`` and rerouted one
+net. The testbench now checks the exact first-beat cycle of every
+uncontended packet in every run (Snowberry-U3TA interface, section 7.1), and
+each run ends with six packets on a clean link for those checks. The release
+also adds unit-level proofs of survivors 1 and 23 and a case that sees
+review case T1 fail.
+
+The clean-clone sign-off with recording is run 15 (commit 1e0fd76), and run
+16 repeats ``make signoff views``, ``make model-check``, ``make
+mutant-proofs`` and the release bars in the same clone, on the release
+commit. The release bars failed on the mutants row alone, with every other
+check passing and the record equal on all 33 figures. Release 1.1 goes out
+not signed off.
+
+The figures that differ from release 1.0 are given in the next table.
+
+================================ ========================= =========================
+Figure                           Release 1.0 (run 12)      Release 1.1 (runs 15, 16)
+================================ ========================= =========================
+Hold slack at FF                 +1.6 ps, input            +8.7 ps, input
+                                 ``tun_in_data[101]``      ``tun_in_data[69]``
+Idle against full load           14.5%                     14.6%
+Workload power at TT             63.2 mW                   63.7 mW
+IR drop, VDD and VSS             0.80%, 0.73%              0.81%, 0.74%
+Mutants caught                   23 of 30                  24 of 30
+Placed cells                     93,308                    93,309
+Testbench cycles                 23,319                    24,093
+================================ ========================= =========================
+
+Release 1.0
+===========
+
+Release 1.0 is commit c7abd67. Its RTL, constraints, flow and testbench are
+those of commit d5bbd3a, whose clean-clone sign-off is run 12, and c7abd67
+adds that run's record (``runs/signoff.csv``). Commit 70da616 was first
+named as the release. Its clean-clone sign-off (run 11) failed the
+parasitics check on one net, because a scan inverter added by the flow and
+its net had the same name, and commit 6887054 renamed the net and changed
+nothing else in the layout.
+
+The release holds the RTL of the frozen outline (RTL freeze at commit
+472a54e) with two changes after the freeze. Commit 8caeec1 shares the CRC
+byte step after a code review, with the same netlist. Commit 7ef9c64, with
+its follow-up in b2d19bd, changes the tracker entry lifetime for review
+case S5: tracker entries are freed once their payload is written, and each
+receive header entry has a launch record, so an advertised credit always
+has buffer space (Snowberry-U3TA specification, section 3.6, and
+Snowberry-U3TA design review, section 3, cases T1 to T4).
+
+Run 13 repeated ``make signoff views`` and ``make model-check`` in a clean
+clone of the release commit, with the final DEF and netlist of run 12 byte
+for byte and the record equal on all 33 figures. The release bars on the
+same layout failed on the mutants row alone, with every other check passing.
+Release 1.0 goes out not signed off.
+
+The main figures of release 1.0 (runs 12 and 13) are given in the next
+table.
+
+================================ ==============================================
+Figure                           Release 1.0
+================================ ==============================================
+Setup slack at SS                +33.5 ps
+Hold slack at FF                 +1.6 ps, input ``tun_in_data[101]``
+Clock skew at SS, FF             52.1 ps, 27.5 ps
+SLVT share                       6.4% of 93,308
+Idle against full load           14.5%, 3.527 against 24.270 mW
+Mutants caught, control          23 of 30, 16 of 20
+Coverage, lines and branches     99.5%, 98.9%
+Cells                            81,073 synthesized, 93,308 placed
+Timing model against the block   0.67 ps
+================================ ==============================================
