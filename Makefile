@@ -451,7 +451,7 @@ OWN_LAYOUT  := $(firstword $(wildcard $(FLOW)/6_final.def) $(FLOW)/3_3_detail_pl
 OWN_TREE    := $(lastword $(sort $(wildcard $(FLOW)/[456]_*.odb)))
 OWN_CHECKS  := scan-shift reset-xcheck slvt-share clock-skew idle-power spare-distance
 OWN_CASES   := scan_link_cut reset_output_unreset slvt_renamed skew_threshold idle_power_threshold \
-               eco_cell_moved power_breakdown_gate_missing spare_group_removed
+               eco_cell_moved power_breakdown_gate_missing power_breakdown_corner_mixed spare_group_removed
 OWN_ENV     := PNR_CMD='$(PNR_CMD)' SIM='$(SIM)' SIM_ACTIVITY='$(SIM_ACTIVITY)' \
                SIM_GATE='$(call SIM_GATE_CMD,scan_shift_tb,,1)' \
                SIM_RTL='$(call SIM_CMD,reset_xcheck_tb,,1)'

@@ -14,12 +14,14 @@ belongs to the branch it sits in; a root gate to the branch it opens.
 Combinational cells are shared among the branches of the registers and macros
 that they feed (backwards from every data input through combinational logic,
 split evenly); those that feed only output ports form the "ports" branch.
+Every run must come from the same corner, which each total line names.
 
 Power is the timer's figure for each instance: internal, switching (of the
 nets that the instance drives) and leakage. Macros are reported apart and left
 out of the standard-cell totals, as in the idle power check. The script stops
-with an error on an unknown cell kind, a clock that ends in a logic cell, or a
-standard-cell total that differs from the timer's summary line.
+with an error on an unknown cell kind, a clock that ends in a logic cell, runs
+of different corners, or a standard-cell total that differs from the timer's
+summary line.
 """
 
 import argparse
@@ -85,7 +87,10 @@ def read_instances(path):
             insts[name] = (master, power, pins)
     if header is None:
         fail(f"no header in {path}")
-    return insts, header
+    corner = re.match(r"#\s*corner\s+(\S+)", header)
+    if not corner:
+        fail(f"no corner in the header of {path}")
+    return insts, header, corner.group(1)
 
 
 def check_root_gates(insts):
@@ -234,8 +239,13 @@ def main():
     args = parser.parse_args()
 
     results = []
+    corners = {}
     for run_name, tsv, log in args.run:
-        insts, header = read_instances(tsv)
+        insts, header, corners[run_name] = read_instances(tsv)
+        # Idle power at SS is only a few percent below TT, so a run from the
+        # other corner would pass for a change of the layout.
+        if len(set(corners.values())) > 1:
+            fail("runs of different corners: " + ", ".join(f"{name} {c}" for name, c in corners.items()))
         check_root_gates(insts)
         kind, branch = classify(insts)
         table, macros, counts = summarise(insts, kind, branch)
@@ -246,8 +256,11 @@ def main():
             fail(f"{run_name}: standard cells sum to {total:.6g} W, the timer gives {reference:.6g} W")
         results.append((run_name, header, insts, kind, branch, table, macros, counts, total))
 
+    corner = corners[args.run[0][0]]
+
     names = [r[0] for r in results]
-    print("Standard-cell power by clock branch and kind, in uW (internal / switching / leakage / total)")
+    print(f"Standard-cell power at {corner} by clock branch and kind, in uW "
+          "(internal / switching / leakage / total)")
     for r in results:
         print(f"  {r[0]}: {r[1].lstrip('# ')}")
     print()
@@ -326,7 +339,7 @@ def main():
               " ".join(f"{n} {hold[owner][n]:8.1f}" for n in names))
     print()
     for r in results:
-        print(f"TOTAL {r[0]} standard cells {r[8]*1e3:.3f} mW")
+        print(f"TOTAL {r[0]} standard cells {r[8]*1e3:.3f} mW at {corner}")
 
 
 if __name__ == "__main__":
