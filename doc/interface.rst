@@ -42,7 +42,7 @@ Port                     Dir   Width Function
 ``tun_out_adapter``      out   2     adapter of the tunneled packet
 ``tun_out_last``         out   1     last beat of the tunneled packet
 ``tun_out_bytes``        out   4     valid bytes of the last beat, 0 means 16
-``tun_out_error``        out   1     payload error mark (section 3.5)
+``tun_out_error``        out   1     error mark (section 3.5)
 ``tun_in_*``             in    ...   same fields as ``tun_out_*``, transport to block
 ``tun_in_ready``         out   1     block can take a beat
 ``ring_in_valid``        in    1     ring word valid
@@ -57,9 +57,11 @@ Port                     Dir   Width Function
 A transfer takes place in a cycle where valid and ready are both high. The
 fields of a beat are meaningful only in such a cycle. On ``bytes``, ``last``,
 ``header`` and ``periodic`` of non-last beats the sender drives the value of
-the packet, and the receiver ignores ``bytes``. Every output is driven from a
-register. ``hub_in_ready`` and ``tun_in_ready`` do not depend on the valid or
-data inputs of the same cycle.
+the packet, and the receiver ignores ``bytes``. Every output is driven from
+registers through at most one AND-OR level, and no output has a path from an
+input, so ``hub_in_ready`` and ``tun_in_ready`` do not depend on the valid or
+data inputs of the same cycle. The handshake outputs also fall with their
+reset pin (section 6.3).
 
 2 Hub-side packets
 ==================
@@ -215,10 +217,112 @@ are zero.
 3.5 Error mark
 --------------
 
-``tun_out_error`` is high on the last beat of the last segment of a payload
-that is marked as errored (section 2.2), and low on every other beat. The
-receiver marks a packet as errored when ``tun_in_error`` is high on the last
-beat of any of its segments.
+``tun_out_error`` is high in three cases:
+
+* on the last beat of the last segment of a payload that is marked as errored
+  (section 2.2),
+* on the last beat of a data segment that was cut by a clear of its adapter,
+  as given below,
+* on every credit grant and replay request, for the core reset case given at
+  the end of this section.
+
+It is low on header packets and on every other beat of a data segment. The
+second and third cases are new in release 1.3.2.
+
+The receiver marks a packet as errored when ``tun_in_error`` is high on the
+last beat of any of its segments, and ends its payload at ``hub_out`` with an
+inverted CRC-32. The last beat of a segment is the beat that completes the
+beat count of its length (section 3.2). The receiver ignores ``tun_in_error``
+on header packets, grants and replay requests, and so do the receivers of
+every earlier release, so the mark on grants and replay requests changes
+neither their handling nor a counter. The transport must carry the mark to
+the far ``tun_in_error`` with its beat, for every kind of packet.
+
+A clear of an adapter (a restart or a disable, section 4.4) lasts one cycle,
+the cycle after its cause is taken, and a new link state holds from that
+cycle. The segments of that adapter that have been picked for ``tun_out`` (at
+most three, the one being sent included) are still sent in full, but words
+of their payload that were not yet written, and the verdict of the payload's
+last segment, can be missing. Each such segment, whether it is the first, a
+middle or the last segment of its payload, carries ``tun_out_error`` on its
+own last beat when that beat is loaded on ``tun_out`` after the cycle of the
+clear. This holds whether or not a word or the verdict was missing, so a good
+payload can also leave marked. A segment whose last beat was loaded in the
+cycle of the clear or before had been written in full and had its verdict,
+and leaves as it is. In release 1.3.1 and earlier a cut segment left without
+the mark, and a far adapter still running delivered its payload with wrong
+data and a good CRC-32.
+
+A beat loaded on ``tun_out`` in cycle c is first valid there in cycle c + 1.
+A restart request of the far adapter that is taken at ``tun_in`` in cycle T
+clears the adapter in cycle T + 3. A segment of that adapter whose last beat
+is first valid at ``tun_out`` in cycle T + 5 or later, before the link runs
+again, therefore carries the mark, and one whose last beat is first valid in
+cycle T + 4 or earlier does not. The cycle of a clear by a disable or by
+``RETRY_LIMIT`` cannot be seen at the ports. The outcome of each meeting is
+given in the next table.
+
+====================================== ============================================
+Meeting                                Segment of the cleared adapter
+====================================== ============================================
+clear while the segment waits to be    marked on its last beat
+sent
+clear while a beat before its last is  marked on its last beat
+on ``tun_out``
+clear in the cycle in which its last   not marked, its verdict is taken as usual
+beat is loaded on ``tun_out``
+clear while its last beat is on        not marked
+``tun_out``, taken or stalled
+clear while ``tun_out`` is stalled on  marked on its last beat, which is loaded
+a beat before its last                 after the stall
+clear of another adapter while the     not marked, it waits for its own words and
+segment is on ``tun_out``              verdict as usual
+clears of two adapters in one cycle    each adapter's segments as for its own
+                                       clear alone
+clear while the payload's last segment marked, also when the payload was good,
+waits for its CRC-32 verdict, up to    because the last beat cannot be loaded
+and including the cycle in which the   before the cycle after the verdict
+verdict is taken
+disable and restart for                one clear, the adapter goes to DOWN, with
+``RETRY_LIMIT`` in one cycle           the outcome of a single clear
+disable in the cycle after a restart   two clears, the first marks, the second
+for ``RETRY_LIMIT``                    finds no further segment of the adapter
+core reset while a segment is on       the segment is cut short, without
+``tun_out``                            ``last`` and without the mark, and the
+                                       grants that follow carry the mark
+====================================== ============================================
+
+A segment of 12 bytes or fewer, a zero-length one included, is a single beat,
+so only the rows of its last beat apply to it.
+
+A far adapter in ANSWERED or RUNNING checks a marked segment like any other
+(section 4.3), so it takes the segment only at its expected position and
+drops it otherwise. When it takes the segment, the payload leaves its
+``hub_out`` with an inverted CRC-32. A far adapter in REQUEST or DOWN
+discards the segment, which is the case when the clear was caused by the far
+adapter's own restart request. No counter of the far adapter shows the mark,
+and its ``EG_PACKETS`` counts the DPH as usual. The sending adapter counts
+the packet in ``RESTART_DISCARDS``, as it counts every packet held at a
+clear, and not in ``IG_PAYLOAD_ERRORS``. When the segments after a cut one
+were never sent, the payload stays open at the far ``hub_out`` until the far
+adapter is cleared, and it is then ended with an inverted CRC-32 (section
+4.4). The mark protects the segments that a block of release 1.3.2 sends,
+whatever the release of the far block. A block of release 1.3.1 or earlier
+sends cut segments without it.
+
+A core reset lowers ``tun_out_valid`` at once (section 6.3), so a segment on
+``tun_out`` is cut short, and the far receiver gets neither its last beat nor
+the mark. A far receiver that has accepted the segment takes as many beats as
+its length gives, so it takes the next beats on the link as the rest of the
+segment. Until the far block has taken a grant of this block after the
+reset, this block sends credit grants alone, and from release 1.3.2 each of
+them carries the mark. The beat that completes the segment is therefore
+marked, and the payload leaves the far ``hub_out`` with an inverted CRC-32.
+The grants taken in this way are lost, and the restart request is repeated
+after ``RESTART_INTERVAL``. A block of release 1.3.1 or earlier sends these
+grants without the mark, and when the cut segment was the last of its
+payload, the far adapter delivers the payload with the grant beats in place
+of its data and a good CRC-32.
 
 4 Flow control, replay and restart
 ==================================
@@ -377,7 +481,9 @@ RUNNING  3     normal operation
 
 Entering REQUEST, and taking any request or answer that resets the link,
 clears the adapter's state in both directions. Its held and buffered packets
-are discarded and counted (``RESTART_DISCARDS``), a payload open at
+are discarded and counted (``RESTART_DISCARDS``), its segments already picked
+for ``tun_out`` are still sent in full and marked as section 3.5 gives, a
+payload open at
 ``hub_out`` is ended at once with ``last`` and an inverted CRC-32, tags and
 expected positions return to (0, 0), the freed counts and the consumed credits
 return to zero, and its remaining ``hub_in`` packet is discarded up to the
@@ -415,7 +521,9 @@ disabled goes to DOWN, which clears it in the same way. A restart caused by
 
 A packet that was on the link when its sender restarted can still be
 delivered by the far adapter before that adapter is cleared. A packet counted
-in ``RESTART_DISCARDS`` may therefore also have left the far ``hub_out``.
+in ``RESTART_DISCARDS`` may therefore also have left the far ``hub_out``, with
+the CRC-32 of its verdict when every segment of it had been sent by the clear,
+and with an inverted one when a segment of it was cut (section 3.5).
 
 5 Register ring
 ===============

@@ -192,6 +192,42 @@ written when it has left the write FIFO and been written to the macros. Later
 words of a segment arrive at one word every two cycles, which is the rate at
 which they are read, so a cut-through packet does not overtake its data.
 
+In the transmit queue two waits keep a segment behind its payload. The read
+engine reads a word of the payload being written only once it is written, and
+the output stage holds the last beat of a payload's last segment until the
+CRC-32 verdict of the payload is in its entry. A clear of the adapter ends
+both waits, because the payload is no longer written and no verdict follows.
+The segments of that adapter in the descriptor queue (three slots) are then
+sent in full from whatever the data queue holds.
+
+From release 1.3.2 each slot of the descriptor queue has a mark bit, which is
+set in the cycle of a clear of the adapter of the segment that the slot holds.
+The bit is dropped in every cycle in which the slot is the next to be written
+and the queue is not full, so it is zero when a descriptor lands. The output
+stage has a mark register (``tun_out_mark``). It is loaded in every cycle
+except a stall of ``tun_out`` (``tun_out_valid`` high and ``tun_out_ready``
+low), with the mark bit of the slot at the output, or with a one when that
+slot holds a credit grant or a replay request. A beat is loaded only in such
+a cycle, so the register holds the mark of the beat on ``tun_out`` through a
+stall. ``tun_out_error`` is the verdict register, or the
+mark register on a valid last beat. A segment whose last beat is loaded in the
+cycle of the clear or before is not marked, because both waits still held in
+that cycle. Header packets never carry the mark. Grants and replay requests
+carry it so that a far adapter that lost the end of a segment to a core reset
+of this block, and takes the grants that follow as its remaining beats, marks
+the payload. The outcomes are listed in Snowberry-U3TA interface, section
+3.5.
+
+Neither the mark bits nor the mark register are reset. A slot's bit is
+dropped before a descriptor lands in it, and after a core reset the port
+term stays low until the first beat loads the mark register, since the last
+and valid registers of ``tun_out`` are reset. A spare flop therefore takes
+each of them without its reset AND2 (section 9.5). The added registers read
+only registers and the ``tun_out_ready`` port, so the change can be built
+from spare cells. The read engine's assertion on a first segment's header
+allows a slot whose mark is set, because the clear has already dropped the
+header information of the segment's stream.
+
 A payload that is held at ``hub_out`` because a later segment is lost or late
 holds ``hub_out`` for all four adapters. The replay timers fetch the segment
 again (Snowberry-U3TA interface, section 4.3), and a restart (by the far
@@ -261,7 +297,9 @@ section 2.2) is written at the same rate of one word every two cycles, and the
 hub stream waits while the padding is written.
 
 The macro contents are not reset. Section 2.3 keeps each read behind the
-write of its word, so no unwritten word reaches an output.
+write of its word. The exception is a segment cut by a clear of its adapter,
+which can carry unwritten words to ``tun_out`` and leaves with the error mark
+(section 2.3), so no unwritten word reaches an output unmarked.
 
 3.3 Header queues
 -----------------
@@ -1170,8 +1208,13 @@ count.
 10.3 Port budgets
 -----------------
 
-All input ports land in registers, and all output ports are driven by registers.
-The part of the period left inside the block is given in the next table.
+All input ports land in registers, and all output ports are driven from
+registers through at most one AND-OR level. The handshake outputs are the AND
+of their register with the synchronized reset, and from release 1.3.2
+``tun_out_error`` is the OR of its verdict register with the AND of the mark
+register, ``tun_out_last`` and the valid register of ``tun_out`` (section
+2.3). The part of the period left inside the block is given in the next
+table.
 
 ============= ================ =========== ===============
 Interface     External budget  Uncertainty Inside the block
@@ -1181,13 +1224,19 @@ Transport     500 ps           28 ps       415 ps
 Ring          5 ns             28 ps       4.97 ns
 ============= ================ =========== ===============
 
-Inside the block a port path is the pin wire and the setup of its register, or
-the register's clock-to-output and the pin wire into 4 fF (hub, ring, scan) or
-8 fF (transport). Inputs are driven by ``BUFx4_ASAP7_75t_R``. A path from a
-transport input to a transport output cannot exist, because the budgets alone
-take 500 + 500 + 28 = 1028 ps against the period of 943 ps. For that reason
-``tun_in_ready`` depends only on reset and restart state, and ``tun_out_ready``
-only loads the output register and its skid buffer.
+Inside the block a port path is the pin wire and the logic up to the setup of
+its registers, or the registers' clock-to-output, the output gates and the pin
+wire into 4 fF (hub, ring, scan) or 8 fF (transport). Inputs are driven by
+``BUFx4_ASAP7_75t_R``. A path from a transport input to a transport output
+cannot exist, because the budgets alone take 500 + 500 + 28 = 1028 ps against
+the period of 943 ps. For that reason ``tun_in_ready`` depends only on reset
+and restart state, and ``tun_out_ready`` reaches registers alone: the output
+register of ``tun_out`` and its skid buffer, the descriptor queue pointers,
+the mark register, whose enable it forms with the valid register, and the
+credit manager's record of the grants that have left. In release 1.3.2 the
+metal-only stage times the port paths of ``tun_out_error`` (three registers
+through two gates to the pin) and of ``tun_out_ready`` against the transport
+budget (section 12.1, step 4).
 
 10.4 Macro paths
 ----------------
