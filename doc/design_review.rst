@@ -15,9 +15,11 @@ that S5 made to the tracker found four more. The change of the adapter clock
 gates (specification, section 5.2) was reviewed from the specification, the
 interface and the proposed text alone, before the RTL changed, and gave eight
 findings. The retry limit change of release 1.3.1 was reviewed in the same
-way and gave eleven (section 6). Severity is high where data,
-credit or a whole direction is lost or stopped, medium where an outcome was
-missing or throughput suffered, and low for a cost that was accepted.
+way and gave eleven (section 6). The clear mark change of release 1.3.2 was
+reviewed from its proposed texts and RTL, with three testbench runs, and gave
+ten (section 7). Severity is high where data, credit or a whole direction
+is lost or stopped, medium where an outcome was missing or throughput
+suffered, and low for a cost that was accepted.
 
 1 Plan review
 =============
@@ -317,4 +319,133 @@ L11  The proposed table repeated sections   low      The rows keep what concerns
      5.2, 6.1 and 6.2 and gave an                    and refer to those sections. The row
      unobservable reset value of the core            of the configuration transfer is
      copy.                                           dropped.
+==== ====================================== ======== ====================================== ========================
+
+7 Review of the clear mark change
+=================================
+
+Release 1.3.2 marks a data segment that a clear of its adapter cut, because
+such a segment can leave ``tun_out`` with words that were never written or
+without its payload's CRC-32 verdict. It also marks every credit grant and
+replay request, so that a far adapter that lost the end of a segment to a
+core reset of this block marks the payload. The review worked through the
+proposed texts of Snowberry-U3TA interface, sections 3.5 and 4.4 and
+specification, sections 2.3 and 3.2, and the RTL of the change, for the
+sending and the far adapter: a clear in a segment's first, a middle and its
+last beat and in the cycle after it, a clear during a stall of ``tun_out``, a
+clear of another adapter and of two adapters in one cycle, a clear in the
+cycle of the payload's verdict, a disable against a restart for
+``RETRY_LIMIT``, a core reset in mid-segment, the far egress with words in
+the write FIFO, the data queue or the rebuilder, and the header queue. The
+egress and the header queue showed no fault. The testbench ran three tests
+on the changed RTL. The findings are given in the next table.
+
+==== ====================================== ======== ====================================== ========================
+ID   Failing case                           Severity Fix or reason for none                 Covered by
+==== ====================================== ======== ====================================== ========================
+M1   The draft raises ``tun_out_error`` on  high     Interface, sections 1 and 3.5 and      runs of M2, core reset
+     every credit grant and replay request           specification, section 2.3 give the    part of the clear_cut
+     (the core reset fix), but the proposed          third case of the mark (every grant    run of release 1.3.2
+     interface, section 3.5 says that                and replay request), the beat on which
+     grants and replay requests never carry          the receiver takes it and the core
+     the mark, that the core reset case is           reset case with and without the mark.
+     not covered, and that the mark is low           The port table calls the signal an
+     on every beat but a segment's last.             error mark.
+     Specification, section 2.3 says the
+     same, and the port table calls the
+     signal a payload error mark.
+M2   The reference model of the testbench   high     The release 1.3.2 patch changes the    errors, reset_core and
+     requires a zero mark on every grant,            reference model, which requires the    review runs of release
+     replay request and header packet, so            mark on every grant and replay request 1.3.2, and a run on the
+     every run of the draft fails. Runs of           beat and no mark on header packets.    release 1.3.1 RTL, which
+     three tests gave 497 (errors), 477                                                     must fail the new check
+     (reset_core) and 2,453 (review) failed
+     checks, all of them
+     ``tun_out_error_mark`` on grants, and
+     no other check failed.
+M3   No check sees the fault or the fix.    high     The release adds a check to the model, clear_cut run of release
+     The model checks a segment of an                which requires the mark on a stale     1.3.2, whose marking
+     adapter that is not RUNNING for its             segment whose last beat is first valid parts must fail on the
+     HEC alone, so a cut segment without             more than a guard time after the       release 1.3.1 RTL
+     the mark passes every run, and so               adapter's link change, and a directed
+     would a mutant that drops the slot              case in seven parts: queued segments
+     mark or takes it a cycle late. The              and a middle beat on ``tun_out``, a
+     testbench has no far block, so the              stall, the verdict wait, the boundary
+     marked grants after a core reset are            cycle, another adapter, two adapters
+     not checked either.                             in one cycle, and a core reset on two
+                                                     blocks back to back, checked at the
+                                                     far ``hub_out``.
+M4   The rule is given against the cycle of medium   Interface, section 3.5 gives the       boundary part of the
+     the clear, which the ports do not               boundary at the ports. A restart       clear_cut run of release
+     show, and some rows name internal               request taken at ``tun_in`` in cycle T 1.3.2, which also
+     events (a verdict taken, a slot of the          is in the egress port register in      measures T + 3
+     transmit queue). A verifier cannot              T + 1 and in the credit manager's
+     tell which segment must be marked.              grant input in T + 2, where the link
+                                                     state changes, and the clear is in
+                                                     T + 3. A last beat first valid at
+                                                     ``tun_out`` in cycle T + 5 or later is
+                                                     therefore marked, and one valid by
+                                                     T + 4 is not. The cycle of a clear by
+                                                     a disable or by ``RETRY_LIMIT`` cannot
+                                                     be seen, and only the outcome outside
+                                                     a window is checked.
+M5   Interface, section 1 says that every   medium   Interface, section 1 and               timing of the metal-only
+     output is driven from a register, and           specification, section 10.3 say that   stage of release 1.3.2
+     specification, section 10.3 that all            the outputs are driven from registers
+     outputs are and that ``tun_out_ready``          through at most one AND-OR level, with
+     only loads the output register.                 no path from an input, and name the
+     ``tun_out_error`` is now an OR of a             registers that ``tun_out_ready``
+     register with an AND of three, and              reaches. The RTL keeps the draft's
+     ``tun_out_ready`` also enables the new          enable of the mark register (every
+     mark register. The second sentence was          cycle without a stall) in place of
+     already loose, because                          ``out_advance``, because the
+     ``tun_out_ready`` reaches                       metal-only stage builds logic from
+     ``queue_count`` with 25.5 ps of setup           registers and ports only. The port
+     slack at SS in the release 1.3 layout.          value on a valid beat is the same.
+                                                     That stage times the port paths of
+                                                     ``tun_out_error`` and
+                                                     ``tun_out_ready`` against 415 ps.
+M6   The metal method of specification,     medium   None in the RTL. The new registers     register-level
+     section 12.1 derives gates that force           have no reset, because a slot's mark   simulation of the metal
+     cut nets by a zero test of existing             is cleared before a descriptor lands   netlist against the
+     registers, so it cannot derive four             and the mark register is loaded before synthesized change
+     new registers and a new port function.          it is read. Their spare flops take D   (specification, section
+     A spare flop takes the core reset               without the reset AND2, so the metal   12.1)
+     through an AND2 on D (section 9.5),             netlist and the synthesized change
+     but ``queue_cut`` and ``tun_out_mark``          agree at the D pins. Specification,
+     have no reset in the RTL, so the                section 2.3 says so. How the stage
+     register-level equivalence of the               maps added flops to spares is left to
+     metal netlist with the synthesized              the release 1.3.2 part of
+     change would differ at four D pins.             specification, section 12.
+M7   A segment of 12 bytes or fewer, a      low      The rows read "a beat before its       none, wording
+     zero-length payload's included, is one          last", and section 3.5 says that a
+     beat. The row for a first or middle             segment of 12 bytes or fewer is one
+     beat on ``tun_out`` says marked, and            beat, to which only the rows of its
+     the row for the last beat says not              last beat apply.
+     marked.
+M8   The text says that a far adapter in    low      Section 3.5 says that the far adapter  none, wording
+     ANSWERED or RUNNING delivers a marked           checks a marked segment like any other
+     payload with an inverted CRC-32. A far          and takes it only at its expected
+     adapter in ANSWERED has been cleared            position, and that the payload of an
+     and expects (0, 0), so an old segment           accepted one leaves with an inverted
+     is dropped as ahead or as a duplicate,          CRC-32.
+     and in RUNNING only a segment at its
+     expected position is taken.
+M9   Partners and the transport were not    low      Section 3.5 says that the mark         none, wording
+     named. A sender of release 1.3.1 or             protects what a block of release 1.3.2
+     earlier still sends cut segments and            sends, whatever the far release, that
+     the grants after a core reset without           earlier releases send cut segments and
+     the mark. Receivers of every release            the grants after a core reset
+     take ``tun_in_error`` only into the             unmarked, and that receivers of every
+     segment and payload error, so the               release read ``tun_in_error`` only for
+     marked grants change no grant parsing,          segments. It requires the transport to
+     replay request or counter. The                  carry the mark with every kind of
+     router's transport now sees the mark            packet.
+     on every grant and replay request.
+M10  A segment that was written in full and low      By rule, as on egress, where a clear   none, wording
+     had its verdict, but was still queued           ends a complete payload held at
+     when its adapter was cleared, leaves            ``hub_out`` with an inverted CRC-32.
+     marked, so the far hub gets a good              Section 3.5 says that the mark does
+     payload with an inverted CRC-32. Only           not depend on whether a word or the
+     the verdict row said so.                        verdict was missing.
 ==== ====================================== ======== ====================================== ========================
