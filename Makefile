@@ -326,7 +326,7 @@ equiv: $(FLOW)/3_3_detail_place.odb
 	@tail -1 $(EQUIV_DIR)/run.log
 
 early: $(FLOW)/3_3_detail_place.odb
-	signoff run $(CONFIG) --early $(FLOW)/3_3_detail_place.def --out build/signoff/early
+	signoff run $(CONFIG) --early $(FLOW)/3_3_detail_place.def -j $(NUM_CORES) --out build/signoff/early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -694,7 +694,21 @@ eco-metal-case: eco-base $(ECO_WORK)/patch.json
 # Landing checks
 # ----------------------------------------------------------------------------
 
-ci: bench-ci detail_place check-placed equiv early entry-follow-case gate-lockstep fifo-clear-case
+# Two checks run at a time on four threads each, eight in all. The bench
+# with its mutants takes about as long as the other checks in turn, so it
+# runs beside them. The .WAIT holds the cases back until the flow has placed
+# the block, because make would otherwise start them while the flow's
+# stages are hashed and leave the layout checks to the end. Each check
+# writes to a folder of its own.
+CI_JOBS  := 2
+CI_CORES := 4
+
+.PHONY: ci-checks ci-layout
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target NUM_CORES=$(CI_CORES) ci-checks
+
+ci-checks: bench-ci ci-layout
+ci-layout: detail_place .WAIT check-placed equiv early entry-follow-case gate-lockstep fifo-clear-case
 
 clean:
 	rm -rf build/*
