@@ -94,6 +94,7 @@ printf '%s\n' \
   $(if $(word 2,$(4)),"control_rule: off") \
   "hints: ['in/stages']" \
   "budget_wall_s: 3600" \
+  "threads: $(NUM_CORES)" \
   "report_json: 'report.json'" \
   "log_file: 'eqcheck.log'" \
   > $(1)/job.yaml
@@ -134,6 +135,7 @@ printf '%s\n' \
   "constants: {scan_en: 0}" \
   "hints: ['in/stages']" \
   "budget_wall_s: 3600" \
+  "threads: $(NUM_CORES)" \
   "report_json: 'report.json'" \
   "log_file: 'eqcheck.log'" \
   > $(1)/job.yaml
