@@ -144,10 +144,11 @@ signed off:
   Snowberry-U3TA interface, section 3.5, a review and a new release of the
   base layers. The testbench missed it because its link model takes segments
   after a local clear as stale.
-* Idle power rose by 0.21 mW from release 1.2 in the free-running, egress and
-  ring branches (run 24), and the effects of the new extraction and the
-  rebuilt clock tree were not separated. The power breakdown reads 0.09 mW
-  below the idle check on this layout, where the two agreed before.
+* Idle power rose by 0.21 mW from release 1.2 because the clock tree, built
+  again around the spare groups, has 211 more buffers, 48 of them on the
+  free-running clock that runs in every idle cycle (run 27). Nothing recovers
+  it yet. The breakdown agrees with the idle check within 4 uW at TT; the
+  2.575 mW of run 24 was its SS total.
 * The flow's setup figure on port paths can still differ from sign-off's by up
   to 1 ps, because the reference register of the port budgets is picked over
   all corners of a session.
@@ -183,8 +184,10 @@ which runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow through detailed placement with the spare cells, the
 placed-design check, the equivalence check of the placed netlist, the early
 sign-off, the tracker entry follow case, the adapter gate lockstep run and the
-write FIFO clear case in about 22 minutes (1,320 s through [`.ci/run`](.ci/run)
-in a clean clone of commit 39a1263 with an empty HOME, beside a sign-off run).
+write FIFO clear case, two at a time on four threads each, in about 15
+minutes (882 s through [`.ci/run`](.ci/run) in a clean clone of commit d7bffc6
+with the change of commit 10b96eb and an empty HOME, at a load of 13.6 on 15
+cores).
 
 The commit of release 1.3.1 builds the base layout of release 1.3 and the
 revision on it, and Snowberry-U3TA release notes give how to build an earlier
