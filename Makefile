@@ -50,6 +50,8 @@ help:
 	@echo "make eco-gds       release 1.3.1: the base layout, then the metal-only change on its spare cells"
 	@echo "make eco-signoff   the whole sign-off of the metal-only change and the own checks on its layout"
 	@echo "make eco-views     hand-off views of the metal-only change"
+	@echo "make eco2-gds      release 1.3.2: the second metal-only change on the layout of release 1.3.1"
+	@echo "make eco2-signoff  the whole sign-off of the second metal-only change"
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -689,6 +691,208 @@ eco-retry-case: $(ECO_APPLIED)
 # spare map.
 eco-metal-case: eco-base $(ECO_WORK)/patch.json
 	ECO_WORK=$(ECO_WORK) tests/cases/eco_no_spare/run.sh
+
+# Netlists for the equivalence check of a metal-only change: release 1.3's
+# synthesis, with the cones of the changed modules' registers, and of points
+# that read those registers through new structure, taken from the fresh
+# synthesis. A fresh synthesis also restructures unchanged logic, which the
+# check then cannot always prove against the released layout. The base is
+# not a prerequisite, so that make never resynthesizes it.
+KEEP_BASE   := $(SYNTH_DIR)/u3ta.synth.v
+ECO2_FRESH  ?= build/eco2/synth/u3ta.synth.v
+KEEP_CMD     = ECO_EQUIV_TOP=u3ta ECO_EQUIV_LIBS='$(strip $(EQUIV_LIBS))' ECO_KEEP_SCOPE='$(KEEP_SCOPE)' \
+               scripts/eco_keep.sh
+KEEP_SCRIPTS := scripts/eco_keep.sh scripts/eco_keep.py scripts/eco_keep_points.py
+
+# The changed modules: the retry compare of release 1.3.1, and the marks of
+# the transmit queue of release 1.3.2 on top of it
+$(ECO_DIR)/keep/u3ta.synth.v: KEEP_SCOPE := u_credit_mgr
+build/eco2/keep/u3ta.synth.v: KEEP_SCOPE := u_credit_mgr u_tx_queue
+
+.PHONY: eco-keep eco2-keep
+eco-keep: $(ECO_DIR)/keep/u3ta.synth.v
+$(ECO_DIR)/keep/u3ta.synth.v: $(ECO_NETLIST) $(KEEP_SCRIPTS)
+	@test -f $(KEEP_BASE) || { echo "eco-keep: no base netlist $(KEEP_BASE)"; exit 1; }
+	$(KEEP_CMD) $(KEEP_BASE) $(ECO_NETLIST) $(@D) > $(@D).log 2>&1 || { cat $(@D).log; rm -f $@; exit 1; }
+	cat $(@D).log
+
+eco2-keep: build/eco2/keep/u3ta.synth.v
+build/eco2/keep/u3ta.synth.v: $(ECO2_FRESH) $(KEEP_SCRIPTS)
+	@test -f $(KEEP_BASE) || { echo "eco2-keep: no base netlist $(KEEP_BASE)"; exit 1; }
+	$(KEEP_CMD) $(KEEP_BASE) $(ECO2_FRESH) $(@D) > $(@D).log 2>&1 || { cat $(@D).log; rm -f $@; exit 1; }
+	cat $(@D).log
+
+# ----------------------------------------------------------------------------
+# Second metal-only change
+# ----------------------------------------------------------------------------
+
+# Release 1.3.2 is a second patch on the sources of release 1.3.1, placed on
+# the free spares of release 1.3.1's layout. The new registers and their
+# cones are taken from the resynthesized netlist and mapped onto spare cells.
+# signoff/u3ta_eco2.toml judges the result against release 1.3's layout.
+ECO2_DIR       := build/eco2
+ECO2_SRC       := $(ECO2_DIR)/src
+ECO2_FLOW      := $(ECO2_DIR)/flow
+ECO2_WORK      := $(ECO2_DIR)/metal
+ECO2_PATCH     := eco/clear_mark.patch
+ECO2_CONFIG    := signoff/u3ta_eco2.toml
+ECO1_SUMS      := eco/eco1.sha256
+ECO2_APPLIED   := $(ECO2_SRC)/applied.txt
+ECO2_NETLIST   ?= $(ECO2_DIR)/synth/u3ta.synth.v
+ECO2_RTL_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('eco/design2.json'))['files'] if '/macros/' not in f))")
+ECO2_REGISTERS := 'u_tx_queue.queue_cut[*' 'u_tx_queue.tun_out_mark*'
+ECO2_PORTS     := tun_out_error
+ECO2_CLOCK     := 'u_tx_queue.queue_out[*' 'u_tx_queue.queue_count[*'
+ECO2_REACH     ?= 60
+ECO2_DELAY     ?= 3
+
+INPUTS_eco2_src   := $(ECO2_PATCH)
+INPUTS_eco2_synth := tools/synth.tcl $(ECO2_RTL_FILES) $(SDC_FUNC) flow/dont_use.txt flow/rc.tcl
+$(STAMPS)/eco2_src.hash:   $(ECO_APPLIED)
+$(STAMPS)/eco2_synth.hash: $(ECO2_APPLIED)
+
+.PHONY: eco2-src eco2-synth eco1-layout eco2-metal eco2-gds eco2-signoff eco2-metal-case eco2-check-case \
+        eco2-clear-case eco2-clear-run eco2-gate-case
+
+# The second patch goes on a copy of release 1.3.1's patched tree.
+eco2-src: $(ECO2_APPLIED)
+$(ECO2_APPLIED): $(STAMPS)/eco2_src.hash $(ECO_APPLIED)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO_SRC)/. $(ECO2_SRC)/
+	rm $(ECO2_SRC)/applied.txt
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+eco2-synth: $(ECO2_NETLIST)
+$(ECO2_NETLIST): $(STAMPS)/eco2_synth.hash
+	@mkdir -p $(@D)
+	$(call SYNTH_CMD,u3ta,$(ECO2_RTL_FILES),constraints/func.sdc,$@) > $(@D)/synth.log 2>&1
+
+# Release 1.3.1's layout is built only when it does not match its checksums,
+# and must match them afterwards.
+eco1-layout:
+	grep -v '^#' $(ECO1_SUMS) | sha256sum --check --strict --status - || $(MAKE) --no-print-directory eco-gds
+	grep -v '^#' $(ECO1_SUMS) | sha256sum --check --strict - || \
+	  { echo "eco1-layout: $(ECO_FLOW)/6_final.def or .gds is not release 1.3.1"; exit 1; }
+
+# As for the first change, the layout is named by its checksums only.
+$(ECO2_WORK)/slack.tsv: $(ECO1_SUMS) flow/metal_slack.tcl | eco1-layout
+	@mkdir -p $(ECO2_WORK)
+	FLOW_RESULTS=$(ECO_FLOW) ECO_WORK=$(ECO2_WORK) $(PNR_CMD) flow/metal_slack.tcl > $(ECO2_WORK)/slack.log 2>&1
+
+# An input port reaches the new registers through ECO2_DELAY spare buffers
+# after its tap cell. Such a path has no clock-to-output, and without them
+# it missed hold at FF by 23 ps.
+$(ECO2_WORK)/patch.json: $(ECO1_SUMS) $(ECO2_NETLIST) scripts/metal_cone.py scripts/metal_patch.py | eco1-layout
+	@mkdir -p $(ECO2_WORK)
+	python3 scripts/metal_cone.py derive --base $(ECO_FLOW)/6_final.v --new $(ECO2_NETLIST) \
+	  --register $(ECO2_REGISTERS) --port $(ECO2_PORTS) --clock $(ECO2_CLOCK) --port-delay $(ECO2_DELAY) \
+	  --out $@ > $(ECO2_WORK)/derive.txt || \
+	  { cat $(ECO2_WORK)/derive.txt; rm -f $@; exit 1; }
+
+ECO2_MAP = python3 scripts/metal_cone.py map --base $(ECO_FLOW)/6_final.v --def $(ECO_FLOW)/6_final.def \
+             --patch $(ECO2_WORK)/patch.json --clock $(ECO2_CLOCK) --slack $(ECO2_WORK)/slack.tsv \
+             --earlier $(ECO_WORK)/plan.json
+
+# The scan chains are the base's, so their report goes with the layout.
+eco2-metal: eco1-layout $(ECO2_WORK)/patch.json $(ECO2_WORK)/slack.tsv
+	@mkdir -p $(ECO2_FLOW)/reports
+	rm -f $(ECO2_WORK)/paths_*.txt
+	cat $(ECO2_WORK)/derive.txt
+	$(ECO2_MAP) --reach $(ECO2_REACH) --out $(ECO2_WORK)/plan.json --tcl $(ECO2_WORK)/plan.tcl > $(ECO2_WORK)/spares.txt || \
+	  { cat $(ECO2_WORK)/spares.txt; exit 1; }
+	cat $(ECO2_WORK)/spares.txt
+	FLOW_RESULTS=$(ECO_FLOW) ECO_WORK=$(ECO2_WORK) ECO_RESULTS=$(ECO2_FLOW) ECO_PORTS='$(ECO2_PORTS)' \
+	  $(PNR_CMD) flow/metal_eco2.tcl > $(ECO2_WORK)/metal_eco.log 2>&1 || \
+	  { cat $(ECO2_FLOW)/reports/metal_eco.txt $(ECO2_FLOW)/reports/metal_eco_ports.txt; tail -1 $(ECO2_WORK)/metal_eco.log; exit 1; }
+	cat $(ECO2_FLOW)/reports/metal_eco.txt $(ECO2_FLOW)/reports/metal_eco_ports.txt
+	python3 scripts/eco_changes.py --metal-only --allow-neighbours $(FLOW)/6_final.def $(ECO2_FLOW)/6_final.def \
+	  > $(ECO2_FLOW)/reports/eco_changes.txt || { cat $(ECO2_FLOW)/reports/eco_changes.txt; exit 1; }
+	cat $(ECO2_FLOW)/reports/eco_changes.txt
+	python3 scripts/metal_cone.py check --patched $(ECO2_FLOW)/6_final.v --new $(ECO2_NETLIST) --plan $(ECO2_WORK)/plan.json
+	cp $(FLOW)/reports/scan_chains.txt $(ECO2_FLOW)/reports/
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO2_FLOW)/6_final.def -rd gds_file=$(ECO2_FLOW)/6_final.gds \
+	  > $(ECO2_WORK)/gds.log 2>&1
+
+# Release 1.3's base, release 1.3.1 on it, then the second change
+eco2-gds: $(FLOW)/6_final.gds
+	$(MAKE) --no-print-directory eco-base
+	$(MAKE) --no-print-directory eco1-layout
+	$(MAKE) --no-print-directory eco2-src
+	$(MAKE) --no-print-directory eco2-synth
+	$(MAKE) --no-print-directory eco2-metal
+	$(MAKE) --no-print-directory eco2-keep
+
+eco2-signoff:
+	signoff run $(ECO2_CONFIG) -j 4 --out build/signoff/u3ta_eco2
+
+# With no spare within ECO2_CASE_REACH of any new cell, the map must stop
+# before it writes a plan.
+ECO2_CASE_DIR   := build/tests/eco2_no_spare
+ECO2_CASE_REACH ?= 1
+
+eco2-metal-case: eco1-layout $(ECO2_WORK)/patch.json $(ECO2_WORK)/slack.tsv
+	@mkdir -p $(ECO2_CASE_DIR)
+	rm -f $(ECO2_CASE_DIR)/plan.json $(ECO2_CASE_DIR)/plan.tcl
+	$(ECO2_MAP) --reach $(ECO2_CASE_REACH) --out $(ECO2_CASE_DIR)/plan.json --tcl $(ECO2_CASE_DIR)/plan.tcl \
+	  > $(ECO2_CASE_DIR)/map.log 2>&1; test $$? -eq 1 || { echo "eco2-metal-case: the map did not stop"; exit 1; }
+	tail -1 $(ECO2_CASE_DIR)/map.log
+	grep -q '^METAL PATCH FAIL: no free .* spare within $(ECO2_CASE_REACH) um' $(ECO2_CASE_DIR)/map.log && \
+	  test ! -e $(ECO2_CASE_DIR)/plan.tcl || { echo "eco2-metal-case: no stop for want of a spare"; exit 1; }
+	@echo "eco2-metal-case: the map stops with no spare in reach"
+
+# The patched netlist with the port's gate of the opposite polarity must
+# fail the check against the resynthesized netlist.
+eco2-check-case:
+	ECO2_RESULTS=$(ECO2_FLOW) ECO2_WORK=$(ECO2_WORK) ECO2_NETLIST=$(ECO2_NETLIST) tests/cases/eco2_gate_swapped/run.sh
+
+# The bench of release 1.3.2 on the RTL of release 1.3.1, where a clear still
+# sends a cut segment unmarked. The clear_cut run must fail on the far-side
+# segment check, within the 40 s of a sign-off bench run.
+ECO2_CASE_DIR   := $(ECO2_DIR)/clear_case
+ECO2_CASE_SRC   := $(ECO2_CASE_DIR)/src
+ECO2_CASE_FILES := $(addprefix $(ECO2_CASE_SRC)/,$(RTL_FILES) macros/fakeram_256x128.sv \
+                   macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv \
+                   $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))"))
+ECO2_BENCH_FILES := $(patsubst $(ECO2_CASE_SRC)/%,$(ECO2_SRC)/%,$(ECO2_CASE_FILES))
+
+eco2-clear-case: $(ECO2_APPLIED)
+	rm -rf $(ECO2_CASE_SRC)
+	mkdir -p $(ECO2_CASE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/macros $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_CASE_SRC)/
+	$(call VERILATE_CMD,u3ta_tb,$(ECO2_CASE_FILES),$(ECO2_CASE_DIR)/obj) \
+	  --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(ECO2_CASE_DIR)/build.log 2>&1
+	timeout 40 $(ECO2_CASE_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=0.943 > $(ECO2_CASE_DIR)/run.log 2>&1 || true
+	grep -E '^CHECK (far_|clear_cut_)' $(ECO2_CASE_DIR)/run.log || true
+	grep -v '^- ' $(ECO2_CASE_DIR)/run.log | tail -1 | grep -q '^BENCH FAIL' && \
+	  grep -Eq '^CHECK far_segment +FAILED' $(ECO2_CASE_DIR)/run.log && \
+	  ! grep -q '^CHECK watchdog' $(ECO2_CASE_DIR)/run.log || \
+	  { echo "eco2-clear-case: the clear_cut run did not fail on the far-side check, see $(ECO2_CASE_DIR)/run.log"; exit 1; }
+	@echo "eco2-clear-case: the clear_cut run fails on the RTL of release 1.3.1"
+
+# The whole clear_cut sweep on the patched copy, which the twelve sign-off
+# runs hold only in part, at the end of the review run
+eco2-clear-run: $(ECO2_APPLIED)
+	@mkdir -p $(ECO2_DIR)/clear_run
+	$(call VERILATE_CMD,u3ta_tb,$(ECO2_BENCH_FILES),$(ECO2_DIR)/clear_run/obj) \
+	  --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(ECO2_DIR)/clear_run/build.log 2>&1
+	timeout 40 $(ECO2_DIR)/clear_run/obj/u3ta_tb +test=clear_cut +period_ns=0.943 > $(ECO2_DIR)/clear_run/run.log 2>&1; \
+	  rc=$$?; grep -E '^(CHECK (far_|clear_cut_)|FIGURE far_)' $(ECO2_DIR)/clear_run/run.log; \
+	  grep -v '^- ' $(ECO2_DIR)/clear_run/run.log | tail -1; \
+	  [ $$rc -eq 0 ] && grep -v '^- ' $(ECO2_DIR)/clear_run/run.log | tail -1 | grep -q '^BENCH PASS'
+
+# The gate check of quiet adapters on the patched copy, and its failure with
+# survivors 3 and 17 of the mutants check and with an enable held high. The
+# sign-off bench may not look inside the block, so the check is a monitor
+# bound into it and built only here.
+eco2-gate-case: $(ECO2_APPLIED)
+	GATE_CASE_SRC=$(ECO2_SRC) GATE_CASE_DIR=$(ECO2_DIR)/gate_case GATE_CASE_JOBS=2 \
+	  GATE_CASE_VERILATE="$(call VERILATE_CMD,u3ta_tb,,obj) --output-split-cfuncs 1000 --output-groups 2 \
+	    --build-jobs 2 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0" \
+	  tests/cases/gate_close_mutants/run.sh
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -72,6 +72,8 @@ def main():
     parser.add_argument('after', help='DEF after the ECO')
     parser.add_argument('--metal-only', action='store_true',
                         help='fail on added and resized cells too, for a change in metal and vias')
+    parser.add_argument('--allow-neighbours', action='store_true',
+                        help='list untouched nets that the router moved aside without failing on them')
     args = parser.parse_args()
     dbu = read_units(args.after)
 
@@ -137,7 +139,7 @@ def main():
         faults.append(f'{len(removed)} cells removed')
     if moved:
         faults.append(f'{len(moved)} cells moved')
-    if untouched:
+    if untouched and not args.allow_neighbours:
         faults.append(f'{len(untouched)} untouched nets rerouted')
     if gone_nets:
         faults.append(f'{len(gone_nets)} nets removed')
@@ -148,7 +150,9 @@ def main():
     if faults:
         print('ECO CHANGES FAIL: ' + ', '.join(faults))
         return 1
-    if args.metal_only:
+    if args.metal_only and untouched:
+        print(f'ECO CHANGES PASS: no cell changed, {len(untouched)} untouched nets moved aside by the router')
+    elif args.metal_only:
         print('ECO CHANGES PASS: no cell changed, only touched nets rerouted')
     else:
         print('ECO CHANGES PASS: new cells only in free sites, only touched nets rerouted')
