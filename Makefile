@@ -51,7 +51,8 @@ help:
 	@echo "make eco-signoff   the whole sign-off of the metal-only change and the own checks on its layout"
 	@echo "make eco-views     hand-off views of the metal-only change"
 	@echo "make eco2-gds      release 1.3.2: the second metal-only change on the layout of release 1.3.1"
-	@echo "make eco2-signoff  the whole sign-off of the second metal-only change"
+	@echo "make eco2-signoff  the whole sign-off of the second metal-only change and the own checks on its layout"
+	@echo "make eco2-views    hand-off views of the second metal-only change"
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -752,7 +753,7 @@ $(STAMPS)/eco2_src.hash:   $(ECO_APPLIED)
 $(STAMPS)/eco2_synth.hash: $(ECO2_APPLIED)
 
 .PHONY: eco2-src eco2-synth eco1-layout eco2-metal eco2-gds eco2-signoff eco2-metal-case eco2-check-case \
-        eco2-clear-case eco2-clear-run eco2-gate-case
+        eco2-clear-case eco2-clear-run eco2-gate-case eco2-views eco2-model-check eco2-mutant-proofs
 
 # The second patch goes on a copy of release 1.3.1's patched tree.
 eco2-src: $(ECO2_APPLIED)
@@ -824,8 +825,28 @@ eco2-gds: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory eco2-metal
 	$(MAKE) --no-print-directory eco2-keep
 
+ECO2_VIEWS := $(ECO2_DIR)/views
+
+# The whole sign-off of the second change, then the project's own checks on
+# its layout, as for the first change
 eco2-signoff:
-	signoff run $(ECO2_CONFIG) -j 4 --out build/signoff/u3ta_eco2
+	@failed=0; \
+	signoff run $(ECO2_CONFIG) -j 4 --out build/signoff/u3ta_eco2 || failed=1; \
+	$(MAKE) --no-print-directory own-checks FLOW=$(ECO2_FLOW) OWN_CHECKS='$(ECO_OWN_CHECKS)' \
+	  RESET_RTL=$(ECO2_SRC)/rtl POWER_WORK=$(ECO2_DIR)/own_checks/idle_power || failed=1; \
+	exit $$failed
+
+eco2-views: $(ECO2_VIEWS)/u3ta.lef
+$(ECO2_VIEWS)/u3ta.lef: $(ECO2_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.odb
+	$(call VIEWS_RECIPE,$(ECO2_FLOW),$(ECO2_VIEWS),$(ECO2_VIEWS)_work)
+
+eco2-model-check: $(ECO2_VIEWS)/u3ta.lef
+	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(ECO2_FLOW) VIEWS_RESULTS=$(ECO2_VIEWS) MODEL_CHECK_WORK=$(ECO2_DIR)/model_check \
+	  python3 scripts/model_check.py
+
+# The proofs of the survivors on the copy with both patches
+eco2-mutant-proofs: $(ECO2_APPLIED)
+	python3 scripts/mutant_proof.py --work $(ECO2_DIR)/mutant_proofs --jobs 2 --sources $(ECO2_SRC) 0 19 23 20 11 3
 
 # With no spare within ECO2_CASE_REACH of any new cell, the map must stop
 # before it writes a plan.
@@ -850,26 +871,26 @@ eco2-check-case:
 # The bench of release 1.3.2 on the RTL of release 1.3.1, where a clear still
 # sends a cut segment unmarked. The clear_cut run must fail on the far-side
 # segment check, within the 40 s of a sign-off bench run.
-ECO2_CASE_DIR   := $(ECO2_DIR)/clear_case
-ECO2_CASE_SRC   := $(ECO2_CASE_DIR)/src
-ECO2_CASE_FILES := $(addprefix $(ECO2_CASE_SRC)/,$(RTL_FILES) macros/fakeram_256x128.sv \
+ECO2_CLEAR_DIR   := $(ECO2_DIR)/clear_case
+ECO2_CLEAR_SRC   := $(ECO2_CLEAR_DIR)/src
+ECO2_CLEAR_FILES := $(addprefix $(ECO2_CLEAR_SRC)/,$(RTL_FILES) macros/fakeram_256x128.sv \
                    macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv \
                    $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))"))
-ECO2_BENCH_FILES := $(patsubst $(ECO2_CASE_SRC)/%,$(ECO2_SRC)/%,$(ECO2_CASE_FILES))
+ECO2_BENCH_FILES := $(patsubst $(ECO2_CLEAR_SRC)/%,$(ECO2_SRC)/%,$(ECO2_CLEAR_FILES))
 
 eco2-clear-case: $(ECO2_APPLIED)
-	rm -rf $(ECO2_CASE_SRC)
-	mkdir -p $(ECO2_CASE_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/macros $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_CASE_SRC)/
-	$(call VERILATE_CMD,u3ta_tb,$(ECO2_CASE_FILES),$(ECO2_CASE_DIR)/obj) \
+	rm -rf $(ECO2_CLEAR_SRC)
+	mkdir -p $(ECO2_CLEAR_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/macros $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_CLEAR_SRC)/
+	$(call VERILATE_CMD,u3ta_tb,$(ECO2_CLEAR_FILES),$(ECO2_CLEAR_DIR)/obj) \
 	  --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
-	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(ECO2_CASE_DIR)/build.log 2>&1
-	timeout 40 $(ECO2_CASE_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=0.943 > $(ECO2_CASE_DIR)/run.log 2>&1 || true
-	grep -E '^CHECK (far_|clear_cut_)' $(ECO2_CASE_DIR)/run.log || true
-	grep -v '^- ' $(ECO2_CASE_DIR)/run.log | tail -1 | grep -q '^BENCH FAIL' && \
-	  grep -Eq '^CHECK far_segment +FAILED' $(ECO2_CASE_DIR)/run.log && \
-	  ! grep -q '^CHECK watchdog' $(ECO2_CASE_DIR)/run.log || \
-	  { echo "eco2-clear-case: the clear_cut run did not fail on the far-side check, see $(ECO2_CASE_DIR)/run.log"; exit 1; }
+	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(ECO2_CLEAR_DIR)/build.log 2>&1
+	timeout 40 $(ECO2_CLEAR_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=0.943 > $(ECO2_CLEAR_DIR)/run.log 2>&1 || true
+	grep -E '^CHECK (far_|clear_cut_)' $(ECO2_CLEAR_DIR)/run.log || true
+	grep -v '^- ' $(ECO2_CLEAR_DIR)/run.log | tail -1 | grep -q '^BENCH FAIL' && \
+	  grep -Eq '^CHECK far_segment +FAILED' $(ECO2_CLEAR_DIR)/run.log && \
+	  ! grep -q '^CHECK watchdog' $(ECO2_CLEAR_DIR)/run.log || \
+	  { echo "eco2-clear-case: the clear_cut run did not fail on the far-side check, see $(ECO2_CLEAR_DIR)/run.log"; exit 1; }
 	@echo "eco2-clear-case: the clear_cut run fails on the RTL of release 1.3.1"
 
 # The whole clear_cut sweep on the patched copy, which the twelve sign-off
