@@ -16,8 +16,8 @@ list.
 
 Layout and timing figures are those of the layout of release 1.3.1 (runs 25
 and 26), which release 1.3 shares but for its spare wiring, unless a table
-names another run. Sections 11 and 12 give what releases 1.3
-and 1.3.1 change. The pin, macro
+names another run. Sections 11 to 13 give what releases 1.3, 1.3.1
+and 1.3.2 change. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
 which ``make views`` writes, and the timing tables of sections 5 and 6 from
 ``build/model_check/model_check.rst``, which ``make model-check`` writes.
@@ -429,3 +429,41 @@ Every other value moved by at most 0.1 ps, most of them by 0.01 ps, because
 the port budgets count from a register whose clock arrival the new wires
 shift slightly. The model check of the revision gives a largest difference
 of +0.80 ps against its own layout, as for release 1.3.
+
+13 Release 1.3.2
+================
+
+Release 1.3.2 widens what ``tun_out_error`` carries (Snowberry-U3TA
+interface, section 3.5). Besides the last beat of a payload marked as
+errored, the port is now high on the last beat of a segment that was cut by
+its adapter's clear, and on every credit grant and replay request. The
+transport between two blocks must carry the mark to the far ``tun_in_error``
+with every beat, for every kind of packet. Receivers of earlier releases
+ignore ``tun_in_error`` on grants and replay requests, so the new mark does
+not disturb a far block of release 1.3.1 or before. No port is added, and
+the register map and every reset value are those of release 1.3. ``make
+eco2-views`` writes the views of the revision into ``build/eco2/views``, with
+the files of section 2.
+
+The change is made in metal and vias on the layout of release 1.3.1, and so
+keeps the base layers of release 1.3. Its sign-off has a frozen check against
+the final DEF of release 1.3, which holds the cells and their places, the
+pins, their order and the outline. In the build of the work tree at commit
+55d28a8 the comparison with that DEF found 0 cells added, removed, resized
+or moved, and the release run will be recorded in run 28. The pins and the
+outline are unchanged. The router top can therefore keep the base layers of
+release 1.3 and take the block's metal and via layers M1 to M7 again. A
+further 102 spare cells of the base now carry logic, 111 with those of
+release 1.3.1 (Snowberry-U3TA specification, section 12.3).
+
+Four registers are added in ``u_tx_queue``, the mark bits of the three
+descriptor slots and the mark register of ``tun_out``. They stand on spare
+flops without reset and are not on the scan chains, which are those of
+release 1.3.
+
+The timing model changes at two ports. The output arc of ``tun_out_error``
+now starts at three registers and passes two spare gates before its output
+buffer (Snowberry-U3TA specification, sections 10.3 and 12.3), and
+``tun_out_ready`` gains a path to the enable of the mark register. The
+Liberty views of release 1.3.2 are written by ``make eco2-views`` and
+compared with those of release 1.3.1 in run 29.

@@ -1431,6 +1431,9 @@ only, in the steps below.
 4. The result is extracted and timed as the final stage does, and the
    netlist is simulated against the changed netlist once more.
 
+These steps gate existing paths on a cut and add no register. A change that
+adds registers takes the second method, described in section 12.3.
+
 The revision has its own sign-off configuration (``signoff/u3ta_eco.toml``),
 with the limits of the block and a frozen table that holds the base layers,
 the pins, their order and the outline of release 1.3.
@@ -1471,3 +1474,132 @@ Nine nets are added and 16 are routed again: the eight outputs of the limit
 registers, the four gated nets and four tie nets of the two groups. The
 flow's worst slack stays at +23.6 ps of setup at SS and +10.1 ps of hold at
 FF, and the cut drivers' own paths lose at most 1.8 ps.
+
+12.3 Release 1.3.2
+------------------
+
+Release 1.3.2 raises ``tun_out_error`` on the last beat of a segment cut by
+a clear of its adapter and on every credit grant and replay request (section
+2.3). Its patch goes on the patched sources of release 1.3.1, and the change
+is made in metal and vias on the layout of release 1.3.1, which ``make
+eco1-layout`` first compares with the recorded checksums of its final DEF and
+GDS. The change adds four registers, which no cut of existing paths can give,
+so the stage takes their logic whole from the resynthesized netlist and
+builds it from spare cells. ``make eco2-gds`` runs the steps below.
+
+1. The cones of the new registers (``queue_cut[0]`` to ``queue_cut[2]`` and
+   ``tun_out_mark`` of ``u_tx_queue``) and of the port ``tun_out_error`` are
+   traced in the resynthesized netlist, through buffers and inverters, down
+   to their leaves. A leaf is a new register, the port ``tun_out_ready`` or
+   a register of release 1.3.1's routed netlist, which is matched by its
+   instance name. A cone that reaches any other register stops the stage,
+   and so do new registers behind other clock gates than ``queue_out`` and
+   ``queue_count`` of the transmit queue.
+2. Each logic cell of the cones becomes a function of its leaves and is
+   mapped onto the spare types. A node of two terms of at most two literals
+   takes one AO22, AOI or OAI cell, and any other node two levels of AND and
+   OR gates of up to three inputs, whose polarities are chosen to need the
+   fewest inverters. A node that reads a signal in both polarities, such as
+   the select of the cleared adapter by the adapter field of a slot, is
+   covered by the prime implicants of its function and of its complement.
+   The mapped gates are simulated against the cones of the resynthesized
+   netlist over random leaf values and must agree in all 4,096 vectors.
+3. An existing signal is read through a tap cell, a spare buffer or inverter
+   placed next to its net in the base or one of its buffered copies, so
+   that the base net takes one short branch and the long wires hang on the
+   spare. The copy nearest to the tap cell with the setup slack needed is
+   taken, else the one with the most slack. Each polarity that the gates
+   read has a tap cell of its own.
+4. Each new register takes a spare flop, which stores the register's value,
+   so that the equivalence check pairs the two, and gives the complement at
+   QN. The flop is clocked from the nearest leaf net of the clock tree among
+   those of ``queue_out`` and ``queue_count``. It has no reset, because the
+   registers have none (section 2.3), so the reset AND2 of its group is not
+   needed.
+5. ``tun_out_ready`` reaches the enable of ``tun_out_mark``. A path from an
+   input port has no clock-to-output to cover hold, so three spare buffers
+   follow its tap. Without them the path missed hold at FF by 23 ps.
+6. The port gate stands between the verdict register and the output buffer
+   of ``tun_out_error``. An OR3 takes the complements of ``tun_out_mark``,
+   ``tun_out_last`` and the valid register of ``tun_out``, a NAND2 joins it
+   with the complement of the verdict register, and the input of the output
+   buffer is moved to the NAND2. These two gates read the base nets without
+   tap cells, so that the port path gains no stage besides them.
+7. Each cell is placed where its connected pins are and takes the nearest
+   free spare of its function within 60 um, the flops first, then the port
+   gates, the tap cells by their taps and the rest. The spares of release
+   1.3.1 are not free. A cell with no spare in reach stops the stage before
+   a plan is written, which ``make eco2-metal-case`` shows with a reach of
+   1 um.
+8. The spares' pins leave their tie nets, and only the nets whose pins
+   changed are routed again. The result is extracted and timed as the final
+   stage does. The stage fails on a negative slack in the block and on a
+   path through the spares below the flow's margins of 30 ps of setup at SS
+   and 10 ps of hold at FF.
+9. The DEF is compared with the final DEF of release 1.3 and must show no
+   cell added, removed, moved or resized. The routed netlist is then
+   simulated against the resynthesized netlist from random register, macro
+   and input values, and the next value of every register and of every
+   output port but the scan outputs must agree in 4,096 vectors. ``make
+   eco2-check-case`` gives this check a layout whose port gate has the
+   opposite polarity, which must fail.
+
+The figures below are those of ``make eco2-gds`` in the work tree at commit
+55d28a8. The release run will be recorded in run 28. The cones hold 67 cells
+of the resynthesized netlist, 39 of them logic, over 30 leaves. These are
+the four new registers, ``tun_out_ready`` and 25 registers of release 1.3.1
+(the four clear pulses of the credit manager, the adapter field, segment bit
+and raw bit of the three descriptor slots, the write and output pointers and
+the count of the descriptor queue, and the verdict, last and valid registers
+of ``tun_out``). The spares used are given by kind in the next table, with
+the worst slack of the paths through their outputs.
+
+=========================== ======================== ===== ========== ==========
+Kind                        Cell                     Count Setup SS   Hold FF
+=========================== ======================== ===== ========== ==========
+New register                ``SDFHx1_ASAP7_75t_L``   4     115.8 ps   35.6 ps
+Cone logic                  ``AO22x1_ASAP7_75t_L``   19    186.4 ps   113.0 ps
+Cone logic                  ``NAND2x1_ASAP7_75t_L``  15    186.4 ps   50.8 ps
+Cone logic                  ``AND2x2_ASAP7_75t_L``   6     91.9 ps    66.6 ps
+Cone logic                  ``AND3x1_ASAP7_75t_L``   6     186.4 ps   50.8 ps
+Cone logic                  ``NAND3x1_ASAP7_75t_L``  4     362.2 ps   105.3 ps
+Cone logic                  ``OR2x2_ASAP7_75t_L``    4     485.8 ps   116.0 ps
+Cone logic                  ``NOR2x1_ASAP7_75t_L``   1     362.2 ps   162.1 ps
+Cone logic                  ``OAI22x1_ASAP7_75t_L``  1     91.9 ps    35.6 ps
+Inverter of a gate or flop  ``INVx2_ASAP7_75t_L``    3     91.9 ps    70.9 ps
+Port gate                   ``OR3x1_ASAP7_75t_L``    1     49.4 ps    58.0 ps
+Port gate                   ``NAND2x1_ASAP7_75t_L``  1     49.4 ps    49.1 ps
+Tap cell                    ``BUFx4_ASAP7_75t_L``    17    186.4 ps   59.6 ps
+Tap cell                    ``INVx2_ASAP7_75t_L``    17    91.9 ps    66.6 ps
+Hold delay of the port tap  ``BUFx4_ASAP7_75t_L``    3     91.9 ps    66.6 ps
+All                                                  102   49.4 ps    35.6 ps
+=========================== ======================== ===== ========== ==========
+
+The 102 spares are taken from the 1,716 free spares of the functions that
+the map uses (every kind but the XOR2), each within 35.9 um of the place
+found for it. The worst setup through the spares is on the port path, and
+the worst hold on the path from the mark register through the OAI22 back to
+its own input. The port path of ``tun_out_error`` has +49.4 ps of setup at
+SS and +49.1 ps of hold at FF, against its external budget of 500 ps
+(section 10.3). At SS the worst setup slack of the block falls from the
+release 1.3.1 figure of +23.6 ps to +7.9 ps, at
+``u_tx_queue.tun_out_data[121]``, and its worst hold slack at FF stays at
+the same +10.1 ps.
+
+The stage adds 102 nets and lays new wires on 169. Against the DEF of release
+1.3 no cell is added, removed, resized or moved, 111 nets are added (those of
+both changes) and 95 are routed again. Twelve of these are nets that neither
+change touches, which the router moved aside and the comparison allows. The
+routed netlist matched the resynthesized one at 22,027 registers and 310
+ports in 4,096 vectors.
+
+The sign-off configuration of the revision (``signoff/u3ta_eco2.toml``) holds
+the frozen table of section 12.1 against the layout of release 1.3. Its
+reference for the equivalence check is not the resynthesized netlist, because
+a fresh synthesis also restructures unchanged logic, which the checker then
+cannot always prove against the layout. ``make eco2-keep`` takes release
+1.3's synthesis and replaces the registers of the changed units
+(``u_credit_mgr`` and ``u_tx_queue``), and the points that read them and
+differ in structure, with their cones from the resynthesis. The result must
+equal the resynthesized netlist at every point, and was proved equal at all
+45,528 points, with none different or left unproved.
