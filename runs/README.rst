@@ -37,6 +37,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 22  cf6d74b vt swap      +23.6    0         +10.1    0        0     95,733  15,676
 23  dbc6369 vt swap      +23.6    0         +10.1    0        0     95,733  15,676
 25  5a214f7 metal ECO    +23.6    0         +10.1    0        0     95,733  15,676
+28  55d28a8 metal ECO    +7.9     0         +10.1    0        0     95,733  15,676
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -67,8 +68,9 @@ the classes that stock blocks show.
 ``runs/signoff.csv`` is written by that command (``signoff run
 signoff/u3ta.toml --record``) and holds the figures of run 23 (release 1.3),
 against which every later whole run is compared (run 19's, run 15's, run
-12's and run 07's before it), and those of run 25 under the name
-``u3ta_eco`` (release 1.3.1).
+12's and run 07's before it), those of run 25 under the name
+``u3ta_eco`` (release 1.3.1), and those of run 28 under the name
+``u3ta_eco2`` (release 1.3.2).
 
 Run 08 is ``make signoff views`` in a clean clone of commit 78f7c34, with an
 empty HOME, in 56 minutes. It rebuilt the layout from the RTL with the frozen
@@ -127,3 +129,11 @@ something.
 * ``26_change_bars.rst``: ``make eco-signoff eco-views``, the model check,
   the own proof of the undecided registers, the mutant proofs, the cases and
   the release bars of release 1.3.1 in the same clone.
+* ``27_idle_causes.rst``: the causes of the idle rise from release 1.2 and
+  of the breakdown's lower figure on release 1.3.
+* ``28_clear_mark_record.rst``: release 1.3 and release 1.3.1 rebuilt by
+  checksum, the metal-only change of release 1.3.2 and its whole sign-off in
+  a clean clone, with recording.
+* ``29_clear_mark_bars.rst``: ``make eco2-signoff eco2-views``, the model
+  check, the mutant proofs, the cases and the release bars of release 1.3.2
+  in the same clone.
