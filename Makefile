@@ -833,7 +833,7 @@ eco2-signoff:
 	@failed=0; \
 	signoff run $(ECO2_CONFIG) -j 4 --out build/signoff/u3ta_eco2 || failed=1; \
 	$(MAKE) --no-print-directory own-checks FLOW=$(ECO2_FLOW) OWN_CHECKS='$(ECO_OWN_CHECKS)' \
-	  RESET_RTL=$(ECO2_SRC)/rtl POWER_WORK=$(ECO2_DIR)/own_checks/idle_power || failed=1; \
+	  RESET_RTL=$(ECO2_SRC)/rtl POWER_WORK=$(ECO2_DIR)/own_checks/idle_power POWER_BENCH_ROOT=$(ECO2_SRC) || failed=1; \
 	exit $$failed
 
 eco2-views: $(ECO2_VIEWS)/u3ta.lef

@@ -237,6 +237,10 @@ def copy_sources(proof, unit, side, folder):
         base = SOURCES if name.startswith(('rtl/', 'macros/')) else ROOT
         with open(os.path.join(base, name)) as source:
             lines = source.readlines()
+        if name == 'scripts/mutant_proof_link.sv':
+            with open(os.path.join(SOURCES, 'rtl/u3ta_tx_queue.sv')) as queue:
+                if 'tun_out_mark' not in queue.read():
+                    lines = [line for line in lines if 'tun_out_mark' not in line]
         if side == 'gate' and mutation and mutation[0] == name:
             _, number, text, replacement = mutation
             number = mutation_line(name, lines, number, text)

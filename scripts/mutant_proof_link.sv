@@ -61,6 +61,8 @@ module u3ta_link
   output logic                         tun_out_last,
   output logic [3:0]                   tun_out_bytes,
   output logic                         tun_out_error,
+  // tun_out_mark is taken out for sources whose transmit queue lacks it
+  output logic                         tun_out_mark,
 
   input  logic                         entry_write_enable,
   input  logic [6:0]                   entry_write_address,
