@@ -450,7 +450,7 @@ keeps the base layers of release 1.3. Its sign-off has a frozen check against
 the final DEF of release 1.3, which holds the cells and their places, the
 pins, their order and the outline. In the build of the work tree at commit
 55d28a8 the comparison with that DEF found 0 cells added, removed, resized
-or moved, and the release run will be recorded in run 28. The pins and the
+or moved, and run 28 found the same in a clean clone. The pins and the
 outline are unchanged. The router top can therefore keep the base layers of
 release 1.3 and take the block's metal and via layers M1 to M7 again. A
 further 102 spare cells of the base now carry logic, 111 with those of
@@ -461,9 +461,29 @@ descriptor slots and the mark register of ``tun_out``. They stand on spare
 flops without reset and are not on the scan chains, which are those of
 release 1.3.
 
-The timing model changes at two ports. The output arc of ``tun_out_error``
-now starts at three registers and passes two spare gates before its output
-buffer (Snowberry-U3TA specification, sections 10.3 and 12.3), and
-``tun_out_ready`` gains a path to the enable of the mark register. The
-Liberty views of release 1.3.2 are written by ``make eco2-views`` and
-compared with those of release 1.3.1 in run 29.
+The timing model changes on the transport ports. The output arc of
+``tun_out_error`` now starts at three registers and passes two spare gates
+before its output buffer (Snowberry-U3TA specification, sections 10.3 and
+12.3), and ``tun_out_ready`` gains a path to the enable of the mark register.
+The spare taps load the output registers of ``tun_out``. The Liberty views of
+run 29 against those of release 1.3.1, written in the same clone, are given
+in the next table as the smallest and largest change of any table point of
+the delay and constraint arcs of each port group. The LEF is unchanged, and
+the model check finds the views within 0.80 ps of the block.
+
+============================== ================= =================
+Port group and arc             Change at SS (ps) Change at FF (ps)
+============================== ================= =================
+``tun_out_valid`` clock to out 0 to +42.0        0 to +12.1
+``tun_out_error`` clock to out -9.5 to +27.9     0 to +1.6
+``tun_out_last`` clock to out  0 to +19.4        0 to +9.2
+``tun_out_data`` clock to out  -2.2 to +6.3      -1.0 to +18.7
+``tun_out_ready`` constraints  -11.2 to +7.3     -0.5 to +5.7
+``tun_in_data`` constraints    -8.7 to +10.0     -3.4 to +4.0
+``tun_in_adapter`` constraints -5.2 to +5.6      -2.7 to +2.9
+``core_clk`` arcs              0 to +8.1         0 to +0.8
+other ports                    within 1.5        within 0.6
+============================== ================= =================
+
+A top that timed ``tun_out`` against release 1.3.1's views with less than
+42 ps of slack at SS must be timed again.

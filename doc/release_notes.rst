@@ -22,6 +22,9 @@ The releases are given in the next table, newest first.
 ======= ======= ================================================== ========
 Release Commit  Content                                            Runs
 ======= ======= ================================================== ========
+1.3.2   5acecc0 a segment cut by its adapter's clear, and every     28, 29
+                grant, carries the error mark, made in metal and
+                vias on the layout of release 1.3.1
 1.3.1   22f04b1 a ``RETRY_LIMIT`` of zero turns the restart after  25, 26
                 retries off, made in metal and vias on the layout
                 of release 1.3
@@ -41,6 +44,50 @@ example release 1.2::
 
     git worktree add ../u3ta-1.2 01d39c1
     cd ../u3ta-1.2 && make gds
+
+Release 1.3.2
+=============
+
+Release 1.3.2 is commit 5acecc0. It fixes a data-integrity fault that every
+release since 1.0 carries, on the layout of release 1.3.1, in metal and vias
+only. When a clear of an adapter (a restart or a disable) met a segment of
+that adapter on ``tun_out`` whose payload was still being written, the
+segment was sent in full with words that were never written and no error
+mark, and a last segment left without its CRC verdict, so a far adapter
+still running could deliver wrong data with a good CRC-32. Now every segment
+that is picked for ``tun_out`` when its adapter is cleared carries
+``tun_out_error`` on its last beat, and so does every grant and replay
+request, which also marks a far packet that swallowed them after a core
+reset cut a segment short (Snowberry-U3TA interface, section 3.5). The rule
+was written and reviewed before the RTL changed (Snowberry-U3TA design
+review, section 7, findings M1 to M10).
+
+The change is a second patch (``eco/clear_mark.patch``), which ``make
+eco2-src`` applies after the first to a copy of the sources. It adds one mark
+per descriptor slot and an output register to the transmit queue, and the
+port gate. The reference model now requires the mark on grants and replay
+requests. The bench gains a far-side check of every segment and payload that
+a running far adapter would take, the ``clear_cut`` sweep (a restart and a
+held disable over every start cycle of a three-segment payload, with and
+without stalls) and a coarser sweep at the end of the review run. On release
+1.3.1's RTL the sweep fails on 133 segments and 20 payloads (``make
+eco2-clear-case``), and with the change it passes, with 377 of 3,175 taken
+segments marked. The gate check of quiet adapters, a monitor bound into the
+block outside the sign-off bench, catches survivors 3 and 17 (``make
+eco2-gate-case``).
+
+``make eco2-gds`` builds release 1.3 and checks it by checksum, builds
+release 1.3.1 on it and checks it against the checksums of run 25's final
+DEF and GDS (``eco/eco1.sha256``), and then runs the second metal-only stage
+(Snowberry-U3TA specification, section 12.3). The stage uses 102 spares
+(111 with release 1.3.1's nine), four of them flip-flops, changes no cell and
+reroutes 95 nets. ``make eco2-keep`` builds the equivalence reference, release
+1.3's synthesis with only the changed units' cones from the resynthesis,
+with which the command decides every register.
+
+The clean-clone sign-off with recording is run 28 (commit 55d28a8), and run
+29 repeats ``make eco2-signoff eco2-views``, the model check, the proofs, the
+cases and the release bars in the same clone, on the release commit.
 
 Release 1.3.1
 =============
