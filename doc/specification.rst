@@ -1545,7 +1545,7 @@ builds it from spare cells. ``make eco2-gds`` runs the steps below.
    opposite polarity, which must fail.
 
 The figures below are those of ``make eco2-gds`` in the work tree at commit
-55d28a8. The release run will be recorded in run 28. The cones hold 67 cells
+55d28a8. Run 28 built the same DEF and GDS in a clean clone. The cones hold 67 cells
 of the resynthesized netlist, 39 of them logic, over 30 leaves. These are
 the four new registers, ``tun_out_ready`` and 25 registers of release 1.3.1
 (the four clear pulses of the credit manager, the adapter field, segment bit
