@@ -189,10 +189,10 @@ which runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow through detailed placement with the spare cells, the
 placed-design check, the equivalence check of the placed netlist, the early
 sign-off, the tracker entry follow case, the adapter gate lockstep run and the
-write FIFO clear case, two at a time on four threads each, in about 15
-minutes (882 s through [`.ci/run`](.ci/run) in a clean clone of commit d7bffc6
-with the change of commit 10b96eb and an empty HOME, at a load of 13.6 on 15
-cores).
+write FIFO clear case, two at a time on four threads each, in about 13
+minutes (756 s through [`.ci/run`](.ci/run) in a clean clone of commit
+a53cb7e with an empty HOME, on an otherwise idle machine; 1,320 s before the
+checks ran side by side).
 
 The commit of release 1.3.2 builds the base layout of release 1.3, the
 revision of release 1.3.1 on it and release 1.3.2 on that (`make eco2-gds`), and Snowberry-U3TA release notes give how to build an earlier
