@@ -10,6 +10,8 @@ import re
 import subprocess
 import sys
 
+from eco_equiv_verdict import names
+
 WIDTH = 1024
 
 
@@ -76,15 +78,6 @@ def simulate(aiger, gates, rounds, seed):
             if values[literal >> 1] ^ (mask if literal & 1 else 0):
                 differ.add(index)
     return differ
-
-
-def names(path):
-    found = {}
-    for line in open(path):
-        fields = line.split(None, 3)
-        if fields and fields[0] == "output":
-            found[int(fields[1])] = "%s[%s]" % (fields[3].strip().removeprefix("diff:"), fields[2])
-    return found
 
 
 def main():

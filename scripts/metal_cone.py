@@ -12,8 +12,8 @@ import sys
 
 sys.dont_write_bytecode = True
 
-from metal_patch import (FUNCTIONS, Netlist, Simulator, cell_table, clock_enables, fail, kit_libraries, matches,
-                         next_states, read_liberty, read_places, read_sizes, register_value)
+from metal_patch import (FUNCTIONS, Netlist, Simulator, cell_centres, cell_table, clock_enables, fail, kit_libraries,
+                         matches, next_states, read_liberty, register_value, tie_nets)
 
 SPARE_PREFIX = 'spare_'
 GATE_INPUTS = 3
@@ -631,11 +631,7 @@ def simulate_mapping(new, cone, patch, targets, registers, width):
 
 def free_cells(netlist):
     """Free spare gates by function, and free spare flops."""
-    ties = set()
-    for name, (master, pins) in netlist.instances.items():
-        cell = netlist.cells[master]
-        if cell.kind == 'logic' and not cell.inputs and len(cell.outputs) == 1 and pins.get(cell.outputs[0]):
-            ties.add(pins[cell.outputs[0]])
+    ties = tie_nets(netlist)
     functions = ['buf', 'inv', 'aoi21', 'oai21', 'aoi22', 'oai22', 'ao22']
     functions += [f'{kind}{size}' for kind in ('and', 'nand', 'or', 'nor') for size in (2, 3)]
     tables = {(function_size(function), table(function)): function for function in functions}
@@ -680,15 +676,7 @@ def map_spares(arguments):
         patch = json.load(listing)
     cells = read_liberty(kit_libraries())
     base = Netlist(arguments.base, cells)
-    places, units = read_places(arguments.def_file)
-    sizes = read_sizes()
-
-    def centre(name):
-        if name not in places:
-            fail(f'{name} is not placed in {arguments.def_file}')
-        master, x, y = places[name]
-        width, height = sizes.get(master, (0.0, 0.0))
-        return x / units + width / 2, y / units + height / 2
+    centre = cell_centres(arguments.def_file)
 
     gates, flops = free_cells(base)
     free_count = sum(len(names) for names in gates.values()) + len(flops)

@@ -1033,8 +1033,8 @@ def cell_table(cell):
     return FUNCTIONS.get(cell.functions[cell.outputs[0]])(env, (1 << width) - 1)
 
 
-def free_spares(netlist):
-    """Logic cells whose output is open and whose inputs all hang on tie cells."""
+def tie_nets(netlist):
+    """Nets driven by tie cells."""
     ties = set()
     for name, (master, pins) in netlist.instances.items():
         cell = netlist.cells[master]
@@ -1042,6 +1042,27 @@ def free_spares(netlist):
             net = pins.get(cell.outputs[0])
             if net:
                 ties.add(net)
+    return ties
+
+
+def cell_centres(def_file):
+    """Centre of each placed cell, in um, as a lookup that fails on an
+    unplaced name."""
+    places, units = read_places(def_file)
+    sizes = read_sizes()
+
+    def centre(name):
+        if name not in places:
+            fail(f'{name} is not placed in {def_file}')
+        master, x, y = places[name]
+        width, height = sizes.get(master, (0.0, 0.0))
+        return x / units + width / 2, y / units + height / 2
+    return centre
+
+
+def free_spares(netlist):
+    """Logic cells whose output is open and whose inputs all hang on tie cells."""
+    ties = tie_nets(netlist)
     spares = {}
     for name, (master, pins) in netlist.instances.items():
         cell = netlist.cells[master]
@@ -1057,15 +1078,7 @@ def map_spares(arguments):
         patch = json.load(listing)
     cells = read_liberty(kit_libraries())
     base = Netlist(arguments.base, cells)
-    places, units = read_places(arguments.def_file)
-    sizes = read_sizes()
-
-    def centre(name):
-        if name not in places:
-            fail(f'{name} is not placed in {arguments.def_file}')
-        master, x, y = places[name]
-        width, height = sizes.get(master, (0.0, 0.0))
-        return x / units + width / 2, y / units + height / 2
+    centre = cell_centres(arguments.def_file)
 
     free = free_spares(base)
     if not free:
