@@ -753,7 +753,7 @@ $(STAMPS)/eco2_src.hash:   $(ECO_APPLIED)
 $(STAMPS)/eco2_synth.hash: $(ECO2_APPLIED)
 
 .PHONY: eco2-src eco2-synth eco1-layout eco2-metal eco2-gds eco2-signoff eco2-metal-case eco2-check-case \
-        eco2-clear-case eco2-clear-run eco2-gate-case eco2-views eco2-model-check eco2-mutant-proofs
+        eco2-clear-case eco2-clear-run eco2-gate-case eco2-views eco2-model-check eco2-mutant-proofs eco2-picture
 
 # The second patch goes on a copy of release 1.3.1's patched tree.
 eco2-src: $(ECO2_APPLIED)
@@ -843,6 +843,11 @@ $(ECO2_VIEWS)/u3ta.lef: $(ECO2_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.odb
 eco2-model-check: $(ECO2_VIEWS)/u3ta.lef
 	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(ECO2_FLOW) VIEWS_RESULTS=$(ECO2_VIEWS) MODEL_CHECK_WORK=$(ECO2_DIR)/model_check \
 	  python3 scripts/model_check.py
+
+# Picture of the revision's routed layout, committed for the README. It
+# names the final DEF alone, so that no stage of the base is run.
+eco2-picture: $(ECO2_FLOW)/6_final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO2_FLOW)/6_final.def doc/images/layout.png routed
 
 # The proofs of the survivors on the copy with both patches
 eco2-mutant-proofs: $(ECO2_APPLIED)

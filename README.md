@@ -13,13 +13,13 @@ macros.
 
 ![Routed layout of u3ta](doc/images/layout.png)
 
-The picture is the routed block of release 1.3 (the final DEF of run 23, drawn
-by `make picture`), with the transmit queue's macros against the north edge,
-right of centre, and the receive queue's against the south edge, left of
-centre. It shows the M6 (green) and M7 (violet) wiring over the cell rows, the
-M9 supply straps and the 69 spare cell groups as red squares. Release 1.3
-keeps the outline, the pins and the macro placement of release 1.1, and
-releases 1.3.1 and 1.3.2 change only metal and vias on its layout.
+The picture is the routed block of release 1.3.2 (the final DEF of runs 28
+and 29, drawn by `make eco2-picture`), with the transmit queue's macros against
+the north edge, right of centre, and the receive queue's against the south
+edge, left of centre. It shows the M6 (green) and M7 (violet) wiring over the
+cell rows, the M9 supply straps and the 69 spare cell groups as red squares.
+Release 1.3 keeps the outline, the pins and the macro placement of release
+1.1, and releases 1.3.1 and 1.3.2 change only metal and vias on its layout.
 
 ## Targets
 
