@@ -236,7 +236,9 @@ module u3ta_credit_mgr
       progress = (rx_progress[adapter] && !clear_pulse[adapter]) || released[adapter];
       retry_sum = (progress ? 9'd0 : 9'(retry_count[adapter])) + 9'(retries);
 
-      retry_hit[adapter]  = state[adapter][1] && retries != 2'd0 && retry_sum >= 9'(retry_limit);
+      // A limit of zero turns the restart off, while the count goes on.
+      retry_hit[adapter]  = state[adapter][1] && retries != 2'd0 && retry_limit != 8'd0
+                         && retry_sum >= 9'(retry_limit);
       retry_next[adapter] = (retry_sum > 9'd255) ? 8'd255 : retry_sum[7:0];
     end
   end

@@ -521,6 +521,23 @@ module u3ta_tx_queue
     end
   end
 
+  // A segment that is in the queue when its adapter is cleared can hold words
+  // that were never written, or lack its payload's verdict, so it leaves with
+  // the error mark on its last beat. A slot drops its mark while it is the
+  // next to be written, before a descriptor lands in it, so the mark needs no
+  // reset.
+  logic [DESCRIPTORS-1:0] queue_cut;
+
+  always_ff @(posedge clock) begin
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      if (queue_write == 2'(slot) && queue_count != 2'(DESCRIPTORS)) begin
+        queue_cut[slot] <= 1'b0;
+      end else if (queue[slot].segment && tx_clear[queue[slot].stream[2:1]]) begin
+        queue_cut[slot] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       queue_data_valid <= '0;
@@ -966,7 +983,8 @@ module u3ta_tx_queue
 
   always_ff @(posedge clock) begin
     if (reset_n && reset_seen) begin
-      assert (!(engine_load && engine_unit == 3'd1 && !info_valid[engine_stream]));
+      // A first segment cut by a clear may find its stream's header gone.
+      assert (!(engine_load && engine_unit == 3'd1 && !info_valid[engine_stream] && !queue_cut[queue_engine]));
     end
   end
 
@@ -1041,6 +1059,8 @@ module u3ta_tx_queue
   tunnel_header_t out_tunnel;
 
   logic out_data_valid;
+  logic out_cut;
+  logic out_verdict;
 
   always_comb begin
     case (queue_out)
@@ -1048,16 +1068,19 @@ module u3ta_tx_queue
         out_head        = queue[1];
         out_data_source = queue_data[1];
         out_data_valid  = queue_data_valid[1];
+        out_cut         = queue_cut[1];
       end
       2'd2: begin
         out_head        = queue[2];
         out_data_source = queue_data[2];
         out_data_valid  = queue_data_valid[2];
+        out_cut         = queue_cut[2];
       end
       default: begin
         out_head        = queue[0];
         out_data_source = queue_data[0];
         out_data_valid  = queue_data_valid[0];
+        out_cut         = queue_cut[0];
       end
     endcase
   end
@@ -1105,17 +1128,30 @@ module u3ta_tx_queue
   assign queue_pop   = out_advance && out_final;
   assign buffer_pop  = out_advance && out_head.segment && out_in_payload;
 
+  // tun_out_error is the error mark of the beat at tun_out, taken into its
+  // own output register with the beat: the payload's CRC-32 verdict on the
+  // last beat of its last segment, and the mark on the last beat of a cut
+  // segment and on every grant and replay request. A far adapter that lost
+  // the rest of a segment to a core reset here takes the grants that follow
+  // as its words, so the mark on them marks its packet. Once a beat has left
+  // and no other follows, the register shows the verdict of the last beat
+  // alone, which out_verdict keeps.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       out_beat      <= '0;
       tun_out_valid <= 1'b0;
       tun_out_last  <= 1'b0;
+      out_verdict   <= 1'b0;
       tun_out_error <= 1'b0;
     end else begin
       if (out_advance) begin
         out_beat      <= out_final ? 5'd0 : out_beat + 5'd1;
         tun_out_last  <= out_final;
-        tun_out_error <= out_final && out_head.segment && out_head.last && table_error[out_head.entry];
+        out_verdict   <= out_final && out_head.segment && out_head.last && table_error[out_head.entry];
+        tun_out_error <= out_final && ((out_head.segment && out_head.last && table_error[out_head.entry])
+                                       || out_cut || out_head.raw);
+      end else if (!tun_out_valid || tun_out_ready) begin
+        tun_out_error <= out_verdict;
       end
       tun_out_valid <= out_advance || (tun_out_valid && !tun_out_ready);
     end
