@@ -62,14 +62,14 @@ help:
 # content changes, so a fresh checkout does not redo a finished stage.
 INPUTS_synth        := tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) flow/dont_use.txt flow/rc.tcl
 INPUTS_floorplan    := $(FLOORPLAN) $(NETLIST) $(TECH) $(SDC_FUNC)
-INPUTS_spares       := flow/spares.tcl $(FLOW)/2_6_scan_swap.odb $(TECH)
-INPUTS_place        := flow/place.tcl $(FLOW)/2_7_spares.odb $(TECH) $(SDC_FUNC)
+INPUTS_place        := flow/place.tcl $(FLOW)/2_6_scan_swap.odb $(TECH) $(SDC_FUNC)
 INPUTS_stitch       := flow/scan_stitch.tcl $(FLOW)/3_1_place.odb $(TECH)
 INPUTS_detail_place := flow/detail_place.tcl $(FLOW)/3_2_scan_stitch.odb $(TECH) $(SDC_FUNC)
 INPUTS_cts          := flow/cts.tcl flow/scan_order.tcl flow/report.tcl $(FLOW)/3_3_detail_place.odb $(TECH) $(SDC_FUNC) \
                        $(LAYOUT_HOOK_FILES)
 INPUTS_shift_hold   := flow/shift_hold.tcl flow/report.tcl $(FLOW)/4_1_cts.odb $(TECH) $(SDC_SHIFT)
-INPUTS_route        := flow/route.tcl flow/report.tcl flow/pin_keepouts.tcl $(FLOW)/4_2_shift_hold.odb \
+INPUTS_spares       := flow/spares.tcl $(FLOW)/4_2_shift_hold.odb $(TECH)
+INPUTS_route        := flow/route.tcl flow/report.tcl flow/pin_keepouts.tcl $(FLOW)/4_3_spares.odb \
                        $(TECH) $(SDC_FUNC)
 INPUTS_eco          := flow/eco.tcl flow/report.tcl flow/pin_keepouts.tcl scripts/eco_changes.py \
                        $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.def $(EXTRACTION) $(TECH) $(SDC_FUNC)
@@ -87,13 +87,13 @@ $(STAMPS)/%.hash: FORCE
 # The hash of a stage is taken only after the stage before it is built, or
 # make hashes the old database and redoes the stage at the next call.
 $(STAMPS)/floorplan.hash:    $(NETLIST)
-$(STAMPS)/spares.hash:       $(FLOW)/2_6_scan_swap.odb
-$(STAMPS)/place.hash:        $(FLOW)/2_7_spares.odb
+$(STAMPS)/place.hash:        $(FLOW)/2_6_scan_swap.odb
 $(STAMPS)/stitch.hash:       $(FLOW)/3_1_place.odb
 $(STAMPS)/detail_place.hash: $(FLOW)/3_2_scan_stitch.odb
 $(STAMPS)/cts.hash:          $(FLOW)/3_3_detail_place.odb
 $(STAMPS)/shift_hold.hash:   $(FLOW)/4_1_cts.odb
-$(STAMPS)/route.hash:        $(FLOW)/4_2_shift_hold.odb
+$(STAMPS)/spares.hash:       $(FLOW)/4_2_shift_hold.odb
+$(STAMPS)/route.hash:        $(FLOW)/4_3_spares.odb
 $(STAMPS)/eco.hash:          $(FLOW)/5_2_route.odb
 $(STAMPS)/vt_swap.hash:      $(FLOW)/5_3_eco.odb
 $(STAMPS)/final.hash:        $(FLOW)/5_4_vt.odb
@@ -175,11 +175,6 @@ $(FLOW)/2_6_scan_swap.odb: $(STAMPS)/floorplan.hash | $(INPUTS_floorplan)
 	  $(PNR_CMD) $$script > $(FLOW)/logs/$$(basename $$script .tcl).log 2>&1 || exit 1; \
 	done
 
-# Spare cell groups, fixed before the logic is placed
-spares: $(FLOW)/2_7_spares.odb
-$(FLOW)/2_7_spares.odb: $(STAMPS)/spares.hash | $(INPUTS_spares)
-	$(PNR_CMD) flow/spares.tcl > $(FLOW)/logs/spares.log 2>&1
-
 place: $(FLOW)/3_1_place.odb
 $(FLOW)/3_1_place.odb: $(STAMPS)/place.hash | $(INPUTS_place)
 	$(PNR_CMD) flow/place.tcl > $(FLOW)/logs/place.log 2>&1
@@ -203,6 +198,11 @@ $(FLOW)/4_1_cts.odb: $(STAMPS)/cts.hash | $(INPUTS_cts)
 shift_hold: $(FLOW)/4_2_shift_hold.odb
 $(FLOW)/4_2_shift_hold.odb: $(STAMPS)/shift_hold.hash | $(INPUTS_shift_hold)
 	$(PNR_CMD) flow/shift_hold.tcl > $(FLOW)/logs/shift_hold.log 2>&1
+
+# Spare cell groups in the rows left free after the clock tree
+spares: $(FLOW)/4_3_spares.odb
+$(FLOW)/4_3_spares.odb: $(STAMPS)/spares.hash | $(INPUTS_spares)
+	$(PNR_CMD) flow/spares.tcl > $(FLOW)/logs/spares.log 2>&1
 
 # The DEF and the parasitics are written in the same run as the database.
 route: $(FLOW)/5_2_route.odb

@@ -6,7 +6,7 @@
 source flow/tech.tcl
 source flow/settings.tcl
 
-read_db $results/2_7_spares.odb
+read_db $results/2_6_scan_swap.odb
 read_sdc $func_sdc
 
 global_placement -timing_driven -density $place_density

@@ -8,7 +8,7 @@ source flow/settings.tcl
 source flow/report.tcl
 source flow/pin_keepouts.tcl
 
-read_db $results/4_2_shift_hold.odb
+read_db $results/4_3_spares.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -134,10 +134,12 @@ set scan_strip    8.0
 # Every spare instance and tie net starts with this prefix.
 set spare_prefix  spare_
 
-# Edge of the tiles of the group grid, in um, and the logic area of the
-# trial placement that earns a tile each further group, in um2
+# Edge of the tiles of the group grid, in um, and the placed logic area,
+# clock and hold buffers included, that earns a tile each further group, in
+# um2. Tiles hold about 380 um2 of logic, so 320 to 380 give 62 groups and
+# 1.4% of the cell area, and 250 gives 91 groups and 2.0%.
 set spare_pitch   29.3
-set spare_quota   250.0
+set spare_quota   350.0
 
 # One group. LVT at the smallest drive the flow allows, inverters at x2 and
 # buffers at x4 for the longer wires of a change.

@@ -6,7 +6,7 @@
 source flow/tech.tcl
 source flow/settings.tcl
 
-read_db $results/2_6_scan_swap.odb
+read_db $results/4_2_shift_hold.odb
 
 set started [clock seconds]
 set db      [ord::get_db]
@@ -53,11 +53,9 @@ proc tile_of {x y} {
 # Logic density
 # ----------------------------------------------------------------------------
 
-# A trial placement without timing shows where the logic will go. Its cell
-# centres are kept, and the trial is taken back, so that the logic is
-# unplaced again and the real placement sees only the fixed spares.
-begin_trial
-global_placement -density $place_density -keep_resize_below_overflow 0
+# The groups go in after the clock tree and its repair, into the rows that
+# the timing-driven placement left free, so neither the placement of the
+# logic nor the tree sees them. Their sites follow the placed logic.
 set logic {}
 set logic_area 0.0
 foreach inst [$block getInsts] {
@@ -68,16 +66,8 @@ foreach inst [$block getInsts] {
     lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $area]
     set logic_area [expr {$logic_area + $area}]
 }
-end_trial -undo
-
-set unplaced 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "NONE"} {
-        incr unplaced
-    }
-}
-if {![llength $logic] || $unplaced != [llength $logic]} {
-    error "the trial placed [llength $logic] cells and left $unplaced unplaced after its undo"
+if {![llength $logic]} {
+    error "no placed logic in $results/4_2_shift_hold.odb"
 }
 
 set tile_logic [dict create]
@@ -92,23 +82,15 @@ foreach item $logic {
 # Free row space
 # ----------------------------------------------------------------------------
 
-# Rows are already cut around the macros and their halos. Taps, end caps
-# and the block at the core centre where the clock tree stage packs the
-# root gates are taken out of them. The supply straps start on M5 and the
-# macro pin keep-outs are on M5, so neither limits the rows.
+# Rows are already cut around the macros and their halos. Every placed
+# cell, the root clock gates, clock buffers, taps and end caps included, is
+# taken out of them. The supply straps start on M5 and the macro pin
+# keep-outs are on M5, so neither limits the rows.
 set row_site   [[lindex [$block getRows] 0] getSite]
 set site_width [$row_site getWidth]
 set row_height [$row_site getHeight]
 
-set gate_width  [[$db findMaster $root_gate_master] getWidth]
-set gate_pitch  [expr {$gate_width + 2 * $site_width}]
-set gate_rows   [expr {($root_gate_count + $root_gate_columns - 1) / $root_gate_columns}]
-set centre_x    [expr {($core_x0 + $core_x1) / 2}]
-set centre_y    [expr {($core_y0 + $core_y1) / 2}]
-set reserve_x   [expr {$root_gate_columns * $gate_pitch / 2 + 2 * $dbu}]
-set reserve_y   [expr {($gate_rows + 2) * $row_height / 2 + $row_height}]
-set taken       [list [list [expr {$centre_x - $reserve_x}] [expr {$centre_y - $reserve_y}] \
-                            [expr {$centre_x + $reserve_x}] [expr {$centre_y + $reserve_y}]]]
+set taken {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -162,7 +144,7 @@ foreach segment $segments {
 # Group sites
 # ----------------------------------------------------------------------------
 
-# Each tile with free rows gets one group for every spare_quota of trial
+# Each tile with free rows gets one group for every spare_quota of placed
 # logic, and at least one. A tile of n groups is split into k by k parts,
 # k the ceiling of the root of n, and its groups stand at the centres of the
 # n parts that hold the most logic.
@@ -351,14 +333,10 @@ foreach target $targets {
         }
     }
 
-    # Repair may then neither remove nor resize the gates and ties. The
-    # flops stay free of the mark, because the tree builder stops on a
-    # register that carries it.
+    # Repair after routing may neither remove nor resize a spare or a tie.
     foreach cell $cells {
         lassign $cell name master kind
-        if {$kind ne "flop"} {
-            [$block findInst $name] setDoNotTouch 1
-        }
+        [$block findInst $name] setDoNotTouch 1
     }
     foreach net $ties {
         $net setDoNotTouch 1
@@ -389,7 +367,7 @@ set listing [open $results/reports/spares.txt w]
 puts $listing [format "%-28s %9d x %d of %.2f x %.2f um" "tiles" $columns $tile_rows \
     [expr {$tile_width / $dbu}] [expr {$tile_height / $dbu}]]
 puts $listing [format "%-28s %9d" "groups" $group]
-puts $listing [format "%-28s %9.1f um2" "logic of the trial" $logic_area]
+puts $listing [format "%-28s %9.1f um2" "placed logic" $logic_area]
 puts $listing ""
 puts $listing [format "%-8s %-24s %7s %12s" type master cells "area (um2)"]
 set spare_area 0.0
@@ -415,5 +393,7 @@ foreach line $listing_rows {
 }
 close $listing
 
-write_db  $results/2_7_spares.odb
-write_def $results/2_7_spares.def
+check_placement -verbose -report_file_name $results/reports/check_spares.txt
+
+write_db  $results/4_3_spares.odb
+write_def $results/4_3_spares.def
