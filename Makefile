@@ -61,7 +61,7 @@ help:
 # A stage depends on the hash of its inputs, which is rewritten only when the
 # content changes, so a fresh checkout does not redo a finished stage.
 INPUTS_synth        := tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) flow/dont_use.txt flow/rc.tcl
-INPUTS_floorplan    := $(FLOORPLAN) $(NETLIST) $(TECH) $(SDC_FUNC)
+INPUTS_floorplan    := $(FLOORPLAN) flow/pin_places.tcl $(NETLIST) $(TECH) $(SDC_FUNC)
 INPUTS_place        := flow/place.tcl $(FLOW)/2_6_scan_swap.odb $(TECH) $(SDC_FUNC)
 INPUTS_stitch       := flow/scan_stitch.tcl $(FLOW)/3_1_place.odb $(TECH)
 INPUTS_detail_place := flow/detail_place.tcl $(FLOW)/3_2_scan_stitch.odb $(TECH) $(SDC_FUNC)

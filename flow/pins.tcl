@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # pins.tcl
-# Pin placement by interface and edge
+# Pin placement of release 1.3
 # ----------------------------------------------------------------------------
 
 source flow/tech.tcl
@@ -10,49 +10,27 @@ read_db $results/2_4_pdn.odb
 read_sdc $func_sdc
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set core  [$block getCoreArea]
-set die_width  [expr {double([$die xMax] - [$die xMin]) / $dbu}]
-set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-set core_west  [expr {double([$core xMin]) / $dbu}]
-set core_width [expr {double([$core xMax] - [$core xMin]) / $dbu}]
-set middle     [expr {$die_height / 2}]
 
-proc ports {pattern} {
-    lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
+# ----------------------------------------------------------------------------
+# Release 1.3's places
+# ----------------------------------------------------------------------------
+
+# The router top is wired to the pins of release 1.3, so every signal pin
+# takes its place from that layout. Release 1.3 made them with edge regions
+# by interface (hub streams west, transport east, ring, clocks, resets and
+# scan south) and place_pins.
+source flow/pin_places.tcl
+
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} {
+        lappend missing [$bterm getName]
+    }
 }
-
-# ----------------------------------------------------------------------------
-# West edge, hub streams
-# ----------------------------------------------------------------------------
-
-set_io_pin_constraint -pin_names [ports hub_in_*]  -region left:$middle-$die_height
-set_io_pin_constraint -pin_names [ports hub_out_*] -region left:0-$middle
-
-# ----------------------------------------------------------------------------
-# East edge, transport streams
-# ----------------------------------------------------------------------------
-
-set_io_pin_constraint -pin_names [ports tun_out_*] -region right:$middle-$die_height
-set_io_pin_constraint -pin_names [ports tun_in_*]  -region right:0-$middle
-
-# ----------------------------------------------------------------------------
-# South edge, ring, clocks, resets and scan
-# ----------------------------------------------------------------------------
-
-# Between the receive queue and the east part of the edge, below the ring
-# station and the bridge
-set south_from [expr {$core_west + $rx_east * $core_width + $macro_halo}]
-set south_to   [expr {$core_west + $south_east * $core_width}]
-set south      [ports {ring_* core_clk core_rst_n scan_*}]
-set_io_pin_constraint -pin_names $south -region bottom:$south_from-$south_to
-
-# ----------------------------------------------------------------------------
-# Placement and results
-# ----------------------------------------------------------------------------
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2
+if {[llength $missing]} {
+    error "no place for [llength $missing] ports: [lrange $missing 0 9]"
+}
 
 write_db  $results/2_5_pins.odb
 write_def $results/2_5_pins.def

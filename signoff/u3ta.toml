@@ -118,6 +118,13 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 # Frozen outline
 # ----------------------------------------------------------------------
 
+# Release 1.4 is built from synthesis on release 1.3's floorplan, and the
+# router top keeps its wiring, so the ports, the pins, their order and the
+# outline must stay as in release 1.3's final layout (make release-1.3).
+[frozen]
+start = "build/releases/1.3.2/build/flow/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
 # Core of 4,344 sites by 543 rows and die with a 2.16 um margin, fixed at RTL
 # freeze from the synthesized area at 53% utilization and 1.6:1
 
