@@ -47,12 +47,12 @@ help:
 	@echo "make views         hand-off views: GDS, netlist, SPEF, LEF, Liberty, SDC"
 	@echo "make model-check   timing models against the routed block, and their failing case"
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
-	@echo "make eco-gds       release 1.3.1: the base layout, then the metal-only change on its spare cells"
-	@echo "make eco-signoff   the whole sign-off of the metal-only change and the own checks on its layout"
-	@echo "make eco-views     hand-off views of the metal-only change"
-	@echo "make eco2-gds      release 1.3.2: the second metal-only change on the layout of release 1.3.1"
-	@echo "make eco2-signoff  the whole sign-off of the second metal-only change and the own checks on its layout"
-	@echo "make eco2-views    hand-off views of the second metal-only change"
+	@echo "make release-1.3   release 1.3's layout, built from its commit and checked against its checksums"
+	@echo "make release-1.3.2 releases 1.3, 1.3.1 and 1.3.2, built the same way"
+	@echo "make metal-eco     a metal-only change on spare cells of the final layout (METAL_* variables)"
+	@echo "make metal-case    metal-only change on the final layout with no spare in reach, which must stop"
+	@echo "make macro-check   block macro places of the final layout against release 1.3"
+	@echo "make macro-case    macro place check on a copy with one macro moved, which must fail"
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -541,384 +541,149 @@ signoff: $(FLOW)/6_final.gds
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Earlier releases
+# ----------------------------------------------------------------------------
+
+# Releases 1.3 and 1.3.2 are built from their commit in a detached work tree
+# of their own. Its make sees none of this make's flags, command line or
+# exported variables, only the caller's environment and NUM_CORES. Their
+# final DEF and GDS must then match the recorded checksums. Release 1.3's
+# final DEF in that tree is the start of release 1.4's layout.
+RELEASE_COMMIT := 2a8c160
+RELEASE_TREE   := build/releases/1.3.2
+RELEASE_DEF    := $(RELEASE_TREE)/build/flow/6_final.def
+RELEASE_UNSET   = MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES GNUMAKEFLAGS FLOW FLOW_RESULTS SYNTH_NETLIST \
+                  EXTRACT_CMD LAYOUT_HOOKS \
+                  $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+RELEASE_MAKE    = env $(addprefix -u ,$(sort $(RELEASE_UNSET))) make
+
+.PHONY: release-tree release-1.3 release-1.3.2
+
+# A tree whose folder was removed is still registered, hence --force.
+release-tree:
+	test -e $(RELEASE_TREE)/.git || git worktree add --force --detach $(RELEASE_TREE) $(RELEASE_COMMIT)
+	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT)^{commit})" || \
+	  { echo "release-tree: $(RELEASE_TREE) is not at $(RELEASE_COMMIT)"; exit 1; }
+
+release-1.3: release-tree
+	cd $(RELEASE_TREE) && $(RELEASE_MAKE) gds NUM_CORES=$(NUM_CORES)
+	grep -hv '^#' eco/base.sha256 | (cd $(RELEASE_TREE) && sha256sum --check --strict -)
+
+# The spare map of release 1.3.2 needs networkx in python3.
+release-1.3.2: release-tree
+	@python3 -c 'import networkx' || { echo "release-1.3.2: python3 has no networkx"; exit 1; }
+	cd $(RELEASE_TREE) && $(RELEASE_MAKE) eco2-gds NUM_CORES=$(NUM_CORES)
+	grep -hv '^#' eco/base.sha256 eco/eco1.sha256 eco/eco2.sha256 | (cd $(RELEASE_TREE) && sha256sum --check --strict -)
+
+# ----------------------------------------------------------------------------
 # Metal-only change
 # ----------------------------------------------------------------------------
 
-# The RTL and scripts of release 1.3 stay as they are. The change is a patch
-# that is applied to a copy in build/eco/src, synthesized, and then placed on
-# free spare cells of the released layout and wired in metal and vias only.
-# signoff/u3ta_eco.toml judges the result.
-ECO_DIR       := build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_FLOW      := $(ECO_DIR)/flow
-ECO_WORK      := $(ECO_DIR)/metal
-ECO_VIEWS     := $(ECO_DIR)/views
-ECO_PATCH     := eco/retry_limit_zero.patch
-ECO_CONFIG    := signoff/u3ta_eco.toml
-ECO_BASE_SUMS := eco/base.sha256
-ECO_TREES     := rtl tb model macros
-ECO_DATA      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['data']))")
-ECO_APPLIED   := $(ECO_SRC)/applied.txt
-ECO_NETLIST   ?= $(ECO_DIR)/synth/u3ta.synth.v
-ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('eco/design.json'))['files'] if '/macros/' not in f))")
-ECO_OPERAND   := u_csr_bridge.retry_limit[*
-ECO_REACH     ?= 60
+# A change placed on free spare cells of the tree's final layout and wired
+# in metal and vias only. METAL_NETLIST is the synthesis of the changed RTL,
+# METAL_REGISTERS its new registers, METAL_PORTS the outputs whose logic
+# changes and METAL_CLOCK registers of the base on the new registers' clock
+# branch. Free spares are found in the layout: spare cells with open outputs
+# and every input on a spare tie cell. The base is no prerequisite, so that
+# make never rebuilds the layout that the change starts from.
+METAL_DIR       ?= build/metal
+METAL_BASE      ?= $(FLOW)
+METAL_WORK      := $(METAL_DIR)/work
+METAL_FLOW      := $(METAL_DIR)/flow
+METAL_NETLIST   ?= $(METAL_DIR)/synth/u3ta.synth.v
+METAL_REGISTERS ?=
+METAL_PORTS     ?=
+METAL_CLOCK     ?=
+METAL_PREFIX    ?= metal_
+METAL_REACH     ?= 60
+METAL_DELAY     ?= 3
 
-INPUTS_eco_src   := $(ECO_PATCH) $(sort $(shell find $(ECO_TREES) -type f)) $(ECO_DATA)
-INPUTS_eco_synth := tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) flow/dont_use.txt flow/rc.tcl
-$(STAMPS)/eco_synth.hash: $(ECO_APPLIED)
+.PHONY: metal-eco metal-keep metal-equiv metal-case
 
-.PHONY: eco-src eco-synth eco-base eco-metal eco-gds eco-signoff eco-views eco-model-check \
-        eco-equiv eco-mutant-proofs eco-bench eco-bench-ci eco-retry-case eco-metal-case
+# An input port reaches the new registers through METAL_DELAY spare buffers
+# after its tap cell. Such a path has no clock-to-output, and without them
+# release 1.3.2 missed hold at FF by 23 ps. The scan chains are the base's,
+# so their report goes with the layout.
+metal-eco:
+	@test -f $(METAL_NETLIST) || { echo "metal-eco: no netlist of the changed RTL in $(METAL_NETLIST)"; exit 1; }
+	@test -n "$(METAL_REGISTERS)" && test -n "$(METAL_CLOCK)" || \
+	  { echo "metal-eco: METAL_REGISTERS and METAL_CLOCK name the new registers and their clock branch"; exit 1; }
+	@mkdir -p $(METAL_WORK) $(METAL_FLOW)/reports
+	rm -f $(METAL_WORK)/paths_*.txt $(METAL_WORK)/plan.*
+	FLOW_RESULTS=$(METAL_BASE) ECO_WORK=$(METAL_WORK) $(PNR_CMD) flow/metal_slack.tcl > $(METAL_WORK)/slack.log 2>&1 || \
+	  { tail -3 $(METAL_WORK)/slack.log; exit 1; }
+	python3 scripts/metal_cone.py derive --base $(METAL_BASE)/6_final.v --new $(METAL_NETLIST) \
+	  --register $(METAL_REGISTERS) $(if $(METAL_PORTS),--port $(METAL_PORTS)) --clock $(METAL_CLOCK) \
+	  --port-delay $(METAL_DELAY) --prefix $(METAL_PREFIX) --out $(METAL_WORK)/patch.json > $(METAL_WORK)/derive.txt || \
+	  { cat $(METAL_WORK)/derive.txt; exit 1; }
+	cat $(METAL_WORK)/derive.txt
+	python3 scripts/metal_cone.py map --base $(METAL_BASE)/6_final.v --def $(METAL_BASE)/6_final.def \
+	  --patch $(METAL_WORK)/patch.json --clock $(METAL_CLOCK) --slack $(METAL_WORK)/slack.tsv --reach $(METAL_REACH) \
+	  --out $(METAL_WORK)/plan.json --tcl $(METAL_WORK)/plan.tcl > $(METAL_WORK)/spares.txt || \
+	  { cat $(METAL_WORK)/spares.txt; exit 1; }
+	cat $(METAL_WORK)/spares.txt
+	FLOW_RESULTS=$(METAL_BASE) ECO_WORK=$(METAL_WORK) ECO_RESULTS=$(METAL_FLOW) ECO_PORTS='$(METAL_PORTS)' \
+	  $(PNR_CMD) flow/metal_eco2.tcl > $(METAL_WORK)/metal_eco.log 2>&1 || \
+	  { cat $(METAL_FLOW)/reports/metal_eco.txt $(METAL_FLOW)/reports/metal_eco_ports.txt; tail -1 $(METAL_WORK)/metal_eco.log; exit 1; }
+	cat $(METAL_FLOW)/reports/metal_eco.txt $(METAL_FLOW)/reports/metal_eco_ports.txt
+	python3 scripts/eco_changes.py --metal-only --allow-neighbours $(METAL_BASE)/6_final.def $(METAL_FLOW)/6_final.def \
+	  > $(METAL_FLOW)/reports/eco_changes.txt || { cat $(METAL_FLOW)/reports/eco_changes.txt; exit 1; }
+	cat $(METAL_FLOW)/reports/eco_changes.txt
+	python3 scripts/metal_cone.py check --patched $(METAL_FLOW)/6_final.v --new $(METAL_NETLIST) --plan $(METAL_WORK)/plan.json
+	cp $(METAL_BASE)/reports/scan_chains.txt $(METAL_FLOW)/reports/
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(METAL_FLOW)/6_final.def -rd gds_file=$(METAL_FLOW)/6_final.gds \
+	  > $(METAL_WORK)/gds.log 2>&1
 
-# The patch must apply without fuzz, so that a moved source fails here.
-eco-src: $(ECO_APPLIED)
-$(ECO_APPLIED): $(STAMPS)/eco_src.hash | $(INPUTS_eco_src)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREES) $(ECO_SRC)/
-	for file in $(ECO_DATA); do mkdir -p $(ECO_SRC)/$$(dirname $$file) && cp $$file $(ECO_SRC)/$$file || exit 1; done
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $@.log || { cat $@.log; exit 1; }
-	mv $@.log $@
+# Equivalence reference of the change: the base's synthesis with the cones
+# of the registers of the changed modules (METAL_SCOPE, such as u_tx_queue)
+# and of points that read them through new structure taken from the
+# changed RTL's synthesis. A fresh synthesis also restructures unchanged
+# logic, which the check then cannot always prove against the layout.
+METAL_KEEP_BASE ?= $(SYNTH_DIR)/u3ta.synth.v
+METAL_SCOPE     ?=
+EQUIV_ENV        = ECO_EQUIV_TOP=u3ta ECO_EQUIV_LIBS='$(strip $(EQUIV_LIBS))'
 
-eco-synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(STAMPS)/eco_synth.hash
-	@mkdir -p $(@D)
-	$(call SYNTH_CMD,u3ta,$(ECO_RTL_FILES),constraints/func.sdc,$@) > $(@D)/synth.log 2>&1
-
-# The layout must be the release that the change is planned on.
-eco-base:
-	grep -v '^#' $(ECO_BASE_SUMS) | sha256sum --check --strict - || \
-	  { echo "eco-base: $(FLOW)/6_final.def or .gds is not the released base"; exit 1; }
-
-# The base is named by its checksums only: a prerequisite on its files would
-# let make rebuild the layout that the change must start from.
-$(ECO_WORK)/slack.tsv: $(ECO_BASE_SUMS) flow/metal_slack.tcl | eco-base
-	@mkdir -p $(ECO_WORK)
-	ECO_WORK=$(ECO_WORK) $(PNR_CMD) flow/metal_slack.tcl > $(ECO_WORK)/slack.log 2>&1
-
-$(ECO_WORK)/patch.json: $(ECO_WORK)/slack.tsv $(ECO_NETLIST) scripts/metal_patch.py
-	python3 scripts/metal_patch.py derive --base $(FLOW)/6_final.v --new $(ECO_NETLIST) --source '$(ECO_OPERAND)' \
-	  --slack $(ECO_WORK)/slack.tsv --out $@ > $(ECO_WORK)/derive.txt || \
-	  { cat $(ECO_WORK)/derive.txt; rm -f $@; exit 1; }
-
-# The scan chains are the base's, so their report goes with the layout.
-eco-metal: eco-base $(ECO_WORK)/patch.json
-	@mkdir -p $(ECO_FLOW)/reports
-	cat $(ECO_WORK)/derive.txt
-	python3 scripts/metal_patch.py map --base $(FLOW)/6_final.v --def $(FLOW)/6_final.def --patch $(ECO_WORK)/patch.json \
-	  --reach $(ECO_REACH) --out $(ECO_WORK)/plan.json --tcl $(ECO_WORK)/plan.tcl > $(ECO_WORK)/spares.txt || \
-	  { cat $(ECO_WORK)/spares.txt; exit 1; }
-	cat $(ECO_WORK)/spares.txt
-	ECO_WORK=$(ECO_WORK) ECO_RESULTS=$(ECO_FLOW) $(PNR_CMD) flow/metal_eco.tcl > $(ECO_WORK)/metal_eco.log 2>&1 || \
-	  { cat $(ECO_FLOW)/reports/metal_eco.txt; tail -1 $(ECO_WORK)/metal_eco.log; exit 1; }
-	cat $(ECO_FLOW)/reports/metal_eco.txt
-	python3 scripts/eco_changes.py --metal-only $(FLOW)/6_final.def $(ECO_FLOW)/6_final.def \
-	  > $(ECO_FLOW)/reports/eco_changes.txt || { cat $(ECO_FLOW)/reports/eco_changes.txt; exit 1; }
-	cat $(ECO_FLOW)/reports/eco_changes.txt
-	python3 scripts/metal_patch.py check --patched $(ECO_FLOW)/6_final.v --new $(ECO_NETLIST) --source '$(ECO_OPERAND)'
-	cp $(FLOW)/reports/scan_chains.txt $(ECO_FLOW)/reports/
-	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$(ECO_FLOW)/6_final.gds \
-	  > $(ECO_WORK)/gds.log 2>&1
-
-# The base layout first, then the change on it
-eco-gds: $(FLOW)/6_final.gds
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-metal
-
-# The whole sign-off of the revision, then the project's own checks on its
-# layout. Spare distance is left out, because the change uses spares.
-ECO_OWN_CHECKS := scan-shift reset-xcheck slvt-share clock-skew idle-power
-
-eco-signoff:
-	@failed=0; \
-	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/u3ta_eco || failed=1; \
-	$(MAKE) --no-print-directory own-checks FLOW=$(ECO_FLOW) OWN_CHECKS='$(ECO_OWN_CHECKS)' \
-	  RESET_RTL=$(ECO_SRC)/rtl POWER_WORK=$(ECO_DIR)/own_checks/idle_power || failed=1; \
-	exit $$failed
-
-eco-views: $(ECO_VIEWS)/u3ta.lef
-$(ECO_VIEWS)/u3ta.lef: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.odb
-	$(call VIEWS_RECIPE,$(ECO_FLOW),$(ECO_VIEWS),$(ECO_VIEWS)_work)
-
-eco-model-check: $(ECO_VIEWS)/u3ta.lef
-	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(ECO_FLOW) VIEWS_RESULTS=$(ECO_VIEWS) MODEL_CHECK_WORK=$(ECO_DIR)/model_check \
-	  python3 scripts/model_check.py
+metal-keep:
+	@test -f $(METAL_KEEP_BASE) && test -f $(METAL_NETLIST) && test -n "$(METAL_SCOPE)" || \
+	  { echo "metal-keep: needs $(METAL_KEEP_BASE), $(METAL_NETLIST) and METAL_SCOPE"; exit 1; }
+	$(EQUIV_ENV) ECO_KEEP_SCOPE='$(METAL_SCOPE)' scripts/eco_keep.sh $(METAL_KEEP_BASE) $(METAL_NETLIST) \
+	  $(METAL_DIR)/keep > $(METAL_DIR)/keep.log 2>&1 || { cat $(METAL_DIR)/keep.log; rm -f $(METAL_DIR)/keep/u3ta.synth.v; exit 1; }
+	cat $(METAL_DIR)/keep.log
 
 # The registers that the sign-off command's equivalence engine leaves
-# undecided between the revision's netlist and the resynthesized RTL, proved
-# register by register with the registers matched by name. A missing list of
-# points fails.
-ECO_EQUIV_POINTS ?= build/signoff/u3ta_eco/equiv/points.txt
+# undecided between the change's layout and the changed RTL's synthesis,
+# proved register by register with the registers matched by name. A missing
+# list of points fails.
+METAL_EQUIV_POINTS ?= build/signoff/u3ta_metal/equiv/points.txt
 
-eco-equiv:
-	@test -f $(ECO_EQUIV_POINTS) || { echo "eco-equiv: no list of points in $(ECO_EQUIV_POINTS)"; exit 1; }
-	ECO_EQUIV_TOP=u3ta ECO_EQUIV_LIBS='$(strip $(EQUIV_LIBS))' ECO_EQUIV_POINTS='$(ECO_EQUIV_POINTS)' \
-	  scripts/eco_equiv.sh $(ECO_NETLIST) $(ECO_FLOW)/6_final.v $(ECO_DIR)/equiv
-	rm -f $(ECO_DIR)/equiv/*.il
+metal-equiv:
+	@test -f $(METAL_EQUIV_POINTS) || { echo "metal-equiv: no list of points in $(METAL_EQUIV_POINTS)"; exit 1; }
+	$(EQUIV_ENV) ECO_EQUIV_POINTS='$(METAL_EQUIV_POINTS)' \
+	  scripts/eco_equiv.sh $(METAL_NETLIST) $(METAL_FLOW)/6_final.v $(METAL_DIR)/equiv
+	rm -f $(METAL_DIR)/equiv/*.il
 
-# The proofs of the survivors on the patched copy of the RTL
-eco-mutant-proofs: $(ECO_APPLIED)
-	python3 scripts/mutant_proof.py --work $(ECO_DIR)/mutant_proofs --jobs 2 --sources $(ECO_SRC) 0 19 23 20 11 3
-
-eco-bench: $(ECO_APPLIED)
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
-
-eco-bench-ci: $(ECO_APPLIED)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/eco_ci
-
-# The patched testbench on the frozen RTL, where a RETRY_LIMIT of zero still
-# restarts at the first retry. The retry_zero run must fail on its own checks.
-# The bench is built without optimization, as for the other cases.
-ECO_CASE_DIR   := $(ECO_DIR)/case
-ECO_CASE_FILES := $(RTL_FILES) macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv \
-                  $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))"))
-
-eco-retry-case: $(ECO_APPLIED)
-	@mkdir -p $(ECO_CASE_DIR)
-	$(call VERILATE_CMD,u3ta_tb,$(ECO_CASE_FILES),$(ECO_CASE_DIR)/obj) \
-	  --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
-	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(ECO_CASE_DIR)/build.log 2>&1
-	$(ECO_CASE_DIR)/obj/u3ta_tb +test=retry_zero +period_ns=0.943 > $(ECO_CASE_DIR)/run.log 2>&1 || true
-	grep '^CHECK retry_' $(ECO_CASE_DIR)/run.log
-	grep -v '^- ' $(ECO_CASE_DIR)/run.log | tail -1 | grep -q '^BENCH FAIL' && \
-	  grep -Eq '^CHECK retry_zero_no_restart +FAILED' $(ECO_CASE_DIR)/run.log && \
-	  grep -Eq '^CHECK retry_zero_status +FAILED' $(ECO_CASE_DIR)/run.log || \
-	  { echo "eco-retry-case: the retry_zero run did not fail on the frozen RTL, see $(ECO_CASE_DIR)/run.log"; exit 1; }
-	@echo "eco-retry-case: the retry_zero run fails on the frozen RTL"
-
-# The change with no spare in reach of the cells it joins must stop at the
-# spare map.
-eco-metal-case: eco-base $(ECO_WORK)/patch.json
-	ECO_WORK=$(ECO_WORK) tests/cases/eco_no_spare/run.sh
-
-# Netlists for the equivalence check of a metal-only change: release 1.3's
-# synthesis, with the cones of the changed modules' registers, and of points
-# that read those registers through new structure, taken from the fresh
-# synthesis. A fresh synthesis also restructures unchanged logic, which the
-# check then cannot always prove against the released layout. The base is
-# not a prerequisite, so that make never resynthesizes it.
-KEEP_BASE   := $(SYNTH_DIR)/u3ta.synth.v
-ECO2_FRESH  ?= build/eco2/synth/u3ta.synth.v
-KEEP_CMD     = ECO_EQUIV_TOP=u3ta ECO_EQUIV_LIBS='$(strip $(EQUIV_LIBS))' ECO_KEEP_SCOPE='$(KEEP_SCOPE)' \
-               scripts/eco_keep.sh
-KEEP_SCRIPTS := scripts/eco_keep.sh scripts/eco_keep.py scripts/eco_keep_points.py
-
-# The changed modules: the retry compare of release 1.3.1, and the marks of
-# the transmit queue of release 1.3.2 on top of it
-$(ECO_DIR)/keep/u3ta.synth.v: KEEP_SCOPE := u_credit_mgr
-build/eco2/keep/u3ta.synth.v: KEEP_SCOPE := u_credit_mgr u_tx_queue
-
-.PHONY: eco-keep eco2-keep
-eco-keep: $(ECO_DIR)/keep/u3ta.synth.v
-$(ECO_DIR)/keep/u3ta.synth.v: $(ECO_NETLIST) $(KEEP_SCRIPTS)
-	@test -f $(KEEP_BASE) || { echo "eco-keep: no base netlist $(KEEP_BASE)"; exit 1; }
-	$(KEEP_CMD) $(KEEP_BASE) $(ECO_NETLIST) $(@D) > $(@D).log 2>&1 || { cat $(@D).log; rm -f $@; exit 1; }
-	cat $(@D).log
-
-eco2-keep: build/eco2/keep/u3ta.synth.v
-build/eco2/keep/u3ta.synth.v: $(ECO2_FRESH) $(KEEP_SCRIPTS)
-	@test -f $(KEEP_BASE) || { echo "eco2-keep: no base netlist $(KEEP_BASE)"; exit 1; }
-	$(KEEP_CMD) $(KEEP_BASE) $(ECO2_FRESH) $(@D) > $(@D).log 2>&1 || { cat $(@D).log; rm -f $@; exit 1; }
-	cat $(@D).log
+# A new transmit queue register on the tree's final layout, which maps at
+# METAL_REACH, and with no spare within 1 um of its cells must stop the map
+# before it writes a plan
+metal-case:
+	FLOW_RESULTS=$(FLOW) METAL_CASE_DIR=build/tests/metal_no_spare tests/cases/metal_no_spare/run.sh
 
 # ----------------------------------------------------------------------------
-# Second metal-only change
+# Macro places
 # ----------------------------------------------------------------------------
 
-# Release 1.3.2 is a second patch on the sources of release 1.3.1, placed on
-# the free spares of release 1.3.1's layout. The new registers and their
-# cones are taken from the resynthesized netlist and mapped onto spare cells.
-# signoff/u3ta_eco2.toml judges the result against release 1.3's layout.
-ECO2_DIR       := build/eco2
-ECO2_SRC       := $(ECO2_DIR)/src
-ECO2_FLOW      := $(ECO2_DIR)/flow
-ECO2_WORK      := $(ECO2_DIR)/metal
-ECO2_PATCH     := eco/clear_mark.patch
-ECO2_CONFIG    := signoff/u3ta_eco2.toml
-ECO1_SUMS      := eco/eco1.sha256
-ECO2_APPLIED   := $(ECO2_SRC)/applied.txt
-ECO2_NETLIST   ?= $(ECO2_DIR)/synth/u3ta.synth.v
-ECO2_RTL_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('eco/design2.json'))['files'] if '/macros/' not in f))")
-ECO2_REGISTERS := 'u_tx_queue.queue_cut[*' 'u_tx_queue.tun_out_mark*'
-ECO2_PORTS     := tun_out_error
-ECO2_CLOCK     := 'u_tx_queue.queue_out[*' 'u_tx_queue.queue_count[*'
-ECO2_REACH     ?= 60
-ECO2_DELAY     ?= 3
+# Every block macro keeps release 1.3's location, orientation and status.
+# The case moves one macro by a site in a copy of the final DEF.
+MACRO_REFERENCE ?= $(RELEASE_DEF)
+MACRO_LEFS      := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef)
 
-INPUTS_eco2_src   := $(ECO2_PATCH)
-INPUTS_eco2_synth := tools/synth.tcl $(ECO2_RTL_FILES) $(SDC_FUNC) flow/dont_use.txt flow/rc.tcl
-$(STAMPS)/eco2_src.hash:   $(ECO_APPLIED)
-$(STAMPS)/eco2_synth.hash: $(ECO2_APPLIED)
+.PHONY: macro-check macro-case
+macro-check:
+	python3 scripts/macro_places.py $(MACRO_REFERENCE) $(FLOW)/6_final.def --lef $(MACRO_LEFS)
 
-.PHONY: eco2-src eco2-synth eco1-layout eco2-metal eco2-gds eco2-signoff eco2-metal-case eco2-check-case \
-        eco2-clear-case eco2-clear-run eco2-gate-case eco2-views eco2-model-check eco2-mutant-proofs eco2-picture
-
-# The second patch goes on a copy of release 1.3.1's patched tree.
-eco2-src: $(ECO2_APPLIED)
-$(ECO2_APPLIED): $(STAMPS)/eco2_src.hash $(ECO_APPLIED)
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r $(ECO_SRC)/. $(ECO2_SRC)/
-	rm $(ECO2_SRC)/applied.txt
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) > $@.log || { cat $@.log; exit 1; }
-	mv $@.log $@
-
-eco2-synth: $(ECO2_NETLIST)
-$(ECO2_NETLIST): $(STAMPS)/eco2_synth.hash
-	@mkdir -p $(@D)
-	$(call SYNTH_CMD,u3ta,$(ECO2_RTL_FILES),constraints/func.sdc,$@) > $(@D)/synth.log 2>&1
-
-# Release 1.3.1's layout is built only when it does not match its checksums,
-# and must match them afterwards.
-eco1-layout:
-	grep -v '^#' $(ECO1_SUMS) | sha256sum --check --strict --status - || $(MAKE) --no-print-directory eco-gds
-	grep -v '^#' $(ECO1_SUMS) | sha256sum --check --strict - || \
-	  { echo "eco1-layout: $(ECO_FLOW)/6_final.def or .gds is not release 1.3.1"; exit 1; }
-
-# As for the first change, the layout is named by its checksums only.
-$(ECO2_WORK)/slack.tsv: $(ECO1_SUMS) flow/metal_slack.tcl | eco1-layout
-	@mkdir -p $(ECO2_WORK)
-	FLOW_RESULTS=$(ECO_FLOW) ECO_WORK=$(ECO2_WORK) $(PNR_CMD) flow/metal_slack.tcl > $(ECO2_WORK)/slack.log 2>&1
-
-# An input port reaches the new registers through ECO2_DELAY spare buffers
-# after its tap cell. Such a path has no clock-to-output, and without them
-# it missed hold at FF by 23 ps.
-$(ECO2_WORK)/patch.json: $(ECO1_SUMS) $(ECO2_NETLIST) scripts/metal_cone.py scripts/metal_patch.py | eco1-layout
-	@mkdir -p $(ECO2_WORK)
-	python3 scripts/metal_cone.py derive --base $(ECO_FLOW)/6_final.v --new $(ECO2_NETLIST) \
-	  --register $(ECO2_REGISTERS) --port $(ECO2_PORTS) --clock $(ECO2_CLOCK) --port-delay $(ECO2_DELAY) \
-	  --out $@ > $(ECO2_WORK)/derive.txt || \
-	  { cat $(ECO2_WORK)/derive.txt; rm -f $@; exit 1; }
-
-ECO2_MAP = python3 scripts/metal_cone.py map --base $(ECO_FLOW)/6_final.v --def $(ECO_FLOW)/6_final.def \
-             --patch $(ECO2_WORK)/patch.json --clock $(ECO2_CLOCK) --slack $(ECO2_WORK)/slack.tsv \
-             --earlier $(ECO_WORK)/plan.json
-
-# The scan chains are the base's, so their report goes with the layout.
-eco2-metal: eco1-layout $(ECO2_WORK)/patch.json $(ECO2_WORK)/slack.tsv
-	@mkdir -p $(ECO2_FLOW)/reports
-	rm -f $(ECO2_WORK)/paths_*.txt
-	cat $(ECO2_WORK)/derive.txt
-	$(ECO2_MAP) --reach $(ECO2_REACH) --out $(ECO2_WORK)/plan.json --tcl $(ECO2_WORK)/plan.tcl > $(ECO2_WORK)/spares.txt || \
-	  { cat $(ECO2_WORK)/spares.txt; exit 1; }
-	cat $(ECO2_WORK)/spares.txt
-	FLOW_RESULTS=$(ECO_FLOW) ECO_WORK=$(ECO2_WORK) ECO_RESULTS=$(ECO2_FLOW) ECO_PORTS='$(ECO2_PORTS)' \
-	  $(PNR_CMD) flow/metal_eco2.tcl > $(ECO2_WORK)/metal_eco.log 2>&1 || \
-	  { cat $(ECO2_FLOW)/reports/metal_eco.txt $(ECO2_FLOW)/reports/metal_eco_ports.txt; tail -1 $(ECO2_WORK)/metal_eco.log; exit 1; }
-	cat $(ECO2_FLOW)/reports/metal_eco.txt $(ECO2_FLOW)/reports/metal_eco_ports.txt
-	python3 scripts/eco_changes.py --metal-only --allow-neighbours $(FLOW)/6_final.def $(ECO2_FLOW)/6_final.def \
-	  > $(ECO2_FLOW)/reports/eco_changes.txt || { cat $(ECO2_FLOW)/reports/eco_changes.txt; exit 1; }
-	cat $(ECO2_FLOW)/reports/eco_changes.txt
-	python3 scripts/metal_cone.py check --patched $(ECO2_FLOW)/6_final.v --new $(ECO2_NETLIST) --plan $(ECO2_WORK)/plan.json
-	cp $(FLOW)/reports/scan_chains.txt $(ECO2_FLOW)/reports/
-	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO2_FLOW)/6_final.def -rd gds_file=$(ECO2_FLOW)/6_final.gds \
-	  > $(ECO2_WORK)/gds.log 2>&1
-
-# Release 1.3's base, release 1.3.1 on it, then the second change
-eco2-gds: $(FLOW)/6_final.gds
-	$(MAKE) --no-print-directory eco-base
-	$(MAKE) --no-print-directory eco1-layout
-	$(MAKE) --no-print-directory eco2-src
-	$(MAKE) --no-print-directory eco2-synth
-	$(MAKE) --no-print-directory eco2-metal
-	$(MAKE) --no-print-directory eco2-keep
-
-ECO2_VIEWS := $(ECO2_DIR)/views
-
-# The whole sign-off of the second change, then the project's own checks on
-# its layout, as for the first change
-eco2-signoff:
-	@failed=0; \
-	signoff run $(ECO2_CONFIG) -j 4 --out build/signoff/u3ta_eco2 || failed=1; \
-	$(MAKE) --no-print-directory own-checks FLOW=$(ECO2_FLOW) OWN_CHECKS='$(ECO_OWN_CHECKS)' \
-	  RESET_RTL=$(ECO2_SRC)/rtl POWER_WORK=$(ECO2_DIR)/own_checks/idle_power POWER_BENCH_ROOT=$(ECO2_SRC) || failed=1; \
-	exit $$failed
-
-eco2-views: $(ECO2_VIEWS)/u3ta.lef
-$(ECO2_VIEWS)/u3ta.lef: $(ECO2_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.odb
-	$(call VIEWS_RECIPE,$(ECO2_FLOW),$(ECO2_VIEWS),$(ECO2_VIEWS)_work)
-
-eco2-model-check: $(ECO2_VIEWS)/u3ta.lef
-	PNR_CMD='$(PNR_CMD)' FLOW_RESULTS=$(ECO2_FLOW) VIEWS_RESULTS=$(ECO2_VIEWS) MODEL_CHECK_WORK=$(ECO2_DIR)/model_check \
-	  python3 scripts/model_check.py
-
-# Picture of the revision's routed layout, committed for the README. It
-# names the final DEF alone, so that no stage of the base is run.
-eco2-picture: $(ECO2_FLOW)/6_final.def
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO2_FLOW)/6_final.def doc/images/layout.png routed
-
-# The proofs of the survivors on the copy with both patches
-eco2-mutant-proofs: $(ECO2_APPLIED)
-	python3 scripts/mutant_proof.py --work $(ECO2_DIR)/mutant_proofs --jobs 2 --sources $(ECO2_SRC) 0 19 23 20 11 3
-
-# With no spare within ECO2_CASE_REACH of any new cell, the map must stop
-# before it writes a plan.
-ECO2_CASE_DIR   := build/tests/eco2_no_spare
-ECO2_CASE_REACH ?= 1
-
-eco2-metal-case: eco1-layout $(ECO2_WORK)/patch.json $(ECO2_WORK)/slack.tsv
-	@mkdir -p $(ECO2_CASE_DIR)
-	rm -f $(ECO2_CASE_DIR)/plan.json $(ECO2_CASE_DIR)/plan.tcl
-	$(ECO2_MAP) --reach $(ECO2_CASE_REACH) --out $(ECO2_CASE_DIR)/plan.json --tcl $(ECO2_CASE_DIR)/plan.tcl \
-	  > $(ECO2_CASE_DIR)/map.log 2>&1; test $$? -eq 1 || { echo "eco2-metal-case: the map did not stop"; exit 1; }
-	tail -1 $(ECO2_CASE_DIR)/map.log
-	grep -q '^METAL PATCH FAIL: no free .* spare within $(ECO2_CASE_REACH) um' $(ECO2_CASE_DIR)/map.log && \
-	  test ! -e $(ECO2_CASE_DIR)/plan.tcl || { echo "eco2-metal-case: no stop for want of a spare"; exit 1; }
-	@echo "eco2-metal-case: the map stops with no spare in reach"
-
-# The patched netlist with the port's gate of the opposite polarity must
-# fail the check against the resynthesized netlist.
-eco2-check-case:
-	ECO2_RESULTS=$(ECO2_FLOW) ECO2_WORK=$(ECO2_WORK) ECO2_NETLIST=$(ECO2_NETLIST) tests/cases/eco2_gate_swapped/run.sh
-
-# The bench of release 1.3.2 on the RTL of release 1.3.1, where a clear still
-# sends a cut segment unmarked. The clear_cut run must fail on the far-side
-# segment check, within the 40 s of a sign-off bench run.
-ECO2_CLEAR_DIR   := $(ECO2_DIR)/clear_case
-ECO2_CLEAR_SRC   := $(ECO2_CLEAR_DIR)/src
-ECO2_CLEAR_FILES := $(addprefix $(ECO2_CLEAR_SRC)/,$(RTL_FILES) macros/fakeram_256x128.sv \
-                   macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv \
-                   $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))"))
-ECO2_BENCH_FILES := $(patsubst $(ECO2_CLEAR_SRC)/%,$(ECO2_SRC)/%,$(ECO2_CLEAR_FILES))
-
-eco2-clear-case: $(ECO2_APPLIED)
-	rm -rf $(ECO2_CLEAR_SRC)
-	mkdir -p $(ECO2_CLEAR_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/macros $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_CLEAR_SRC)/
-	$(call VERILATE_CMD,u3ta_tb,$(ECO2_CLEAR_FILES),$(ECO2_CLEAR_DIR)/obj) \
-	  --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
-	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(ECO2_CLEAR_DIR)/build.log 2>&1
-	timeout 40 $(ECO2_CLEAR_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=0.943 > $(ECO2_CLEAR_DIR)/run.log 2>&1 || true
-	grep -E '^CHECK (far_|clear_cut_)' $(ECO2_CLEAR_DIR)/run.log || true
-	grep -v '^- ' $(ECO2_CLEAR_DIR)/run.log | tail -1 | grep -q '^BENCH FAIL' && \
-	  grep -Eq '^CHECK far_segment +FAILED' $(ECO2_CLEAR_DIR)/run.log && \
-	  ! grep -q '^CHECK watchdog' $(ECO2_CLEAR_DIR)/run.log || \
-	  { echo "eco2-clear-case: the clear_cut run did not fail on the far-side check, see $(ECO2_CLEAR_DIR)/run.log"; exit 1; }
-	@echo "eco2-clear-case: the clear_cut run fails on the RTL of release 1.3.1"
-
-# The whole clear_cut sweep on the patched copy, which the twelve sign-off
-# runs hold only in part, at the end of the review run
-eco2-clear-run: $(ECO2_APPLIED)
-	@mkdir -p $(ECO2_DIR)/clear_run
-	$(call VERILATE_CMD,u3ta_tb,$(ECO2_BENCH_FILES),$(ECO2_DIR)/clear_run/obj) \
-	  --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
-	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(ECO2_DIR)/clear_run/build.log 2>&1
-	timeout 40 $(ECO2_DIR)/clear_run/obj/u3ta_tb +test=clear_cut +period_ns=0.943 > $(ECO2_DIR)/clear_run/run.log 2>&1; \
-	  rc=$$?; grep -E '^(CHECK (far_|clear_cut_)|FIGURE far_)' $(ECO2_DIR)/clear_run/run.log; \
-	  grep -v '^- ' $(ECO2_DIR)/clear_run/run.log | tail -1; \
-	  [ $$rc -eq 0 ] && grep -v '^- ' $(ECO2_DIR)/clear_run/run.log | tail -1 | grep -q '^BENCH PASS'
-
-# The gate check of quiet adapters on the patched copy, and its failure with
-# survivors 3 and 17 of the mutants check and with an enable held high. The
-# sign-off bench may not look inside the block, so the check is a monitor
-# bound into it and built only here.
-eco2-gate-case: $(ECO2_APPLIED)
-	GATE_CASE_SRC=$(ECO2_SRC) GATE_CASE_DIR=$(ECO2_DIR)/gate_case GATE_CASE_JOBS=2 \
-	  GATE_CASE_VERILATE="$(call VERILATE_CMD,u3ta_tb,,obj) --output-split-cfuncs 1000 --output-groups 2 \
-	    --build-jobs 2 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0" \
-	  tests/cases/gate_close_mutants/run.sh
+macro-case:
+	MACRO_REFERENCE=$(MACRO_REFERENCE) MACRO_LAYOUT=$(FLOW)/6_final.def MACRO_LEFS='$(MACRO_LEFS)' \
+	  tests/cases/macro_moved/run.sh
 
 # ----------------------------------------------------------------------------
 # Landing checks

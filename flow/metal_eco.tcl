@@ -10,8 +10,8 @@ source flow/pin_keepouts.tcl
 source flow/extraction.tcl
 source flow/results.tcl
 
-set eco_work    [from_env ECO_WORK build/eco/metal]
-set eco_results [from_env ECO_RESULTS build/eco/flow]
+set eco_work    [from_env ECO_WORK build/metal/work]
+set eco_results [from_env ECO_RESULTS build/metal/flow]
 set_thread_count [from_env NUM_CORES $threads]
 file mkdir $eco_results/reports
 

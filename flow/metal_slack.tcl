@@ -8,7 +8,7 @@ source flow/settings.tcl
 source flow/report.tcl
 source flow/extraction.tcl
 
-set eco_work [from_env ECO_WORK build/eco/metal]
+set eco_work [from_env ECO_WORK build/metal/work]
 set_thread_count [from_env NUM_CORES $threads]
 file mkdir $eco_work
 

@@ -382,6 +382,7 @@ def derive(arguments):
     cells = read_liberty(kit_libraries())
     base = Netlist(arguments.base, cells)
     new = Netlist(arguments.new, cells)
+    prefix = arguments.prefix
 
     registers = sorted({name for pattern in arguments.register for name in new.registers(pattern)})
     if not registers:
@@ -453,12 +454,12 @@ def derive(arguments):
     demanded = set()
 
     def gate_net(index, value):
-        return f'eco2_n{index}' if value == polarity.get(('gate', index), 0) else f'eco2_n{index}_bar'
+        return f'{prefix}n{index}' if value == polarity.get(('gate', index), 0) else f'{prefix}n{index}_bar'
 
     def leaf_net(source, value, direct=False):
         if source[0] == 'gate':
             return gate_net(source[1], value)
-        net = f'eco2_{flop_label(source[1])}'
+        net = f'{prefix}{flop_label(source[1])}'
         if source not in taps:
             return net if value == 0 else f'{net}_bar'
         direct = direct and value in fixed[source]
@@ -468,7 +469,7 @@ def derive(arguments):
     plan_cells = []
     for gate in gates:
         index = gate['gate']
-        plan_cells.append({'role': f'eco2_g{index}', 'function': gate['function'],
+        plan_cells.append({'role': f'{prefix}g{index}', 'function': gate['function'],
                            'inputs': [leaf_net(source, value, gate['direct']) for source, value in gate['inputs']],
                            'output': gate_net(index, gate['polarity'])})
     for source in inverted:
@@ -477,17 +478,17 @@ def derive(arguments):
             leaf_net(source, 1)
             continue
         if source[0] != 'gate':
-            plan_cells.append({'role': f'eco2_{flop_label(source[1])}_inv', 'function': 'inv',
+            plan_cells.append({'role': f'{prefix}{flop_label(source[1])}_inv', 'function': 'inv',
                                'inputs': [leaf_net(source, 1)], 'output': leaf_net(source, 0)})
             continue
         value = polarity[source]
-        plan_cells.append({'role': f'eco2_g{source[1]}_inv', 'function': 'inv',
+        plan_cells.append({'role': f'{prefix}g{source[1]}_inv', 'function': 'inv',
                            'inputs': [gate_net(source[1], value)], 'output': gate_net(source[1], 1 - value)})
     flops = []
     for name in registers:
         source, value = mapping.literal(targets[('register', name)])
-        flops.append({'register': name, 'role': f'eco2_{flop_label(name)}',
-                      'data': leaf_net(source, value), 'output': f'eco2_{flop_label(name)}_bar'})
+        flops.append({'register': name, 'role': f'{prefix}{flop_label(name)}',
+                      'data': leaf_net(source, value), 'output': f'{prefix}{flop_label(name)}_bar'})
     ports = []
     for port in arguments.port:
         source, value = mapping.literal(targets[('port', port)])
@@ -506,21 +507,28 @@ def derive(arguments):
     for source, value, direct in sorted(demanded):
         kind, name = source
         label = flop_label(name) + ('_bar' if value else '') + ('_direct' if direct else '')
-        output = f'eco2_{label}'
+        output = f'{prefix}{label}'
         stages = arguments.port_delay if kind == 'port' and not direct else 0
-        outputs = [f'eco2_{label}_delay_{index}' for index in range(stages)] + [output]
-        plan_cells.append({'role': f'eco2_{label}_tap', 'function': 'tap', 'inputs': [], 'output': outputs[0],
+        outputs = [f'{prefix}{label}_delay_{index}' for index in range(stages)] + [output]
+        plan_cells.append({'role': f'{prefix}{label}_tap', 'function': 'tap', 'inputs': [], 'output': outputs[0],
                            'leaf': [kind, name], 'polarity': value, 'direct': direct,
                            'taps': sorted([net, tap_value ^ value] for net, tap_value in taps[source].items())})
         for index in range(stages):
-            plan_cells.append({'role': f'eco2_{label}_delay_{index}', 'function': 'buf',
+            plan_cells.append({'role': f'{prefix}{label}_delay_{index}', 'function': 'buf',
                                'inputs': [outputs[index]], 'output': outputs[index + 1]})
 
     patch = {'registers': registers, 'cells': plan_cells, 'flops': flops, 'ports': ports,
              'branch': list(branch)[0]}
 
+    # The layout stage joins a net of the same name that already exists, as
+    # one of an earlier change would, so every new net must be new.
+    taken = sorted({item['output'] for item in plan_cells + flops
+                    if item['output'] in base.driver or item['output'] in base.loads})
+    if taken:
+        fail(f'{", ".join(taken[:5])} is a net of the base already: give the change another --prefix')
+
     # The mapped gates against the new netlist's cone, over every leaf value
-    mismatches, vectors = simulate_mapping(new, cone, patch, targets, registers, arguments.width)
+    mismatches, vectors = simulate_mapping(new, cone, patch, targets, registers, arguments.width, prefix)
     if mismatches:
         fail(f'the spare gates differ from the new netlist in {mismatches} of {vectors} vectors')
     with open(arguments.out, 'w') as listing:
@@ -582,7 +590,7 @@ def flop_label(name):
     return re.sub(r'\W+', '_', base).strip('_')
 
 
-def simulate_mapping(new, cone, patch, targets, registers, width):
+def simulate_mapping(new, cone, patch, targets, registers, width, prefix):
     """Next values of the new registers and the ports, from the new netlist and from the spare cells."""
     random.seed(3)
     mask = (1 << width) - 1
@@ -597,7 +605,7 @@ def simulate_mapping(new, cone, patch, targets, registers, width):
                 return values[name]
             return seeds.setdefault(('register', name), random.getrandbits(width))
 
-        nets = {f'eco2_{flop_label(name)}_bar': mask ^ leaf_value('register', name) for name in registers}
+        nets = {f'{prefix}{flop_label(name)}_bar': mask ^ leaf_value('register', name) for name in registers}
         for cell in patch['cells']:
             if cell['function'] == 'tap':
                 nets[cell['output']] = leaf_value(*cell['leaf']) ^ (mask if cell['polarity'] else 0)
@@ -630,8 +638,9 @@ def simulate_mapping(new, cone, patch, targets, registers, width):
 # ----------------------------------------------------------------------------
 
 def free_cells(netlist):
-    """Free spare gates by function, and free spare flops."""
-    ties = tie_nets(netlist)
+    """Free spare gates by function, and free spare flops: spare cells whose
+    outputs are open and whose inputs all hang on spare tie cells."""
+    ties = {net for net in tie_nets(netlist) if netlist.driver[net][0].startswith(SPARE_PREFIX)}
     functions = ['buf', 'inv', 'aoi21', 'oai21', 'aoi22', 'oai22', 'ao22']
     functions += [f'{kind}{size}' for kind in ('and', 'nand', 'or', 'nor') for size in (2, 3)]
     tables = {(function_size(function), table(function)): function for function in functions}
@@ -680,6 +689,7 @@ def map_spares(arguments):
 
     gates, flops = free_cells(base)
     free_count = sum(len(names) for names in gates.values()) + len(flops)
+    earlier_spares(arguments, gates, flops)
 
     slack = read_slack(arguments.slack, base) if arguments.slack else {}
 
@@ -876,6 +886,19 @@ def map_spares(arguments):
     return 0
 
 
+def earlier_spares(arguments, gates, flops):
+    """Spares of the plans of earlier changes, each of which the layout
+    must hold in use."""
+    free = set(flops) | {name for names in gates.values() for name in names}
+    for earlier in arguments.earlier:
+        with open(earlier) as listing:
+            previous = json.load(listing)
+        still = sorted(item['spare'] for item in previous['cells'] if item['spare'] in free)
+        if still:
+            fail(f'{", ".join(still[:5])} of {earlier} is free in {arguments.base}, which is then not the '
+                 f'layout of that change')
+
+
 # ----------------------------------------------------------------------------
 # Check of the patched netlist
 # ----------------------------------------------------------------------------
@@ -897,8 +920,10 @@ def check(arguments):
     for spare, name in spares.items():
         if spare not in patched.instances or name not in new.instances:
             fail(f'{spare} or {name} is missing')
+    # A new netlist taken from the layout holds the used spare flops still
+    # free, so they are compared as the registers that they stand for.
     common = sorted(name for name, (master, _) in new.instances.items()
-                    if cells[master].kind == 'register' and name in patched.instances)
+                    if cells[master].kind == 'register' and name in patched.instances and name not in spares)
     ports = sorted(port for port, way in new.ports.items() if way == 'output' and patched.ports.get(port) == 'output'
                    and not any(matches(pattern, port) for pattern in arguments.skip_port))
     mask = (1 << arguments.width) - 1
@@ -944,6 +969,7 @@ def main():
     command.add_argument('--port', nargs='*', default=[], help='output ports whose logic changes')
     command.add_argument('--clock', nargs='+', required=True, help='registers of the clock branch')
     command.add_argument('--port-delay', type=int, default=0, help='spare buffers between an input port and the gates')
+    command.add_argument('--prefix', default='metal_', help='start of the names of the new nets and roles')
     command.add_argument('--width', type=int, default=1024)
     command.add_argument('--out', required=True)
     command = commands.add_parser('map', help='free spare cell of each new cell')
@@ -954,7 +980,8 @@ def main():
     command.add_argument('--reach', type=float, default=60.0, help='farthest spare, in um')
     command.add_argument('--slack', help='setup and hold slack of every pin of the base')
     command.add_argument('--need', type=float, default=100.0, help='setup slack of a tapped net, in ps')
-    command.add_argument('--earlier', nargs='*', default=[], help='plans of earlier changes, listed')
+    command.add_argument('--earlier', nargs='*', default=[],
+                         help='plans of earlier changes on the same layout, whose spares must be in use')
     command.add_argument('--out', required=True, help='plan in JSON')
     command.add_argument('--tcl', required=True, help='plan for the layout stage')
     command = commands.add_parser('check', help='patched netlist against the new one')
