@@ -58,10 +58,13 @@ A transfer takes place in a cycle where valid and ready are both high. The
 fields of a beat are meaningful only in such a cycle. On ``bytes``, ``last``,
 ``header`` and ``periodic`` of non-last beats the sender drives the value of
 the packet, and the receiver ignores ``bytes``. Every output is driven from
-registers through at most one AND-OR level, and no output has a path from an
-input, so ``hub_in_ready`` and ``tun_in_ready`` do not depend on the valid or
-data inputs of the same cycle. The handshake outputs also fall with their
-reset pin (section 6.3).
+a register, and no output has a path from an input, so ``hub_in_ready`` and
+``tun_in_ready`` do not depend on the valid or data inputs of the same cycle.
+The handshake outputs pass one gate with their reset, so they also fall with
+their reset pin (section 6.3). Release 1.4 drives ``tun_out_error`` from a
+register of its own, like the other ``tun_out`` fields, where release 1.3.2
+formed it from four registers by gates in front of its pin. The port has the
+same value in both releases in every cycle (section 3.5).
 
 2 Hub-side packets
 ==================
@@ -227,7 +230,8 @@ are zero.
   the end of this section.
 
 It is low on header packets and on every other beat of a data segment. The
-second and third cases are new in release 1.3.2.
+second and third cases are new in release 1.3.2, and release 1.4 has them in
+its RTL.
 
 The receiver marks a packet as errored when ``tun_in_error`` is high on the
 last beat of any of its segments, and ends its payload at ``hub_out`` with an
@@ -237,6 +241,16 @@ on header packets, grants and replay requests, and so do the receivers of
 every earlier release, so the mark on grants and replay requests changes
 neither their handling nor a counter. The transport must carry the mark to
 the far ``tun_in_error`` with its beat, for every kind of packet.
+
+Outside a transfer the port carries no beat, but its value is still defined.
+While ``tun_out`` is stalled it holds the mark of the beat on the port. Once
+a beat has been taken and no other follows, the port shows the payload
+verdict of that beat alone (the first case above), without the mark of a cut
+segment, grant or replay request, and keeps it until the next beat is loaded.
+After a core reset it is low until the first beat. Release 1.4 loads the
+mark with each beat into one output register, and loads the verdict alone
+once the beat has left, so the port shows the value of release 1.3.2 in
+every cycle.
 
 A clear of an adapter (a restart or a disable, section 4.4) lasts one cycle,
 the cycle after its cause is taken, and a new link state holds from that
@@ -306,9 +320,9 @@ the packet in ``RESTART_DISCARDS``, as it counts every packet held at a
 clear, and not in ``IG_PAYLOAD_ERRORS``. When the segments after a cut one
 were never sent, the payload stays open at the far ``hub_out`` until the far
 adapter is cleared, and it is then ended with an inverted CRC-32 (section
-4.4). The mark protects the segments that a block of release 1.3.2 sends,
-whatever the release of the far block. A block of release 1.3.1 or earlier
-sends cut segments without it.
+4.4). The mark protects the segments that a block of release 1.3.2 or later
+sends, whatever the release of the far block. A block of release 1.3.1 or
+earlier sends cut segments without it.
 
 A core reset lowers ``tun_out_valid`` at once (section 6.3), so a segment on
 ``tun_out`` is cut short, and the far receiver gets neither its last beat nor

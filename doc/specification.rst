@@ -200,33 +200,39 @@ both waits, because the payload is no longer written and no verdict follows.
 The segments of that adapter in the descriptor queue (three slots) are then
 sent in full from whatever the data queue holds.
 
-From release 1.3.2 each slot of the descriptor queue has a mark bit, which is
-set in the cycle of a clear of the adapter of the segment that the slot holds.
-The bit is dropped in every cycle in which the slot is the next to be written
-and the queue is not full, so it is zero when a descriptor lands. The output
-stage has a mark register (``tun_out_mark``). It is loaded in every cycle
-except a stall of ``tun_out`` (``tun_out_valid`` high and ``tun_out_ready``
-low), with the mark bit of the slot at the output, or with a one when that
-slot holds a credit grant or a replay request. A beat is loaded only in such
-a cycle, so the register holds the mark of the beat on ``tun_out`` through a
-stall. ``tun_out_error`` is the verdict register, or the
-mark register on a valid last beat. A segment whose last beat is loaded in the
-cycle of the clear or before is not marked, because both waits still held in
-that cycle. Header packets never carry the mark. Grants and replay requests
-carry it so that a far adapter that lost the end of a segment to a core reset
-of this block, and takes the grants that follow as its remaining beats, marks
-the payload. The outcomes are listed in Snowberry-U3TA interface, section
-3.5.
+Each slot of the descriptor queue has a mark bit (``queue_cut``), which is
+set in the cycle of a clear of the adapter of the segment that the slot
+holds. The bit is dropped in every cycle in which the slot is the next to be
+written and the queue is not full, so it is zero when a descriptor lands,
+and it needs no reset. ``tun_out_error`` is an output register of the output
+stage, loaded with each beat like ``tun_out_last``. On the last beat of a
+header packet, segment, grant or replay request it takes the payload's
+verdict (on a last segment), the mark bit of the slot at the output, or a one
+when that slot holds a grant or a replay request, and on every other beat it
+takes zero. A second register (``out_verdict``) takes the verdict alone with
+each beat. In a cycle in which no beat is loaded and ``tun_out`` is not
+stalled (``tun_out_valid`` low or ``tun_out_ready`` high), ``tun_out_error``
+takes ``out_verdict``. The port therefore holds the mark of its beat through
+a stall and falls back to the verdict once the beat has left. Both registers
+are reset.
 
-Neither the mark bits nor the mark register are reset. A slot's bit is
-dropped before a descriptor lands in it, and after a core reset the port
-term stays low until the first beat loads the mark register, since the last
-and valid registers of ``tun_out`` are reset. A spare flop therefore takes
-each of them without its reset AND2 (section 9.5). The added registers read
-only registers and the ``tun_out_ready`` port, so the change can be built
-from spare cells. The read engine's assertion on a first segment's header
-allows a slot whose mark is set, because the clear has already dropped the
-header information of the segment's stream.
+A segment whose last beat is loaded in the cycle of the clear or before is
+not marked, because both waits still held in that cycle. Header packets never
+carry the mark. Grants and replay requests carry it so that a far adapter
+that lost the end of a segment to a core reset of this block, and takes the
+grants that follow as its remaining beats, marks the payload. The read
+engine's assertion on a first segment's header allows a slot whose mark is
+set, because the clear has already dropped the header information of the
+segment's stream. The outcomes are listed in Snowberry-U3TA interface,
+section 3.5.
+
+Release 1.3.2 made the same change in metal (section 12.3). It had the same
+mark bits, kept the verdict register of release 1.3, which is loaded as
+``out_verdict`` is, and added a mark register without reset. The port was
+the OR of the verdict register with the AND of the mark register,
+``tun_out_last`` and the valid register of ``tun_out``, formed by two gates
+in front of the pin. Release 1.4 gives the same value at the port in every
+cycle from one register.
 
 A payload that is held at ``hub_out`` because a later segment is lost or late
 holds ``hub_out`` for all four adapters. The replay timers fetch the segment
@@ -1040,16 +1046,32 @@ smallest drive that the flow allows (fractional drives are barred), and the
 inverters (x2) and buffers (x4) are stronger to drive the longer wire of a
 change. The XOR2 is the x2 cell because it is smaller than the x1.
 
-The core is divided into tiles of 29.32 um, 8 columns by 5 rows, which is the
-group pitch. A trial placement of the logic, without timing, gives the logic
-area of each tile before any cell is placed for real. Each tile with free
-rows gets one group for every 250 um2 of that area, rounded up, and at least
-one. A tile of n groups is split into k by k parts, with k the square root of
-n rounded up, and its groups stand at the centres of the n parts that hold
-the most logic. At the placement density of 0.55 the placer spreads the logic
-evenly, so the count follows the free row area. Tiles clear of the macros hold
-about 485 um2 and get two groups, and tiles that the macros cover hold 137 to
-280 um2 and get one or two. The totals are given in the next table.
+The groups are inserted after the clock tree and the hold repair of shift
+mode, before routing, into the rows that the placed logic left free. The
+core is divided into tiles of 29.32 um, 8 columns by 5 rows, which is the
+group pitch. Each tile with free rows gets one group for every 350 um2 of
+the logic placed in it, clock and hold buffers included, rounded up, and at
+least one. A tile of n groups is split into k by k parts, with k the square
+root of n rounded up, and its groups stand at the centres of the n parts
+that hold the most logic. Each cell takes the free site nearest to its
+group's centre. Every placed cell (the root clock gates, clock buffers, taps
+and end caps included) is taken out of the rows, and so are the macro halos.
+The supply straps and the macro pin keep-outs are on M5 and above, so they
+do not limit the rows.
+
+Neither the timing-driven placement nor the clock tree sees the groups. In
+release 1.3 the groups were placed and fixed before the logic, from a trial
+placement without timing, with one group for every 250 um2 of trial logic.
+The logic was then placed around them, and the clock tree of release 1.3
+took 211 buffers more than that of release 1.2 (2,939 against 2,728), which
+raised the idle power check by 0.21 mW (run 27). In trials of the tree about
+150 uW of the rise came with the logic placed around the groups, and the
+rest with the spare cells standing in the rows while the buffers were
+placed.
+
+.. figures of release 1.4: run NN
+
+The totals of release 1.3 are given in the next table.
 
 ================================ ======================
 Item                             Value
@@ -1062,17 +1084,16 @@ Share of the logic at placement  1.63% of 14,352.8 um2
 Share of the final cells         1.49% of 15,708 um2
 ================================ ======================
 
-Each cell takes the free site nearest to its group's centre, outside the
-macro halos, the taps and the block at the core centre where the clock tree
-stage packs the root gates. The supply straps and the macro pin keep-outs are
-on M5 and above, so they do not limit the rows. Every logic cell of the final
-layout has a spare of each function of the table within D = 32 um, measured
-between cell centres along x plus y. The worst distance of each function is
-checked on the final layout by ``make spare-distance``, which fails above D.
-In the final layout of release 1.3 (run 24) it is 28.6 um (INV) to 30.3 um
-(XOR2), and 99% of the logic cells lie within 25.0 to 25.9 um. The farthest cells stand in the
-corners of the core and by the ports, a half tile from the group centres in
-both directions.
+Every logic cell of the final layout has a spare of each function of a
+group within D = 32 um, measured between cell centres along x plus y. The
+worst distance of each function is checked on the final layout by ``make
+spare-distance``, which fails above D. In the final layout of release 1.3
+(run 24) it is 28.6 um (INV) to 30.3 um (XOR2), and 99% of the logic cells
+lie within 25.0 to 25.9 um. The farthest cells stand in the corners of the
+core and by the ports, a half tile from the group centres in both
+directions.
+
+.. figures of release 1.4: run NN
 
 Every input of a spare is tied low by a tie cell of its own group, with at
 most 16 inputs on a tie, and every output is left open. A tie cell keeps the
@@ -1102,16 +1123,16 @@ pin. The reset of the core domain is the output of ``u_core_reset_sync``
 ``ring_reset_n`` of ``u_ring_reset_sync`` in the same way. The change connects
 the AND2 to the nearest net of that tree with the active-low polarity.
 
-The spares are placed and fixed before the logic is placed. Every instance is
-named ``spare_<group>_<function>_<index>`` (ties ``spare_<group>_tie_<index>``
-on nets ``spare_<group>_low_<index>``), so that a query by prefix finds them.
-The gates, the ties and the tie nets are marked dont_touch, so repair never
-removes or resizes them. The flops are not marked, because the clock tree
-builder stops on a register that carries the mark. Scan stitching skips them,
-the scan order stops on a chain that reaches one, and the clock tree does not
-take them, since their clock pin is tied. The threshold swap leaves every
-spare as it is, the post-route ECO fails if a spare was resized or moved, and
-the fill goes around them.
+Every instance is named ``spare_<group>_<function>_<index>`` (ties
+``spare_<group>_tie_<index>`` on nets ``spare_<group>_low_<index>``), so
+that a query by prefix finds them. Every spare, flops included, every tie and
+every tie net is marked dont_touch, so repair after routing never removes or
+resizes them. The scan chains are stitched and ordered, and the clock tree is
+built, before the groups exist, so no chain reaches a spare flop and the tree
+takes none of them. The threshold swap leaves every spare as it is, the
+post-route ECO fails if a spare was resized or moved, and the fill goes
+around them. In release 1.3 the spare flops were left unmarked, because the
+clock tree builder stops on a register that carries the mark.
 
 10 Sizes and margins
 ====================
@@ -1209,12 +1230,13 @@ count.
 -----------------
 
 All input ports land in registers, and all output ports are driven from
-registers through at most one AND-OR level. The handshake outputs are the AND
-of their register with the synchronized reset, and from release 1.3.2
-``tun_out_error`` is the OR of its verdict register with the AND of the mark
-register, ``tun_out_last`` and the valid register of ``tun_out`` (section
-2.3). The part of the period left inside the block is given in the next
-table.
+registers. The handshake outputs are the AND of their register with the
+synchronized reset (section 6.1), and every other output, ``tun_out_error``
+included, leaves its register without a gate. In release 1.3.2
+``tun_out_error`` was the OR of its verdict register with the AND of the
+mark register, ``tun_out_last`` and the valid register of ``tun_out``
+(section 2.3). The part of the period left inside the block is given in the
+next table.
 
 ============= ================ =========== ===============
 Interface     External budget  Uncertainty Inside the block
@@ -1231,12 +1253,12 @@ wire into 4 fF (hub, ring, scan) or 8 fF (transport). Inputs are driven by
 cannot exist, because the budgets alone take 500 + 500 + 28 = 1028 ps against
 the period of 943 ps. For that reason ``tun_in_ready`` depends only on reset
 and restart state, and ``tun_out_ready`` reaches registers alone: the output
-register of ``tun_out`` and its skid buffer, the descriptor queue pointers,
-the mark register, whose enable it forms with the valid register, and the
-credit manager's record of the grants that have left. In release 1.3.2 the
-metal-only stage times the port paths of ``tun_out_error`` (three registers
-through two gates to the pin) and of ``tun_out_ready`` against the transport
-budget (section 12.1, step 4).
+registers of ``tun_out`` (``tun_out_error`` and ``out_verdict`` included)
+and its skid buffer, the descriptor queue pointers and the credit manager's
+record of the grants that have left. In release 1.3.2 the metal-only stage
+timed the port paths of ``tun_out_error`` (three registers through two gates
+to the pin) and of ``tun_out_ready`` to the mark register against the
+transport budget (section 12.3).
 
 10.4 Macro paths
 ----------------
@@ -1404,13 +1426,14 @@ count at the block's sizes is derived in section 3.6.
 12.1 Method
 -----------
 
-A change after release 1.3 keeps the RTL and the scripts of that release, so
-that ``make gds`` still builds its layout. The change is a patch in ``eco/``
-that ``make eco-src`` applies to a copy of the sources, and ``make
-eco-synth`` synthesizes the copy. ``make eco-metal`` then starts from the
-release 1.3 layout, which ``make eco-base`` first compares with the recorded
-checksums of its final DEF and GDS, and makes the change in metal and vias
-only, in the steps below.
+A metal-only change is made on the layout of a release and keeps the RTL
+and the scripts of that release, so that the main flow still builds its
+layout. The base for a further change is the layout of release 1.4. The
+change is a patch in ``eco/`` that is applied to a copy of the sources, and
+the copy is synthesized. The metal-only stage then starts from the base
+layout, which it first compares with the recorded checksums of its final
+DEF and GDS, and makes the change in metal and vias only, in the steps
+below.
 
 1. The gates to add are derived from the base netlist and the changed one.
    The stage finds every net on a path from the registers whose use changed
@@ -1434,15 +1457,26 @@ only, in the steps below.
 These steps gate existing paths on a cut and add no register. A change that
 adds registers takes the second method, described in section 12.3.
 
-The revision has its own sign-off configuration (``signoff/u3ta_eco.toml``),
-with the limits of the block and a frozen table that holds the base layers,
-the pins, their order and the outline of release 1.3.
+Each revision has a sign-off configuration of its own, with the limits of
+the block and a frozen table that holds the base layers, the pins, their
+order and the outline of its base layout. That of release 1.3.1
+(``signoff/u3ta_eco.toml``) holds those of release 1.3.
+
+Releases 1.3.1 and 1.3.2 were made in this way on the layout of release 1.3,
+and sections 12.2 and 12.3 are their record. Release 1.4 has both changes in
+its RTL and is a full-layer release, with the outline, pins, pin order and
+macro places of release 1.3. Releases 1.3.1 and 1.3.2 are built from commit
+2a8c160 in a git worktree of their own. ``make release-1.3.2`` builds
+release 1.3.2 there, on the layouts of releases 1.3 and 1.3.1, and checks the
+three final layouts against ``eco/base.sha256``, ``eco/eco1.sha256`` and
+``eco/eco2.sha256``.
 
 12.2 Release 1.3.1
 ------------------
 
 Release 1.3.1 gives a ``RETRY_LIMIT`` of zero the meaning that an adapter is
-never restarted for its retries (Snowberry-U3TA interface, section 4.3). In
+never restarted for its retries (Snowberry-U3TA interface, section 4.3), and
+release 1.4 has the change in its RTL. In
 ``u3ta_credit_mgr`` the restart for retries takes the further term that the
 core copy of the limit is not zero. The reference model of the testbench and the
 protocol models of section 11 hold no retry limit (the link model's restart
@@ -1480,12 +1514,13 @@ FF, and the cut drivers' own paths lose at most 1.8 ps.
 
 Release 1.3.2 raises ``tun_out_error`` on the last beat of a segment cut by
 a clear of its adapter and on every credit grant and replay request (section
-2.3). Its patch goes on the patched sources of release 1.3.1, and the change
-is made in metal and vias on the layout of release 1.3.1, which ``make
-eco1-layout`` first compares with the recorded checksums of its final DEF and
-GDS. The change adds four registers, which no cut of existing paths can give,
-so the stage takes their logic whole from the resynthesized netlist and
-builds it from spare cells. ``make eco2-gds`` runs the steps below.
+2.3), and release 1.4 has the change in its RTL. Its patch goes on the
+patched sources of release 1.3.1, and the change is made in metal and vias
+on the layout of release 1.3.1, which the stage first compares with the
+recorded checksums of its final DEF and GDS (``eco/eco1.sha256``). The
+change adds four registers, which no cut of existing paths can give, so the
+stage takes their logic whole from the resynthesized netlist and builds it
+from spare cells, in the steps below.
 
 1. The cones of the new registers (``queue_cut[0]`` to ``queue_cut[2]`` and
    ``tun_out_mark`` of ``u_tx_queue``) and of the port ``tun_out_error`` are
@@ -1529,8 +1564,7 @@ builds it from spare cells. ``make eco2-gds`` runs the steps below.
    free spare of its function within 60 um, the flops first, then the port
    gates, the tap cells by their taps and the rest. The spares of release
    1.3.1 are not free. A cell with no spare in reach stops the stage before
-   a plan is written, which ``make eco2-metal-case`` shows with a reach of
-   1 um.
+   a plan is written, which a case of the stage shows with a reach of 1 um.
 8. The spares' pins leave their tie nets, and only the nets whose pins
    changed are routed again. The result is extracted and timed as the final
    stage does. The stage fails on a negative slack in the block and on a
@@ -1540,12 +1574,12 @@ builds it from spare cells. ``make eco2-gds`` runs the steps below.
    cell added, removed, moved or resized. The routed netlist is then
    simulated against the resynthesized netlist from random register, macro
    and input values, and the next value of every register and of every
-   output port but the scan outputs must agree in 4,096 vectors. ``make
-   eco2-check-case`` gives this check a layout whose port gate has the
+   output port but the scan outputs must agree in 4,096 vectors. The case
+   ``eco2_gate_swapped`` gives this check a layout whose port gate has the
    opposite polarity, which must fail.
 
-The figures below are those of ``make eco2-gds`` in the work tree at commit
-55d28a8. Run 28 built the same DEF and GDS in a clean clone. The cones hold 67 cells
+The figures below are those of the metal-only stage in the work tree at
+commit 55d28a8. Run 28 built the same DEF and GDS in a clean clone. The cones hold 67 cells
 of the resynthesized netlist, 39 of them logic, over 30 leaves. These are
 the four new registers, ``tun_out_ready`` and 25 registers of release 1.3.1
 (the four clear pulses of the credit manager, the adapter field, segment bit
@@ -1597,8 +1631,8 @@ The sign-off configuration of the revision (``signoff/u3ta_eco2.toml``) holds
 the frozen table of section 12.1 against the layout of release 1.3. Its
 reference for the equivalence check is not the resynthesized netlist, because
 a fresh synthesis also restructures unchanged logic, which the checker then
-cannot always prove against the layout. ``make eco2-keep`` takes release
-1.3's synthesis and replaces the registers of the changed units
+cannot always prove against the layout. The reference takes release 1.3's
+synthesis and replaces the registers of the changed units
 (``u_credit_mgr`` and ``u_tx_queue``), and the points that read them and
 differ in structure, with their cones from the resynthesis. The result must
 equal the resynthesized netlist at every point, and was proved equal at all
