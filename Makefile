@@ -49,6 +49,8 @@ help:
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
 	@echo "make release-1.3   release 1.3's layout, built from its commit and checked against its checksums"
 	@echo "make release-1.3.2 releases 1.3, 1.3.1 and 1.3.2, built the same way"
+	@echo "make rtl-1.3.2     release 1.3.2's routed netlist against the tree's RTL (sign-off's rtl check)"
+	@echo "make pin-places    the floorplan's pin places, written again from release 1.3's final layout"
 	@echo "make metal-eco     a metal-only change on spare cells of the final layout (METAL_* variables)"
 	@echo "make metal-case    metal-only change on the final layout with no spare in reach, which must stop"
 	@echo "make macro-check   block macro places of the final layout against release 1.3"
@@ -534,7 +536,8 @@ own-cases:
 
 # Every stage to GDS, the whole sign-off command, then the project's own
 # checks; both run even when the first fails, and either failure fails.
-signoff: $(FLOW)/6_final.gds
+# The frozen pins and outline are compared with release 1.3's layout.
+signoff: $(FLOW)/6_final.gds release-1.3
 	@failed=0; \
 	signoff run $(CONFIG) -j 4 --out build/signoff/u3ta || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
@@ -574,6 +577,17 @@ release-1.3.2: release-tree
 	@python3 -c 'import networkx' || { echo "release-1.3.2: python3 has no networkx"; exit 1; }
 	cd $(RELEASE_TREE) && $(RELEASE_MAKE) eco2-gds NUM_CORES=$(NUM_CORES)
 	grep -hv '^#' eco/base.sha256 eco/eco1.sha256 eco/eco2.sha256 | (cd $(RELEASE_TREE) && sha256sum --check --strict -)
+
+# Pin places of the floorplan, taken from release 1.3's final layout
+.PHONY: pin-places
+pin-places: release-1.3
+	python3 scripts/pin_places.py $(RELEASE_DEF) --source "release 1.3's final layout" > flow/pin_places.tcl
+
+# The routed netlist of release 1.3.2 against the tree's RTL, which holds
+# both of its changes
+.PHONY: rtl-1.3.2
+rtl-1.3.2: release-1.3.2
+	signoff run signoff/u3ta_1.3.2_rtl.toml --only rtl -j $(NUM_CORES) --out build/signoff/u3ta_1.3.2_rtl
 
 # ----------------------------------------------------------------------------
 # Metal-only change

@@ -137,3 +137,5 @@ something.
 * ``29_clear_mark_bars.rst``: ``make eco2-signoff eco2-views``, the model
   check, the mutant proofs, the cases and the release bars of release 1.3.2
   in the same clone.
+* ``30_release_1.3.2_rebuild.rst``: releases 1.3, 1.3.1 and 1.3.2 built
+  again from commit 2a8c160 in a work tree, equal to their checksums.
