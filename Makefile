@@ -41,6 +41,12 @@ help:
 	@echo "make entry-follow-case  review run with the tracker entry freed under the rebuilder (T1)"
 	@echo "make gate-lockstep the twelve runs against a copy with the adapter clock gates open"
 	@echo "make fifo-clear-case  receive queue write FIFO cleared at its tail, unit and review run, RTL and mutant"
+	@echo "make gate-check    idle run with the gate check of quiet adapters bound in"
+	@echo "make clear-sweep   the whole clear_cut run, with the far-side figures"
+	@echo "make clear-case    clear_cut run without the cut mark, which must fail"
+	@echo "make retry-case    retry_zero run with the restart at a limit of zero, which must fail"
+	@echo "make gate-case     gate check on the RTL and on three copies that must fail it"
+	@echo "make bench-cases   clear-case, retry-case and gate-case"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, routing, post-route ECO, threshold swap, fill and the merged GDS"
@@ -389,6 +395,100 @@ entry-high-water:
 	  scripts/entry_high_water.sh
 	$(HIGH_WATER_ENV) ENTRY_CASE_DIR=$(HIGH_WATER_DIR)/entry_limit_low tests/cases/entry_limit_low/run.sh
 
+# ----------------------------------------------------------------------------
+# Bench runs outside sign-off, and their cases
+# ----------------------------------------------------------------------------
+
+# Each target builds the bench without optimization in a folder of its own,
+# either on rtl/ or on a copy of it changed by a patch, which must apply
+# without fuzz. The simulator's closing lines start with "- " and follow the
+# verdict.
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+# $(call CASE_BENCH,folder,files) builds folder/obj/u3ta_tb
+CASE_BENCH = $(call VERILATE_CMD,u3ta_tb,$(2),$(1)/obj) \
+             --output-split-cfuncs 1000 --output-groups $(NUM_CORES) --build-jobs $(NUM_CORES) \
+             -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(1)/build.log 2>&1 || { tail -5 $(1)/build.log; exit 1; }
+
+# $(call CASE_COPY,folder,patch) and $(call CASE_FILES,folder)
+CASE_COPY  = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/rtl && \
+             patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(2) > $(1)/patch.log || { cat $(1)/patch.log; exit 1; }
+CASE_FILES = $(patsubst rtl/%,$(1)/rtl/%,$(ENTRIES_FILES))
+
+# $(call VERDICT,log)
+VERDICT = grep -v '^- ' $(1) | tail -1
+
+BENCH_RUNS_DIR  := build/bench_runs
+CLEAR_CASE_DIR  := build/tests/clear_mark_removed
+RETRY_CASE_DIR  := build/tests/retry_limit_zero_removed
+GATE_CASE_DIR   := build/tests/gate_close_mutants
+
+.PHONY: gate-check clear-sweep clear-case retry-case gate-case bench-cases
+
+# One build serves the gate check and the clear sweep. Sign-off builds its
+# bench without any reach into the design, so the gate monitor is built
+# only here.
+$(BENCH_RUNS_DIR)/obj/u3ta_tb: $(ENTRIES_FILES) tb/u3ta_gate_check.sv
+	@mkdir -p $(BENCH_RUNS_DIR)
+	$(call CASE_BENCH,$(BENCH_RUNS_DIR),$(ENTRIES_FILES) tb/u3ta_gate_check.sv)
+
+# The idle run with the gate check of quiet adapters bound into u3ta
+gate-check: $(BENCH_RUNS_DIR)/obj/u3ta_tb
+	timeout 120 $< +test=idle +period_ns=$(BENCH_PERIOD) > $(BENCH_RUNS_DIR)/idle.log 2>&1; \
+	  status=$$?; grep -E '^(CHECK|NOTE) gate_' $(BENCH_RUNS_DIR)/idle.log; $(call VERDICT,$(BENCH_RUNS_DIR)/idle.log); \
+	  [ $$status -eq 0 ] && [ "$$($(call VERDICT,$(BENCH_RUNS_DIR)/idle.log))" = "BENCH PASS" ] && \
+	  grep -Eq '^CHECK gate_idle_closed +passed [1-9]' $(BENCH_RUNS_DIR)/idle.log && \
+	  grep -Eq '^CHECK gate_adapter_done_closed +passed [1-9]' $(BENCH_RUNS_DIR)/idle.log || \
+	  { echo "gate-check: the idle run failed, see $(BENCH_RUNS_DIR)/idle.log"; exit 1; }
+
+# The whole clear_cut sweep, of which the twelve sign-off runs hold only every
+# sixth cycle, at the end of the review run. The unoptimized build takes
+# about 30 s on a loaded machine, where sign-off's takes a few.
+clear-sweep: $(BENCH_RUNS_DIR)/obj/u3ta_tb
+	timeout 90 $< +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(BENCH_RUNS_DIR)/clear_cut.log 2>&1; \
+	  status=$$?; grep -E '^(CHECK (far_|clear_cut_)|FIGURE far_)' $(BENCH_RUNS_DIR)/clear_cut.log; \
+	  $(call VERDICT,$(BENCH_RUNS_DIR)/clear_cut.log); \
+	  [ $$status -eq 0 ] && [ "$$($(call VERDICT,$(BENCH_RUNS_DIR)/clear_cut.log))" = "BENCH PASS" ] && \
+	  [ "$$(grep -c '^FIGURE far_' $(BENCH_RUNS_DIR)/clear_cut.log)" -eq 3 ] || \
+	  { echo "clear-sweep: the clear_cut run failed, see $(BENCH_RUNS_DIR)/clear_cut.log"; exit 1; }
+
+# The three cases of these runs, each of which must fail
+bench-cases: clear-case retry-case gate-case
+
+# Without the cut mark on tun_out_error, the clear_cut run must fail on the
+# far-side segment check within the same 40 s.
+clear-case:
+	$(call CASE_COPY,$(CLEAR_CASE_DIR),tests/cases/clear_mark_removed/tx_queue.patch)
+	$(call CASE_BENCH,$(CLEAR_CASE_DIR),$(call CASE_FILES,$(CLEAR_CASE_DIR)))
+	timeout 40 $(CLEAR_CASE_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(CLEAR_CASE_DIR)/run.log 2>&1 || true
+	grep -E '^(CHECK (far_|clear_cut_|tun_out_)|FIGURE far_)' $(CLEAR_CASE_DIR)/run.log || true
+	$(call VERDICT,$(CLEAR_CASE_DIR)/run.log) | grep -q '^BENCH FAIL' && \
+	  grep -Eq '^CHECK far_segment +FAILED' $(CLEAR_CASE_DIR)/run.log && \
+	  ! grep -q '^CHECK watchdog' $(CLEAR_CASE_DIR)/run.log || \
+	  { echo "clear-case: the clear_cut run did not fail on the far-side check, see $(CLEAR_CASE_DIR)/run.log"; exit 1; }
+	@echo "clear-case: the clear_cut run fails on far_segment without the cut mark"
+
+# With the restart at a RETRY_LIMIT of zero put back, the retry_zero run must
+# fail on its own checks.
+retry-case:
+	$(call CASE_COPY,$(RETRY_CASE_DIR),tests/cases/retry_limit_zero_removed/credit_mgr.patch)
+	$(call CASE_BENCH,$(RETRY_CASE_DIR),$(call CASE_FILES,$(RETRY_CASE_DIR)))
+	timeout 120 $(RETRY_CASE_DIR)/obj/u3ta_tb +test=retry_zero +period_ns=$(BENCH_PERIOD) > $(RETRY_CASE_DIR)/run.log 2>&1 || true
+	grep -E '^CHECK retry_' $(RETRY_CASE_DIR)/run.log || true
+	$(call VERDICT,$(RETRY_CASE_DIR)/run.log) | grep -q '^BENCH FAIL' && \
+	  grep -Eq '^CHECK retry_zero_no_restart +FAILED' $(RETRY_CASE_DIR)/run.log && \
+	  grep -Eq '^CHECK retry_zero_status +FAILED' $(RETRY_CASE_DIR)/run.log || \
+	  { echo "retry-case: the retry_zero run did not fail on its checks, see $(RETRY_CASE_DIR)/run.log"; exit 1; }
+	@echo "retry-case: the retry_zero run fails with the restart at a limit of zero"
+
+# The gate check on rtl/ and on three changed copies, two builds at a time
+# with two jobs each
+gate-case:
+	GATE_CASE_SRC=. GATE_CASE_DIR=$(GATE_CASE_DIR) GATE_CASE_JOBS=2 \
+	  GATE_CASE_VERILATE="$(call VERILATE_CMD,u3ta_tb,,obj) --output-split-cfuncs 1000 --output-groups 2 \
+	    --build-jobs 2 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0" \
+	  tests/cases/gate_close_mutants/run.sh
+
 # The review run on a copy of the RTL whose tracker frees a written entry
 # while the rebuilder still follows it (review case T1). An RTL assertion
 # must stop the run, and with assertions off a T1 check must fail. The bench
@@ -717,7 +817,8 @@ ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target NUM_CORES=$(CI_CORES) ci-checks
 
 ci-checks: bench-ci ci-layout
-ci-layout: detail_place .WAIT check-placed equiv early entry-follow-case gate-lockstep fifo-clear-case
+ci-layout: detail_place .WAIT check-placed equiv early entry-follow-case gate-lockstep fifo-clear-case \
+           gate-check clear-sweep
 
 clean:
 	rm -rf build/*

@@ -6,8 +6,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-source_tree=${GATE_CASE_SRC:-build/eco2/src}
-work=$(realpath -m "${GATE_CASE_DIR:-build/eco2/gate_case}")
+source_tree=${GATE_CASE_SRC:-.}
+work=$(realpath -m "${GATE_CASE_DIR:-build/tests/gate_close_mutants}")
 jobs=${GATE_CASE_JOBS:-2}
 case_dir=tests/cases/gate_close_mutants
 monitor=tb/u3ta_gate_check.sv
