@@ -176,6 +176,13 @@ proc output_timing {port} {
 
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 
+# Reconvergence credit is turned off, so that the path found at an output is
+# its latest or earliest arrival. The credit depends on how far the launching
+# register's clock branch runs with the reference pin of the output delays,
+# so with it the worst slack can come from an earlier path. The top sees no
+# such credit, and the check arcs do not use it.
+sta::set_crpr_enabled 0
+
 set channel [open $work/${side}_$corner.tsv w]
 puts $channel [join {port direction clock setup_rise setup_fall hold_rise hold_fall
                       output_max_rise output_max_fall output_min_rise output_min_fall
