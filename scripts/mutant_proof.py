@@ -37,6 +37,7 @@ INGRESS_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_ingress.sv', 'rtl/u3ta_crc16.sv', 
 SEGMENTER_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_segmenter.sv']
 COUNTERS_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_counters.sv']
 CREDIT_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_credit_mgr.sv']
+REORDER_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_reorder.sv']
 
 # cut: macros replaced by the read-data abstraction of mutant_proof_macros.sv
 UNITS = {
@@ -63,6 +64,9 @@ UNITS = {
                      reset='reset_n', free_running=['clock']),
     'credit_mgr': dict(top='u3ta_credit_mgr', files=CREDIT_FILES, kind='steps', cut=False,
                        clocks=['clock'], reset='reset_n', free_running=['clock']),
+    'reorder': dict(top='u3ta_reorder', files=REORDER_FILES, kind='steps', cut=False,
+                    clocks=['clock'], reset='reset_n', free_running=[],
+                    parameters={'REORDER_ENTRIES': 32}),
 }
 
 # ----------------------------------------------------------------------------
@@ -139,9 +143,12 @@ QUEUE_WRITES = ["entry_write_enable && entry_write_address[6:5] == 2'd{a}",
 # apart: registers that may differ between the copies, with the condition
 # under which they may.
 # invariants: facts of one copy that the induction needs, proved with the rest.
+# assume: conditions on the inputs and the original copy in every step.
+# induction: prove by SMT k-induction over this many steps in place of ABC.
+# premise: what the proof takes on trust, printed with its verdict.
 PROOFS = {
     '0': dict(unit='link', apart={'u_credit_mgr.ctrl_confirm': r'!\gate.u_credit_mgr.ctrl_confirm '},
-              mutation=('rtl/u3ta_credit_mgr.sv', 516, 'if (output_load) begin',
+              mutation=('rtl/u3ta_credit_mgr.sv', 518, 'if (output_load) begin',
                         "ctrl_confirm <= 1'b0; if (output_load) begin")),
     '19': dict(unit='tx_queue', idle=['u_data_low.u_ram'],
                invariants=[r"\gold.fetch_first_beats  == 2'd0 || (\gold.sram_enable  == 2'b11 && !\gold.sram_write )",
@@ -196,7 +203,48 @@ PROOFS = {
     ]),
 }
 
-DEFAULT = ['0', '19', '23', '20', '11', '3']
+# Survivor 6 loads the fields of tracker entry 18 at the allocation of entry
+# 2 and leaves them at the allocation of entry 18. The tracker takes the
+# lowest free entry, so entry 18 is taken only with 18 entries live. The
+# proof assumes the bound of the specification, section 3.6, which is argued
+# there over the egress path and not proved here. A DPH is assumed to be
+# accepted only while at most 17 entries are live, one more than the 16 that
+# the specification allows beside the arriving DPH. It also assumes the
+# rebuilder's rule that it follows only a live entry.
+# The progress outputs may differ while progress_valid is low, because the
+# rebuilder reads them only behind that flag.
+ENTRY_LIMIT = 17
+ENTRY_HIGH = 18
+
+
+def live_entries():
+    return ' + '.join(f"{{5'd0, \\gold.entry_valid [{entry}]}}" for entry in range(32))
+
+
+def entry_apart(name):
+    return (f"!\\gold.entry_valid [{ENTRY_HIGH}] && ((\\gold.{name}  ^ \\gate.{name} )"
+            f" & ~(32'd1 << {ENTRY_HIGH})) == 32'd0")
+
+
+PROOFS['6'] = dict(
+    unit='reorder',
+    mutation=('rtl/u3ta_reorder.sv', 337, "free_index == ENTRY_BITS'(entry)",
+              "free_index == (entry == 18 ? ENTRY_BITS'(2) : ENTRY_BITS'(entry))"),
+    assume=[f"!(header_write_valid && header_write_dph && !rx_clear[header_write_stream[2:1]])"
+            f" || ({live_entries()}) <= 6'd{ENTRY_LIMIT}",
+            r"!progress_valid || \gold.entry_valid [progress_entry]"],
+    apart=dict({f'progress_{name}': '!progress_valid'
+                for name in ('head_block', 'beats', 'written', 'error')},
+               **{f'entry_{name}[{ENTRY_HIGH}]': f'!\\gold.entry_valid [{ENTRY_HIGH}]'
+                  for name in ('stream', 'tag', 'header', 'head', 'committed')},
+               **{f'entry_{name}': entry_apart(f'entry_{name}')
+                  for name in ('written', 'error', 'owned')}),
+    induction=2,
+    premise='assumes at most 17 live entries at a DPH',
+    invariants=[f"\\gold.entry_valid [31:{ENTRY_HIGH}] == {32 - ENTRY_HIGH}'d0",
+                f"!\\gold.finish_valid  || \\gold.finish_entry  < 5'd{ENTRY_HIGH}"])
+
+DEFAULT = ['0', '19', '23', '20', '11', '3', '6']
 
 
 def run(command, log, cwd, timeout=None):
@@ -261,13 +309,14 @@ def build_side(proof, unit, side, folder):
     flops = os.path.join(SCRIPTS, 'mutant_proof_flops.v')
     macros = os.path.join(SCRIPTS, 'mutant_proof_macros.sv')
     top = unit['top']
+    parameters = ''.join(f' -G {name}={value}' for name, value in unit.get('parameters', {}).items())
 
     if unit['kind'] == 'steps':
         cut = f'read_verilog -formal -sv {define} {macros}\n' if unit['cut'] else ''
         pins = ('expose -input w:*.read_shared w:*.idle_gold w:*.idle_gate\n'
                 'expose w:*.pins_write w:*.pins_read\n') if unit['cut'] else ''
         script = f"""
-{cut}read_slang --top {top} --ignore-assertions {' '.join(files)}
+{cut}read_slang --top {top}{parameters} --ignore-assertions {' '.join(files)}
 hierarchy -check -top {top}
 proc
 flatten
@@ -365,17 +414,23 @@ def write_miter(proof, unit, ports, folder):
         lines.append(f'  always @* assume ({clock});')
     for name, value in proof.get('constants', {}).items():
         lines.append(f'  always @* assume ({name} == {value});')
+    guard = 'if (!$initstate) ' if unit['kind'] == 'steps' else ''
+    for fact in proof.get('assume', []):
+        lines.append(f'  always @* {guard}assume ({fact});')
     lines.append('')
 
-    guard = 'if (!$initstate) ' if unit['kind'] == 'steps' else ''
+    apart = proof.get('apart', {})
+    unknown = sorted(set(apart) - set(outputs))
+    if unknown:
+        raise SystemExit(f'apart names no register or output of the unit: {", ".join(unknown)}')
     state = []
     for name in outputs:
         same = f'{esc("gold." + name)} == {esc("gate." + name)}'
+        claim = f'  always @* {guard}assert ({same}' + (f' || {apart[name]});' if name in apart else ');')
         if unit['kind'] == 'steps' and name not in unit_outputs:
-            condition = proof.get('apart', {}).get(name)
-            state.append(f'  always @* {guard}assert ({same}' + (f' || {condition});' if condition else ');'))
+            state.append(claim)
         else:
-            lines.append(f'  always @* {guard}assert ({same});')
+            lines.append(claim)
     registers = len(state)
     state += [f'  always @* {guard}assert ({fact});' for fact in proof.get('invariants', [])]
     if state:
@@ -600,7 +655,7 @@ def prove_hold_part(proof, part, folder, timeout, depth):
 # Engines
 # ----------------------------------------------------------------------------
 
-def write_job(unit, folder, job, mode, engine, depth=None):
+def write_job(unit, folder, job, mode, engine, depth=None, define=''):
     options = [f'mode {mode}']
     if depth:
         options.append(f'depth {depth}')
@@ -610,7 +665,7 @@ def write_job(unit, folder, job, mode, engine, depth=None):
         out.write('[options]\n' + '\n'.join(options) + '\n\n'
                   f'[engines]\n{engine}\n\n'
                   '[script]\nread_rtlil gold.il\nread_rtlil gate.il\n'
-                  'read_verilog -formal proof_top.sv\nprep -top proof_top\n\n'
+                  f'read_verilog -formal {define}proof_top.sv\nprep -top proof_top\n\n'
                   '[files]\ngold.il\ngate.il\nproof_top.sv\n')
 
 
@@ -704,7 +759,9 @@ def prove_part(proof, folder, timeout, depth):
     # makes the claim inductive. The search compares outputs and macro pins
     # alone, so only it can show that a mutant changes the unit.
     compared, registers = write_miter(proof, unit, ports, folder)
-    if unit['kind'] == 'steps':
+    if proof.get('induction'):
+        write_job(unit, folder, 'prove', 'prove', 'smtbmc yices', proof['induction'], '-DSTATE_EQUAL ')
+    elif unit['kind'] == 'steps':
         write_aiger_job(folder)
     else:
         write_job(unit, folder, 'prove', 'prove', 'abc pdr')
@@ -723,6 +780,8 @@ def prove_part(proof, folder, timeout, depth):
         verdict = 'undecided'
     result = dict(unit=proof['unit'], verdict=verdict, prove=proved, bmc=found,
                   seconds=round(time.time() - started), outputs=compared, registers=registers)
+    if 'premise' in proof:
+        result['note'] = proof['premise']
     trace = os.path.join(folder, 'bmc', 'engine_0', 'trace.vcd')
     if found == 'FAIL' and os.path.exists(trace):
         result['trace'] = trace
