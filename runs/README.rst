@@ -139,3 +139,6 @@ something.
   in the same clone.
 * ``30_release_1.3.2_rebuild.rst``: releases 1.3, 1.3.1 and 1.3.2 built
   again from commit 2a8c160 in a work tree, equal to their checksums.
+* ``31_spares_after_tree.rst``: the spare groups inserted after the clock
+  tree, release 1.3's pins, and the clock tree and idle figures of four
+  builds of the release 1.4 RTL.
