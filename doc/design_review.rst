@@ -17,7 +17,9 @@ interface and the proposed text alone, before the RTL changed, and gave eight
 findings. The retry limit change of release 1.3.1 was reviewed in the same
 way and gave eleven (section 6). The clear mark change of release 1.3.2 was
 reviewed from its proposed texts and RTL, with three testbench runs, and gave
-ten (section 7). Severity is high where data, credit or a whole direction
+ten (section 7). The RTL of release 1.4, which holds both changes, was
+reviewed against their patches and the interface before the layout, and gave
+seven (section 8). Severity is high where data, credit or a whole direction
 is lost or stopped, medium where an outcome was missing or throughput
 suffered, and low for a cost that was accepted.
 
@@ -448,4 +450,72 @@ M10  A segment that was written in full and low      By rule, as on egress, wher
      marked, so the far hub gets a good              Section 3.5 says that the mark does
      payload with an inverted CRC-32. Only           not depend on whether a word or the
      the verdict row said so.                        verdict was missing.
+==== ====================================== ======== ====================================== ========================
+
+8 Review of release 1.4's RTL
+=============================
+
+Release 1.4 writes the changes of releases 1.3.1 and 1.3.2 into the RTL. The
+review read the RTL difference against the two patches and Snowberry-U3TA
+interface, sections 1, 3.5, 4.4 and 7, before the layout. It worked through
+every port cycle around a beat that leaves with no beat behind it, a stall
+on a marked last beat, a grant waiting during a stall, a core reset with
+``tun_out_valid`` high, the ``tun_out`` port reset and a slot mark that
+starts unknown. A proof by k-induction (depth 4) on the transmit queue with
+free inputs, clocks, reset and start state found ``tun_out_error`` equal to
+release 1.3.2's port, and three spoiled copies failed it. A lockstep bench of
+both releases gave equal outputs at every sample of the twelve runs and the
+``clear_cut`` and ``retry_zero`` runs, apart from two outputs of registers
+without reset in the run that starts at random, never on a valid beat. Both
+stood in the reviewer's own folder and are not part of the tree. The retry
+limit change is the patch's, byte for byte. The findings are given in the
+next table.
+
+==== ====================================== ======== ====================================== ========================
+ID   Failing case                           Severity Fix or reason for none                 Covered by
+==== ====================================== ======== ====================================== ========================
+N1   Between beats ``tun_out_error`` is set medium   The testbench checks the port outside  ``tun_out_error_*``
+     by ``out_verdict`` through the reload           transfers from the ports alone: it     checks of the twelve
+     branch of its register, and no run              holds through a stall, it is low after runs, which fail on the
+     sees that value, because every                  a core reset until the first beat, and copy in every run
+     transfer takes the value loaded with            after a grant, replay request, header  (review: 3,676 and 706
+     its own beat. A copy that loads 1 in            packet or unmarked segment beat is     failures)
+     place of ``out_verdict`` passes all             taken with no beat behind it, it is
+     runs.                                           low. The gap after a marked last beat
+                                                     stays unchecked, because the port does
+                                                     not tell the verdict from the mark.
+N2   No check in the tree proves the port   low      None in the tree. The command's rtl    ``make rtl-1.3.2``,
+     equal to release 1.3.2's in every               check of release 1.3.2's routed        this review's proof and
+     cycle. ``make rtl-1.3.2`` lists the             netlist against the RTL rests the      lockstep runs
+     port register as retimed, so the port           port on its random cycles, and the
+     rests on random cycles.                         review's proof stands outside it.
+N3   Specification, section 10.3 gives      low      Both say four registers.               none, wording
+     release 1.3.2's port path of
+     ``tun_out_error`` as three registers
+     through two gates, and integration
+     notes, section 13 says its arc starts
+     at three registers. The mark, last,
+     valid and verdict registers are four.
+N4   Interface, section 3.5 says that the   low      It says that the port holds the beat's none, wording
+     port holds the mark of the beat during          value and is low from the first
+     a stall, and is low after a core                ``core_clk`` edge of a core reset.
+     reset. It holds the whole value, and
+     before the first ``core_clk`` edge of
+     the reset it still shows its register.
+N5   ``out_verdict`` is a register among    low      None. Specification, sections 2.3 and  none, style
+     the output stage's combinational                10.3 name it, and a rename would
+     ``out_*`` signals, and the verdict              change only text.
+     term is written out twice.
+N6   ``queue_cut`` has no reset, and the    low      None. A slot's mark is cleared in      proof of this review
+     spare-flop reason of release 1.3.2 is           every cycle in which the slot is next  from any start state
+     gone in a full-layer release.                   to be written and the queue is not
+                                                     full, a descriptor lands only then,
+                                                     and only slots that hold one are read.
+                                                     A reset would add a gate per flop.
+N7   The README still says that the spare   low      The README and integration notes,      release records of
+     groups follow a trial placement and             section 14 give release 1.4's figures. release 1.4
+     that four spare flops are unscanned,
+     and the integration notes have no
+     entry for release 1.4's
+     ``tun_out_error`` arc.
 ==== ====================================== ======== ====================================== ========================

@@ -462,7 +462,7 @@ flops without reset and are not on the scan chains, which are those of
 release 1.3.
 
 The timing model changes on the transport ports. The output arc of
-``tun_out_error`` now starts at three registers and passes two spare gates
+``tun_out_error`` now starts at four registers and passes two spare gates
 before its output buffer (Snowberry-U3TA specification, sections 10.3 and
 12.3), and ``tun_out_ready`` gains a path to the enable of the mark register.
 The spare taps load the output registers of ``tun_out``. The Liberty views of

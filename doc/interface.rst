@@ -243,11 +243,13 @@ neither their handling nor a counter. The transport must carry the mark to
 the far ``tun_in_error`` with its beat, for every kind of packet.
 
 Outside a transfer the port carries no beat, but its value is still defined.
-While ``tun_out`` is stalled it holds the mark of the beat on the port. Once
+While ``tun_out`` is stalled it holds the value of the beat on the port. Once
 a beat has been taken and no other follows, the port shows the payload
 verdict of that beat alone (the first case above), without the mark of a cut
 segment, grant or replay request, and keeps it until the next beat is loaded.
-After a core reset it is low until the first beat. Release 1.4 loads the
+From the first ``core_clk`` edge of a core reset it is low until the first
+beat, and before that edge it still shows its register while
+``tun_out_valid`` is already low. Release 1.4 loads the
 mark with each beat into one output register, and loads the verdict alone
 once the beat has left, so the port shows the value of release 1.3.2 in
 every cycle.

@@ -1256,7 +1256,7 @@ and restart state, and ``tun_out_ready`` reaches registers alone: the output
 registers of ``tun_out`` (``tun_out_error`` and ``out_verdict`` included)
 and its skid buffer, the descriptor queue pointers and the credit manager's
 record of the grants that have left. In release 1.3.2 the metal-only stage
-timed the port paths of ``tun_out_error`` (three registers through two gates
+timed the port paths of ``tun_out_error`` (four registers through two gates
 to the pin) and of ``tun_out_ready`` to the mark register against the
 transport budget (section 12.3).
 
