@@ -1069,20 +1069,23 @@ raised the idle power check by 0.21 mW (run 27). In trials of the tree about
 rest with the spare cells standing in the rows while the buffers were
 placed.
 
-.. figures of release 1.4: run NN
+In release 1.4 the placed logic is 15,415.5 um2, and 18 tiles take one
+group and 22 take two. Its totals and those of release 1.3 are given in the
+next table (runs 31 and 32 for release 1.4, whose final DEFs are equal, and
+runs 22 and 24 for release 1.3).
 
-The totals of release 1.3 are given in the next table.
-
-================================ ======================
-Item                             Value
-================================ ======================
-Tiles                            40, 29.32 x 29.32 um
-Groups                           69 (11 tiles of one, 29 of two)
-Spare cells                      2,070, of which 276 ties
-Spare area                       234.4 um2
-Share of the logic at placement  1.63% of 14,352.8 um2
-Share of the final cells         1.49% of 15,708 um2
-================================ ======================
+================================ ====================== ======================
+Item                             Release 1.4            Release 1.3
+================================ ====================== ======================
+Tiles                            40, 29.32 x 29.32 um   40, 29.32 x 29.32 um
+Groups                           62 (18 tiles of one,   69 (11 tiles of one,
+                                 22 of two)             29 of two)
+Spare cells                      1,860, of which 248    2,070, of which 276
+                                 ties                   ties
+Spare area                       210.6 um2              234.4 um2
+Share of the logic at placement  1.36% of 15,435.6 um2  1.63% of 14,352.8 um2
+Share of the final cells         1.34% of 15,747 um2    1.49% of 15,708 um2
+================================ ====================== ======================
 
 Every logic cell of the final layout has a spare of each function of a
 group within D = 32 um, measured between cell centres along x plus y. The
@@ -1093,7 +1096,9 @@ lie within 25.0 to 25.9 um. The farthest cells stand in the corners of the
 core and by the ports, a half tile from the group centres in both
 directions.
 
-.. figures of release 1.4: run NN
+In the final layout of release 1.4 (run 31, equal to run 32's) it is 28.5 um
+(SDFH) to 30.9 um (XOR2), and 99% of the logic cells lie within 23.8 to
+25.2 um.
 
 Every input of a spare is tied low by a tie cell of its own group, with at
 most 16 inputs on a tie, and every output is left open. A tie cell keeps the

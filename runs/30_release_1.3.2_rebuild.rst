@@ -36,7 +36,10 @@ byte.
    points 45528, equal 45528, different 0, not proved 0, solver calls 2
 
 The last line is the proof of the structure-keeping reference of release
-1.3.2 (``make eco2-keep``) in the same build. No sign-off ran on this
+1.3.2 (``make eco2-keep``) in the same build. ``make eco2-views`` and ``make
+eco2-model-check`` then ran in the same tree, and the model check passed with
++0.80 ps at most, as in run 29. Its table is the release 1.3.2 side of the
+comparison in Snowberry-U3TA integration notes, section 14. No sign-off ran on this
 build, because runs 28 and 29 stand for release 1.3.2 and its inputs are
 unchanged. The tree's ``make release-1.3.2`` was not yet committed when the
 run was made; it runs the same command in the same kind of work tree.
