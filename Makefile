@@ -49,7 +49,7 @@ help:
 	@echo "make bench-cases   clear-case, retry-case and gate-case"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
-	@echo "make gds           clock trees, routing, post-route ECO, threshold swap, fill and the merged GDS"
+	@echo "make gds           clock trees, spare cells, routing, post-route ECO, threshold swap, fill and the merged GDS"
 	@echo "make views         hand-off views: GDS, netlist, SPEF, LEF, Liberty, SDC"
 	@echo "make model-check   timing models against the routed block, and their failing case"
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
