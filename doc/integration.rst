@@ -14,10 +14,9 @@ behaviour are given in Snowberry-U3TA interface, and the implementation in
 Snowberry-U3TA specification. The macros are listed in Snowberry-U3TA macro
 list.
 
-Layout and timing figures are those of the layout of release 1.3.1 (runs 25
-and 26), which release 1.3 shares but for its spare wiring, unless a table
-names another run. Sections 11 to 13 give what releases 1.3, 1.3.1
-and 1.3.2 change. The pin, macro
+Layout and timing figures are those of the layout of release 1.4 (runs 32
+and 33), unless a table names another run. Sections 11 to 14 give what
+releases 1.3, 1.3.1, 1.3.2 and 1.4 change. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
 which ``make views`` writes, and the timing tables of sections 5 and 6 from
 ``build/model_check/model_check.rst``, which ``make model-check`` writes.
@@ -147,10 +146,10 @@ and the top connects to nothing else inside the outline.
 ---------------------
 
 The static drop from the block's M9 pins to its cells, and the power, were
-measured by the sign-off command in run 26 (release 1.3.1 layout) and are
+measured by the sign-off command in run 32 (release 1.4 layout) and are
 given in the next table; the idle power comes from the project's idle power
-check of the same run. Release 1.3 gives the same
-figures (runs 23 and 24).
+check of run 33. Releases 1.3 to 1.3.2 gave the same drop, 61.9 mW and
+2.67 mW (runs 23, 24, 26 and 29).
 The drop of the top's grid to the pins adds to the block's own. With a limit
 of 3% of VDD from the bumps to the cells, the top has the remainder for its
 own drop to the block pins.
@@ -160,16 +159,16 @@ Figure                     ``VDD``  ``VSS`` Note
 ========================== ======== ======= =========================
 Block drop, % of VDD       0.81     0.74    estimate
 Left to the top, % of VDD  2.19     2.26    estimate
-Workload power at TT       61.9 mW          estimate
-Idle power, standard cells 2.67 mW          22.5 mW in the workload
-                                            (11.8%)
+Workload power at TT       61.8 mW          estimate
+Idle power, standard cells 2.52 mW          22.4 mW in the workload
+                                            (11.2%)
 ========================== ======== ======= =========================
 
 Both are estimates. The drop takes the macros' current from the power in the
 macro list (16.8 mW for the eight at full rate), not from their views, and
 in run 12, on the release 1.0 layout, 38.9 mW of the workload power was the
 macros' internal power and leakage from their typical-only Liberty views.
-In run 26 it was 39.3 mW. The idle figure is the
+In run 32 it was 39.3 mW. The idle figure is the
 standard cells' alone. Each adapter clock gate opens at idle for two cycles
 per far grant (Snowberry-U3TA specification, section 5.2). Release 1.1
 gave 3.53 mW against 24.2 mW (14.6%) and release 1.2 2.46 mW against
@@ -204,21 +203,20 @@ The clock root is inside the block at the centre of the core, so the top's
 clock net ends at the ``core_clk`` and ``ring_clk`` pins. The clock arrival at
 the registers behind the data ports is given in the next table, in ps from
 the clock pin, as midway between early and late arrival with the block's
-derates. It is written by ``make eco-model-check`` for the routed layout of release
-1.3.1 (95,733 placed cells, run 26). Release 1.3 gives the same figures
-(run 24).
+derates. It is written by ``make model-check`` for the routed layout of
+release 1.4 (95,920 placed cells, run 33).
 
 ============  =========  =======  ======  ======  =======  ======  ======
 Clock         Registers  SS mean  SS min  SS max  FF mean  FF min  FF max
 ============  =========  =======  ======  ======  =======  ======  ======
-``core_clk``  561        289.1    268.9   304.5   171.9    164.1   179.8
-``ring_clk``  67         143.9    141.2   144.8   88.4     84.7    89.2
+``core_clk``  562        294.8    274.9   316.3   174.3    166.1   188.8
+``ring_clk``  67         141.0    137.9   143.2   87.2     82.5    88.2
 ============  =========  =======  ======  ======  =======  ======  ======
 
 The timing models carry the insertion delay as the clock tree path of each
 clock pin, so each port arc holds the arrival of its own register.
 The top's clock tree must take the ``core_clk`` pin as a sink with that
-delay, so that the pin receives its edge about 289 ps (SS) ahead of the top's
+delay, so that the pin receives its edge about 295 ps (SS) ahead of the top's
 own registers. The top's registers that face the block are then clocked
 together with the block's port registers, and the port budgets of section 6
 hold as given.
@@ -258,49 +256,49 @@ compares the setup and hold that an input needs against the clock pin and
 the largest and smallest clock-to-output, for rising and falling data, and it
 fails where any difference exceeds 5 ps or a path is missing on one side. The
 next table gives the worst value of each interface, in ps, for the routed
-layout of release 1.3.1 (run 26).
+layout of release 1.4 (run 33).
 
 ===========  ====================  ========  ========  =======  ========  ========  =======
 Interface    Requirement           SS block  SS model  SS diff  FF block  FF model  FF diff
 ===========  ====================  ========  ========  =======  ========  ========  =======
-``hub_in``   input setup           122.5     122.5     0.0      26.1      26.1      0.0
-``hub_in``   input hold            218.0     218.0     0.0      136.6     136.6     0.0
-``hub_in``   clock to output, max  674.4     674.8     0.4      352.2     352.6     0.4
-``hub_in``   clock to output, min  515.2     515.0     -0.2     282.6     282.5     -0.2
-``hub_out``  input setup           190.3     190.3     0.0      81.0      81.0      0.0
-``hub_out``  input hold            192.5     192.5     0.0      124.3     124.3     0.0
-``hub_out``  clock to output, max  612.3     612.8     0.5      332.1     332.5     0.4
-``hub_out``  clock to output, min  368.3     368.3     -0.0     214.7     214.6     -0.1
-``tun_in``   input setup           60.6      60.8      0.1      14.7      14.7      0.0
-``tun_in``   input hold            231.4     231.4     0.0      135.4     135.4     0.0
-``tun_in``   clock to output, max  642.5     643.1     0.5      344.2     344.7     0.5
-``tun_in``   clock to output, min  512.8     512.5     -0.2     280.0     279.9     -0.1
-``tun_out``  input setup           68.3      68.3      0.0      21.2      21.2      0.0
-``tun_out``  input hold            199.7     199.7     0.0      131.5     131.5     0.0
-``tun_out``  clock to output, max  613.9     614.5     0.5      322.2     322.4     0.2
-``tun_out``  clock to output, min  391.1     390.9     -0.1     220.5     220.4     -0.1
-``ring``     input setup           469.1     469.1     0.0      202.6     202.6     0.0
-``ring``     input hold            69.4      69.4      0.0      55.9      55.9      0.0
-``ring``     clock to output, max  495.2     495.7     0.5      250.1     250.3     0.2
-``ring``     clock to output, min  268.2     268.2     -0.0     146.1     146.1     0.0
-``scan``     input setup           23.3      23.3      0.0      -18.6     -18.6     0.0
-``scan``     input hold            198.0     198.0     0.0      130.7     130.7     0.0
-``scan``     clock to output, max  773.2     773.7     0.5      394.9     395.3     0.4
-``scan``     clock to output, min  300.8     300.7     -0.0     158.3     158.3     -0.0
-``resets``   input setup           -57.1     -57.1     0.0      -58.0     -58.0     0.0
+``hub_in``   input setup           167.1     167.1     0.0      57.7      57.7      0.0
+``hub_in``   input hold            241.4     241.4     0.0      145.8     145.8     0.0
+``hub_in``   clock to output, max  669.4     669.8     0.4      355.0     355.4     0.5
+``hub_in``   clock to output, min  499.0     498.7     -0.3     265.9     265.8     -0.1
+``hub_out``  input setup           183.2     183.2     0.0      79.7      79.7      0.0
+``hub_out``  input hold            199.5     199.5     0.0      127.1     127.1     0.0
+``hub_out``  clock to output, max  574.0     574.4     0.4      306.2     306.3     0.1
+``hub_out``  clock to output, min  381.0     381.0     -0.0     219.1     219.0     -0.1
+``tun_in``   input setup           56.1      56.1      0.0      10.3      10.3      0.0
+``tun_in``   input hold            245.9     245.9     0.0      143.6     143.6     0.0
+``tun_in``   clock to output, max  601.9     602.5     0.6      320.0     320.1     0.1
+``tun_in``   clock to output, min  475.0     474.7     -0.3     259.1     259.0     -0.1
+``tun_out``  input setup           54.8      54.8      0.0      17.7      17.7      0.0
+``tun_out``  input hold            201.2     201.2     0.0      127.8     127.8     0.0
+``tun_out``  clock to output, max  574.5     575.0     0.6      310.2     310.4     0.2
+``tun_out``  clock to output, min  388.0     387.9     -0.1     220.2     220.1     -0.1
+``ring``     input setup           467.2     467.2     0.0      211.4     211.4     0.0
+``ring``     input hold            68.5      68.5      0.0      54.4      54.4      0.0
+``ring``     clock to output, max  557.8     558.5     0.7      289.6     290.0     0.4
+``ring``     clock to output, min  257.0     257.0     -0.0     141.3     141.3     -0.0
+``scan``     input setup           7.0       7.0       0.0      -11.6     -11.6     0.0
+``scan``     input hold            204.4     204.4     0.0      128.6     128.6     0.0
+``scan``     clock to output, max  704.3     704.8     0.5      370.0     370.5     0.5
+``scan``     clock to output, min  327.3     327.2     -0.0     174.0     174.0     -0.0
+``resets``   input setup           -54.7     -54.7     0.0      -53.3     -53.3     0.0
 ===========  ====================  ========  ========  =======  ========  ========  =======
 
-The largest difference over every port is +0.80 ps, at the rising
-clock-to-output of ``scan_out[2]`` at SS, and 0.80 ps for release 1.3 as
-well (run 24). ``scan_en`` and
+The largest difference over every port is +0.72 ps, at the rising
+clock-to-output of ``ring_out_valid`` at SS (0.80 ps for releases 1.3 to
+1.3.2, runs 24, 26 and 29). ``scan_en`` and
 ``tun_in_bytes`` are untimed on both sides, since the first is held by case
 analysis and the second is not read. The ``hub_out`` interface includes the
 ``hub_out_ready`` input and the ``hub_in`` interface the ``hub_in_ready``
 output, and likewise for the transport streams.
 
 Because the internal tree is that deep, the inputs need hold of up to
-231.4 ps at SS and 136.6 ps at FF after the clock edge at the pin, and a
-setup of up to 190.3 ps at SS (``hub_out_ready``). The largest clock-to-output of ``hub_out`` is that of
+245.9 ps at SS and 145.8 ps at FF after the clock edge at the pin, and a
+setup of up to 183.2 ps at SS (``hub_out_ready``). The largest clock-to-output of ``hub_out`` is that of
 ``hub_out_valid``, whose path starts at the core reset synchronizer.
 
 7 Resets
@@ -336,8 +334,8 @@ in the models.
 ======
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, given in
-the next table for the layouts of releases 1.2 to 1.3.1, which keep the
-same chains (runs 20, 24 and 26). The tester shifts with ``scan_en``
+the next table for the layout of release 1.4 (run 33). Releases 1.2 to 1.3.2
+had 2,888 or 2,889 flops on each core chain, 22,013 in all. The tester shifts with ``scan_en``
 high and both clocks at 100 MHz, and holds both reset pins high, because the
 reset synchronizers are not on the chains. In functional mode ``scan_en``
 must be low, and ``scan_out`` is then undefined.
@@ -345,7 +343,7 @@ must be low, and ``scan_out`` is then undefined.
 ====== ============ ============== ======
 Chains Clock        Flops each     Total
 ====== ============ ============== ======
-0 to 6 ``core_clk`` 2,888 or 2,889 20,220
+0 to 6 ``core_clk`` 2,890          20,230
 7      ``ring_clk`` 1,793          1,793
 ====== ============ ============== ======
 
@@ -487,3 +485,71 @@ other ports                    within 1.5        within 0.6
 
 A top that timed ``tun_out`` against release 1.3.1's views with less than
 42 ps of slack at SS must be timed again.
+
+14 Release 1.4
+==============
+
+Release 1.4 is a full-layer release. It has the RTL changes of releases
+1.3.1 and 1.3.2 in its sources, and its layout is built again from
+synthesis, so every mask layer changes and the router top takes a new base
+layer set as well as new metal. The outline, the pins, their order and the
+macro places are those of release 1.3: the floorplan takes every signal pin
+from release 1.3's final layout, the sign-off configuration's frozen check
+keeps ports, pins, pin order and outline against it, and ``make
+macro-check`` finds the eight macros at release 1.3's places. The LEF is
+equal to release 1.3.2's, byte for byte. The function at every port is that of release 1.3.2
+(Snowberry-U3TA interface, sections 3.5 and 4.3), and the register map and
+reset values are unchanged.
+
+``tun_out_error`` now leaves its own register, as the other transport
+outputs do, so its output arc is the clock-to-output of one flop and its
+output buffer, where release 1.3.2 passed four registers through two spare
+gates. ``tun_out_ready`` reaches the enable of that register and of the
+verdict register behind it, in place of release 1.3.2's mark register. The
+four registers that release 1.3.2 put on spare flops (the three slot marks
+and the error register) are ordinary scan flops on the chains.
+
+The spare groups are new: 62 groups inserted after the clock tree
+(Snowberry-U3TA specification, section 9.5), none of them used. A metal-only
+change on release 1.4 starts from its layout and finds its spares there.
+
+The timing model moves with the new layout, on every interface. The next
+table gives the block's requirement of each interface (the worst port at
+the check's loads, in ps) from the model checks of release 1.3.2 (its own
+clone, run 30) and of release 1.4 (run 33). A larger setup or hold and a
+smaller minimum clock-to-output leave the top less margin. The hub input
+setup rose by 44.6 ps at SS and the ring clock-to-output by 62.6 ps, and
+the minimum clock-to-output of ``tun_in`` fell by 37.8 ps, so a top that
+closed against release 1.3.2's views with less margin than that must be
+timed again.
+
+===========  =====================  ========  ========  ========  ========  ========  ========
+Interface    Requirement            SS 1.3.2  SS 1.4    Change    FF 1.3.2  FF 1.4    Change
+===========  =====================  ========  ========  ========  ========  ========  ========
+``hub_in``   input setup            122.5     167.1     +44.6     26.1      57.7      +31.6
+``hub_in``   input hold             218.0     241.4     +23.4     136.6     145.8     +9.2
+``hub_in``   clock to output, max   674.5     669.4     -5.1      352.3     355.0     +2.7
+``hub_in``   clock to output, min   515.2     499.0     -16.2     282.7     265.9     -16.8
+``hub_out``  input setup            190.2     183.2     -7.0      81.0      79.7      -1.3
+``hub_out``  input hold             192.5     199.5     +7.0      124.3     127.1     +2.8
+``hub_out``  clock to output, max   612.4     574.0     -38.4     332.1     306.2     -25.9
+``hub_out``  clock to output, min   368.3     381.0     +12.7     214.7     219.1     +4.4
+``tun_in``   input setup            60.6      56.1      -4.5      14.6      10.3      -4.3
+``tun_in``   input hold             231.3     245.9     +14.6     135.4     143.6     +8.2
+``tun_in``   clock to output, max   642.8     601.9     -40.9     344.3     320.0     -24.3
+``tun_in``   clock to output, min   512.8     475.0     -37.8     280.1     259.1     -21.0
+``tun_out``  input setup            75.5      54.8      -20.7     26.9      17.7      -9.2
+``tun_out``  input hold             199.1     201.2     +2.1      131.1     127.8     -3.3
+``tun_out``  clock to output, max   634.5     574.5     -60.0     344.1     310.2     -33.9
+``tun_out``  clock to output, min   391.7     388.0     -3.7      220.8     220.2     -0.6
+``ring``     input setup            469.2     467.2     -2.0      202.7     211.4     +8.7
+``ring``     input hold             69.4      68.5      -0.9      55.9      54.4      -1.5
+``ring``     clock to output, max   495.2     557.8     +62.6     250.1     289.6     +39.5
+``ring``     clock to output, min   268.2     257.0     -11.2     146.1     141.3     -4.8
+``scan``     input setup            23.1      7.0       -16.1     -18.6     -11.6     +7.0
+``scan``     input hold             198.8     204.4     +5.6      131.2     128.6     -2.6
+``scan``     clock to output, max   773.4     704.3     -69.1     395.1     370.0     -25.1
+``scan``     clock to output, min   300.8     327.3     +26.5     158.3     174.0     +15.7
+``resets``   input setup            -55.7     -54.7     +1.0      -57.4     -53.3     +4.1
+===========  =====================  ========  ========  ========  ========  ========  ========
+
