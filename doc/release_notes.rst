@@ -22,6 +22,9 @@ The releases are given in the next table, newest first.
 ======= ======= ================================================== ========
 Release Commit  Content                                            Runs
 ======= ======= ================================================== ========
+1.4     c154709 the changes of releases 1.3.1 and 1.3.2 in the      32, 33
+                RTL, full layers with release 1.3's pins, spare
+                groups after the clock tree
 1.3.2   2a8c160 a segment cut by its adapter's clear, and every     28, 29
                 grant, carries the error mark, made in metal and
                 vias on the layout of release 1.3.1
@@ -44,6 +47,99 @@ example release 1.2::
 
     git worktree add ../u3ta-1.2 01d39c1
     cd ../u3ta-1.2 && make gds
+
+The make targets named in a release's section are those of its commit.
+Releases 1.3.1 and 1.3.2 are built from commit 2a8c160 with ``make
+eco-gds`` and ``make eco2-gds``, which ``make release-1.3.2`` runs in a work
+tree under ``build/releases/1.3.2`` and checks against the checksums in
+``eco/``.
+
+Release 1.4
+===========
+
+Release 1.4 is commit c154709. It is a full-layer release that writes the
+changes of releases 1.3.1 and 1.3.2 into the RTL and builds the layout again
+from synthesis, with release 1.3's outline, pins, pin order and macro
+places, so that the router top keeps its wiring. Its function at every port
+is that of release 1.3.2: a ``RETRY_LIMIT`` of zero turns the restart after
+retries off, and a segment cut by its adapter's clear, and every grant and
+replay request, carries ``tun_out_error`` (Snowberry-U3TA interface, sections
+3.5 and 4.3). The command's rtl check of release 1.3.2's routed netlist
+against the new RTL passed, with 234 of 67,536 compare points,
+``tun_out_error`` among them, on its random cycles (``make rtl-1.3.2``). The
+RTL difference was reviewed against both patches and the interface before
+the layout (Snowberry-U3TA design review, section 8, findings N1 to N7).
+
+``tun_out_error`` leaves its own output register again, as the other
+transport outputs do. It is loaded with each beat from the payload's verdict,
+the slot's cut mark and the grant or replay request flag, and once a beat
+has left with no beat behind it, it takes the verdict alone, which a second
+register keeps. The port thus has release 1.3.2's value in every cycle, and
+``tun_out_ready`` again reaches registers only. The testbench is release
+1.3.2's, with the far-side checks, the clear sweep in the review run and the
+retry limit case, and it now also checks ``tun_out_error`` outside
+transfers. The gate check of quiet adapters and the whole clear sweep run in
+the landing checks, and ``make bench-cases`` shows the sweep failing without
+the mark, the retry case failing with the old restart, and the gate check
+failing on survivors 3 and 17.
+
+The layout changes in three ways. The spare groups are inserted after the
+clock tree and the shift-mode hold repair into rows left free next to the
+placed logic, so neither the timing-driven placement nor the tree sees them
+(run 31). The pins are placed from release 1.3's final layout, and the
+sign-off configuration's frozen check keeps ports, pins, pin order and
+outline against it. The four registers that release 1.3.2 put on unscanned
+spare flops are ordinary scan flops.
+
+Releases 1.3, 1.3.1 and 1.3.2 are no longer built by the tree's own targets,
+because their patches do not apply to the new RTL. ``make release-1.3.2``
+builds them from commit 2a8c160 in a work tree under
+``build/releases/1.3.2`` and checks their final DEF and GDS against
+``eco/base.sha256``, ``eco/eco1.sha256`` and ``eco/eco2.sha256``. Run 30
+did so from a clean checkout, and run 32 again for the frozen check.
+
+The clean-clone sign-off with recording is run 32, and run 33 gives the
+release bars, the rtl check against release 1.3.2, the own checks, the
+views, the model check, the proofs and the cases in the same clone. The next
+table compares release 1.4 with releases 1.3 and 1.3.2.
+
+================================ ============== ============== ==============
+Figure                           Release 1.3    Release 1.3.2  Release 1.4
+================================ ============== ============== ==============
+Setup slack at SS                +25.8 ps       +7.9 ps        +29.2 ps
+Hold slack at FF                 +10.1 ps       +10.1 ps       +10.1 ps
+Clock skew at SS, FF             44.7, 27.2 ps  44.1, 27.7 ps  53.1, 28.3 ps
+SLVT share                       1.4%           1.4%           1.7%
+IR drop VDD, VSS                 0.81, 0.74%    0.81, 0.74%    0.81, 0.74%
+Idle against full load (TT)      2.666 mW,      2.667 mW,      2.516 mW,
+                                 11.8%          11.8%          11.2%
+Workload power at TT             61.9 mW        61.9 mW        61.8 mW
+Synthesized cells                81,492         82,584 (a)     81,337
+Placed cells                     95,733         95,733         95,920
+Hold buffers                     3,665          3,665          3,937
+Spare groups, share              69, 1.63%      69, 1.63%      62, 1.36%
+Spares used                      none           111            none
+Clock tree buffers               2,939          2,939          2,769
+Mutants caught                   22 of 30       22 of 30       22 of 30
+Runs                             23, 24         28, 29         32, 33
+================================ ============== ============== ==============
+
+(a) The equivalence reference of release 1.3.2, release 1.3's synthesis with
+the changed units' cones from the resynthesis.
+
+Setup at SS is 3.4 ps above release 1.3's and 21.3 ps above release
+1.3.2's, whose spare taps loaded the transmit queue's output registers. Idle
+is 0.06 mW above release 1.2's 2.456 mW: the breakdown at TT puts 51 uW of
+it in the clock tree (the free-running branch 903.5 against 879.5 uW, the
+ring tree 80.9 against 60.6 uW), 13 uW in the registers and logic of the new
+RTL and 2 uW in spare leakage (run 31). Four builds of the new RTL gave
+2,630 to 2,769 clock buffers and 2.44 to 2.52 mW at idle with no change of
+the clock's sinks, so release 1.3's rise of 211 buffers came mostly with its
+changed placement, not as a fixed cost of the groups. The skew at SS rose by
+8.4 ps with the new tree, within its 80 ps limit. The sign-off command gave
+SIGNOFF OPEN with only the mutants row open (run 32), and the release bars
+SIGNOFF FAIL on the mutants alone, with 28 checks passed (run 33). Release
+1.4 goes out not signed off.
 
 Release 1.3.2
 =============
