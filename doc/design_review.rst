@@ -467,7 +467,7 @@ release 1.3.2's port, and three spoiled copies failed it. A lockstep bench of
 both releases gave equal outputs at every sample of the twelve runs and the
 ``clear_cut`` and ``retry_zero`` runs, apart from two outputs of registers
 without reset in the run that starts at random, never on a valid beat. Both
-stood in the reviewer's own folder and are not part of the tree. The retry
+were run outside the tree and are not part of it. The retry
 limit change is the patch's, byte for byte. The findings are given in the
 next table.
 
