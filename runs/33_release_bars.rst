@@ -97,7 +97,10 @@ while the runs above loaded the machine (load 10.6 to 11.8). Commit a017e82
 before it passed in 935 s beside the layout build of run 32. The first try,
 on commit 35ee9e8, failed on the wrong-edge case of the placed-design check,
 which moved only placed pins and not the fixed ones of release 1.3's list,
-and commit a017e82 fixed the case.
+and commit a017e82 fixed the case. After the records, a clean clone of
+commit 168c288, whose landing checks are those of c154709 (the commits
+between change records, documents and the make help), passed in 955 s on an
+otherwise idle machine (load 1.4 at its end).
 
 6 Not checked
 =============
@@ -105,5 +108,4 @@ and commit a017e82 fixed the case.
 ``make bench-entries`` and ``make entry-high-water`` ran on the RTL of commit
 e7fb775 in a work tree, not in this clone: the stalled ``hub_out`` case gave
 1.000 beat and 0.250 packet per cycle and no credited drop at 32 and at 96
-entries, and the highest tracker entry was 7 with 8 live. The landing checks
-were not timed on an idle machine for this commit.
+entries, and the highest tracker entry was 7 with 8 live.

@@ -57,7 +57,7 @@ in Snowberry-U3TA release notes, and every run in Snowberry-U3TA runs.
 | Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2), unchanged | 32 |
 | Hold buffers | none | 3,937 | 33 |
 | Timing model against the block | <= 5 ps | 0.72 ps; against release 1.3.2's models see the integration notes, section 14 | model check, 33 |
-| Landing checks | <= 1,200 s in a clean clone | 989 s at load 11 (runs 32 and 33 beside) | `.ci/run`, 33 |
+| Landing checks | <= 1,200 s in a clean clone | 955 s on an otherwise idle machine (commit 168c288, whose checks are c154709's), 989 s at load 11 on c154709 | `.ci/run`, 33 |
 
 The specification's idle limit is 15%. Release 1.2 set itself 12%, because the
 0.4 points of margin in release 1.1 left no room for an error in the estimate,
@@ -146,8 +146,6 @@ signed off:
   so a tree with fewer buffers was not sought.
 * The core clock skew rose to 53.1 ps at SS with the new tree (release
   1.3.2: 44.1 ps), within its 80 ps limit.
-* The landing checks were timed at 989 s only on a loaded machine for the
-  release commit.
 * The flow's setup figure on port paths can still differ from sign-off's by up
   to 1 ps, because the reference register of the port budgets is picked over
   all corners of a session.
@@ -185,7 +183,7 @@ checks, the flow through detailed placement, the placed-design check, the
 equivalence check of the placed netlist, the early sign-off, the tracker
 entry follow case, the adapter gate lockstep run, the write FIFO clear case,
 the gate check of quiet adapters and the clear sweep, two at a time on four
-threads each, in 989 s through [`.ci/run`](.ci/run) in a clean clone of commit c154709 with an empty HOME, while the release runs loaded the machine (run 33).
+threads each, in 955 s through [`.ci/run`](.ci/run) in a clean clone of commit 168c288 with an empty HOME on an otherwise idle machine (run 33).
 
 Earlier releases are built from their commit in a work tree (Snowberry-U3TA
 release notes). `make release-1.3.2` builds releases 1.3, 1.3.1 and 1.3.2
