@@ -16,7 +16,9 @@ list.
 
 Layout and timing figures are those of the layout of release 1.4 (runs 32
 and 33), unless a table names another run. Sections 11 to 14 give what
-releases 1.3, 1.3.1, 1.3.2 and 1.4 change. The pin, macro
+releases 1.3, 1.3.1, 1.3.2 and 1.4 change. The make targets and files that
+sections 12 and 13 name are those of commit 2a8c160, from which ``make
+release-1.3.2`` builds both releases. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
 which ``make views`` writes, and the timing tables of sections 5 and 6 from
 ``build/model_check/model_check.rst``, which ``make model-check`` writes.
