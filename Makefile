@@ -56,6 +56,8 @@ help:
 	@echo "make release-1.3   release 1.3's layout, built from its commit and checked against its checksums"
 	@echo "make release-1.3.2 releases 1.3, 1.3.1 and 1.3.2, built the same way"
 	@echo "make rtl-1.3.2     release 1.3.2's routed netlist against the tree's RTL (sign-off's rtl check)"
+	@echo "make port-proof    tun_out_error proved equal to release 1.3.2's port in every cycle after reset"
+	@echo "make port-proof-case  the same proof on three copies with a wrong tun_out_error, which must be refuted"
 	@echo "make pin-places    the floorplan's pin places, written again from release 1.3's final layout"
 	@echo "make metal-eco     a metal-only change on spare cells of the final layout (METAL_* variables)"
 	@echo "make metal-case    metal-only change on the final layout with no spare in reach, which must stop"
@@ -688,6 +690,19 @@ pin-places: release-1.3
 .PHONY: rtl-1.3.2
 rtl-1.3.2: release-1.3.2
 	signoff run signoff/u3ta_1.3.2_rtl.toml --only rtl -j $(NUM_CORES) --out build/signoff/u3ta_1.3.2_rtl
+
+# tun_out_error of the transmit queue against release 1.3.2's port, built
+# from that release's verdict and mark registers bound beside it, in every
+# cycle after a reset. Only a finished proof passes. The case refutes three
+# copies with a wrong reload of the output register.
+PORT_PROOF_DIR ?= build/port_proof
+
+.PHONY: port-proof port-proof-case
+port-proof:
+	python3 scripts/port_proof.py --work $(PORT_PROOF_DIR)
+
+port-proof-case:
+	PORT_CASE_DIR=$(PORT_PROOF_DIR)/case tests/cases/port_error_reload/run.sh
 
 # ----------------------------------------------------------------------------
 # Metal-only change
