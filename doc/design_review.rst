@@ -467,7 +467,8 @@ release 1.3.2's port, and three spoiled copies failed it. A lockstep bench of
 both releases gave equal outputs at every sample of the twelve runs and the
 ``clear_cut`` and ``retry_zero`` runs, apart from two outputs of registers
 without reset in the run that starts at random, never on a valid beat. Both
-were run outside the tree and are not part of it. The retry
+were run outside the tree; ``make port-proof`` later brought the proof into
+it (N2). The retry
 limit change is the patch's, byte for byte. The findings are given in the
 next table.
 
@@ -484,11 +485,16 @@ N1   Between beats ``tun_out_error`` is set medium   The testbench checks the po
      runs.                                           low. The gap after a marked last beat
                                                      stays unchecked, because the port does
                                                      not tell the verdict from the mark.
-N2   No check in the tree proves the port   low      None in the tree. The command's rtl    ``make rtl-1.3.2``,
-     equal to release 1.3.2's in every               check of release 1.3.2's routed        this review's proof and
-     cycle. ``make rtl-1.3.2`` lists the             netlist against the RTL rests the      lockstep runs
-     port register as retimed, so the port           port on its random cycles, and the
-     rests on random cycles.                         review's proof stands outside it.
+N2   No check in the tree proves the port   low      ``make port-proof`` proves, on the     ``make port-proof``,
+     equal to release 1.3.2's in every               transmit queue with release 1.3.2's    ``make port-proof-case``
+     cycle. ``make rtl-1.3.2`` lists the             verdict and mark registers bound in,
+     port register as retimed, so the port           that ``tun_out_error`` equals release
+     rests on random cycles.                         1.3.2's port from the first reset
+                                                     edge, with free inputs, clocks and
+                                                     start state (k-induction, depth 4). It
+                                                     takes ``u3ta.sv`` as unchanged since
+                                                     release 1.3 by reading, and three
+                                                     wrong reloads are refuted.
 N3   Specification, section 10.3 gives      low      Both say four registers.               none, wording
      release 1.3.2's port path of
      ``tun_out_error`` as three registers

@@ -151,8 +151,9 @@ signed off:
   all corners of a session.
 * The rtl check against release 1.3.2 rests `tun_out_error` among 234
   compare points on random cycles, because release 1.3.2 builds that
-  port from four registers. The review's proof of the port and its lockstep
-  runs are not part of the tree.
+  port from four registers. `make port-proof` proves the port equal on the
+  transmit queue alone, from the first reset edge, and takes the top level
+  as unchanged by reading.
 * The metal-only stage checks the derived gates only by simulating 4,096
   random vectors before routing, and a flop spare that a change uses is not
   scanned.
@@ -198,6 +199,7 @@ next table.
 | `make views` | hand-off views in `build/views` (GDS, netlist, SPEF, LEF, Liberty at the slow and fast corners, SDC of both modes) |
 | `make signoff` | whole sign-off command and the own checks (scan shift, four-state reset, SLVT share, clock skew, idle power, spare distance) |
 | `make rtl-1.3.2` | the command's rtl check of release 1.3.2's routed netlist against the RTL |
+| `make port-proof`, `make port-proof-case` | proof of `tun_out_error` against release 1.3.2's port on the transmit queue, and three wrong reloads that it must refute |
 | `make own-cases` | each own check, the ECO change list and the power breakdown seen to fail on a spoiled input |
 | `make model` | protocol models |
 | `make model-check` | timing models against the block, and the case that must fail |
