@@ -108,4 +108,7 @@ otherwise idle machine (load 1.4 at its end).
 ``make bench-entries`` and ``make entry-high-water`` ran on the RTL of commit
 e7fb775 in a work tree, not in this clone: the stalled ``hub_out`` case gave
 1.000 beat and 0.250 packet per cycle and no credited drop at 32 and at 96
-entries, and the highest tracker entry was 7 with 8 live.
+entries, and the highest tracker entry was 7 with 8 live. ``make port-proof`` and ``make port-proof-case`` came after this run and
+ran in the work tree on commit ec1c7c0: the port proof ended proven in 5 s,
+and the three wrong reloads were refuted. They change no input of the
+sign-off command.
