@@ -546,7 +546,7 @@ MUTANT_PROOF_DIR ?= build/mutant_proofs
 
 .PHONY: mutant-proofs
 mutant-proofs:
-	python3 scripts/mutant_proof.py --work $(MUTANT_PROOF_DIR) --jobs 2 0 19 23 20 11 3 6
+	python3 scripts/mutant_proof.py --work $(MUTANT_PROOF_DIR) --jobs 2 0 19 23 20 11 3 6 17
 
 # ----------------------------------------------------------------------------
 # Own checks

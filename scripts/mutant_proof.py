@@ -38,6 +38,11 @@ SEGMENTER_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_segmenter.sv']
 COUNTERS_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_counters.sv']
 CREDIT_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_credit_mgr.sv']
 REORDER_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_reorder.sv']
+RX_QUEUE_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_rx_queue.sv', 'rtl/u3ta_sram_256x128.sv',
+                  'rtl/u3ta_rf_128x64.sv']
+EGRESS_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_egress.sv']
+REBUILDER_FILES = ['rtl/u3ta_pkg.sv', 'rtl/u3ta_rebuilder.sv', 'rtl/u3ta_eg_crc32.sv',
+                   'rtl/u3ta_eg_crc32_unzero.sv', 'rtl/u3ta_crc16.sv']
 
 # cut: macros replaced by the read-data abstraction of mutant_proof_macros.sv
 UNITS = {
@@ -67,6 +72,15 @@ UNITS = {
     'reorder': dict(top='u3ta_reorder', files=REORDER_FILES, kind='steps', cut=False,
                     clocks=['clock'], reset='reset_n', free_running=[],
                     parameters={'REORDER_ENTRIES': 32}),
+    'rx_queue': dict(top='u3ta_rx_queue', files=RX_QUEUE_FILES, kind='steps', cut=True,
+                     clocks=['clock_free', 'clock', 'adapter_clock'], reset='reset_n',
+                     free_running=['clock_free'], parameters={'REORDER_ENTRIES': 32}),
+    'egress': dict(top='u3ta_egress', files=EGRESS_FILES, kind='steps', cut=False,
+                   clocks=['clock_free', 'clock', 'adapter_clock'], reset='reset_n',
+                   free_running=['clock_free']),
+    'rebuilder': dict(top='u3ta_rebuilder', files=REBUILDER_FILES, kind='steps', cut=False,
+                      clocks=['clock'], reset='reset_n', free_running=[],
+                      parameters={'REORDER_ENTRIES': 32}),
 }
 
 # ----------------------------------------------------------------------------
@@ -203,6 +217,128 @@ PROOFS = {
     ]),
 }
 
+# Survivor 17 sets the transfer term of adapter 0 in the egress work, so
+# the egress gate of adapter 0 opens in every cycle. The parts follow proof
+# 3 for the registers behind that gate, in the egress unit, the receive
+# queue and the counters. The receive queue takes the adapter of a freed
+# block from its number, so the rebuilder part proves that the blocks of its
+# open packet belong to the packet's adapter. It takes the adapter of links
+# and of the tracker's head blocks on trust.
+REBUILDER_LAST = ["block_free_valid && block_free_block[6:5] == 2'd{a}",
+                  "abort_valid && abort_adapter == 2'd{a}",
+                  "local_free_valid && local_free_adapter == 2'd{a}"]
+PACKET_BLOCK = "packet_block[6:5] == packet_stream[2:1]"
+STORE_DEPTH = 7
+
+
+# Facts of the rebuilder's output path. A launched slot counts one beat, or
+# two for a two-beat word, until it leaves hub_out, and so does the
+# outstanding count. The release queue holds one record for each beat in
+# flight that carries a release, so a pop never finds it empty. The bit
+# positions are those of the packed slot_t (36 bits) and beat_t (17 bits),
+# with valid at the top and releases at bit 0, and the part stops if the
+# widths change.
+def one(condition):
+    return f"(({condition}) ? 32'd1 : 32'd0)"
+
+
+def rebuilder_facts():
+    slots = {name: dict(valid=f'{name}[35]', kind=f'{name}[34:33]', two=f'{name}[31]',
+                        releases=f'{name}[0]') for name in ('slot_wait', 'slot_arrive')}
+    stored = [f"((({slot} + {STORE_DEPTH} - store_read) % {STORE_DEPTH}) < store_count)"
+              for slot in range(STORE_DEPTH)]
+    beats = ' + '.join([one(slot['valid']) + ' + ' + one(f"{slot['valid']} && {slot['two']}")
+                        for slot in slots.values()]
+                       + [one('high_valid'), one('align_beat[16]'), one('crc_beat[16]'),
+                          'store_count', one('hub_out_valid')])
+    releases = ' + '.join([one(f"{slot['valid']} && {slot['releases']}") for slot in slots.values()]
+                          + [one('high_valid && high_beat[0]'), one('align_beat[16] && align_beat[0]'),
+                             one('crc_beat[16] && crc_beat[0]')]
+                          + [one(f"{window} && \\store[{slot}] [0]") for slot, window in enumerate(stored)]
+                          + [one('hub_out_valid && port_releases')])
+    wait, arrive = slots['slot_wait'], slots['slot_arrive']
+    return [f"store_read < {STORE_DEPTH} && store_write < {STORE_DEPTH} && store_count <= {STORE_DEPTH}",
+            f"store_write == (store_read + store_count) % {STORE_DEPTH}",
+            f"!{wait['two']} || {wait['kind']} == 2'd1",
+            f"!{arrive['two']} || {arrive['kind']} == 2'd1",
+            f"launch_hold == ({wait['valid']} && {wait['two']})",
+            f"!({arrive['valid']} && {arrive['two']}) || !{wait['valid']}",
+            f"!high_valid || !{arrive['valid']}",
+            "outstanding <= 4'd8",
+            f"outstanding == {beats}",
+            f"release_count == {releases}"]
+
+
+REBUILDER_EXPOSE = (['packet_open', 'packet_stream', 'packet_block', 'packet_head',
+                     'packet_started', 'packet_beat', 'final_free', 'slot_wait', 'slot_arrive',
+                     'high_valid', 'high_beat', 'align_beat', 'crc_beat', 'launch_hold',
+                     'store_read', 'store_write', 'store_count', 'outstanding', 'port_releases',
+                     'release_count']
+                    + [f'store?{slot}?' for slot in range(STORE_DEPTH)])
+REBUILDER_WIDTHS = {'slot_wait': 36, 'slot_arrive': 36, 'high_beat': 17, 'align_beat': 17,
+                    'crc_beat': 17, 'store[0]': 138}
+
+
+# A term of the unit's inputs for each adapter, as the clock control's
+# vectors are ordered
+def per_adapter(term):
+    return '{' + ', '.join(term.format(a=adapter) for adapter in reversed(range(ADAPTERS))) + '}'
+
+
+EGRESS_BUSY = 'busy || (|adapter_busy)'
+HEADER_WRITE = "header_write_valid && header_write_stream[2:1] == 2'd{a}"
+SEGMENT = "segment_valid && segment_stream[2:1] == 2'd{a}"
+HEADER_POP = "header_pop_valid && header_pop_stream[2:1] == 2'd{a}"
+ALLOCATE = "allocate_valid && allocate_adapter == 2'd{a}"
+RECORD_WRITE = "record_write_valid && record_write_index[6:5] == 2'd{a}"
+TRANSFER = per_adapter("tun_in_valid && tun_in_ready && tun_in_adapter == 2'd{a}")
+
+# A part may count a term of another unit as its own work where that unit's
+# part shows the term to be in its work: a ready header entry is work of the
+# receive queue, and a segment is egress work.
+READY = "|head_ready[2 * {a} +: 2]"
+SEGMENT_WORK = per_adapter(f'({SEGMENT})')
+
+PROOFS['17'] = dict(kind='hold', adapters=[0],
+                    premise='assumes same-adapter links and progress head blocks', parts=[
+    dict(label='credit_mgr', unit='credit_mgr', gated=None, work='clear_next',
+         guarantee_last=['rx_clear[{a}]']),
+    dict(label='rx_ready', unit='rx_queue', gated='adapter_clock', work='adapter_work',
+         common={'clock': EGRESS_BUSY}, holds=False,
+         invariants=['record_head[6:5] == record_stream[2:1]'],
+         guarantee_work=[READY]),
+    dict(label='rebuilder', unit='rebuilder', gated=None, work=f'adapter_work | {per_adapter(READY)}',
+         common={'clock': EGRESS_BUSY},
+         expose=REBUILDER_EXPOSE, widths=REBUILDER_WIDTHS,
+         given=["link_read_next[6:5] == link_read_block[6:5]",
+                "!progress_valid || progress_head_block[6:5] == packet_stream[2:1]",
+                "record_head[6:5] == lookup_adapter"],
+         invariants=[f"!packet_open || !packet_started || {PACKET_BLOCK}",
+                     "!packet_open || packet_head[6:5] == packet_stream[2:1]",
+                     f"!final_free || {PACKET_BLOCK}",
+                     "packet_started || packet_beat == 7'd0"] + rebuilder_facts(),
+         guarantee_last=REBUILDER_LAST,
+         guarantee=[HEADER_POP]),
+    dict(label='egress', unit='egress', gated='adapter_clock', work=f'adapter_work | {TRANSFER}',
+         common={'clock': EGRESS_BUSY},
+         assume_last=['rx_clear[{a}]'],
+         guarantee=[HEADER_WRITE, SEGMENT],
+         guarantee_work=[HEADER_WRITE, SEGMENT]),
+    dict(label='reorder', unit='reorder', gated=None, work='adapter_busy',
+         common={'clock': EGRESS_BUSY},
+         guarantee_last=[RECORD_WRITE]),
+    dict(label='allocate', unit='reorder', gated=None, work=f'adapter_busy | {SEGMENT_WORK}',
+         common={'clock': EGRESS_BUSY},
+         guarantee=[ALLOCATE]),
+    dict(label='counters', unit='counters', gated='egress_adapter_clock',
+         work='egress_count_activity'),
+    dict(label='rx_queue', unit='rx_queue', gated='adapter_clock', work='adapter_work',
+         common={'clock': EGRESS_BUSY},
+         assume_last=['rx_clear[{a}]', RECORD_WRITE] + REBUILDER_LAST,
+         assume_work=[HEADER_WRITE],
+         assume=[HEADER_POP, ALLOCATE, SEGMENT, HEADER_WRITE]),
+])
+
 # Survivor 6 loads the fields of tracker entry 18 at the allocation of entry
 # 2 and leaves them at the allocation of entry 18. The tracker takes the
 # lowest free entry, so entry 18 is taken only with 18 entries live. The
@@ -244,7 +380,7 @@ PROOFS['6'] = dict(
     invariants=[f"\\gold.entry_valid [31:{ENTRY_HIGH}] == {32 - ENTRY_HIGH}'d0",
                 f"!\\gold.finish_valid  || \\gold.finish_entry  < 5'd{ENTRY_HIGH}"])
 
-DEFAULT = ['0', '19', '23', '20', '11', '3', '6']
+DEFAULT = ['0', '19', '23', '20', '11', '3', '6', '17']
 
 
 def run(command, log, cwd, timeout=None):
@@ -456,13 +592,14 @@ def build_hold_side(proof, part, unit, folder):
                     for name in ('mutant_proof_hold_flops.v', 'mutant_proof_flops.v'))
     top = unit['top']
     gated = part['gated']
+    parameters = ''.join(f' -G {name}={value}' for name, value in unit.get('parameters', {}).items())
     cut = f'read_verilog -formal -sv {macros}\n' if unit['cut'] else ''
     pins = 'expose -input w:*.read_shared w:*.idle_gold\n' if unit['cut'] else ''
     retype = ''.join(f'chtype -set hold_flop_{adapter} w:{gated}?{adapter}? %co:+[CLK] t:$dff %i\n'
                      for adapter in range(ADAPTERS)) if gated else ''
     split = f'splitnets -ports w:{gated}\nopt_clean\n' if gated else ''
     script = f"""
-{cut}read_slang --top {top} --ignore-assertions {' '.join(files)}
+{cut}read_slang --top {top}{parameters} --ignore-assertions {' '.join(files)}
 hierarchy -check -top {top}
 proc
 flatten
@@ -514,6 +651,9 @@ def write_hold_top(proof, part, unit, ports, folder):
             inputs[name] = len(port['bits'])
         elif re.fullmatch(r'moved_[0-9]\..*', name):
             moved.setdefault(int(name[6]), []).append(name)
+    for name, width in part.get('widths', {}).items():
+        if name not in ports or len(ports[name]['bits']) != width:
+            raise SystemExit(f'{part["unit"]}: {name} is not {width} bits wide')
     tied = set(unit['free_running'])
     if gated:
         tied |= {f'{gated}[{adapter}]' for adapter in adapters}
@@ -570,6 +710,10 @@ def write_hold_top(proof, part, unit, ports, folder):
                   f'  always @* if (!$initstate && opened_{number}) assume ({esc(clock)});',
                   '']
 
+    # given: conditions on the unit's inputs that no part proves, printed
+    # with the verdict as the premise of the proof.
+    for fact in part.get('given', []):
+        lines.append(f'  always @* if (!$initstate && reset_n) assume ({fact});')
     checked = 0
     for fact in part.get('invariants', []):
         lines.append(f'  always @* if (!$initstate) assert ({fact});')
@@ -811,6 +955,8 @@ def prove(name, proof, work, timeout, depth):
     verdicts = [result['verdict'] for result in results]
     verdict = next((word for word in ('differ', 'refuted', 'undecided') if word in verdicts), 'proven')
     total = dict(name=name, verdict=verdict, seconds=sum(result['seconds'] for result in results))
+    if 'premise' in proof:
+        total['note'] = proof['premise']
     if len(parts) > 1:
         total.update(prove='-', bmc='-', parts=results,
                      outputs=sum(result['outputs'] for result in results),
