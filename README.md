@@ -127,7 +127,9 @@ signed off:
   (88%) are caught. Survivors 3 and 17 hold a work term of an adapter gate at
   1. The gate check of quiet adapters catches both (`make gate-case`), but it
   looks inside the block, which the command's bench may not do, so the
-  command cannot count it; with it 24 of 30 are caught. Survivor 6 loads the
+  command cannot count it; with it 24 of 30 are caught. Proof 3 shows 3
+  equivalent, and proof 17 shows 17 equivalent under two premises on the
+  rebuilder's inputs that no part proves. Survivor 6 loads the
   fields of tracker entry 18 at the allocation of entry 2; proof 6 shows it
   changes no output under the specification's bound of 17 live entries, which
   the proof assumes and which rests on an argument.
@@ -164,7 +166,9 @@ signed off:
 * Proof 23 shows that the mutant changes only read data while the read port is
   idle, not that the queue ignores those data. The proofs take the macros and
   gated clocks as free inputs shared by both copies, which rests on an
-  argument, and proof 6 assumes the bound of live tracker entries. The
+  argument, proof 6 assumes the bound of live tracker entries, and proof 17
+  assumes that the rebuilder's links and progress head blocks keep to one
+  adapter. The
   lockstep run compares ports and the common enables, not the registers
   inside.
 * Every figure that passes through a macro rests on its typical-only Liberty
