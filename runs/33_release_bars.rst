@@ -111,4 +111,6 @@ e7fb775 in a work tree, not in this clone: the stalled ``hub_out`` case gave
 entries, and the highest tracker entry was 7 with 8 live. ``make port-proof`` and ``make port-proof-case`` came after this run and
 ran in the work tree on commit ec1c7c0: the port proof ended proven in 5 s,
 and the three wrong reloads were refuted. They change no input of the
-sign-off command.
+sign-off command. Proof 17 (survivor 17, eight parts under two premises on
+the rebuilder's inputs) came after it as well and ended proven in 58 s in
+the work tree on commit 5a9313a's scripts.
