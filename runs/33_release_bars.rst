@@ -100,7 +100,8 @@ which moved only placed pins and not the fixed ones of release 1.3's list,
 and commit a017e82 fixed the case. After the records, a clean clone of
 commit 168c288, whose landing checks are those of c154709 (the commits
 between change records, documents and the make help), passed in 955 s on an
-otherwise idle machine (load 1.4 at its end).
+otherwise idle machine (load 1.4 at its end), and one of commit 4ce83a8,
+after the port proof and proof 17 were added, in 1,020 s (load 1.3).
 
 6 Not checked
 =============

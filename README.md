@@ -57,7 +57,7 @@ in Snowberry-U3TA release notes, and every run in Snowberry-U3TA runs.
 | Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2), unchanged | 32 |
 | Hold buffers | none | 3,937 | 33 |
 | Timing model against the block | <= 5 ps | 0.72 ps; against release 1.3.2's models see the integration notes, section 14 | model check, 33 |
-| Landing checks | <= 1,200 s in a clean clone | 955 s on an otherwise idle machine (commit 168c288, whose checks are c154709's), 989 s at load 11 on c154709 | `.ci/run`, 33 |
+| Landing checks | <= 1,200 s in a clean clone | 955 s on an otherwise idle machine (commit 168c288, whose checks are c154709's), 1,020 s on 4ce83a8 after the proofs were added, 989 s at load 11 on c154709 | `.ci/run`, 33 |
 
 The specification's idle limit is 15%. Release 1.2 set itself 12%, because the
 0.4 points of margin in release 1.1 left no room for an error in the estimate,
