@@ -868,8 +868,9 @@ def status_of(folder, job):
 
 # A search for a difference runs beside the proof, because the proof engine
 # can report a failure without a trace. A pass of the proof or a trace of the
-# search stops the other engine, and a failed proof waits for the trace.
-def race(folder, timeout):
+# search stops the other engine, and a failed proof waits for the trace
+# unless stop_on_fail is set. Returns whether the time ran out.
+def race(folder, timeout, stop_on_fail=False):
     engines = {}
     for job in ('prove', 'bmc'):
         if job == 'prove' and os.path.exists(os.path.join(folder, 'prove.sh')):
@@ -877,11 +878,15 @@ def race(folder, timeout):
         else:
             command = ['sby', '-f', f'{job}.sby']
         log = open(os.path.join(folder, f'{job}.out'), 'w')
-        engines[job] = subprocess.Popen(command, cwd=folder, stdout=log,
-                                        stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            engines[job] = subprocess.Popen(command, cwd=folder, stdout=log,
+                                            stderr=subprocess.STDOUT, start_new_session=True)
+        except OSError as error:
+            log.write(f'{error}\n')
     deadline = time.time() + timeout
     while any(engine.poll() is None for engine in engines.values()):
-        decided = status_of(folder, 'prove') == 'PASS' or status_of(folder, 'bmc') == 'FAIL'
+        proved = status_of(folder, 'prove')
+        decided = proved == 'PASS' or (stop_on_fail and proved == 'FAIL') or status_of(folder, 'bmc') == 'FAIL'
         if decided or time.time() > deadline:
             for engine in engines.values():
                 if engine.poll() is None:
@@ -889,6 +894,7 @@ def race(folder, timeout):
                     engine.wait()
             break
         time.sleep(2)
+    return time.time() > deadline
 
 
 def prove_part(proof, folder, timeout, depth):

@@ -7,9 +7,11 @@
 import argparse
 import os
 import shutil
-import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from mutant_proof import race, status_of
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -47,41 +49,6 @@ prep -top u3ta_tx_queue
 """
 
 
-def status_of(work, job):
-    path = os.path.join(work, job, 'status')
-    if not os.path.exists(path):
-        return 'NONE'
-    with open(path) as words:
-        return (words.read().split() or ['NONE'])[0]
-
-
-# The k-induction base case looks only as deep as the induction, but a wrong
-# reload of tun_out_error first shows in step 7 (two steps to a clock edge),
-# so a deeper search runs beside it. A pass of the proof or a trace of the search
-# stops the other job.
-def race(work, timeout):
-    jobs = {}
-    for job in ('prove', 'bmc'):
-        shutil.rmtree(os.path.join(work, job), ignore_errors=True)
-        log = open(os.path.join(work, f'{job}.out'), 'w')
-        try:
-            jobs[job] = subprocess.Popen(['sby', '-f', f'{job}.sby'], cwd=work, stdout=log,
-                                         stderr=subprocess.STDOUT, start_new_session=True)
-        except OSError as error:
-            log.write(f'{error}\n')
-    deadline = time.time() + timeout
-    while any(process.poll() is None for process in jobs.values()):
-        decided = status_of(work, 'prove') in ('PASS', 'FAIL') or status_of(work, 'bmc') == 'FAIL'
-        if decided or time.time() > deadline:
-            for process in jobs.values():
-                if process.poll() is None:
-                    os.killpg(process.pid, 15)
-                    process.wait()
-            break
-        time.sleep(1)
-    return time.time() > deadline
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--sources', default=ROOT, help='folder that holds the rtl/ to prove')
@@ -109,8 +76,12 @@ def main():
                                  sources=' '.join(os.path.basename(path) for path in paths[1:]),
                                  files='\n'.join(paths)))
 
+    # The k-induction base case looks only as deep as the induction, but a
+    # wrong reload can take longer to show, so a deeper search runs beside it.
+    for job in ('prove', 'bmc'):
+        shutil.rmtree(os.path.join(work, job), ignore_errors=True)
     started = time.time()
-    timed_out = race(work, args.timeout)
+    timed_out = race(work, args.timeout, stop_on_fail=True)
     seconds = round(time.time() - started)
 
     # Only a finished proof passes. A trace from reset refutes the claims,
