@@ -114,4 +114,9 @@ ran in the work tree on commit ec1c7c0: the port proof ended proven in 5 s,
 and the three wrong reloads were refuted. They change no input of the
 sign-off command. Proof 17 (survivor 17, eight parts under two premises on
 the rebuilder's inputs) came after it as well and ended proven in 58 s in
-the work tree on commit 5a9313a's scripts.
+the work tree on commit 5a9313a's scripts. The case of the mutant proofs
+(``tests/cases/mutant_proof_caught``), which no make target runs, was not
+run in this clone. Run in the work tree afterwards, it failed on proofs 19
+and 23, because the line of their mutant in the transmit queue moved from
+884 to 901 with release 1.4's RTL. With the line given again (commit after
+f28e2e1) every proof ended as ``differ`` and the case passed (322 s).
