@@ -113,7 +113,7 @@ The ingress applies these rules, in this order.
 1. A header packet with a failed CRC-16, or a DPH with a data length above
    1024, is dropped and counted (``IG_HEADER_ERRORS``). It takes no tag,
    entry or credit. A payload that follows it is discarded, up to the next
-   header packet.
+   header packet, and is not counted.
 2. A payload whose CRC-32 fails is forwarded and marked as errored.
 3. A payload shorter than the data length is padded with zero bytes to the
    data length, and a longer one is cut to it. Both are marked as errored.
@@ -125,8 +125,8 @@ The ingress applies these rules, in this order.
    then processed as usual.
 5. A data payload that follows no DPH is discarded and counted
    (``IG_DISCARDS``).
-6. A packet of an adapter that is not running (section 4.4) is discarded and
-   counted (``IG_DISCARDS``).
+6. A packet of an adapter that is not running (section 4.4) when its header
+   leaves the ingress skid buffer is discarded and counted (``IG_DISCARDS``).
 
 A payload marked as errored leaves the far rebuilder with an inverted CRC-32,
 so the hub on the other side sees the error.
@@ -209,6 +209,8 @@ Byte  Content
 
 The counts are cumulative, so a lost grant is repaired by the next one. A
 grant with a failed body CRC is dropped and counted like a failed HEC.
+``tun_out_bytes`` is 0 on a grant and on a replay request. The block ignores
+``tun_in_bytes`` and takes the bytes of a last beat from the length field.
 
 3.4 Replay request
 ------------------
@@ -247,8 +249,8 @@ While ``tun_out`` is stalled it holds the value of the beat on the port. Once
 a beat has been taken and no other follows, the port shows the payload
 verdict of that beat alone (the first case above), without the mark of a cut
 segment, grant or replay request, and keeps it until the next beat is loaded.
-From the first ``core_clk`` edge of a core reset it is low until the first
-beat, and before that edge it still shows its register while
+From the second ``core_clk`` edge of a core reset it is low until the first
+beat, and before that edge it can still show its register while
 ``tun_out_valid`` is already low. Release 1.4 loads the
 mark with each beat into one output register, and loads the verdict alone
 once the beat has left, so the port shows the value of release 1.3.2 in
@@ -366,8 +368,9 @@ been discarded. It reports the freed counts in credit grants. The available
 credits of a pool are its size less the packets sent and not yet freed.
 
 A grant is sent for an adapter when its freed counts have changed, at most
-once every 16 cycles for that adapter, and otherwise repeated after
-``GRANT_INTERVAL`` cycles without one. Credit grants and replay requests leave
+once every 16 cycles for that adapter, and otherwise repeated
+``GRANT_INTERVAL`` + 1 cycles after the last grant of the adapter left
+``tun_out``, and at least 6 cycles after it. Credit grants and replay requests leave
 on ``tun_out`` with priority over tunneled packets, between two tunneled
 packets.
 
@@ -391,16 +394,19 @@ tag. It acts on a tunneled packet as follows.
 * A position behind it is a duplicate and is dropped silently (counted in
   ``EG_DUPLICATES``). Behind means a tag between 1 and 127 below the expected
   one, modulo 256, or the expected tag with a lower unit.
-* A position ahead of it is dropped (``EG_DROPS``) and answered by one replay
-  request for the expected position.
-* A failed HEC drops the packet (``EG_HEC_ERRORS``) and starts the replay
-  timers of every started stream of that adapter, because the type bit may be
-  wrong.
+* A position ahead of it is dropped (``EG_DROPS``). The first one after
+  progress is answered by one replay request for the expected position, which
+  the replay timer repeats.
+* A failed HEC drops the packet (``EG_HEC_ERRORS``). The replay timer of a
+  started stream runs on from its last progress.
 * A header packet or segment beyond the receiver's free header entries or data
   blocks for that adapter, and a DPH that finds no free reorder tracker entry,
   is dropped (``EG_DROPS``). The expected position stays, so the packet is
   fetched again by replay. When a tracker entry frees, a replay request is
   sent at once for each stream that lost a DPH for want of one.
+
+A tunneled packet that the receiver does not take ends at its beat with
+``tun_in_last`` high. An accepted segment takes the beats its length gives.
 
 A stream is started when its expected unit is not 0. While a stream is
 started, and after a drop that sent a replay request, a timer runs. It sends
@@ -409,7 +415,8 @@ cycles without progress, and repeats until the position arrives.
 
 On a replay request the transmitter rewinds that stream to unit 0 of the
 requested tag, provided the packet is still held, and otherwise ignores the
-request. A segment already on ``tun_out`` is finished first. Resent units
+request. A grant taken after the request that releases the packet moves the
+stream on to its oldest held packet, which is sent again from unit 0. A segment already on ``tun_out`` is finished first. Resent units
 that the receiver has already taken are dropped there as duplicates. The
 transmitter also rewinds a stream to its oldest held packet when packets are
 outstanding and the freed counts have not moved for ``REWIND_TIMEOUT``
@@ -424,7 +431,8 @@ receiver or a packet released by its transmitter, and it sets the count to
 the retries of that cycle alone. The count stops at 255 and returns to zero
 whenever the adapter is cleared (section 4.4). When a retry brings the count
 to ``RETRY_LIMIT`` or above while the adapter is in ANSWERED or RUNNING, the
-block restarts that adapter (section 4.4).
+block restarts that adapter (section 4.4). The rewind that reaches the limit
+sends nothing again.
 
 From release 1.3.1 on, a ``RETRY_LIMIT`` of zero turns this restart off.
 Replay requests and rewinds then go on until progress is made, and the
@@ -486,24 +494,29 @@ of four link states.
 State    Code  Behaviour
 ======== ===== ============================================================
 DOWN     0     disabled or waiting for the configuration, all traffic of the
-               adapter is discarded
+               adapter is discarded but what a clear lets leave (below)
 REQUEST  1     silent for one ``RESTART_INTERVAL``, then sends a grant with
-               the request flag every ``RESTART_INTERVAL`` cycles, sends no
+               the request flag, and another ``RESTART_INTERVAL`` + 1 cycles
+               (at least 6) after the last one left ``tun_out``, sends no
                tunneled packet
-ANSWERED 2     has answered a request, sends a plain grant every
-               ``GRANT_INTERVAL`` cycles, sends no tunneled packet
+ANSWERED 2     has answered a request, sends a plain grant
+               ``GRANT_INTERVAL`` + 1 cycles (at least 6) after the last one
+               left ``tun_out``, sends no tunneled packet
 RUNNING  3     normal operation
 ======== ===== ============================================================
 
 Entering REQUEST, and taking any request or answer that resets the link,
-clears the adapter's state in both directions. Its held and buffered packets
-are discarded and counted (``RESTART_DISCARDS``), its segments already picked
-for ``tun_out`` are still sent in full and marked as section 3.5 gives, a
-payload open at
-``hub_out`` is ended at once with ``last`` and an inverted CRC-32, tags and
-expected positions return to (0, 0), the freed counts and the consumed credits
-return to zero, and its remaining ``hub_in`` packet is discarded up to the
-next header packet.
+clears the adapter's state in both directions. Its segments, grants and
+replay requests already picked for ``tun_out`` are still sent, the segments
+in full and marked as section 3.5 gives, and the grants with the counts from
+before the clear. The beats already launched toward ``hub_out``, at most
+eight with the beat on the port, still leave, and a payload among them whose
+end was not launched is ended after them with ``last`` and an inverted
+CRC-32. Its other held and buffered packets are discarded and counted
+(``RESTART_DISCARDS``), and so is a packet whose payload is ended in this
+way. Tags and expected positions return to (0, 0), the freed counts and the
+consumed credits return to zero, and its remaining ``hub_in`` packet is
+discarded up to the next header packet.
 
 For its first ``RESTART_INTERVAL`` cycles in REQUEST an adapter ignores every
 beat of that adapter at ``tun_in`` and sends nothing. An answer or grant that
@@ -565,8 +578,8 @@ Bits      Command word
 A frame whose station is 5 and whose response bit is low is served. A write
 stores the data word and passes it on. A read replaces the data word with the
 register's value. Both set the response bit. Other frames pass unchanged. A
-valid word that follows an invalid cycle starts a frame, and a lone valid word
-is passed on and ignored. While ``ring_rst_n`` is low, ``ring_out_valid`` is
+valid word that follows an invalid cycle, or the data word of a frame, starts
+a frame. A lone valid word is passed on and ignored. While ``ring_rst_n`` is low, ``ring_out_valid`` is
 low and ``ring_in`` is ignored.
 
 5.2 Register map
@@ -601,7 +614,8 @@ Address  Name                   Mode Reset        Content
 
 Values of zero in the four timer registers are treated as one, and
 ``RETRY_LIMIT`` is used as written. Writes to read-only registers are
-ignored.
+ignored. Bits outside the fields read as zero. A new ``GRANT_INTERVAL`` or
+``RESTART_INTERVAL`` applies at once, to the interval that runs.
 
 5.3 Counters
 ------------
@@ -613,7 +627,8 @@ restart.
 == ====================== ===================================================
 i  Name                   Counts
 == ====================== ===================================================
-0  ``IG_PACKETS``         header packets taken from ``hub_in``
+0  ``IG_PACKETS``         header packets taken from ``hub_in`` and kept (not
+                          dropped under rule 1 or discarded under rule 6)
 1  ``IG_HEADER_ERRORS``   header packets dropped at ``hub_in`` (2.2, rule 1)
 2  ``IG_PAYLOAD_ERRORS``  payloads marked as errored at ``hub_in``
 3  ``IG_DISCARDS``        packets discarded at ``hub_in`` (2.2, rules 5, 6)
@@ -683,8 +698,13 @@ Egress   first beat of a segment accepted at tun_in   first beat holding its pay
                                                       hub_out
 ======== ============================================ ============================================ =====
 
-Each direction takes one beat per cycle. A DPH leaves ``hub_out`` only once
-the first segment of its payload has arrived.
+Each direction takes one beat per cycle in a sustained stream of 1024-byte
+payloads, and shorter packets leave idle cycles. On ingress, header packets
+alone take four cycles for every three, and a DPH with a payload of 12 bytes
+or less takes four cycles with its payload. On egress, a DPH and its payload
+take one cycle more than their beats at ``hub_out`` when these are odd in
+number. A DPH leaves ``hub_out`` only once the first segment of its payload
+has arrived.
 
 7.1 Exact first-beat cycles
 ---------------------------
@@ -751,8 +771,9 @@ cycle:
    enabled in the 48 cycles before cycle 0, and no core reset falls between
    cycle -2 and E.
 2. On ingress, the far credits for the packet are available, counting only the
-   grants taken at ``tun_in`` at least 10 cycles before cycle 0, and no grant
-   of its adapter is taken at ``tun_in`` from cycle -8 to E.
+   grants taken at ``tun_in`` at least 10 cycles before cycle 0, no grant or
+   replay request of its adapter is taken at ``tun_in`` from cycle -8 to E,
+   and no other adapter is cleared from cycle -12 to E.
 3. On ingress, ``hub_in`` takes no beat of another packet in cycles -12 to -1,
    nor between the last beat of the packet and E. A payload's DPH, taken in
    cycle -1, belongs to the payload. Every packet taken at ``hub_in`` before it

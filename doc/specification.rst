@@ -28,9 +28,9 @@ macros (section 10.2). Module names carry the prefix ``u3ta_``.
 -------------
 
 The ingress path carries packets from ``hub_in`` to ``tun_out`` and the egress
-path carries them from ``tun_in`` to ``hub_out``. Each path moves one 128-bit
-beat per cycle and works cut-through, so a packet can leave before its last
-beat has arrived.
+path carries them from ``tun_in`` to ``hub_out``. Each path moves up to one
+128-bit beat per cycle (Snowberry-U3TA interface, section 7) and works
+cut-through, so a packet can leave before its last beat has arrived.
 
 On the ingress path the ingress unit registers each beat, checks CRC-16 and
 CRC-32 and passes headers and payload data to the segmenter. The segmenter
@@ -1161,9 +1161,11 @@ Gb/s at full rate             134.2          128.4
 Cycles used for 80 Gb/s       59.6%          62.3%
 ============================= ============== ===============
 
-The tunnel side limits the rate, at 128.4 Gb/s or 1.6 times the 80 Gb/s. Grants
-take at most one beat per adapter every 16 cycles, which is 25% of
-``tun_out``, and even then 12.7% of the cycles are spare. Replay requests are
+The tunnel side limits the rate, at 128.4 Gb/s or 1.6 times the 80 Gb/s. With
+``GRANT_INTERVAL`` of 15 or more, grants take at most one beat per adapter
+every 16 cycles, which is 25% of ``tun_out``, and even then 12.7% of the
+cycles are spare. Below 15 an idle adapter repeats its grant as often as
+every 6 cycles. Replay requests are
 sent only after a loss.
 
 The testbench counts the bits of USB3 packets at the hub edge, header packets
