@@ -251,10 +251,8 @@ verdict of that beat alone (the first case above), without the mark of a cut
 segment, grant or replay request, and keeps it until the next beat is loaded.
 From the second ``core_clk`` edge of a core reset it is low until the first
 beat, and before that edge it can still show its register while
-``tun_out_valid`` is already low. Release 1.4 loads the
-mark with each beat into one output register, and loads the verdict alone
-once the beat has left, so the port shows the value of release 1.3.2 in
-every cycle.
+``tun_out_valid`` is already low. The mark is loaded with each beat into one
+output register, and the verdict alone once the beat has left.
 
 A clear of an adapter (a restart or a disable, section 4.4) lasts one cycle,
 the cycle after its cause is taken, and a new link state holds from that
@@ -370,9 +368,13 @@ credits of a pool are its size less the packets sent and not yet freed.
 A grant is sent for an adapter when its freed counts have changed, at most
 once every 16 cycles for that adapter, and otherwise repeated
 ``GRANT_INTERVAL`` + 1 cycles after the last grant of the adapter left
-``tun_out``, and at least 6 cycles after it. Credit grants and replay requests leave
-on ``tun_out`` with priority over tunneled packets, between two tunneled
-packets.
+``tun_out``, and at least 6 cycles after it.
+
+Credit grants and replay requests leave on ``tun_out`` with priority over
+tunneled packets, between two tunneled packets. Each waits at most for the
+rest of the packet that has started on ``tun_out``, which can itself wait
+for its payload's words or verdict, and never for a picked segment that has
+not started.
 
 4.2 Release
 -----------

@@ -200,17 +200,24 @@ both waits, because the payload is no longer written and no verdict follows.
 The segments of that adapter in the descriptor queue (three slots) are then
 sent in full from whatever the data queue holds.
 
+Grants and replay requests do not enter the descriptor queue. They wait in
+a control queue of two slots, whose ready comes from its count, and the
+output stage sends the oldest of them whenever no segment has started on
+``tun_out``, ahead of the descriptor at the head. A grant therefore waits at
+most for the rest of the segment on the port, and a segment that waits for
+its first word or for its verdict before its first beat holds back no
+control beat.
+
 Each slot of the descriptor queue has a mark bit (``queue_cut``), which is
 set in the cycle of a clear of the adapter of the segment that the slot
 holds. The bit is dropped in every cycle in which the slot is the next to be
 written and the queue is not full, so it is zero when a descriptor lands,
 and it needs no reset. ``tun_out_error`` is an output register of the output
 stage, loaded with each beat like ``tun_out_last``. On the last beat of a
-header packet, segment, grant or replay request it takes the payload's
-verdict (on a last segment), the mark bit of the slot at the output, or a one
-when that slot holds a grant or a replay request, and on every other beat it
-takes zero. A second register (``out_verdict``) takes the verdict alone with
-each beat. In a cycle in which no beat is loaded and ``tun_out`` is not
+header packet or segment it takes the payload's verdict (on a last segment)
+or the mark bit of the slot at the output. On a grant or replay request it
+takes a one, and on every other beat it takes zero. A second register
+(``out_verdict``) takes the verdict alone with each beat. In a cycle in which no beat is loaded and ``tun_out`` is not
 stalled (``tun_out_valid`` low or ``tun_out_ready`` high), ``tun_out_error``
 takes ``out_verdict``. The port therefore holds the mark of its beat through
 a stall and falls back to the verdict once the beat has left. Both registers
@@ -231,8 +238,7 @@ mark bits, kept the verdict register of release 1.3, which is loaded as
 ``out_verdict`` is, and added a mark register without reset. The port was
 the OR of the verdict register with the AND of the mark register,
 ``tun_out_last`` and the valid register of ``tun_out``, formed by two gates
-in front of the pin. Release 1.4 gives the same value at the port in every
-cycle from one register.
+in front of the pin. From release 1.4 the port is one register.
 
 A payload that is held at ``hub_out`` because a later segment is lost or late
 holds ``hub_out`` for all four adapters. The replay timers fetch the segment
@@ -1261,8 +1267,9 @@ cannot exist, because the budgets alone take 500 + 500 + 28 = 1028 ps against
 the period of 943 ps. For that reason ``tun_in_ready`` depends only on reset
 and restart state, and ``tun_out_ready`` reaches registers alone: the output
 registers of ``tun_out`` (``tun_out_error`` and ``out_verdict`` included)
-and its skid buffer, the descriptor queue pointers and the credit manager's
-record of the grants that have left. In release 1.3.2 the metal-only stage
+and its skid buffer, the descriptor queue pointers, the control queue's read
+pointer and count, and the credit manager's record of the grants that have
+left. In release 1.3.2 the metal-only stage
 timed the port paths of ``tun_out_error`` (four registers through two gates
 to the pin) and of ``tun_out_ready`` to the mark register against the
 transport budget (section 12.3).

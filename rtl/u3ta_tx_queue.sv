@@ -87,7 +87,6 @@ module u3ta_tx_queue
   localparam int BUFFER      = 8;
 
   typedef struct packed {
-    logic       raw;
     logic       segment;
     logic [2:0] stream;
     logic [6:0] entry;
@@ -459,11 +458,55 @@ module u3ta_tx_queue
   assign tx_count_rewinds = tx_rewound;
 
   // --------------------------------------------------------------------------
+  // Control beats
+  // --------------------------------------------------------------------------
+
+  // Grants and replay requests wait in a queue of their own, so that they
+  // leave at the next packet boundary on tun_out and never behind a picked
+  // segment that waits for its words or its verdict. Two slots keep one
+  // control beat per cycle with a ready that comes from a register.
+  localparam int CONTROLS = 2;
+
+  logic [CONTROLS-1:0][127:0] control_data;
+  logic [CONTROLS-1:0][1:0]   control_adapter;
+  logic                       control_write;
+  logic                       control_read;
+  logic [1:0]                 control_count;
+  logic                       take_ctrl;
+  logic                       control_send;
+
+  assign ctrl_ready = control_count != 2'(CONTROLS);
+  assign take_ctrl  = ctrl_valid && ctrl_ready;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      control_write <= 1'b0;
+      control_read  <= 1'b0;
+      control_count <= '0;
+    end else begin
+      if (take_ctrl) begin
+        control_write <= !control_write;
+      end
+      if (control_send) begin
+        control_read <= !control_read;
+      end
+      control_count <= control_count + 2'(take_ctrl) - 2'(control_send);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take_ctrl) begin
+      control_data[control_write]    <= ctrl_data;
+      control_adapter[control_write] <= ctrl_adapter;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Descriptor queue
   // --------------------------------------------------------------------------
 
   descriptor_t  queue [DESCRIPTORS];
-  logic [127:0] queue_data [DESCRIPTORS];
+  logic [95:0]  queue_data [DESCRIPTORS];
   logic [DESCRIPTORS-1:0] queue_data_valid;
   logic [1:0]   queue_write;
   logic [1:0]   queue_engine;
@@ -544,7 +587,7 @@ module u3ta_tx_queue
     end else begin
       for (int slot = 0; slot < DESCRIPTORS; slot++) begin
         if (queue_push && queue_write == 2'(slot)) begin
-          queue_data_valid[slot] <= push_descriptor.raw || push_descriptor.segment;
+          queue_data_valid[slot] <= push_descriptor.segment;
         end else if (info_return && info_slot == 2'(slot)) begin
           queue_data_valid[slot] <= 1'b1;
         end
@@ -555,10 +598,10 @@ module u3ta_tx_queue
   always_ff @(posedge clock) begin
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
       if (queue_push && queue_write == 2'(slot)) begin
-        queue[slot]      <= push_descriptor;
-        queue_data[slot] <= ctrl_data;
-      end else if (info_return && info_slot == 2'(slot)) begin
-        queue_data[slot] <= rf_read_data;
+        queue[slot] <= push_descriptor;
+      end
+      if (info_return && info_slot == 2'(slot)) begin
+        queue_data[slot] <= rf_read_data[95:0];
       end
     end
   end
@@ -643,7 +686,6 @@ module u3ta_tx_queue
   logic [2:0]          turn;
   logic [2:0]          pick;
   logic                pick_valid;
-  logic                take_ctrl;
   logic                take_stream;
   logic                pick_unit_zero;
 
@@ -673,30 +715,23 @@ module u3ta_tx_queue
     end
   end
 
-  assign ctrl_ready     = queue_count != 2'(DESCRIPTORS);
-  assign take_ctrl      = ctrl_valid && ctrl_ready;
-  assign take_stream    = !ctrl_valid && ctrl_ready && pick_valid;
-  assign queue_push     = take_ctrl || take_stream;
+  assign take_stream    = queue_count != 2'(DESCRIPTORS) && pick_valid;
+  assign queue_push     = take_stream;
   assign pick_unit_zero = send_unit[pick] == 3'd0;
 
   always_comb begin
-    push_descriptor        = '0;
-    push_descriptor.raw    = 1'b1;
-    push_descriptor.stream = {ctrl_adapter, 1'b0};
-    if (!take_ctrl) begin
-      push_descriptor.raw     = 1'b0;
-      push_descriptor.segment = !pick_unit_zero;
-      push_descriptor.stream  = pick;
-      push_descriptor.tag     = send_tag[pick];
-      push_descriptor.unit    = send_unit[pick];
-      push_descriptor.entry   = ready_entry[pick];
-      if (pick_unit_zero) begin
-        push_descriptor.last   = 1'b1;
-        push_descriptor.length = 9'd12;
-      end else begin
-        push_descriptor.last   = ready_last[pick];
-        push_descriptor.length = ready_length[pick];
-      end
+    push_descriptor         = '0;
+    push_descriptor.segment = !pick_unit_zero;
+    push_descriptor.stream  = pick;
+    push_descriptor.tag     = send_tag[pick];
+    push_descriptor.unit    = send_unit[pick];
+    push_descriptor.entry   = ready_entry[pick];
+    if (pick_unit_zero) begin
+      push_descriptor.last   = 1'b1;
+      push_descriptor.length = 9'd12;
+    end else begin
+      push_descriptor.last   = ready_last[pick];
+      push_descriptor.length = ready_length[pick];
     end
   end
 
@@ -1043,7 +1078,7 @@ module u3ta_tx_queue
   // --------------------------------------------------------------------------
 
   descriptor_t    out_head;
-  logic [127:0]   out_data_source;
+  logic [95:0]    out_data_source;
   logic           out_present;
   logic [4:0]     out_beat;
   logic [31:0]    carry;
@@ -1051,6 +1086,8 @@ module u3ta_tx_queue
   logic [4:0]     out_total_beats;
   logic           out_in_payload;
   logic           out_available;
+  logic           out_port_free;
+  logic           control_first;
   logic           out_advance;
   logic           out_final;
   logic [127:0]   out_beat_data;
@@ -1108,11 +1145,7 @@ module u3ta_tx_queue
   end
 
   always_comb begin
-    if (out_head.raw) begin
-      out_available = out_data_valid;
-      out_final     = 1'b1;
-      out_beat_data = out_data_source;
-    end else if (!out_head.segment) begin
+    if (!out_head.segment) begin
       out_available = out_data_valid;
       out_final     = 1'b1;
       out_beat_data = {out_data_source[95:0], out_tunnel};
@@ -1124,9 +1157,13 @@ module u3ta_tx_queue
     end
   end
 
-  assign out_advance = out_present && out_available && (!tun_out_valid || tun_out_ready);
-  assign queue_pop   = out_advance && out_final;
-  assign buffer_pop  = out_advance && out_head.segment && out_in_payload;
+  // A control beat goes first whenever no segment has started on the port.
+  assign out_port_free = !tun_out_valid || tun_out_ready;
+  assign control_first = control_count != 2'd0 && out_beat == 5'd0;
+  assign control_send  = control_first && out_port_free;
+  assign out_advance   = out_present && out_available && !control_first && out_port_free;
+  assign queue_pop     = out_advance && out_final;
+  assign buffer_pop    = out_advance && out_head.segment && out_in_payload;
 
   // tun_out_error is the error mark of the beat at tun_out, taken into its
   // own output register with the beat: the payload's CRC-32 verdict on the
@@ -1144,16 +1181,20 @@ module u3ta_tx_queue
       out_verdict   <= 1'b0;
       tun_out_error <= 1'b0;
     end else begin
-      if (out_advance) begin
+      if (control_send) begin
+        tun_out_last  <= 1'b1;
+        out_verdict   <= 1'b0;
+        tun_out_error <= 1'b1;
+      end else if (out_advance) begin
         out_beat      <= out_final ? 5'd0 : out_beat + 5'd1;
         tun_out_last  <= out_final;
         out_verdict   <= out_final && out_head.segment && out_head.last && table_error[out_head.entry];
         tun_out_error <= out_final && ((out_head.segment && out_head.last && table_error[out_head.entry])
-                                       || out_cut || out_head.raw);
-      end else if (!tun_out_valid || tun_out_ready) begin
+                                       || out_cut);
+      end else if (out_port_free) begin
         tun_out_error <= out_verdict;
       end
-      tun_out_valid <= out_advance || (tun_out_valid && !tun_out_ready);
+      tun_out_valid <= control_send || out_advance || (tun_out_valid && !tun_out_ready);
     end
   end
 
@@ -1161,10 +1202,14 @@ module u3ta_tx_queue
     if (buffer_pop) begin
       carry <= buffer_head[127:96];
     end
-    if (out_advance) begin
+    if (control_send) begin
+      tun_out_data    <= control_data[control_read];
+      tun_out_adapter <= control_adapter[control_read];
+      tun_out_bytes   <= 4'd0;
+    end else if (out_advance) begin
       tun_out_data    <= out_beat_data;
       tun_out_adapter <= out_head.stream[2:1];
-      tun_out_bytes   <= out_head.raw ? 4'd0 : 4'(out_head.length + 9'd4);
+      tun_out_bytes   <= 4'(out_head.length + 9'd4);
     end
   end
 
@@ -1175,6 +1220,7 @@ module u3ta_tx_queue
   logic shared_busy;
 
   assign shared_busy = queue_count != 2'd0
+                    || control_count != 2'd0
                     || engine_active
                     || fetch_first
                     || fetch_second
