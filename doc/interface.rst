@@ -61,10 +61,8 @@ the packet, and the receiver ignores ``bytes``. Every output is driven from
 a register, and no output has a path from an input, so ``hub_in_ready`` and
 ``tun_in_ready`` do not depend on the valid or data inputs of the same cycle.
 The handshake outputs pass one gate with their reset, so they also fall with
-their reset pin (section 6.3). Release 1.4 drives ``tun_out_error`` from a
-register of its own, like the other ``tun_out`` fields, where release 1.3.2
-formed it from four registers by gates in front of its pin. The port has the
-same value in both releases in every cycle (section 3.5).
+their reset pin (section 6.3). ``tun_out_error`` is driven from a register
+of its own, like the other ``tun_out`` fields.
 
 2 Hub-side packets
 ==================
@@ -374,7 +372,9 @@ Credit grants and replay requests leave on ``tun_out`` with priority over
 tunneled packets, between two tunneled packets. Each waits at most for the
 rest of the packet that has started on ``tun_out``, which can itself wait
 for its payload's words or verdict, and never for a picked segment that has
-not started.
+not started. The one exception follows a clear (section 4.4): the grants of
+the cleared adapter wait until its packets picked before the clear have
+left.
 
 4.2 Release
 -----------
@@ -450,9 +450,11 @@ and earlier a zero restarts the adapter at its first retry.
 ``REPLAY_TIMEOUT`` must exceed the round trip of the link plus the time that
 the far transmitter takes to resend the longest packet from its unit 0, and
 ``REWIND_TIMEOUT`` must exceed the round trip plus the far receiver's
-``GRANT_INTERVAL``. Shorter values can repeat a retry before the lost unit
-has been sent again, and under zero such a link may never recover. The
-reset values meet both bounds for the router.
+``GRANT_INTERVAL`` and the longest pause of the far hub inside a payload,
+because a grant waits for a segment that has started on ``tun_out``.
+Shorter values can repeat a retry before the lost unit has been sent again,
+and under zero such a link may never recover. The reset values meet both
+bounds for the router.
 
 The count goes on under every value, zero included, and the core's copy of
 ``RETRY_LIMIT`` is compared with the count already reached. A disable of
@@ -511,7 +513,10 @@ Entering REQUEST, and taking any request or answer that resets the link,
 clears the adapter's state in both directions. Its segments, grants and
 replay requests already picked for ``tun_out`` are still sent, the segments
 in full and marked as section 3.5 gives, and the grants with the counts from
-before the clear. The beats already launched toward ``hub_out``, at most
+before the clear. The adapter's next grant (a restart request, an answer, a
+confirmation or a plain grant) leaves only after the segments and header
+packets picked before the clear, so that a far adapter in REQUEST discards
+them before it takes that grant. The beats already launched toward ``hub_out``, at most
 eight with the beat on the port, still leave, and a payload among them whose
 end was not launched is ended after them with ``last`` and an inverted
 CRC-32. Its other held and buffered packets are discarded and counted

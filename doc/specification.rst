@@ -206,7 +206,18 @@ output stage sends the oldest of them whenever no segment has started on
 ``tun_out``, ahead of the descriptor at the head. A grant therefore waits at
 most for the rest of the segment on the port, and a segment that waits for
 its first word or for its verdict before its first beat holds back no
-control beat.
+control beat. The data, adapter and bytes of ``tun_out`` are selected by
+that condition, which comes from registers, so ``tun_out_ready`` reaches
+only their load enable.
+
+A clear of an adapter marks every slot that holds a descriptor of it, header
+packets included (``queue_stale``). While such a slot, or one of the adapter
+in the cycle of the clear, is occupied, the transmit queue reports the
+adapter to the credit manager (``cleared_in_queue``), which then selects no
+grant of that adapter. Its restart request, answer, confirmation or plain
+grant therefore leaves after the packets picked before the clear, at least
+three cycles after the last of them, and a far adapter in REQUEST discards
+those packets before it takes the grant. Replay requests do not wait.
 
 Each slot of the descriptor queue has a mark bit (``queue_cut``), which is
 set in the cycle of a clear of the adapter of the segment that the slot

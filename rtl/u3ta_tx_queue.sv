@@ -38,6 +38,7 @@ module u3ta_tx_queue
   output logic [4:0]                consume_blocks,
   output logic [ADAPTERS-1:0]       tx_rewound,
   output logic [ADAPTERS-1:0]       tx_count_rewinds,
+  output logic [ADAPTERS-1:0]       cleared_in_queue,
 
   output logic                      tun_out_valid,
   input  logic                      tun_out_ready,
@@ -577,6 +578,41 @@ module u3ta_tx_queue
         queue_cut[slot] <= 1'b0;
       end else if (queue[slot].segment && tx_clear[queue[slot].stream[2:1]]) begin
         queue_cut[slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Descriptors picked before a clear of their adapter, header packets
+  // included, still leave. The credit manager holds the adapter's grants
+  // until they have left, so that a far adapter in REQUEST discards them
+  // before it takes an answer, request or confirmation of the new link.
+  logic [DESCRIPTORS-1:0] queue_occupied;
+  logic [DESCRIPTORS-1:0] queue_stale;
+
+  always_comb begin
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      logic [1:0] offset;
+      offset = (2'(slot) >= queue_out) ? 2'(slot) - queue_out
+                                       : 2'(slot + DESCRIPTORS) - queue_out;
+      queue_occupied[slot] = offset < queue_count;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      if (!reset_n || (queue_push && queue_write == 2'(slot))) begin
+        queue_stale[slot] <= 1'b0;
+      end else if (queue_occupied[slot] && tx_clear[queue[slot].stream[2:1]]) begin
+        queue_stale[slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    cleared_in_queue = '0;
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      if (queue_occupied[slot] && (queue_stale[slot] || tx_clear[queue[slot].stream[2:1]])) begin
+        cleared_in_queue[queue[slot].stream[2:1]] = 1'b1;
       end
     end
   end
@@ -1202,14 +1238,12 @@ module u3ta_tx_queue
     if (buffer_pop) begin
       carry <= buffer_head[127:96];
     end
-    if (control_send) begin
-      tun_out_data    <= control_data[control_read];
-      tun_out_adapter <= control_adapter[control_read];
-      tun_out_bytes   <= 4'd0;
-    end else if (out_advance) begin
-      tun_out_data    <= out_beat_data;
-      tun_out_adapter <= out_head.stream[2:1];
-      tun_out_bytes   <= 4'(out_head.length + 9'd4);
+    // The select comes from control_first, so tun_out_ready reaches only
+    // the load enable of these registers.
+    if (control_send || out_advance) begin
+      tun_out_data    <= control_first ? control_data[control_read] : out_beat_data;
+      tun_out_adapter <= control_first ? control_adapter[control_read] : out_head.stream[2:1];
+      tun_out_bytes   <= control_first ? 4'd0 : 4'(out_head.length + 9'd4);
     end
   end
 
