@@ -55,8 +55,7 @@ help:
 	@echo "make signoff       every level from RTL to GDS and the whole sign-off"
 	@echo "make release-1.3   release 1.3's layout, built from its commit and checked against its checksums"
 	@echo "make release-1.3.2 releases 1.3, 1.3.1 and 1.3.2, built the same way"
-	@echo "make rtl-1.3.2     release 1.3.2's routed netlist against the tree's RTL (sign-off's rtl check)"
-	@echo "make port-proof    tun_out_error proved equal to release 1.3.2's port in every cycle after reset"
+	@echo "make port-proof    tun_out_error proved equal to release 1.3.2's mark and verdict of each beat, in every cycle after reset"
 	@echo "make port-proof-case  the same proof on three copies with a wrong tun_out_error, which must be refuted"
 	@echo "make pin-places    the floorplan's pin places, written again from release 1.3's final layout"
 	@echo "make metal-eco     a metal-only change on spare cells of the final layout (METAL_* variables)"
@@ -685,16 +684,11 @@ release-1.3.2: release-tree
 pin-places: release-1.3
 	python3 scripts/pin_places.py $(RELEASE_DEF) --source "release 1.3's final layout" > flow/pin_places.tcl
 
-# The routed netlist of release 1.3.2 against the tree's RTL, which holds
-# both of its changes
-.PHONY: rtl-1.3.2
-rtl-1.3.2: release-1.3.2
-	signoff run signoff/u3ta_1.3.2_rtl.toml --only rtl -j $(NUM_CORES) --out build/signoff/u3ta_1.3.2_rtl
-
 # tun_out_error of the transmit queue against release 1.3.2's port, built
-# from that release's verdict and mark registers bound beside it, in every
-# cycle after a reset. Only a finished proof passes. The case refutes three
-# copies with a wrong reload of the output register.
+# from that release's verdict and mark registers bound beside it and fed
+# with the beats that leave, in every cycle after a reset. Only a finished
+# proof passes. The case refutes three copies with a wrong reload of the
+# output register.
 PORT_PROOF_DIR ?= build/port_proof
 
 .PHONY: port-proof port-proof-case

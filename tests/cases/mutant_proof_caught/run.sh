@@ -16,8 +16,8 @@ mkdir -p "$work"
 # the data of every read, which fails the latency and workload runs.
 cases=(
   "0|rtl/u3ta_credit_mgr.sv|692|grant_adapter  <= far_grant_adapter;|grant_adapter  <= grant_adapter;"
-  "19|rtl/u3ta_tx_queue.sv|901|engine_active && engine_hop|!engine_active && engine_hop"
-  "23|rtl/u3ta_tx_queue.sv|901|engine_active && engine_hop|!engine_active && engine_hop"
+  "19|rtl/u3ta_tx_queue.sv|972|engine_active && engine_hop|!engine_active && engine_hop"
+  "23|rtl/u3ta_tx_queue.sv|972|engine_active && engine_hop|!engine_active && engine_hop"
   "23|macros/fakeregfile_128x64.sv|28|rdata_out <= memory[raddr_in];|rdata_out <= memory[raddr_in] | 64'h100000;"
   "11|rtl/u3ta_ingress.sv|339|!clearing && head_present|!clearing && !head_present"
   "20|rtl/u3ta_clock_gate.sv|17|.ENA  (enable)|.ENA  (1'b0)"
