@@ -46,7 +46,9 @@ help:
 	@echo "make clear-case    clear_cut run without the cut mark, which must fail"
 	@echo "make retry-case    retry_zero run with the restart at a limit of zero, which must fail"
 	@echo "make gate-case     gate check on the RTL and on three copies that must fail it"
-	@echo "make bench-cases   clear-case, retry-case and gate-case"
+	@echo "make twin-restart  two blocks linked back to back, far restart against a picked header, and a hub pause"
+	@echo "make twin-restart-case  the far restart on a copy without the grant hold of a cleared adapter, which must fail"
+	@echo "make bench-cases   clear-case, retry-case, gate-case and twin-restart-case"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, spare cells, routing, post-route ECO, threshold swap, fill and the merged GDS"
@@ -424,7 +426,7 @@ CLEAR_CASE_DIR  := build/tests/clear_mark_removed
 RETRY_CASE_DIR  := build/tests/retry_limit_zero_removed
 GATE_CASE_DIR   := build/tests/gate_close_mutants
 
-.PHONY: gate-check clear-sweep clear-case retry-case gate-case bench-cases
+.PHONY: gate-check clear-sweep clear-case retry-case gate-case bench-cases twin-restart twin-restart-case
 
 # One build serves the gate check and the clear sweep. Sign-off builds its
 # bench without any reach into the design, so the gate monitor is built
@@ -453,8 +455,54 @@ clear-sweep: $(BENCH_RUNS_DIR)/obj/u3ta_tb
 	  [ "$$(grep -c '^FIGURE far_' $(BENCH_RUNS_DIR)/clear_cut.log)" -eq 3 ] || \
 	  { echo "clear-sweep: the clear_cut run failed, see $(BENCH_RUNS_DIR)/clear_cut.log"; exit 1; }
 
-# The three cases of these runs, each of which must fail
-bench-cases: clear-case retry-case gate-case
+# Two blocks linked back to back, tun_out of each to tun_in of the other.
+# The restart run must deliver only the packet sent after a far restart, and
+# the pause run must keep the grants of adapters 1 to 3 while the hub pauses
+# inside a payload. The bench is built with four jobs, whatever NUM_CORES.
+TWIN_DIR      := build/twin_restart
+TWIN_CASE_DIR := build/tests/grant_hold_removed
+TWIN_JOBS     := 4
+TWIN_SOURCE   := tests/cases/twin_restart/twin_restart_tb.sv
+TWIN_FILES    := $(RTL_FILES) macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv \
+                 model/u3ta_model.sv $(TWIN_SOURCE)
+
+# $(call TWIN_BENCH,folder,files) builds folder/obj/twin_restart_tb
+TWIN_BENCH = $(call VERILATE_CMD,twin_restart_tb,$(2),$(1)/obj) \
+             --output-split-cfuncs 1000 --output-groups $(TWIN_JOBS) --build-jobs $(TWIN_JOBS) \
+             -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' > $(1)/build.log 2>&1 || { tail -5 $(1)/build.log; exit 1; }
+
+# $(call TWIN_VERDICT,log) prints the verdict line of a run
+TWIN_VERDICT = grep -E '^TWIN (PASS|FAIL)' $(1) | tail -1
+
+$(TWIN_DIR)/obj/twin_restart_tb: $(TWIN_FILES)
+	@mkdir -p $(TWIN_DIR)
+	$(call TWIN_BENCH,$(TWIN_DIR),$(TWIN_FILES))
+
+twin-restart: $(TWIN_DIR)/obj/twin_restart_tb
+	for test in restart pause; do \
+	  timeout 60 $< +test=$$test > $(TWIN_DIR)/$$test.log 2>&1; \
+	  status=$$?; grep -E '^CHECK' $(TWIN_DIR)/$$test.log; $(call TWIN_VERDICT,$(TWIN_DIR)/$$test.log); \
+	  [ $$status -eq 0 ] && [ "$$($(call TWIN_VERDICT,$(TWIN_DIR)/$$test.log))" = "TWIN PASS" ] || \
+	    { echo "twin-restart: the $$test run failed, see $(TWIN_DIR)/$$test.log"; exit 1; }; \
+	done
+
+# Without the grant hold of a cleared adapter, the answer overtakes the
+# picked header and block B delivers the stale header in place of the new one.
+twin-restart-case:
+	$(call CASE_COPY,$(TWIN_CASE_DIR),tests/cases/twin_restart/grant_hold_removed.patch)
+	$(call TWIN_BENCH,$(TWIN_CASE_DIR),$(patsubst rtl/%,$(TWIN_CASE_DIR)/rtl/%,$(TWIN_FILES)))
+	timeout 60 $(TWIN_CASE_DIR)/obj/twin_restart_tb +test=restart > $(TWIN_CASE_DIR)/run.log 2>&1; \
+	  status=$$?; grep -E '^CHECK' $(TWIN_CASE_DIR)/run.log; $(call TWIN_VERDICT,$(TWIN_CASE_DIR)/run.log); \
+	  [ $$status -ne 0 ] && $(call TWIN_VERDICT,$(TWIN_CASE_DIR)/run.log) | grep -q '^TWIN FAIL' && \
+	  grep -Eq '^CHECK twin_staged +passed' $(TWIN_CASE_DIR)/run.log && \
+	  grep -Eq '^CHECK twin_answer_order +FAILED' $(TWIN_CASE_DIR)/run.log && \
+	  grep -Eq '^CHECK twin_delivery +FAILED' $(TWIN_CASE_DIR)/run.log && \
+	  ! grep -q '^CHECK twin_watchdog' $(TWIN_CASE_DIR)/run.log || \
+	  { echo "twin-restart-case: the restart run did not fail on its order and delivery, see $(TWIN_CASE_DIR)/run.log"; exit 1; }
+	@echo "twin-restart-case: the restart run fails without the grant hold of a cleared adapter"
+
+# The cases of these runs, each of which must fail
+bench-cases: clear-case retry-case gate-case twin-restart-case
 
 # Without the cut mark on tun_out_error, the clear_cut run must fail on the
 # far-side segment check within the same 40 s.
