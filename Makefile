@@ -875,7 +875,7 @@ ci:
 
 ci-checks: bench-ci ci-layout
 ci-layout: detail_place .WAIT check-placed equiv early entry-follow-case gate-lockstep fifo-clear-case \
-           gate-check clear-sweep
+           gate-check clear-sweep twin-restart
 
 clean:
 	rm -rf build/*
