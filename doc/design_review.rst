@@ -19,7 +19,8 @@ way and gave eleven (section 6). The clear mark change of release 1.3.2 was
 reviewed from its proposed texts and RTL, with three testbench runs, and gave
 ten (section 7). The RTL of release 1.4, which holds both changes, was
 reviewed against their patches and the interface before the layout, and gave
-seven (section 8). Severity is high where data, credit or a whole direction
+seven (section 8). The control queue of release 1.5 was reviewed from its
+RTL and texts before the layout, and gave five (section 9). Severity is high where data, credit or a whole direction
 is lost or stopped, medium where an outcome was missing or throughput
 suffered, and low for a cost that was accepted.
 
@@ -524,4 +525,52 @@ N7   The README still says that the spare   low      The README and integration 
      and the integration notes have no
      entry for release 1.4's
      ``tun_out_error`` arc.
+==== ====================================== ======== ====================================== ========================
+
+9 Review of the control queue change
+====================================
+
+Release 1.5 sends credit grants and replay requests from a control queue of
+their own, ahead of picked segments that have not started on ``tun_out``.
+The review read the first version of the change (commit 4f6ac66) against
+Snowberry-U3TA interface, sections 1, 3.5, 4.1, 4.3, 4.4 and 7.1, before the
+layout. It ran the twelve runs and the ``clear_cut`` and ``retry_zero`` runs
+on it, a bench of two blocks with each ``tun_out`` on the other's
+``tun_in`` through a far restart and hub pauses, the port proof with its
+registers fed by the beats that leave, and the static timing of the
+synthesized netlist from ``tun_out_ready``. It did not run the layout, the
+equivalence check, the sign-off command or a run with a control beat in
+every cycle. The findings are given in the next table.
+
+==== ====================================== ======== ====================================== ========================
+ID   Failing case                           Severity Fix or reason for none                 Covered by
+==== ====================================== ======== ====================================== ========================
+P1   A far restart request clears an        high     Each descriptor slot keeps a stale     ``make twin-restart``,
+     adapter whose tag-0 header packet is            bit from a clear of its adapter, and   ``make
+     picked behind a stalled ``tun_out``             the credit manager selects no grant    twin-restart-case``
+     beat. The answer left in cycle 1875             of an adapter with a stale slot. The
+     and the header in 1879. The far                 answer now leaves in cycle 1882, after
+     block, RUNNING from the answer,                 the header, and the far block delivers
+     delivered the stale header and                  only the packet sent after the
+     dropped the first packet of the new             restart.
+     link as a duplicate.
+P2   The port proof binds ``out_head.raw``, medium   The proof's registers take each beat   ``make port-proof``,
+     which is gone, and the patches of               that leaves, a control beat or a       ``make port-proof-case``,
+     ``make port-proof-case`` and ``make             descriptor's beat, and the four        ``make clear-case``
+     clear-case`` no longer apply.                   patches are rebased.
+P3   From ``tun_out_ready`` the select of   medium   The select comes from the register     sign-off slack
+     the 128 ``tun_out_data`` bits between           condition ``control_first``, and
+     control and segment beats gave 37               ``tun_out_ready`` reaches only the
+     endpoints below zero in the                     load enable (worst +92 ps in the same
+     synthesized netlist (worst -56 ps).             timing).
+P4   A grant still waits behind a segment   low      None in the RTL, because a started     none, documented
+     that has started and then waits for             segment cannot be split on the link,
+     payload words: a pause after four               which interface section 4.1 allows.
+     beats gave 1,304 cycles between                 Interface section 4.3 adds the far
+     grants, against 513.                            hub's longest pause inside a payload
+                                                     to the bound of ``REWIND_TIMEOUT``.
+P5   Interface section 1 still says that    low      It says that the port is driven from   none, wording
+     ``tun_out_error`` has release 1.3.2's           a register of its own.
+     value in every cycle, while the beats
+     now leave in another order.
 ==== ====================================== ======== ====================================== ========================
