@@ -82,7 +82,8 @@
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ring",
       "+test=idle",
-      "+test=review"
+      "+test=review",
+      "+test=control_wait"
     ],
     "timescale": "1ns/1ps"
   },
