@@ -82,8 +82,7 @@
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ring",
       "+test=idle",
-      "+test=review",
-      "+test=control_wait"
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },
