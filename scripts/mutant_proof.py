@@ -131,7 +131,7 @@ def queue_facts():
         f"queue_count == 2'd0 || ({segment_at('queue_out')} ? out_beat < ({length_at('queue_out')} + 19) >> 4"
         f" : out_beat == 5'd0)",
     ] + [f"((({slot} + 3 - queue_out) % 3) >= queue_count) || !\\queue[{slot}] [31]"
-         f" || (!\\queue[{slot}] [32] && \\queue[{slot}] [8:0] <= 9'd256)" for slot in range(3)
+         f" || \\queue[{slot}] [8:0] <= 9'd256" for slot in range(3)
     ] + [f"ready_length[{9 * stream + 8}:{9 * stream}] <= 9'd256" for stream in range(8)]
 
 
