@@ -14,9 +14,9 @@ behaviour are given in Snowberry-U3TA interface, and the implementation in
 Snowberry-U3TA specification. The macros are listed in Snowberry-U3TA macro
 list.
 
-Layout and timing figures are those of the layout of release 1.4 (runs 32
-and 33), unless a table names another run. Sections 11 to 14 give what
-releases 1.3, 1.3.1, 1.3.2 and 1.4 change. The make targets and files that
+Layout and timing figures are those of the layout of release 1.5 (runs 35
+and 36), unless a table names another run. Sections 11 to 15 give what
+releases 1.3, 1.3.1, 1.3.2, 1.4 and 1.5 change. The make targets and files that
 sections 12 and 13 name are those of commit 2a8c160, from which ``make
 release-1.3.2`` builds both releases. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
@@ -148,10 +148,11 @@ and the top connects to nothing else inside the outline.
 ---------------------
 
 The static drop from the block's M9 pins to its cells, and the power, were
-measured by the sign-off command in run 32 (release 1.4 layout) and are
+measured by the sign-off command in run 35 (release 1.5 layout) and are
 given in the next table; the idle power comes from the project's idle power
-check of run 33. Releases 1.3 to 1.3.2 gave the same drop, 61.9 mW and
-2.67 mW (runs 23, 24, 26 and 29).
+check of run 36. Release 1.4 gave the same drop, 61.8 mW and 2.52 mW (runs
+32 and 33), and releases 1.3 to 1.3.2 the same drop, 61.9 mW and 2.67 mW
+(runs 23, 24, 26 and 29).
 The drop of the top's grid to the pins adds to the block's own. With a limit
 of 3% of VDD from the bumps to the cells, the top has the remainder for its
 own drop to the block pins.
@@ -161,16 +162,16 @@ Figure                     ``VDD``  ``VSS`` Note
 ========================== ======== ======= =========================
 Block drop, % of VDD       0.81     0.74    estimate
 Left to the top, % of VDD  2.19     2.26    estimate
-Workload power at TT       61.8 mW          estimate
-Idle power, standard cells 2.52 mW          22.4 mW in the workload
-                                            (11.2%)
+Workload power at TT       60.9 mW          estimate
+Idle power, standard cells 2.36 mW          21.7 mW in the workload
+                                            (10.9%)
 ========================== ======== ======= =========================
 
 Both are estimates. The drop takes the macros' current from the power in the
 macro list (16.8 mW for the eight at full rate), not from their views, and
 in run 12, on the release 1.0 layout, 38.9 mW of the workload power was the
 macros' internal power and leakage from their typical-only Liberty views.
-In run 32 it was 39.3 mW. The idle figure is the
+In run 35 it was 39.1 mW. The idle figure is the
 standard cells' alone. Each adapter clock gate opens at idle for two cycles
 per far grant (Snowberry-U3TA specification, section 5.2). Release 1.1
 gave 3.53 mW against 24.2 mW (14.6%) and release 1.2 2.46 mW against
@@ -206,19 +207,19 @@ clock net ends at the ``core_clk`` and ``ring_clk`` pins. The clock arrival at
 the registers behind the data ports is given in the next table, in ps from
 the clock pin, as midway between early and late arrival with the block's
 derates. It is written by ``make model-check`` for the routed layout of
-release 1.4 (95,920 placed cells, run 33).
+release 1.5 (95,030 placed cells, run 36).
 
 ============  =========  =======  ======  ======  =======  ======  ======
 Clock         Registers  SS mean  SS min  SS max  FF mean  FF min  FF max
 ============  =========  =======  ======  ======  =======  ======  ======
-``core_clk``  562        294.8    274.9   316.3   174.3    166.1   188.8
-``ring_clk``  67         141.0    137.9   143.2   87.2     82.5    88.2
+``core_clk``  562        299.3    285.0   315.8   176.2    168.1   185.6
+``ring_clk``  67         143.8    142.1   144.9   90.2     87.2    91.1
 ============  =========  =======  ======  ======  =======  ======  ======
 
 The timing models carry the insertion delay as the clock tree path of each
 clock pin, so each port arc holds the arrival of its own register.
 The top's clock tree must take the ``core_clk`` pin as a sink with that
-delay, so that the pin receives its edge about 295 ps (SS) ahead of the top's
+delay, so that the pin receives its edge about 299 ps (SS) ahead of the top's
 own registers. The top's registers that face the block are then clocked
 together with the block's port registers, and the port budgets of section 6
 hold as given.
@@ -258,50 +259,51 @@ compares the setup and hold that an input needs against the clock pin and
 the largest and smallest clock-to-output, for rising and falling data, and it
 fails where any difference exceeds 5 ps or a path is missing on one side. The
 next table gives the worst value of each interface, in ps, for the routed
-layout of release 1.4 (run 33).
+layout of release 1.5 (run 36).
 
 ===========  ====================  ========  ========  =======  ========  ========  =======
 Interface    Requirement           SS block  SS model  SS diff  FF block  FF model  FF diff
 ===========  ====================  ========  ========  =======  ========  ========  =======
-``hub_in``   input setup           167.1     167.1     0.0      57.7      57.7      0.0
-``hub_in``   input hold            241.4     241.4     0.0      145.8     145.8     0.0
-``hub_in``   clock to output, max  669.4     669.8     0.4      355.0     355.4     0.5
-``hub_in``   clock to output, min  499.0     498.7     -0.3     265.9     265.8     -0.1
-``hub_out``  input setup           183.2     183.2     0.0      79.7      79.7      0.0
-``hub_out``  input hold            199.5     199.5     0.0      127.1     127.1     0.0
-``hub_out``  clock to output, max  574.0     574.4     0.4      306.2     306.3     0.1
-``hub_out``  clock to output, min  381.0     381.0     -0.0     219.1     219.0     -0.1
-``tun_in``   input setup           56.1      56.1      0.0      10.3      10.3      0.0
-``tun_in``   input hold            245.9     245.9     0.0      143.6     143.6     0.0
-``tun_in``   clock to output, max  601.9     602.5     0.6      320.0     320.1     0.1
-``tun_in``   clock to output, min  475.0     474.7     -0.3     259.1     259.0     -0.1
-``tun_out``  input setup           54.8      54.8      0.0      17.7      17.7      0.0
-``tun_out``  input hold            201.2     201.2     0.0      127.8     127.8     0.0
-``tun_out``  clock to output, max  574.5     575.0     0.6      310.2     310.4     0.2
-``tun_out``  clock to output, min  388.0     387.9     -0.1     220.2     220.1     -0.1
-``ring``     input setup           467.2     467.2     0.0      211.4     211.4     0.0
-``ring``     input hold            68.5      68.5      0.0      54.4      54.4      0.0
-``ring``     clock to output, max  557.8     558.5     0.7      289.6     290.0     0.4
-``ring``     clock to output, min  257.0     257.0     -0.0     141.3     141.3     -0.0
-``scan``     input setup           7.0       7.0       0.0      -11.6     -11.6     0.0
-``scan``     input hold            204.4     204.4     0.0      128.6     128.6     0.0
-``scan``     clock to output, max  704.3     704.8     0.5      370.0     370.5     0.5
-``scan``     clock to output, min  327.3     327.2     -0.0     174.0     174.0     -0.0
-``resets``   input setup           -54.7     -54.7     0.0      -53.3     -53.3     0.0
+``hub_in``   input setup           149.1     149.1     0.0      32.2      32.2      0.0
+``hub_in``   input hold            226.7     226.7     0.0      139.9     139.9     0.0
+``hub_in``   clock to output, max  704.1     704.6     0.5      358.9     359.4     0.5
+``hub_in``   clock to output, min  555.3     555.1     -0.2     293.6     293.5     -0.1
+``hub_out``  input setup           200.0     200.0     0.0      81.0      81.0      0.0
+``hub_out``  input hold            186.9     186.9     0.0      125.0     125.0     0.0
+``hub_out``  clock to output, max  638.2     638.6     0.5      347.9     348.4     0.5
+``hub_out``  clock to output, min  398.7     398.6     -0.0     226.8     226.7     -0.1
+``tun_in``   input setup           47.2      47.2      -0.0     18.0      18.0      0.0
+``tun_in``   input hold            258.4     258.4     0.0      142.4     142.4     0.0
+``tun_in``   clock to output, max  660.5     661.0     0.6      340.0     340.5     0.5
+``tun_in``   clock to output, min  540.1     539.8     -0.2     287.6     287.5     -0.1
+``tun_out``  input setup           70.0      70.0      0.0      24.6      24.6      0.0
+``tun_out``  input hold            187.4     187.4     0.0      119.7     119.7     0.0
+``tun_out``  clock to output, max  634.5     635.0     0.5      329.5     330.1     0.5
+``tun_out``  clock to output, min  411.4     411.2     -0.2     231.3     231.2     -0.1
+``ring``     input setup           349.5     349.5     0.0      145.3     145.3     0.0
+``ring``     input hold            78.8      78.8      0.0      60.9      60.9      0.0
+``ring``     clock to output, max  473.4     473.9     0.6      245.2     245.5     0.4
+``ring``     clock to output, min  258.5     258.5     -0.0     143.6     143.5     -0.0
+``scan``     input setup           22.0      22.0      0.0      -11.5     -11.5     0.0
+``scan``     input hold            205.2     205.2     0.0      138.3     138.3     0.0
+``scan``     clock to output, max  770.8     771.3     0.5      394.8     395.2     0.5
+``scan``     clock to output, min  442.4     442.2     -0.2     222.7     222.6     -0.1
+``resets``   input setup           -9.8      -9.8      0.0      -36.6     -36.6     0.0
 ===========  ====================  ========  ========  =======  ========  ========  =======
 
-The largest difference over every port is +0.72 ps, at the rising
-clock-to-output of ``ring_out_valid`` at SS (0.80 ps for releases 1.3 to
-1.3.2, runs 24, 26 and 29). ``scan_en`` and
+The largest difference over every port is +0.68 ps, at the falling
+clock-to-output of ``scan_out[7]`` at SS (0.72 ps for release 1.4, run 33,
+and 0.80 ps for releases 1.3 to 1.3.2, runs 24, 26 and 29). ``scan_en`` and
 ``tun_in_bytes`` are untimed on both sides, since the first is held by case
 analysis and the second is not read. The ``hub_out`` interface includes the
 ``hub_out_ready`` input and the ``hub_in`` interface the ``hub_in_ready``
 output, and likewise for the transport streams.
 
 Because the internal tree is that deep, the inputs need hold of up to
-245.9 ps at SS and 145.8 ps at FF after the clock edge at the pin, and a
-setup of up to 183.2 ps at SS (``hub_out_ready``). The largest clock-to-output of ``hub_out`` is that of
-``hub_out_valid``, whose path starts at the core reset synchronizer.
+258.4 ps at SS and 142.4 ps at FF after the clock edge at the pin, and a
+setup of up to 200.0 ps at SS (``hub_out_ready``). The largest
+clock-to-output of ``hub_out`` is that of ``hub_out_adapter[0]``, 638.2 ps
+at SS.
 
 7 Resets
 ========
@@ -336,8 +338,9 @@ in the models.
 ======
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, given in
-the next table for the layout of release 1.4 (run 33). Releases 1.2 to 1.3.2
-had 2,888 or 2,889 flops on each core chain, 22,013 in all. The tester shifts with ``scan_en``
+the next table for the layout of release 1.5 (run 36). Release 1.4 had 2,890
+flops on each core chain and releases 1.2 to 1.3.2 had 2,888 or 2,889,
+22,023 and 22,013 in all. The tester shifts with ``scan_en``
 high and both clocks at 100 MHz, and holds both reset pins high, because the
 reset synchronizers are not on the chains. In functional mode ``scan_en``
 must be low, and ``scan_out`` is then undefined.
@@ -345,7 +348,7 @@ must be low, and ``scan_out`` is then undefined.
 ====== ============ ============== ======
 Chains Clock        Flops each     Total
 ====== ============ ============== ======
-0 to 6 ``core_clk`` 2,890          20,230
+0 to 6 ``core_clk`` 2,913 or 2,914 20,396
 7      ``ring_clk`` 1,793          1,793
 ====== ============ ============== ======
 
@@ -555,3 +558,55 @@ Interface    Requirement            SS 1.3.2  SS 1.4    Change    FF 1.3.2  FF 1
 ``resets``   input setup            -55.7     -54.7     +1.0      -57.4     -53.3     +4.1
 ===========  =====================  ========  ========  ========  ========  ========  ========
 
+15 Release 1.5
+==============
+
+Release 1.5 is a full-layer release with release 1.3's outline, pins, pin
+order and macro places, like release 1.4, and the LEF is equal to release
+1.3.2's, byte for byte, as release 1.4's was. It changes the order in which ``tun_out`` carries beats: credit
+grants and replay requests no longer wait behind picked segments that have
+not started on the port (Snowberry-U3TA interface, section 4.1). The ports,
+the register map and the reset values are unchanged, and a router top needs
+no change of its own logic. A far block of an earlier release takes the new
+order, because the order of grants between tunneled packets was free.
+
+The timing model moves with the new layout. The next table gives the
+block's requirement of each interface (the worst port at the check's loads,
+in ps) from the model checks of release 1.4 (run 33) and of release 1.5
+(run 36). A larger setup or hold, a larger maximum and a smaller minimum
+clock-to-output leave the top less margin. The setup of ``hub_out_ready``
+rose by 16.8 ps and that of the transport inputs by 15.2 ps at SS, the hold
+of ``tun_in`` by 12.5 ps and of the ring by 10.3 ps, and the maximum
+clock-to-output of the hub and transport outputs by 34.7 to 64.2 ps, so a
+top that closed against release 1.4's views with less margin than that must
+be timed again.
+
+===========  =====================  ========  ========  ========  ========  ========  ========
+Interface    Requirement            SS 1.4    SS 1.5    Change    FF 1.4    FF 1.5    Change
+===========  =====================  ========  ========  ========  ========  ========  ========
+``hub_in``   input setup            167.1     149.1     -18.0     57.7      32.2      -25.5
+``hub_in``   input hold             241.4     226.7     -14.7     145.8     139.9     -5.9
+``hub_in``   clock to output, max   669.4     704.1     +34.7     355.0     358.9     +3.9
+``hub_in``   clock to output, min   499.0     555.3     +56.3     265.9     293.6     +27.7
+``hub_out``  input setup            183.2     200.0     +16.8     79.7      81.0      +1.3
+``hub_out``  input hold             199.5     186.9     -12.6     127.1     125.0     -2.1
+``hub_out``  clock to output, max   574.0     638.2     +64.2     306.2     347.9     +41.7
+``hub_out``  clock to output, min   381.0     398.7     +17.7     219.1     226.8     +7.7
+``tun_in``   input setup            56.1      47.2      -8.9      10.3      18.0      +7.7
+``tun_in``   input hold             245.9     258.4     +12.5     143.6     142.4     -1.2
+``tun_in``   clock to output, max   601.9     660.5     +58.6     320.0     340.0     +20.0
+``tun_in``   clock to output, min   475.0     540.1     +65.1     259.1     287.6     +28.5
+``tun_out``  input setup            54.8      70.0      +15.2     17.7      24.6      +6.9
+``tun_out``  input hold             201.2     187.4     -13.8     127.8     119.7     -8.1
+``tun_out``  clock to output, max   574.5     634.5     +60.0     310.2     329.5     +19.3
+``tun_out``  clock to output, min   388.0     411.4     +23.4     220.2     231.3     +11.1
+``ring``     input setup            467.2     349.5     -117.7    211.4     145.3     -66.1
+``ring``     input hold             68.5      78.8      +10.3     54.4      60.9      +6.5
+``ring``     clock to output, max   557.8     473.4     -84.4     289.6     245.2     -44.4
+``ring``     clock to output, min   257.0     258.5     +1.5      141.3     143.6     +2.3
+``scan``     input setup            7.0       22.0      +15.0     -11.6     -11.5     +0.1
+``scan``     input hold             204.4     205.2     +0.8      128.6     138.3     +9.7
+``scan``     clock to output, max   704.3     770.8     +66.5     370.0     394.8     +24.8
+``scan``     clock to output, min   327.3     442.4     +115.1    174.0     222.7     +48.7
+``resets``   input setup            -54.7     -9.8      +44.9     -53.3     -36.6     +16.7
+===========  =====================  ========  ========  ========  ========  ========  ========

@@ -1086,13 +1086,13 @@ raised the idle power check by 0.21 mW (run 27). In trials of the tree about
 rest with the spare cells standing in the rows while the buffers were
 placed.
 
-In release 1.4 the placed logic is 15,415.5 um2, and 18 tiles take one
+In release 1.5 the placed logic is 15,330.4 um2, and 18 tiles take one
 group and 22 take two. Its totals and those of release 1.3 are given in the
-next table (runs 31 and 32 for release 1.4, whose final DEFs are equal, and
+next table (runs 34 and 35 for release 1.5, whose final DEFs are equal, and
 runs 22 and 24 for release 1.3).
 
 ================================ ====================== ======================
-Item                             Release 1.4            Release 1.3
+Item                             Release 1.5            Release 1.3
 ================================ ====================== ======================
 Tiles                            40, 29.32 x 29.32 um   40, 29.32 x 29.32 um
 Groups                           62 (18 tiles of one,   69 (11 tiles of one,
@@ -1100,8 +1100,8 @@ Groups                           62 (18 tiles of one,   69 (11 tiles of one,
 Spare cells                      1,860, of which 248    2,070, of which 276
                                  ties                   ties
 Spare area                       210.6 um2              234.4 um2
-Share of the logic at placement  1.36% of 15,435.6 um2  1.63% of 14,352.8 um2
-Share of the final cells         1.34% of 15,747 um2    1.49% of 15,708 um2
+Share of the logic at placement  1.37% of 15,350.5 um2  1.63% of 14,352.8 um2
+Share of the final cells         1.34% of 15,668 um2    1.49% of 15,708 um2
 ================================ ====================== ======================
 
 Every logic cell of the final layout has a spare of each function of a
@@ -1113,9 +1113,9 @@ lie within 25.0 to 25.9 um. The farthest cells stand in the corners of the
 core and by the ports, a half tile from the group centres in both
 directions.
 
-In the final layout of release 1.4 (run 31, equal to run 32's) it is 28.5 um
-(SDFH) to 30.9 um (XOR2), and 99% of the logic cells lie within 23.8 to
-25.2 um.
+In the final layout of release 1.5 (run 34, equal to run 35's) it is 28.7 um
+(INV) to 30.8 um (AOI22, OAI21 and OAI22), and 99% of the logic cells lie
+within 24.4 to 25.7 um.
 
 Every input of a spare is tied low by a tie cell of its own group, with at
 most 16 inputs on a tie, and every output is left open. A tie cell keeps the
@@ -1453,7 +1453,7 @@ count at the block's sizes is derived in section 3.6.
 
 A metal-only change is made on the layout of a release and keeps the RTL
 and the scripts of that release, so that the main flow still builds its
-layout. The base for a further change is the layout of release 1.4. The
+layout. The base for a further change is the layout of release 1.5. The
 change is a patch in ``eco/`` that is applied to a copy of the sources, and
 the copy is synthesized. The metal-only stage then starts from the base
 layout, which it first compares with the recorded checksums of its final
@@ -1488,9 +1488,9 @@ order and the outline of its base layout. That of release 1.3.1
 (``signoff/u3ta_eco.toml``) holds those of release 1.3.
 
 Releases 1.3.1 and 1.3.2 were made in this way on the layout of release 1.3,
-and sections 12.2 and 12.3 are their record. Release 1.4 has both changes in
-its RTL and is a full-layer release, with the outline, pins, pin order and
-macro places of release 1.3. Releases 1.3.1 and 1.3.2 are built from commit
+and sections 12.2 and 12.3 are their record. Releases 1.4 and 1.5 have both
+changes in their RTL and are full-layer releases, with the outline, pins,
+pin order and macro places of release 1.3. Releases 1.3.1 and 1.3.2 are built from commit
 2a8c160 in a git worktree of their own. ``make release-1.3.2`` builds
 release 1.3.2 there, on the layouts of releases 1.3 and 1.3.1, and checks the
 three final layouts against ``eco/base.sha256``, ``eco/eco1.sha256`` and
