@@ -860,13 +860,13 @@ macro-case:
 # Landing checks
 # ----------------------------------------------------------------------------
 
-# Two checks run at a time on four threads each, eight in all. The bench
-# with its mutants takes about as long as the other checks in turn, so it
-# runs beside them. The .WAIT holds the cases back until the flow has placed
+# Three checks run at a time on four threads each, twelve in all. The bench
+# with its mutants takes most of the time, so it runs beside the others,
+# which share the other two slots. The .WAIT holds the cases back until the flow has placed
 # the block, because make would otherwise start them while the flow's
 # stages are hashed and leave the layout checks to the end. Each check
 # writes to a folder of its own.
-CI_JOBS  := 2
+CI_JOBS  := 3
 CI_CORES := 4
 
 .PHONY: ci-checks ci-layout
