@@ -40,6 +40,8 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 28  55d28a8 metal ECO    +7.9     0         +10.1    0        0     95,733  15,676
 31  4eafc98 vt swap      +29.2    0         +10.1    0        0     95,920  15,747
 32  c154709 vt swap      +29.2    0         +10.1    0        0     95,920  15,747
+34  5c66e66 vt swap      +8.5     0         +10.2    0        0     95,030  15,668
+35  0f5ed01 vt swap      +8.5     0         +10.2    0        0     95,030  15,668
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -68,12 +70,12 @@ Run 07 is the layout of the frozen RTL (commit 472a54e). The sign-off command
 gave +19.5 ps of setup and +9.1 ps of hold on it, and no DRC marker outside
 the classes that stock blocks show.
 ``runs/signoff.csv`` is written by that command (``signoff run
-signoff/u3ta.toml --record``) and holds the figures of run 32 (release 1.4),
-against which every later whole run is compared (run 23's, run 19's, run
-15's, run 12's and run 07's before it), those of run 25 under the name
+signoff/u3ta.toml --record``) and holds the figures of run 35 (release 1.5),
+against which every later whole run is compared (run 32's, run 23's, run
+19's, run 15's, run 12's and run 07's before it), those of run 25 under the name
 ``u3ta_eco`` (release 1.3.1), and those of run 28 under the name
-``u3ta_eco2`` (release 1.3.2). Runs 31 and 32 read setup and hold from the
-sign-off command, on the same final DEF.
+``u3ta_eco2`` (release 1.3.2). Runs 31 and 32, and runs 34 and 35, read
+setup and hold from the sign-off command, each pair on one final DEF.
 
 Run 08 is ``make signoff views`` in a clean clone of commit 78f7c34, with an
 empty HOME, in 56 minutes. It rebuilt the layout from the RTL with the frozen
@@ -151,3 +153,10 @@ something.
 * ``33_release_bars.rst``: the release bars, the rtl check of release
   1.3.2 against the RTL, the own checks, the views, the model check, the
   proofs, the cases and the landing checks of release 1.4.
+* ``34_control_queue.rst``: the control queue of grants and replay
+  requests, the review fix of its first version, and its layout and
+  sign-off in the work tree.
+* ``35_release_record.rst``: the whole sign-off of release 1.5 in a clean
+  clone, with recording.
+* ``36_release_bars.rst``: the release bars, the own checks, the views, the
+  model check, the proofs, the cases and the landing checks of release 1.5.

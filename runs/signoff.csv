@@ -1,8 +1,23 @@
 name,figure,value
+u3ta,bench_control_wait_idle_grant_gap_0,201
+u3ta,bench_control_wait_idle_grant_gap_1,201
+u3ta,bench_control_wait_idle_grant_gap_2,201
+u3ta,bench_control_wait_idle_grant_gap_3,201
+u3ta,bench_control_wait_idle_replay_cycles,6
+u3ta,bench_control_wait_verdict_grant_gap_0,201
+u3ta,bench_control_wait_verdict_grant_gap_1,201
+u3ta,bench_control_wait_verdict_grant_gap_2,201
+u3ta,bench_control_wait_verdict_grant_gap_3,201
+u3ta,bench_control_wait_verdict_replay_cycles,6
+u3ta,bench_control_wait_word_grant_gap_0,201
+u3ta,bench_control_wait_word_grant_gap_1,201
+u3ta,bench_control_wait_word_grant_gap_2,201
+u3ta,bench_control_wait_word_grant_gap_3,201
+u3ta,bench_control_wait_word_replay_cycles,6
 u3ta,bench_credited_drops,0
-u3ta,bench_cycles,24093
+u3ta,bench_cycles,23659
 u3ta,bench_data_credits,32
-u3ta,bench_egress_bits_per_cycle,113.26
+u3ta,bench_egress_bits_per_cycle,117.71
 u3ta,bench_egress_data_capacity_bytes,8192
 u3ta,bench_egress_header_capacity,128
 u3ta,bench_egress_latency_cycles,11
@@ -11,30 +26,30 @@ u3ta,bench_far_segments_marked,0
 u3ta,bench_far_segments_taken,643
 u3ta,bench_idle_end_ns,12492.9
 u3ta,bench_idle_start_ns,2493.3
-u3ta,bench_ingress_bits_per_cycle,116.77
+u3ta,bench_ingress_bits_per_cycle,122.42
 u3ta,bench_ingress_data_capacity_bytes,8192
 u3ta,bench_ingress_header_capacity,128
 u3ta,bench_ingress_latency_cycles,10
-u3ta,bench_retry_zero_replays,488
-u3ta,bench_retry_zero_rewinds,49
+u3ta,bench_retry_zero_replays,489
+u3ta,bench_retry_zero_rewinds,52
 u3ta,bench_short_payload_packets_per_cycle,0.5
 u3ta,bench_stalled_hub_out_beats_per_cycle,1
 u3ta,bench_stalled_hub_out_packets_per_cycle,0.25
 u3ta,bench_t1_credits,24
 u3ta,bench_t2_credits,8
-u3ta,cell_area_um2,15746.6
+u3ta,cell_area_um2,15667.9
 u3ta,core_area_um2,34391.2
 u3ta,die_area_um2,36056.6
 u3ta,excepted_endpoints,6548
 u3ta,exceptions,14
-u3ta,hold_slack_ns,0.010077
+u3ta,hold_slack_ns,0.010223
 u3ta,max_delays_ns,10.943
 u3ta,period_ns,0.943
-u3ta,power_mw,61.7925
-u3ta,setup_slack_ns,0.029174
-u3ta,synth_cells,81337
-u3ta,timed_endpoints,93514
-u3ta,wire_length_um,649321
+u3ta,power_mw,60.8931
+u3ta,setup_slack_ns,0.008548
+u3ta,synth_cells,80928
+u3ta,timed_endpoints,94216
+u3ta,wire_length_um,638566
 u3ta_eco,bench_credited_drops,0
 u3ta_eco,bench_cycles,24093
 u3ta_eco,bench_data_credits,32
