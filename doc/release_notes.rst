@@ -22,6 +22,9 @@ The releases are given in the next table, newest first.
 ======= ======= ================================================== ========
 Release Commit  Content                                            Runs
 ======= ======= ================================================== ========
+1.5     0f5ed01 grants and replay requests ahead of picked          35, 36
+                segments that have not started on ``tun_out``,
+                full layers with release 1.3's pins
 1.4     c154709 the changes of releases 1.3.1 and 1.3.2 in the      32, 33
                 RTL, full layers with release 1.3's pins, spare
                 groups after the clock tree
@@ -53,6 +56,83 @@ Releases 1.3.1 and 1.3.2 are built from commit 2a8c160 with ``make
 eco-gds`` and ``make eco2-gds``, which ``make release-1.3.2`` runs in a work
 tree under ``build/releases/1.3.2`` and checks against the checksums in
 ``eco/``.
+
+Release 1.5
+===========
+
+Release 1.5 is commit 0f5ed01. It changes the RTL of the transmit queue and
+the credit manager so that credit grants and replay requests no longer wait
+behind picked segments, and builds the layout again from synthesis with
+release 1.3's outline, pins, pin order and macro places. In release 1.4 a
+grant or replay request entered the same three-slot queue as the picked
+segments and left only in order, so it waited behind up to three segments,
+and behind a segment that waited for a payload word or its CRC-32 verdict
+for as long as the hub paused inside the payload. Grants and replay requests
+now wait in a control queue of two slots and leave whenever no segment has
+started on ``tun_out`` (Snowberry-U3TA interface, section 4.1). A grant of
+an adapter that was cleared still waits for the adapter's packets picked
+before the clear, so that a far adapter in REQUEST discards them before it
+takes the answer (section 4.4). The clear outcomes of section 3.5 and the
+exact cycles of section 7.1 are unchanged. The change was reviewed before
+the layout (Snowberry-U3TA design review, section 9, findings P1 to P5).
+
+The review run of the testbench now ends with the control wait checks: the
+hub pauses for 800 cycles inside a payload of adapter 0, after two beats of
+a 530-byte payload and after the one beat of a 10-byte payload whose
+overlong packet waits for its verdict, while a header packet of adapter 1 is
+lost on the link. Adapters 1 to 3 keep their grant interval (201 cycles at
+a ``GRANT_INTERVAL`` of 200) and the replay request leaves 6 cycles after
+the ahead packet. On the RTL of release 1.4 the same run fails, with the
+replay request 711 and 727 cycles late and no grant for up to 946 cycles.
+``make twin-restart`` links two blocks and checks the far restart against a
+picked header and the grants during a hub pause, and ``make
+twin-restart-case`` fails without the grant hold of a cleared adapter.
+``make port-proof`` now feeds release 1.3.2's mark and verdict registers
+with the beats that leave, so it holds the mark and verdict of every beat to
+release 1.3.2's rules while the beats may leave in another order.
+
+Release 1.5 is not equal to release 1.3.2 at ``tun_out``, by design, so
+``make rtl-1.3.2`` has left the Makefile. Its configuration,
+``signoff/u3ta_1.3.2_rtl.toml``, stays in the tree and runs from a checkout
+of commit 650bd2d, as do the metal-only stages of releases 1.3.1 and 1.3.2
+from commit 2a8c160.
+
+The layout is built again from synthesis in a clean clone (run 35), equal
+byte for byte to the work tree's layout of run 34. The next table compares
+release 1.5 with release 1.4.
+
+================================ ============== ==============
+Figure                           Release 1.4    Release 1.5
+================================ ============== ==============
+Setup slack at SS                +29.2 ps       +8.5 ps
+Hold slack at FF                 +10.1 ps       +10.2 ps
+Clock skew at SS, FF             53.1, 28.3 ps  42.6, 26.1 ps
+SLVT share                       1.7%           1.7%
+IR drop VDD, VSS                 0.81, 0.74%    0.81, 0.74%
+Idle against full load (TT)      2.516 mW,      2.361 mW,
+                                 11.2%          10.9%
+Workload power at TT             61.8 mW        60.9 mW
+Ingress, egress bits per cycle   116.8, 113.3   122.4, 117.7
+Synthesized cells                81,337         80,928
+Placed cells                     95,920         95,030
+Hold buffers                     3,937          3,716
+Spare groups, share              62, 1.36%      62, 1.37%
+Clock tree buffers               2,769          2,877
+Mutants caught                   22 of 30       22 of 30
+Runs                             32, 33         35, 36
+================================ ============== ==============
+
+Setup at SS falls to +8.5 ps, on paths from ``hub_out_ready`` and
+``tun_out_ready``, whose port budgets bind them. The first layout of the
+change gave +25.9 ps in the flow (run 34), so most of the fall is the
+placement of the same paths. Idle falls by 0.155 mW with the new placement
+of the clock tree (run 34). Throughput rises because picks no longer wait
+for a cycle in which the credit manager offers no beat. Survivor 0, whose
+proof closed up to release 1.4, is no longer shown equivalent for the same
+reason (its proof ends undecided). The sign-off command gave SIGNOFF OPEN
+with only the mutants row open (run 35), and the release bars SIGNOFF FAIL
+on the mutants alone, with 28 checks passed (run 36). Release 1.5 goes out
+not signed off.
 
 Release 1.4
 ===========

@@ -13,51 +13,51 @@ macros.
 
 ![Routed layout of u3ta](doc/images/layout.png)
 
-The picture is the routed block of release 1.4 (the final DEF of run 32,
+The picture is the routed block of release 1.5 (the final DEF of run 35,
 drawn by `make picture`), with the transmit queue's macros against the north
 edge, right of centre, and the receive queue's against the south edge, left
 of centre. It shows the M6 (green) and M7 (violet) wiring over the cell rows,
 the M9 supply straps and the 62 spare cell groups as red squares. Release
-1.4 keeps the outline, the pins, their order and the macro places of release
+1.5 keeps the outline, the pins, their order and the macro places of release
 1.3, which kept those of release 1.1.
 
 ## Targets
 
 The next table gives each target of the specification with the figure of
-release 1.4 (commit c154709) and the run that gave it. Run 32 is the whole
+release 1.5 (commit 0f5ed01) and the run that gave it. Run 35 is the whole
 sign-off command with recording in a clean clone of the release commit with
-an empty HOME. Run 33 is the release bars, the rtl check against release
-1.3.2, the own checks, the views, the model check, the proofs and the cases
-in the same clone. Every release with its commit, runs and earlier figures is
+an empty HOME. Run 36 is the release bars, the own checks, the views, the
+model check, the proofs and the cases in the same clone. Every release with its commit, runs and earlier figures is
 in Snowberry-U3TA release notes, and every run in Snowberry-U3TA runs.
 
-| Target | Limit | Release 1.4 | Run |
+| Target | Limit | Release 1.5 | Run |
 |---|---|---|---|
-| Idle against full load | <= 15% (12% from release 1.2) | 11.2% (2.516 mW against 22.430 mW), standard cells at TT, estimate with the typical macro view; release 1.3.2: 11.8% | own check, 33 |
-| Setup at SS | slack >= 0, 5% OCV, 28 ps uncertainty | +29.2 ps (release 1.3: +25.8 ps, release 1.3.2: +7.9 ps) | 32 |
-| Hold at FF | slack >= 0, 8 ps uncertainty | +10.1 ps | 32 |
-| Port budgets | hub 380 ps, transport 500 ps, ring 5 ns | met (timing and constraint checks pass) | 32 |
-| Core clock skew | <= 80 ps over all sinks and corners | 53.1 ps at SS, 28.3 ps at FF (release 1.3.2: 44.1 and 27.7 ps) | own check, 33 |
-| SLVT share of cells | <= 35% | 1.7% of 95,920 | own check, 33 |
-| Workload power at TT | none | 61.8 mW, estimate with the typical macro view | 32 |
-| Static IR drop per rail | <= 3% | 0.81% VDD, 0.74% VSS (estimate) | 32 |
-| Credited packets asked again | 0 | 0 in every run | 32 |
-| Ingress, egress throughput | >= 75.5 bits per cycle | 116.8 and 113.3 | 32 |
-| `hub_out` after a stall | same at 32 and 96 entries, 128 credited packets | 1.000 beat and 0.250 packet per cycle at both, no credited drop | `make bench-entries` on the RTL of e7fb775, work tree |
-| Ingress latency | <= 10 cycles | 10, exact cycle of every uncontended packet checked | 32 |
-| Egress latency | <= 12 cycles | 11, exact cycle of every uncontended packet checked | 32 |
-| Credits per adapter | 24, 8, 32 | 24, 8, 32 | 32 |
-| Queue capacity per direction | 128 entries, 8192 bytes | 128 and 8192 both ways | 32 |
-| RTL coverage | 90% lines and branches | 99.5% and 99.1% | 32 |
-| Mutants caught | 85% of 30, 70% of 20 | 73% (22 of 30), 90% (18 of 20) by the sign-off bench, 24 of 30 with the gate check outside it | 32, `make gate-case` 33 |
-| Spare cells | 1 to 2% of the cell area, each type within 32 um of a logic cell, off scan | 1.36% of the placed logic (1,860 cells in 62 groups), 30.9 um at worst, none used | 31, own check 33 |
-| Pins, order, outline against release 1.3 | unchanged | 0 changes to ports, pins, pin order and outline; the 8 macros at release 1.3's places | frozen check 32, `make macro-check` 33 |
-| Function against release 1.3.2 | equal at every port | equal, 234 of 67,536 compare points on random cycles | `make rtl-1.3.2`, 33 |
-| Cells | about 81,000 synthesized (corrected from 50,000) | 81,337 synthesized, 95,920 placed | 32 |
-| Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2), unchanged | 32 |
-| Hold buffers | none | 3,937 | 33 |
-| Timing model against the block | <= 5 ps | 0.72 ps; against release 1.3.2's models see the integration notes, section 14 | model check, 33 |
-| Landing checks | <= 1,200 s in a clean clone | 955 s on an otherwise idle machine (commit 168c288, whose checks are c154709's), 1,020 s on 4ce83a8 after the proofs were added, 989 s at load 11 on c154709 | `.ci/run`, 33 |
+| Idle against full load | <= 15% (12% from release 1.2) | 10.9% (2.361 mW against 21.720 mW), standard cells at TT, estimate with the typical macro view; release 1.4: 11.2% | own check, 36 |
+| Setup at SS | slack >= 0, 5% OCV, 28 ps uncertainty | +8.5 ps (release 1.4: +29.2 ps) | 35 |
+| Hold at FF | slack >= 0, 8 ps uncertainty | +10.2 ps | 35 |
+| Port budgets | hub 380 ps, transport 500 ps, ring 5 ns | met (timing and constraint checks pass) | 35 |
+| Core clock skew | <= 80 ps over all sinks and corners | 42.6 ps at SS, 26.1 ps at FF (release 1.4: 53.1 and 28.3 ps) | own check, 36 |
+| SLVT share of cells | <= 35% | 1.7% of 95,030 | own check, 36 |
+| Workload power at TT | none | 60.9 mW, estimate with the typical macro view | 35 |
+| Static IR drop per rail | <= 3% | 0.81% VDD, 0.74% VSS (estimate) | 35 |
+| Credited packets asked again | 0 | 0 in every run | 35 |
+| Ingress, egress throughput | >= 75.5 bits per cycle | 122.4 and 117.7 | 35 |
+| Grants and replay requests while a segment waits | leave between packets, never behind a segment that has not started | grant gaps of 201 cycles at a `GRANT_INTERVAL` of 200, replay request after 6 cycles, through an 800-cycle hub pause inside a payload (release 1.4: up to 946 and 727) | review run, 35 |
+| Far restart against a picked packet | the far side takes only the new link's packets | answer after the picked header (cycles 1882 and 1878), only the new packet delivered | `make twin-restart`, 36 |
+| `hub_out` after a stall | same at 32 and 96 entries, 128 credited packets | 1.000 beat and 0.250 packet per cycle at both, no credited drop | `make bench-entries` on the RTL of 0f5ed01, work tree |
+| Ingress latency | <= 10 cycles | 10, exact cycle of every uncontended packet checked | 35 |
+| Egress latency | <= 12 cycles | 11, exact cycle of every uncontended packet checked | 35 |
+| Credits per adapter | 24, 8, 32 | 24, 8, 32 | 35 |
+| Queue capacity per direction | 128 entries, 8192 bytes | 128 and 8192 both ways | 35 |
+| RTL coverage | 90% lines and branches | 99.5% and 99.3% | 35 |
+| Mutants caught | 85% of 30, 70% of 20 | 73% (22 of 30), 90% (18 of 20) by the sign-off bench, 24 of 30 with the gate check outside it | 35, `make gate-case` 36 |
+| Spare cells | 1 to 2% of the cell area, each type within 32 um of a logic cell, off scan | 1.37% of the placed logic (1,860 cells in 62 groups), 30.8 um at worst, none used | 34, own check 36 |
+| Pins, order, outline against release 1.3 | unchanged | 0 changes to ports, pins, pin order and outline; the 8 macros at release 1.3's places | frozen check 35, `make macro-check` 36 |
+| Cells | about 81,000 synthesized (corrected from 50,000) | 80,928 synthesized, 95,030 placed | 35 |
+| Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2), unchanged | 35 |
+| Hold buffers | none | 3,716 | 36 |
+| Timing model against the block | <= 5 ps | 0.68 ps; against release 1.4's models see the integration notes, section 15 | model check, 36 |
+| Landing checks | <= 1,200 s in a clean clone | 896 s on an otherwise idle machine, three checks at a time (commit 65ef22a; 1,384 s two at a time on 026c4b4) | `.ci/run`, 36 |
 
 The specification's idle limit is 15%. Release 1.2 set itself 12%, because the
 0.4 points of margin in release 1.1 left no room for an error in the estimate,
@@ -75,21 +75,23 @@ Closed:
 
 * the interface, the specification and the review table, with the S5 change
   (cases T1 to T4), the adapter gate change (G1 to G8), the retry limit
-  change (L1 to L11), the clear mark change (M1 to M10) and release 1.4's
-  RTL (N1 to N7)
+  change (L1 to L11), the clear mark change (M1 to M10), release 1.4's RTL
+  (N1 to N7) and the control queue of release 1.5 (P1 to P5)
 * the protocol models (`make model` passes, and each switched-off fix fails on
   its own check)
 * the RTL of every unit at full size, with the retry limit change of release
-  1.3.1 and the clear mark of release 1.3.2 written into it; the command's
-  rtl check finds release 1.3.2's routed netlist equal to it at every port,
-  with 234 of 67,536 compare points on random cycles (`make
-  rtl-1.3.2`, run 33)
+  1.3.1 and the clear mark of release 1.3.2 written into it, and the control
+  queue of release 1.5, which sends grants and replay requests ahead of
+  picked segments that have not started on `tun_out` (Snowberry-U3TA
+  interface, section 4.1)
 * the testbench, whose twelve runs pass, print no credited drop, check the
   exact first-beat cycle of every packet that meets no contention
   (Snowberry-U3TA interface, section 7.1), take every segment and payload
-  that a running far adapter would take, and check `tun_out_error` outside
-  transfers; the gate check of quiet adapters and the whole clear sweep run
-  in the landing checks
+  that a running far adapter would take, check `tun_out_error` outside
+  transfers, and check the grants and the replay request while the hub
+  pauses inside a payload (the review run fails on release 1.4's RTL); the
+  gate check of quiet adapters, the whole clear sweep and the two-block bench
+  of a far restart run in the landing checks
 * the fault of releases 1.0 to 1.3.1 in which a clear met a segment whose
   payload was still being written: the segment is marked (Snowberry-U3TA
   interface, section 3.5), and the clear sweep fails without the mark
@@ -102,37 +104,44 @@ Closed:
 * the hand-off views (`make views`), the timing model check (`make
   model-check`) and the integration notes
 * releases 1.3, 1.3.1 and 1.3.2 built again from commit 2a8c160 in a work
-  tree, equal to their checksums (runs 30 and 32)
+  tree, equal to their checksums (runs 30, 32 and 35)
 
-Run 32 passed every check of the sign-off command except mutants, and the
-release bars of run 33 failed on the mutants alone. The threshold swap keeps
+Run 35 passed every check of the sign-off command except mutants, and the
+release bars of run 36 failed on the mutants alone. The threshold swap keeps
 30 ps of setup at SS and 10 ps of hold at FF in the flow. RTL freeze is
 declared at commit 472a54e. Its synthesized area at 53% and 1.6:1 gives a
 core of 234.576 um by 146.610 um inside a die of 238.896 um by 150.930 um,
 which the floorplan keeps. A later RTL change needs a named reason, and
-Snowberry-U3TA release notes name each with its commit; release 1.4's RTL is
-that of release 1.2 with the changes of releases 1.3.1 and 1.3.2.
+Snowberry-U3TA release notes name each with its commit; release 1.5's RTL is
+that of release 1.2 with the changes of releases 1.3.1 and 1.3.2 and the
+control queue.
 
 Open, as the row of [`signoff/pending`](signoff/pending), so the block is not
 signed off:
 
-* mutants: the sign-off bench catches 22 of 30 against 26 required (run 32),
-  the same survivors as in releases 1.3 to 1.3.2. At this size the command
+* mutants: the sign-off bench catches 22 of 30 against 26 required (run 35),
+  the same survivors as in releases 1.3 to 1.4. At this size the command
   skips its set-aside analysis and replaces no survivor by its own proof, so
-  the row starts with "tool:" for five survivors that it would replace at a
+  the row starts with "tool:" for four survivors that it would replace at a
   smaller size, and `make mutant-proofs` ends proven on each of them: 19 and
   23 change only a RAM's pins while its read port is idle, 20 only a clock
-  gate's test pin with `scan_en` held at 0 (set-aside classes), and 0 and 11
-  change no output of their units from reset. Without those five, 22 of 25
-  (88%) are caught. Survivors 3 and 17 hold a work term of an adapter gate at
-  1. The gate check of quiet adapters catches both (`make gate-case`), but it
-  looks inside the block, which the command's bench may not do, so the
-  command cannot count it; with it 24 of 30 are caught. Proof 3 shows 3
-  equivalent, and proof 17 shows 17 equivalent under two premises on the
-  rebuilder's inputs that no part proves. Survivor 6 loads the
-  fields of tracker entry 18 at the allocation of entry 2; proof 6 shows it
-  changes no output under the specification's bound of 17 live entries, which
-  the proof assumes and which rests on an argument.
+  gate's test pin with `scan_en` held at 0 (set-aside classes), and 11
+  changes no output of its unit from reset. Without those four, 22 of 26
+  (84.6%) are caught. Survivor 0 holds the credit manager's `ctrl_confirm`
+  at 0. Its proof closed up to release 1.4 and now ends undecided after
+  1,800 s, so `make mutant-proofs` fails (run 36), because picks no longer
+  wait while the credit manager offers a beat: by reasoning,
+  the first packet after a restart can then leave a few cycles earlier,
+  still after the confirming grant, in cycles that the interface leaves
+  free, and no run shows it. Survivors 3 and 17 hold a work term of an
+  adapter gate at 1. The gate check of quiet adapters catches both (`make
+  gate-case`), but it looks inside the block, which the command's bench may
+  not do, so the command cannot count it; with it 24 of 30 are caught. Proof
+  3 shows 3 equivalent, and proof 17 shows 17 equivalent under two premises
+  on the rebuilder's inputs that no part proves. Survivor 6 loads the fields
+  of tracker entry 18 at the allocation of entry 2; proof 6 shows it changes
+  no output under the specification's bound of 17 live entries, which the
+  proof assumes and which rests on an argument.
 
 ## Known weaknesses
 
@@ -142,20 +151,25 @@ signed off:
 * The testbench cannot check `tun_out_error` after a marked last beat has
   left, because the port does not tell the payload verdict from the cut mark
   (design review, finding N1).
-* Idle is 0.06 mW above release 1.2's, 51 uW of it in the clock tree (run
-  31), and nothing recovers it. The tree builder's buffer count moves by up
-  to 140 buffers and idle power by 0.07 mW between placements of one netlist,
-  so a tree with fewer buffers was not sought.
-* The core clock skew rose to 53.1 ps at SS with the new tree (release
-  1.3.2: 44.1 ps), within its 80 ps limit.
+* Idle power and skew follow the placement of the clock tree more than the
+  RTL: release 1.5 gives 2.361 mW and 42.6 ps against release 1.4's 2.516 mW
+  and 53.1 ps for a change that adds no free-running register (run 34), and
+  builds of one netlist differed by up to 0.07 mW (run 31).
+* Setup at SS is +8.5 ps, on paths from `hub_out_ready` and `tun_out_ready`
+  that their port budgets bind, where the first layout of the change had
+  +25.9 ps in the flow (run 34).
+* A grant or replay request still waits for a segment that has started on
+  `tun_out` and then waits for payload words while the hub pauses, and the
+  grants of a cleared adapter wait for its packets picked before the clear,
+  which can stand behind such a segment of another adapter (design review,
+  finding P4; Snowberry-U3TA interface, sections 4.1 and 4.3).
 * The flow's setup figure on port paths can still differ from sign-off's by up
   to 1 ps, because the reference register of the port budgets is picked over
   all corners of a session.
-* The rtl check against release 1.3.2 rests `tun_out_error` among 234
-  compare points on random cycles, because release 1.3.2 builds that
-  port from four registers. `make port-proof` proves the port equal on the
-  transmit queue alone, from the first reset edge, and takes the top level
-  as unchanged by reading.
+* `make port-proof` holds the mark and verdict of each beat at
+  `tun_out_error` to release 1.3.2's rules on the transmit queue alone, from
+  the first reset edge, and takes the top level's wiring of `tun_out` as
+  unchanged by reading.
 * The metal-only stage checks the derived gates only by simulating 4,096
   random vectors before routing, and a flop spare that a change uses is not
   scanned.
@@ -187,14 +201,19 @@ which runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow through detailed placement, the placed-design check, the
 equivalence check of the placed netlist, the early sign-off, the tracker
 entry follow case, the adapter gate lockstep run, the write FIFO clear case,
-the gate check of quiet adapters and the clear sweep, two at a time on four
-threads each, in 955 s through [`.ci/run`](.ci/run) in a clean clone of commit 168c288 with an empty HOME on an otherwise idle machine (run 33).
+the gate check of quiet adapters, the clear sweep and the two-block bench,
+three at a time on four threads each, in 896 s through [`.ci/run`](.ci/run)
+in a clean clone of commit 65ef22a with an empty HOME on an otherwise idle
+machine (run 36).
 
 Earlier releases are built from their commit in a work tree (Snowberry-U3TA
 release notes). `make release-1.3.2` builds releases 1.3, 1.3.1 and 1.3.2
 from commit 2a8c160 under `build/releases/1.3.2` and checks them against
 their checksums in [`eco/`](eco/), and `make signoff` builds release 1.3's
-layout there for the frozen pins. The other make targets are given in the
+layout there for the frozen pins. The rtl check of release 1.3.2's routed
+netlist against release 1.4's RTL (`make rtl-1.3.2`, with
+`signoff/u3ta_1.3.2_rtl.toml`) runs from a checkout of commit 650bd2d, since
+release 1.5 differs from release 1.3.2 at `tun_out` by design. The other make targets are given in the
 next table.
 
 | Target | Result |
@@ -202,14 +221,14 @@ next table.
 | `make gds` | routed layout: synthesis, floorplan with release 1.3's pins, placement, scan stitching, clock trees, spare cells, routing, post-route ECO, threshold swap and GDS |
 | `make views` | hand-off views in `build/views` (GDS, netlist, SPEF, LEF, Liberty at the slow and fast corners, SDC of both modes) |
 | `make signoff` | whole sign-off command and the own checks (scan shift, four-state reset, SLVT share, clock skew, idle power, spare distance) |
-| `make rtl-1.3.2` | the command's rtl check of release 1.3.2's routed netlist against the RTL |
-| `make port-proof`, `make port-proof-case` | proof of `tun_out_error` against release 1.3.2's port on the transmit queue, and three wrong reloads that it must refute |
+| `make port-proof`, `make port-proof-case` | proof of the mark and verdict of each beat at `tun_out_error` against release 1.3.2's registers on the transmit queue, and three wrong reloads that it must refute |
 | `make own-cases` | each own check, the ECO change list and the power breakdown seen to fail on a spoiled input |
 | `make model` | protocol models |
 | `make model-check` | timing models against the block, and the case that must fail |
 | `make mutant-proofs` | unit-level proofs of surviving mutants |
 | `make gate-check`, `make clear-sweep` | idle run with the gate check of quiet adapters, and the whole clear sweep |
-| `make bench-cases` | the clear sweep without the cut mark, the retry case and the gate check on survivors 3 and 17, each of which must fail |
+| `make twin-restart` | two blocks linked back to back: a far restart against a picked header, and the grants during a hub pause |
+| `make bench-cases` | the clear sweep without the cut mark, the retry case, the gate check on survivors 3 and 17, and the far restart without the grant hold of a cleared adapter, each of which must fail |
 | `make macro-check`, `make macro-case` | macro places against release 1.3, and on a copy with one macro moved, which must fail |
 | `make metal-eco`, `make metal-case` | a metal-only change on the final layout's spare cells, and the case with no spare in reach, which must stop |
 | `make pin-places` | the floorplan's pin list, written again from release 1.3's final layout |
