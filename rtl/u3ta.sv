@@ -230,7 +230,6 @@ module u3ta
   logic                               consume_type;
   logic [4:0]                         consume_blocks;
   logic [ADAPTERS-1:0]                tx_rewound;
-  logic [ADAPTERS-1:0]                cleared_in_queue;
 
   // Receive side
   logic                               far_grant_valid;
@@ -367,7 +366,6 @@ module u3ta
     .consume_type         (consume_type),
     .consume_blocks       (consume_blocks),
     .tx_rewound           (tx_rewound),
-    .cleared_in_queue     (cleared_in_queue),
     .far_grant_valid      (far_grant_valid),
     .far_grant_adapter    (far_grant_adapter),
     .far_grant_t1         (far_grant_t1),
@@ -618,7 +616,6 @@ module u3ta
     .consume_type            (consume_type),
     .consume_blocks          (consume_blocks),
     .tx_rewound              (tx_rewound),
-    .cleared_in_queue        (cleared_in_queue),
     .tx_count_rewinds        (tx_count_rewinds),
     .tun_out_valid           (tun_out_valid_register),
     .tun_out_ready           (tun_out_ready),

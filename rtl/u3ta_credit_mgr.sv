@@ -54,7 +54,6 @@ module u3ta_credit_mgr
   input  logic                         consume_type,
   input  logic [4:0]                   consume_blocks,
   input  logic [ADAPTERS-1:0]          tx_rewound,
-  input  logic [ADAPTERS-1:0]          cleared_in_queue,
 
   // Receive side
   input  logic                         far_grant_valid,
@@ -365,11 +364,9 @@ module u3ta_credit_mgr
       logic grant_waiting;
       // One grant per adapter at a time until it has left tun_out, so that a
       // grant held up in the transmitter is not followed at once by the next.
-      // Grants also wait for the adapter's packets picked before a clear.
       grant_waiting         = (staged_valid && !staged_replay && staged_adapter == 2'(adapter))
                            || (ctrl_valid && ctrl_data[1:0] == KIND_GRANT && ctrl_adapter == 2'(adapter))
-                           || grant_in_transit[adapter]
-                           || cleared_in_queue[adapter];
+                           || grant_in_transit[adapter];
       // The hold-off spaces grants that carry new counts. A repeat of
       // unchanged counts follows GRANT_INTERVAL alone.
       interval_due          = freed_changed[adapter] ? hold_off[adapter] == 4'd0 : repeat_due[adapter];

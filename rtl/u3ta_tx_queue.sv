@@ -38,7 +38,6 @@ module u3ta_tx_queue
   output logic [4:0]                consume_blocks,
   output logic [ADAPTERS-1:0]       tx_rewound,
   output logic [ADAPTERS-1:0]       tx_count_rewinds,
-  output logic [ADAPTERS-1:0]       cleared_in_queue,
 
   output logic                      tun_out_valid,
   input  logic                      tun_out_ready,
@@ -565,11 +564,11 @@ module u3ta_tx_queue
     end
   end
 
-  // A segment that is in the queue when its adapter is cleared can hold words
-  // that were never written, or lack its payload's verdict, so it leaves with
-  // the error mark on its last beat. A slot drops its mark while it is the
-  // next to be written, before a descriptor lands in it, so the mark needs no
-  // reset.
+  // A segment that has started on tun_out when its adapter is cleared can
+  // hold words that were never written, or lack its payload's verdict, so it
+  // leaves with the error mark on its last beat. A slot drops its mark while
+  // it is the next to be written, before a descriptor lands in it, so the
+  // mark needs no reset.
   logic [DESCRIPTORS-1:0] queue_cut;
 
   always_ff @(posedge clock) begin
@@ -582,10 +581,10 @@ module u3ta_tx_queue
     end
   end
 
-  // Descriptors picked before a clear of their adapter, header packets
-  // included, still leave. The credit manager holds the adapter's grants
-  // until they have left, so that a far adapter in REQUEST discards them
-  // before it takes an answer, request or confirmation of the new link.
+  // A descriptor that is in the queue when its adapter is cleared turns
+  // stale. Unless a beat of it was loaded on tun_out by the cycle of the
+  // clear, it leaves the queue unsent (see the output stage), so that no
+  // packet picked before a clear follows a grant of the new link.
   logic [DESCRIPTORS-1:0] queue_occupied;
   logic [DESCRIPTORS-1:0] queue_stale;
 
@@ -604,15 +603,6 @@ module u3ta_tx_queue
         queue_stale[slot] <= 1'b0;
       end else if (queue_occupied[slot] && tx_clear[queue[slot].stream[2:1]]) begin
         queue_stale[slot] <= 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    cleared_in_queue = '0;
-    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-      if (queue_occupied[slot] && (queue_stale[slot] || tx_clear[queue[slot].stream[2:1]])) begin
-        cleared_in_queue[queue[slot].stream[2:1]] = 1'b1;
       end
     end
   end
@@ -1124,7 +1114,11 @@ module u3ta_tx_queue
   logic           out_available;
   logic           out_port_free;
   logic           control_first;
+  logic           out_void;
+  logic           out_dropping;
+  logic           out_drop;
   logic           out_advance;
+  logic           out_step;
   logic           out_final;
   logic [127:0]   out_beat_data;
   logic [127:0]   buffer_head;
@@ -1193,13 +1187,30 @@ module u3ta_tx_queue
     end
   end
 
+  // A stale head of which no beat has been loaded on tun_out is dropped:
+  // its beats are taken from the read buffer at the pace they arrive,
+  // without the port, and out_dropping keeps the drop going past its first
+  // beat. Control beats pass it. A stale head that had loaded a beat by the
+  // cycle of its clear is sent in full, with the mark of out_cut.
+  assign out_void      = queue_stale[queue_out] && (out_beat == 5'd0 || out_dropping);
+  assign out_drop      = out_present && out_void && out_available;
+
   // A control beat goes first whenever no segment has started on the port.
   assign out_port_free = !tun_out_valid || tun_out_ready;
-  assign control_first = control_count != 2'd0 && out_beat == 5'd0;
+  assign control_first = control_count != 2'd0 && (out_beat == 5'd0 || out_dropping);
   assign control_send  = control_first && out_port_free;
-  assign out_advance   = out_present && out_available && !control_first && out_port_free;
-  assign queue_pop     = out_advance && out_final;
-  assign buffer_pop    = out_advance && out_head.segment && out_in_payload;
+  assign out_advance   = out_present && out_available && !out_void && !control_first && out_port_free;
+  assign out_step      = out_advance || out_drop;
+  assign queue_pop     = out_step && out_final;
+  assign buffer_pop    = out_step && out_head.segment && out_in_payload;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      out_dropping <= 1'b0;
+    end else if (out_drop) begin
+      out_dropping <= !out_final;
+    end
+  end
 
   // tun_out_error is the error mark of the beat at tun_out, taken into its
   // own output register with the beat: the payload's CRC-32 verdict on the
@@ -1217,12 +1228,14 @@ module u3ta_tx_queue
       out_verdict   <= 1'b0;
       tun_out_error <= 1'b0;
     end else begin
+      if (out_step) begin
+        out_beat <= out_final ? 5'd0 : out_beat + 5'd1;
+      end
       if (control_send) begin
         tun_out_last  <= 1'b1;
         out_verdict   <= 1'b0;
         tun_out_error <= 1'b1;
       end else if (out_advance) begin
-        out_beat      <= out_final ? 5'd0 : out_beat + 5'd1;
         tun_out_last  <= out_final;
         out_verdict   <= out_final && out_head.segment && out_head.last && table_error[out_head.entry];
         tun_out_error <= out_final && ((out_head.segment && out_head.last && table_error[out_head.entry])
