@@ -254,33 +254,39 @@ output register, and the verdict alone once the beat has left.
 
 A clear of an adapter (a restart or a disable, section 4.4) lasts one cycle,
 the cycle after its cause is taken, and a new link state holds from that
-cycle. The segments of that adapter that have been picked for ``tun_out`` (at
-most three, the one being sent included) are still sent in full, but words
-of their payload that were not yet written, and the verdict of the payload's
-last segment, can be missing. Each such segment, whether it is the first, a
-middle or the last segment of its payload, carries ``tun_out_error`` on its
-own last beat when that beat is loaded on ``tun_out`` after the cycle of the
-clear. This holds whether or not a word or the verdict was missing, so a good
-payload can also leave marked. A segment whose last beat was loaded in the
-cycle of the clear or before had been written in full and had its verdict,
-and leaves as it is. In release 1.3.1 and earlier a cut segment left without
-the mark, and a far adapter still running delivered its payload with wrong
-data and a good CRC-32.
+cycle. Of the packets of that adapter that have been picked for ``tun_out``
+(at most three), a segment of which a beat was loaded on ``tun_out`` in the
+cycle of the clear or before is still sent in full, but words of its payload
+that were not yet written, and the verdict of the payload's last segment,
+can be missing. Such a segment, whether it is the first, a middle or the last
+segment of its payload, carries ``tun_out_error`` on its own last beat when
+that beat is loaded after the cycle of the clear. This holds whether or not a
+word or the verdict was missing, so a good payload can also leave marked. A
+segment whose last beat was loaded in the cycle of the clear or before had
+been written in full and had its verdict, and leaves as it is. The other
+picked segments and header packets of the adapter, of which no beat was
+loaded by the cycle of the clear, are dropped and never leave ``tun_out``.
+In release 1.5 and earlier they were sent, the segments marked, and in
+release 1.3.1 and earlier a cut segment left without the mark, so a far
+adapter still running delivered its payload with wrong data and a good
+CRC-32.
 
 A beat loaded on ``tun_out`` in cycle c is first valid there in cycle c + 1.
 A restart request of the far adapter that is taken at ``tun_in`` in cycle T
 clears the adapter in cycle T + 3. A segment of that adapter whose last beat
 is first valid at ``tun_out`` in cycle T + 5 or later, before the link runs
 again, therefore carries the mark, and one whose last beat is first valid in
-cycle T + 4 or earlier does not. The cycle of a clear by a disable or by
-``RETRY_LIMIT`` cannot be seen at the ports. The outcome of each meeting is
-given in the next table.
+cycle T + 4 or earlier does not. A picked packet of the adapter whose first
+beat would be first valid in cycle T + 5 or later is dropped. The cycle of a
+clear by a disable or by ``RETRY_LIMIT`` cannot be seen at the ports. The
+outcome of each meeting is given in the next table.
 
 ====================================== ============================================
-Meeting                                Segment of the cleared adapter
+Meeting                                Picked packet of the cleared adapter
 ====================================== ============================================
-clear while the segment waits to be    marked on its last beat
-sent
+clear while the segment or header      dropped, it never leaves ``tun_out``
+packet waits to be sent, with no beat
+loaded
 clear while a beat before its last is  marked on its last beat
 on ``tun_out``
 clear in the cycle in which its last   not marked, its verdict is taken as usual
@@ -295,19 +301,20 @@ clears of two adapters in one cycle    each adapter's segments as for its own
                                        clear alone
 clear while the payload's last segment marked, also when the payload was good,
 waits for its CRC-32 verdict, up to    because the last beat cannot be loaded
-and including the cycle in which the   before the cycle after the verdict
-verdict is taken
+and including the cycle in which the   before the cycle after the verdict, or
+verdict is taken                       dropped when no beat of it was loaded
 disable and restart for                one clear, the adapter goes to DOWN, with
 ``RETRY_LIMIT`` in one cycle           the outcome of a single clear
-disable in the cycle after a restart   two clears, the first marks, the second
-for ``RETRY_LIMIT``                    finds no further segment of the adapter
+disable in the cycle after a restart   two clears, the first marks or drops,
+for ``RETRY_LIMIT``                    the second finds no further packet of
+                                       the adapter
 core reset while a segment is on       the segment is cut short, without
 ``tun_out``                            ``last`` and without the mark, and the
                                        grants that follow carry the mark
 ====================================== ============================================
 
 A segment of 12 bytes or fewer, a zero-length one included, is a single beat,
-so only the rows of its last beat apply to it.
+so it is either dropped or sent with its verdict alone.
 
 A far adapter in ANSWERED or RUNNING checks a marked segment like any other
 (section 4.3), so it takes the segment only at its expected position and
@@ -320,7 +327,8 @@ the packet in ``RESTART_DISCARDS``, as it counts every packet held at a
 clear, and not in ``IG_PAYLOAD_ERRORS``. When the segments after a cut one
 were never sent, the payload stays open at the far ``hub_out`` until the far
 adapter is cleared, and it is then ended with an inverted CRC-32 (section
-4.4). The mark protects the segments that a block of release 1.3.2 or later
+4.4). The same holds when a later segment was dropped at the clear. The
+mark protects the segments that a block of release 1.3.2 or later
 sends, whatever the release of the far block. A block of release 1.3.1 or
 earlier sends cut segments without it.
 
@@ -372,9 +380,8 @@ Credit grants and replay requests leave on ``tun_out`` with priority over
 tunneled packets, between two tunneled packets. Each waits at most for the
 rest of the packet that has started on ``tun_out``, which can itself wait
 for its payload's words or verdict, and never for a picked segment that has
-not started. The one exception follows a clear (section 4.4): the grants of
-the cleared adapter wait until its packets picked before the clear have
-left.
+not started. This holds after a clear as well, because the cleared adapter's
+picked packets that have not started are dropped (section 3.5).
 
 4.2 Release
 -----------
@@ -510,14 +517,15 @@ RUNNING  3     normal operation
 ======== ===== ============================================================
 
 Entering REQUEST, and taking any request or answer that resets the link,
-clears the adapter's state in both directions. Its segments, grants and
-replay requests already picked for ``tun_out`` are still sent, the segments
-in full and marked as section 3.5 gives, and the grants with the counts from
-before the clear. The adapter's next grant (a restart request, an answer, a
-confirmation or a plain grant) leaves only after the segments and header
-packets picked before the clear, so that a far adapter in REQUEST discards
-them before it takes that grant. The beats already launched toward ``hub_out``, at most
-eight with the beat on the port, still leave, and a payload among them whose
+clears the adapter's state in both directions. Its grants and replay
+requests already queued for ``tun_out`` are still sent, the grants with the
+counts from before the clear, and so is a segment that had started on
+``tun_out``, in full and marked as section 3.5 gives. Its other packets
+picked for ``tun_out`` are dropped. No packet picked before the clear can
+therefore follow the adapter's next grant (a restart request, an answer, a
+confirmation or a plain grant), and that grant waits only for the packet
+that has started on ``tun_out``. The beats already launched toward
+``hub_out``, at most eight with the beat on the port, still leave, and a payload among them whose
 end was not launched is ended after them with ``last`` and an inverted
 CRC-32. Its other held and buffered packets are discarded and counted
 (``RESTART_DISCARDS``), and so is a packet whose payload is ended in this

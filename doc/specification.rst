@@ -197,8 +197,8 @@ engine reads a word of the payload being written only once it is written, and
 the output stage holds the last beat of a payload's last segment until the
 CRC-32 verdict of the payload is in its entry. A clear of the adapter ends
 both waits, because the payload is no longer written and no verdict follows.
-The segments of that adapter in the descriptor queue (three slots) are then
-sent in full from whatever the data queue holds.
+A segment of that adapter that has started on ``tun_out`` is then sent in
+full from whatever the data queue holds.
 
 Grants and replay requests do not enter the descriptor queue. They wait in
 a control queue of two slots, whose ready comes from its count, and the
@@ -211,13 +211,16 @@ that condition, which comes from registers, so ``tun_out_ready`` reaches
 only their load enable.
 
 A clear of an adapter marks every slot that holds a descriptor of it, header
-packets included (``queue_stale``). While such a slot, or one of the adapter
-in the cycle of the clear, is occupied, the transmit queue reports the
-adapter to the credit manager (``cleared_in_queue``), which then selects no
-grant of that adapter. Its restart request, answer, confirmation or plain
-grant therefore leaves after the packets picked before the clear, at least
-three cycles after the last of them, and a far adapter in REQUEST discards
-those packets before it takes the grant. Replay requests do not wait.
+packets included (``queue_stale``). A marked slot that reaches the head of
+the queue with no beat loaded on ``tun_out`` is dropped there. Its beats
+(one for a header packet) are taken from the read buffer as the read engine
+delivers them, without the port, so the read engine, the buffer and the
+block pointers of the streams stay in step, and ``out_dropping`` carries the
+drop past the first beat. Control beats pass a dropped slot. A marked slot
+whose first beat was loaded in the cycle of the clear or before is sent in
+full. No packet picked before the clear therefore follows a grant of the
+new link, and the grants of a cleared adapter wait for nothing but the
+packet on the port.
 
 Each slot of the descriptor queue has a mark bit (``queue_cut``), which is
 set in the cycle of a clear of the adapter of the segment that the slot
