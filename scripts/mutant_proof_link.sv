@@ -121,7 +121,6 @@ module u3ta_link
   logic                        consume_type;
   logic [4:0]                  consume_blocks;
   logic [ADAPTERS-1:0]         tx_rewound;
-  logic [ADAPTERS-1:0]         cleared_in_queue;
 
   // Every other pin takes the net or port of its own name.
   u3ta_credit_mgr u_credit_mgr (
