@@ -46,8 +46,8 @@ help:
 	@echo "make clear-case    clear_cut run without the cut mark, which must fail"
 	@echo "make retry-case    retry_zero run with the restart at a limit of zero, which must fail"
 	@echo "make gate-case     gate check on the RTL and on three copies that must fail it"
-	@echo "make twin-restart  two blocks linked back to back, far restart against a picked header, and a hub pause"
-	@echo "make twin-restart-case  the far restart on a copy without the grant hold of a cleared adapter, which must fail"
+	@echo "make twin-restart  two blocks linked back to back: far restart against a picked header, hub pause, far restart in a hub pause"
+	@echo "make twin-restart-case  both far restart runs on a copy that sends a cleared adapter's picked packets, which must fail"
 	@echo "make bench-cases   clear-case, retry-case, gate-case and twin-restart-case"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
@@ -456,15 +456,18 @@ clear-sweep: $(BENCH_RUNS_DIR)/obj/u3ta_tb
 	  { echo "clear-sweep: the clear_cut run failed, see $(BENCH_RUNS_DIR)/clear_cut.log"; exit 1; }
 
 # Two blocks linked back to back, tun_out of each to tun_in of the other.
-# The restart run must deliver only the packet sent after a far restart, and
-# the pause run must keep the grants of adapters 1 to 3 while the hub pauses
-# inside a payload. The bench is built with four jobs, whatever NUM_CORES.
+# The restart run must deliver only the packet sent after a far restart, the
+# pause run must keep the grants of adapters 1 to 3 while the hub pauses
+# inside a payload, and the paused_restart run must answer a far restart at
+# once while a segment of another adapter waits in such a pause. The bench is
+# built with four jobs, whatever NUM_CORES.
 TWIN_DIR      := build/twin_restart
-TWIN_CASE_DIR := build/tests/grant_hold_removed
+TWIN_CASE_DIR := build/tests/stale_drop_removed
+TWIN_RUNS     := restart pause paused_restart
 TWIN_JOBS     := 4
 TWIN_SOURCE   := tests/cases/twin_restart/twin_restart_tb.sv
 TWIN_FILES    := $(RTL_FILES) macros/fakeram_256x128.sv macros/fakeregfile_128x64.sv macros/ICGx1_ASAP7_75t_R.sv \
-                 model/u3ta_model.sv $(TWIN_SOURCE)
+                 model/u3ta_model.sv tb/u3ta_tb_pkg.sv $(TWIN_SOURCE)
 
 # $(call TWIN_BENCH,folder,files) builds folder/obj/twin_restart_tb
 TWIN_BENCH = $(call VERILATE_CMD,twin_restart_tb,$(2),$(1)/obj) \
@@ -479,27 +482,37 @@ $(TWIN_DIR)/obj/twin_restart_tb: $(TWIN_FILES)
 	$(call TWIN_BENCH,$(TWIN_DIR),$(TWIN_FILES))
 
 twin-restart: $(TWIN_DIR)/obj/twin_restart_tb
-	for test in restart pause; do \
+	for test in $(TWIN_RUNS); do \
 	  timeout 60 $< +test=$$test > $(TWIN_DIR)/$$test.log 2>&1; \
 	  status=$$?; grep -E '^CHECK' $(TWIN_DIR)/$$test.log; $(call TWIN_VERDICT,$(TWIN_DIR)/$$test.log); \
 	  [ $$status -eq 0 ] && [ "$$($(call TWIN_VERDICT,$(TWIN_DIR)/$$test.log))" = "TWIN PASS" ] || \
 	    { echo "twin-restart: the $$test run failed, see $(TWIN_DIR)/$$test.log"; exit 1; }; \
 	done
 
-# Without the grant hold of a cleared adapter, the answer overtakes the
-# picked header and block B delivers the stale header in place of the new one.
+# A copy that sends a cleared adapter's picked packets after the clear, with
+# no grant hold, must fail both far restart runs on order or delivery: the
+# answer overtakes the picked header, and block B takes that header as the
+# first packet of the new link and drops the fresh one as a duplicate.
 twin-restart-case:
-	$(call CASE_COPY,$(TWIN_CASE_DIR),tests/cases/twin_restart/grant_hold_removed.patch)
+	$(call CASE_COPY,$(TWIN_CASE_DIR),tests/cases/twin_restart/stale_drop_removed.patch)
 	$(call TWIN_BENCH,$(TWIN_CASE_DIR),$(patsubst rtl/%,$(TWIN_CASE_DIR)/rtl/%,$(TWIN_FILES)))
-	timeout 60 $(TWIN_CASE_DIR)/obj/twin_restart_tb +test=restart > $(TWIN_CASE_DIR)/run.log 2>&1; \
-	  status=$$?; grep -E '^CHECK' $(TWIN_CASE_DIR)/run.log; $(call TWIN_VERDICT,$(TWIN_CASE_DIR)/run.log); \
-	  [ $$status -ne 0 ] && $(call TWIN_VERDICT,$(TWIN_CASE_DIR)/run.log) | grep -q '^TWIN FAIL' && \
-	  grep -Eq '^CHECK twin_staged +passed' $(TWIN_CASE_DIR)/run.log && \
-	  grep -Eq '^CHECK twin_answer_order +FAILED' $(TWIN_CASE_DIR)/run.log && \
-	  grep -Eq '^CHECK twin_delivery +FAILED' $(TWIN_CASE_DIR)/run.log && \
-	  ! grep -q '^CHECK twin_watchdog' $(TWIN_CASE_DIR)/run.log || \
-	  { echo "twin-restart-case: the restart run did not fail on its order and delivery, see $(TWIN_CASE_DIR)/run.log"; exit 1; }
-	@echo "twin-restart-case: the restart run fails without the grant hold of a cleared adapter"
+	timeout 60 $(TWIN_CASE_DIR)/obj/twin_restart_tb +test=restart > $(TWIN_CASE_DIR)/restart.log 2>&1; \
+	  status=$$?; grep -E '^CHECK' $(TWIN_CASE_DIR)/restart.log; $(call TWIN_VERDICT,$(TWIN_CASE_DIR)/restart.log); \
+	  [ $$status -ne 0 ] && $(call TWIN_VERDICT,$(TWIN_CASE_DIR)/restart.log) | grep -q '^TWIN FAIL' && \
+	  grep -Eq '^CHECK twin_staged +passed' $(TWIN_CASE_DIR)/restart.log && \
+	  grep -Eq '^CHECK twin_answer_order +FAILED' $(TWIN_CASE_DIR)/restart.log && \
+	  grep -Eq '^CHECK twin_delivery +FAILED' $(TWIN_CASE_DIR)/restart.log && \
+	  ! grep -q '^CHECK twin_watchdog' $(TWIN_CASE_DIR)/restart.log || \
+	  { echo "twin-restart-case: the restart run did not fail on its order and delivery, see $(TWIN_CASE_DIR)/restart.log"; exit 1; }
+	timeout 60 $(TWIN_CASE_DIR)/obj/twin_restart_tb +test=paused_restart > $(TWIN_CASE_DIR)/paused_restart.log 2>&1; \
+	  status=$$?; grep -E '^CHECK' $(TWIN_CASE_DIR)/paused_restart.log; $(call TWIN_VERDICT,$(TWIN_CASE_DIR)/paused_restart.log); \
+	  [ $$status -ne 0 ] && $(call TWIN_VERDICT,$(TWIN_CASE_DIR)/paused_restart.log) | grep -q '^TWIN FAIL' && \
+	  grep -Eq '^CHECK twin_resend_staged +passed' $(TWIN_CASE_DIR)/paused_restart.log && \
+	  grep -Eq '^CHECK twin_resend_order +FAILED' $(TWIN_CASE_DIR)/paused_restart.log && \
+	  grep -Eq '^CHECK twin_paused_delivery +FAILED' $(TWIN_CASE_DIR)/paused_restart.log && \
+	  ! grep -q '^CHECK twin_watchdog' $(TWIN_CASE_DIR)/paused_restart.log || \
+	  { echo "twin-restart-case: the paused_restart run did not fail on its order and delivery, see $(TWIN_CASE_DIR)/paused_restart.log"; exit 1; }
+	@echo "twin-restart-case: both far restart runs fail when a cleared adapter's picked packets are sent"
 
 # The cases of these runs, each of which must fail
 bench-cases: clear-case retry-case gate-case twin-restart-case
