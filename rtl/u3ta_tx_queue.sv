@@ -1127,6 +1127,7 @@ module u3ta_tx_queue
 
   logic out_data_valid;
   logic out_cut;
+  logic out_stale;
   logic out_verdict;
 
   always_comb begin
@@ -1136,18 +1137,21 @@ module u3ta_tx_queue
         out_data_source = queue_data[1];
         out_data_valid  = queue_data_valid[1];
         out_cut         = queue_cut[1];
+        out_stale       = queue_stale[1];
       end
       2'd2: begin
         out_head        = queue[2];
         out_data_source = queue_data[2];
         out_data_valid  = queue_data_valid[2];
         out_cut         = queue_cut[2];
+        out_stale       = queue_stale[2];
       end
       default: begin
         out_head        = queue[0];
         out_data_source = queue_data[0];
         out_data_valid  = queue_data_valid[0];
         out_cut         = queue_cut[0];
+        out_stale       = queue_stale[0];
       end
     endcase
   end
@@ -1192,7 +1196,7 @@ module u3ta_tx_queue
   // without the port, and out_dropping keeps the drop going past its first
   // beat. Control beats pass it. A stale head that had loaded a beat by the
   // cycle of its clear is sent in full, with the mark of out_cut.
-  assign out_void      = queue_stale[queue_out] && (out_beat == 5'd0 || out_dropping);
+  assign out_void      = out_stale && (out_beat == 5'd0 || out_dropping);
   assign out_drop      = out_present && out_void && out_available;
 
   // A control beat goes first whenever no segment has started on the port.
