@@ -896,6 +896,7 @@ module u3ta_tx_queue
   logic [2:0]  engine_unit;
   logic        engine_segment_last;
   logic [8:0]  engine_length;
+  logic        engine_stale;
   logic [6:0]  engine_block;
   logic        engine_hop;
   logic [2:0]  engine_word;
@@ -936,6 +937,7 @@ module u3ta_tx_queue
     engine_unit         = queue[0].unit;
     engine_segment_last = queue[0].last;
     engine_length       = queue[0].length;
+    engine_stale        = queue_stale[0];
     for (int slot = 1; slot < DESCRIPTORS; slot++) begin
       if (queue_engine == 2'(slot)) begin
         engine_segment      = queue[slot].segment;
@@ -944,6 +946,7 @@ module u3ta_tx_queue
         engine_unit         = queue[slot].unit;
         engine_segment_last = queue[slot].last;
         engine_length       = queue[slot].length;
+        engine_stale        = queue_stale[slot];
       end
     end
   end
@@ -994,7 +997,7 @@ module u3ta_tx_queue
   logic       word_fresh;
   logic       take_fresh;
 
-  assign word_in_payload = payload_open && payload_entry == engine_entry;
+  assign word_in_payload = payload_open && payload_entry == engine_entry && !engine_stale;
   assign word_index      = {engine_unit - 3'd1, step_word};
   assign word_written    = !word_in_payload || payload_words > word_index;
   assign word_fresh      = word_in_payload && fresh_word && payload_words == word_index + 6'd1;
@@ -1163,8 +1166,10 @@ module u3ta_tx_queue
   assign buffer_head       = buffer[buffer_read];
 
   // The error mark needs the CRC-32 verdict, so the last beat of a payload
-  // waits while the payload is still open.
-  assign out_verdict_wait  = out_head.segment && out_head.last && payload_open && payload_entry == out_head.entry;
+  // waits while the payload is still open. A stale segment waits for no
+  // payload, because a new one of its adapter can open in its entry.
+  assign out_verdict_wait  = out_head.segment && out_head.last && payload_open && payload_entry == out_head.entry
+                          && !out_stale;
 
   always_comb begin
     out_tunnel.kind      = out_head.segment ? KIND_SEGMENT : KIND_HEADER;
