@@ -327,8 +327,13 @@ the packet in ``RESTART_DISCARDS``, as it counts every packet held at a
 clear, and not in ``IG_PAYLOAD_ERRORS``. When the segments after a cut one
 were never sent, the payload stays open at the far ``hub_out`` until the far
 adapter is cleared, and it is then ended with an inverted CRC-32 (section
-4.4). The same holds when a later segment was dropped at the clear. The
-mark protects the segments that a block of release 1.3.2 or later
+4.4). The same holds when a later segment was dropped at the clear. While
+the payload stays open, the far ``hub_out`` carries no packet of any
+adapter. A disable sends no restart request, so the far adapter is then
+cleared by the next enable of this adapter or by its own restart after
+``RETRY_LIMIT`` retries, which takes about ``RETRY_LIMIT`` times
+``REPLAY_TIMEOUT`` cycles and never comes under a limit of zero. The mark
+protects the segments that a block of release 1.3.2 or later
 sends, whatever the release of the far block. A block of release 1.3.1 or
 earlier sends cut segments without it.
 
@@ -792,8 +797,8 @@ cycle:
 3. On ingress, ``hub_in`` takes no beat of another packet in cycles -12 to -1,
    nor between the last beat of the packet and E. A payload's DPH, taken in
    cycle -1, belongs to the payload. Every packet taken at ``hub_in`` before it
-   has started its last unit at ``tun_out`` before cycle 0 (before the DPH for
-   a payload).
+   has started its last unit at ``tun_out``, or was discarded or dropped at a
+   clear, before cycle 0 (before the DPH for a payload).
 4. On ingress, ``tun_out`` carries no beat of another packet from cycle -2 to
    E - 1, except the header beat of a payload's own DPH, and
    ``tun_out_ready`` is high whenever ``tun_out`` is valid in that window.

@@ -210,17 +210,20 @@ control beat. The data, adapter and bytes of ``tun_out`` are selected by
 that condition, which comes from registers, so ``tun_out_ready`` reaches
 only their load enable.
 
-A clear of an adapter marks every slot that holds a descriptor of it, header
-packets included (``queue_stale``). A marked slot that reaches the head of
-the queue with no beat loaded on ``tun_out`` is dropped there. Its beats
-(one for a header packet) are taken from the read buffer as the read engine
-delivers them, without the port, so the read engine, the buffer and the
-block pointers of the streams stay in step, and ``out_dropping`` carries the
-drop past the first beat. Control beats pass a dropped slot. A marked slot
-whose first beat was loaded in the cycle of the clear or before is sent in
-full. No packet picked before the clear therefore follows a grant of the
-new link, and the grants of a cleared adapter wait for nothing but the
-packet on the port.
+A clear of an adapter sets a stale bit in every slot that holds a
+descriptor of it, header packets included (``queue_stale``). A stale slot
+that reaches the head of the queue with no beat loaded on ``tun_out`` is
+dropped there, without the port. A header packet is dropped once its header
+queue read has returned. The payload beats of a segment are taken from the
+read buffer as the read engine delivers them, so the read engine, the buffer
+and the block pointers of the streams stay in step, and ``out_dropping``
+carries the drop past the first beat. For a stale slot the read engine and
+the output stage wait for no payload's words or verdict, because a new
+payload of the adapter can open in the same entry once the link runs again.
+Control beats pass a dropped slot. A stale slot whose first beat was loaded
+in the cycle of the clear or before is sent in full. No packet picked
+before the clear therefore follows a grant of the new link, and the grants
+of a cleared adapter wait for nothing but the packet on the port.
 
 Each slot of the descriptor queue has a mark bit (``queue_cut``), which is
 set in the cycle of a clear of the adapter of the segment that the slot
