@@ -44,11 +44,12 @@ help:
 	@echo "make gate-check    idle run with the gate check of quiet adapters bound in"
 	@echo "make clear-sweep   the whole clear_cut run, with the far-side figures"
 	@echo "make clear-case    clear_cut run without the cut mark, which must fail"
+	@echo "make drop-case     clear_cut run on a copy that sends a cleared adapter's picked packets, which must fail"
 	@echo "make retry-case    retry_zero run with the restart at a limit of zero, which must fail"
 	@echo "make gate-case     gate check on the RTL and on three copies that must fail it"
 	@echo "make twin-restart  two blocks linked back to back: far restart against a picked header, hub pause, far restart in a hub pause"
 	@echo "make twin-restart-case  both far restart runs on a copy that sends a cleared adapter's picked packets, which must fail"
-	@echo "make bench-cases   clear-case, retry-case, gate-case and twin-restart-case"
+	@echo "make bench-cases   clear-case, drop-case, retry-case, gate-case and twin-restart-case"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, spare cells, routing, post-route ECO, threshold swap, fill and the merged GDS"
@@ -423,10 +424,11 @@ VERDICT = grep -v '^- ' $(1) | tail -1
 
 BENCH_RUNS_DIR  := build/bench_runs
 CLEAR_CASE_DIR  := build/tests/clear_mark_removed
+DROP_CASE_DIR   := build/tests/clear_drop_removed
 RETRY_CASE_DIR  := build/tests/retry_limit_zero_removed
 GATE_CASE_DIR   := build/tests/gate_close_mutants
 
-.PHONY: gate-check clear-sweep clear-case retry-case gate-case bench-cases twin-restart twin-restart-case
+.PHONY: gate-check clear-sweep clear-case drop-case retry-case gate-case bench-cases twin-restart twin-restart-case
 
 # One build serves the gate check and the clear sweep. Sign-off builds its
 # bench without any reach into the design, so the gate monitor is built
@@ -449,10 +451,12 @@ gate-check: $(BENCH_RUNS_DIR)/obj/u3ta_tb
 # about 30 s on a loaded machine, where sign-off's takes a few.
 clear-sweep: $(BENCH_RUNS_DIR)/obj/u3ta_tb
 	timeout 90 $< +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(BENCH_RUNS_DIR)/clear_cut.log 2>&1; \
-	  status=$$?; grep -E '^(CHECK (far_|clear_cut_)|FIGURE far_)' $(BENCH_RUNS_DIR)/clear_cut.log; \
+	  status=$$?; grep -E '^(CHECK (far_|clear_cut_|clear_drop)|FIGURE (far_|clear_drop_))' $(BENCH_RUNS_DIR)/clear_cut.log; \
 	  $(call VERDICT,$(BENCH_RUNS_DIR)/clear_cut.log); \
 	  [ $$status -eq 0 ] && [ "$$($(call VERDICT,$(BENCH_RUNS_DIR)/clear_cut.log))" = "BENCH PASS" ] && \
-	  [ "$$(grep -c '^FIGURE far_' $(BENCH_RUNS_DIR)/clear_cut.log)" -eq 3 ] || \
+	  [ "$$(grep -c '^FIGURE far_' $(BENCH_RUNS_DIR)/clear_cut.log)" -eq 3 ] && \
+	  grep -Eq '^CHECK clear_drop +passed [1-9]' $(BENCH_RUNS_DIR)/clear_cut.log && \
+	  grep -Eq '^FIGURE clear_drop_started [1-9]' $(BENCH_RUNS_DIR)/clear_cut.log || \
 	  { echo "clear-sweep: the clear_cut run failed, see $(BENCH_RUNS_DIR)/clear_cut.log"; exit 1; }
 
 # Two blocks linked back to back, tun_out of each to tun_in of the other.
@@ -515,7 +519,7 @@ twin-restart-case:
 	@echo "twin-restart-case: both far restart runs fail when a cleared adapter's picked packets are sent"
 
 # The cases of these runs, each of which must fail
-bench-cases: clear-case retry-case gate-case twin-restart-case
+bench-cases: clear-case drop-case retry-case gate-case twin-restart-case
 
 # Without the cut mark on tun_out_error, the clear_cut run must fail on the
 # far-side segment check within the same 40 s.
@@ -529,6 +533,19 @@ clear-case:
 	  ! grep -q '^CHECK watchdog' $(CLEAR_CASE_DIR)/run.log || \
 	  { echo "clear-case: the clear_cut run did not fail on the far-side check, see $(CLEAR_CASE_DIR)/run.log"; exit 1; }
 	@echo "clear-case: the clear_cut run fails on far_segment without the cut mark"
+
+# On the copy that sends a cleared adapter's picked packets, the clear_cut run
+# must fail on the clear drop check at tun_out within the time of the sweep.
+drop-case:
+	$(call CASE_COPY,$(DROP_CASE_DIR),tests/cases/twin_restart/stale_drop_removed.patch)
+	$(call CASE_BENCH,$(DROP_CASE_DIR),$(call CASE_FILES,$(DROP_CASE_DIR)))
+	timeout 90 $(DROP_CASE_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(DROP_CASE_DIR)/run.log 2>&1 || true
+	grep -E '^(CHECK (far_|clear_cut_|clear_drop)|FIGURE (far_|clear_drop_))' $(DROP_CASE_DIR)/run.log || true
+	$(call VERDICT,$(DROP_CASE_DIR)/run.log) | grep -q '^BENCH FAIL' && \
+	  grep -Eq '^CHECK clear_drop +FAILED' $(DROP_CASE_DIR)/run.log && \
+	  ! grep -q '^CHECK watchdog' $(DROP_CASE_DIR)/run.log || \
+	  { echo "drop-case: the clear_cut run did not fail on the clear drop check, see $(DROP_CASE_DIR)/run.log"; exit 1; }
+	@echo "drop-case: the clear_cut run fails on clear_drop when a cleared adapter's picked packets are sent"
 
 # With the restart at a RETRY_LIMIT of zero put back, the retry_zero run must
 # fail on its own checks.
