@@ -20,7 +20,9 @@ reviewed from its proposed texts and RTL, with three testbench runs, and gave
 ten (section 7). The RTL of release 1.4, which holds both changes, was
 reviewed against their patches and the interface before the layout, and gave
 seven (section 8). The control queue of release 1.5 was reviewed from its
-RTL and texts before the layout, and gave five (section 9). Severity is high where data, credit or a whole direction
+RTL and texts before the layout, and gave five (section 9), and the stale
+drop of release 1.6, which replaces the fix of P1, gave six (section 10).
+Severity is high where data, credit or a whole direction
 is lost or stopped, medium where an outcome was missing or throughput
 suffered, and low for a cost that was accepted.
 
@@ -573,4 +575,58 @@ P5   Interface section 1 still says that    low      It says that the port is dr
      ``tun_out_error`` has release 1.3.2's           a register of its own.
      value in every cycle, while the beats
      now leave in another order.
+==== ====================================== ======== ====================================== ========================
+
+10 Review of the stale drop
+===========================
+
+Release 1.6 drops the packets of a cleared adapter that were picked for
+``tun_out`` and have not started there, in place of the grant hold that
+fixed P1, so the grants of a cleared adapter no longer wait behind another
+adapter's segment that waits for the hub. The review read the change
+(commits 6729f72 and 595defd) against Snowberry-U3TA interface, sections
+1, 3.5, 4.1, 4.3, 4.4 and 7.1, and specification, section 2.3, before the
+layout. It ran the sign-off bench, the two-block bench, a monitor bound into
+the transmit queue over ten runs (149 dropped slots in the ``clear_cut``
+run, 200 drop steps beside a control beat and 143 beside a stalled port,
+none loaded on the port), a two-block run that stages a new payload in a
+stale segment's entry, and both benches on a copy that sends the picked
+packets. It did not run formal proofs, the layout or a gate-level
+simulation. The findings are given in the next table.
+
+==== ====================================== ======== ====================================== ========================
+ID   Failing case                           Severity Fix or reason for none                 Covered by
+==== ====================================== ======== ====================================== ========================
+Q1   A new payload of the cleared adapter   low      A stale slot's reads and last beat     two-block run kept
+     opens in the entry of one of its                wait for no payload (commit acdcfb4).  outside the tree
+     stale segments once the link runs               The same run drops the segment in
+     again. The drop then waited for that            cycle 1658 and sends the header in
+     payload's words, and a hub pause                1660.
+     held every packet behind it (dropped
+     in cycle 2703, a header of adapter 3
+     behind it in 2705).
+Q2   The two-block case patch removes the   medium   The case now holds ``out_void`` at 0,  ``make
+     grant hold, which is gone, so ``make            and both far restart runs fail on it.  twin-restart-case``
+     twin-restart-case`` stops, and four             The documents follow.
+     documents still describe the hold.
+Q3   The sign-off bench passes a copy that  medium   The bench checks at ``tun_out`` that   clear sweep, ``make
+     still sends the picked packets after            no packet of a cleared adapter starts  drop-case``
+     a clear. Only the two-block bench               after its clear until a grant of the
+     sees the rule.                                  adapter has left.
+Q4   A near disable that meets a payload    low      None in the RTL, because the drop is   none, documented
+     whose started segment is not its                what lets a grant pass. Interface
+     last now drops the later segments,              section 3.5 gives the hold and its
+     so a running far adapter keeps the              length.
+     payload open and its ``hub_out``
+     carries nothing until it restarts
+     after ``RETRY_LIMIT`` retries (never
+     at zero) or the adapter is enabled.
+Q5   Specification section 2.3 said that a  low      It gives the header queue read as the  none, wording
+     dropped header packet's beat comes              source and calls the bit a stale bit.
+     from the read buffer, and called the
+     stale bit a mark.
+Q6   Interface section 7.1, condition 3,    low      The condition counts a packet          none, wording
+     cannot hold for a packet that was               discarded or dropped at a clear as
+     dropped, so read literally the exact            gone.
+     cycles never apply after a clear.
 ==== ====================================== ======== ====================================== ========================
