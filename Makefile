@@ -522,11 +522,11 @@ twin-restart-case:
 bench-cases: clear-case drop-case retry-case gate-case twin-restart-case
 
 # Without the cut mark on tun_out_error, the clear_cut run must fail on the
-# far-side segment check within the same 40 s.
+# far-side segment check within the same 90 s as the sweep.
 clear-case:
 	$(call CASE_COPY,$(CLEAR_CASE_DIR),tests/cases/clear_mark_removed/tx_queue.patch)
 	$(call CASE_BENCH,$(CLEAR_CASE_DIR),$(call CASE_FILES,$(CLEAR_CASE_DIR)))
-	timeout 40 $(CLEAR_CASE_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(CLEAR_CASE_DIR)/run.log 2>&1 || true
+	timeout 90 $(CLEAR_CASE_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(CLEAR_CASE_DIR)/run.log 2>&1 || true
 	grep -E '^(CHECK (far_|clear_cut_|tun_out_)|FIGURE far_)' $(CLEAR_CASE_DIR)/run.log || true
 	$(call VERDICT,$(CLEAR_CASE_DIR)/run.log) | grep -q '^BENCH FAIL' && \
 	  grep -Eq '^CHECK far_segment +FAILED' $(CLEAR_CASE_DIR)/run.log && \
