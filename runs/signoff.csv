@@ -1,4 +1,6 @@
 name,figure,value
+u3ta,bench_clear_drop_judged,39
+u3ta,bench_clear_drop_started,39
 u3ta,bench_control_wait_idle_grant_gap_0,201
 u3ta,bench_control_wait_idle_grant_gap_1,201
 u3ta,bench_control_wait_idle_grant_gap_2,201
@@ -37,19 +39,19 @@ u3ta,bench_stalled_hub_out_beats_per_cycle,1
 u3ta,bench_stalled_hub_out_packets_per_cycle,0.25
 u3ta,bench_t1_credits,24
 u3ta,bench_t2_credits,8
-u3ta,cell_area_um2,15667.9
+u3ta,cell_area_um2,15621.2
 u3ta,core_area_um2,34391.2
 u3ta,die_area_um2,36056.6
 u3ta,excepted_endpoints,6548
 u3ta,exceptions,14
-u3ta,hold_slack_ns,0.010223
+u3ta,hold_slack_ns,0.010642
 u3ta,max_delays_ns,10.943
 u3ta,period_ns,0.943
-u3ta,power_mw,60.8931
-u3ta,setup_slack_ns,0.008548
-u3ta,synth_cells,80928
-u3ta,timed_endpoints,94216
-u3ta,wire_length_um,638566
+u3ta,power_mw,60.9866
+u3ta,setup_slack_ns,0.027333
+u3ta,synth_cells,81029
+u3ta,timed_endpoints,94180
+u3ta,wire_length_um,645039
 u3ta_eco,bench_credited_drops,0
 u3ta_eco,bench_cycles,24093
 u3ta_eco,bench_data_credits,32
