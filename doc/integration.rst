@@ -14,9 +14,9 @@ behaviour are given in Snowberry-U3TA interface, and the implementation in
 Snowberry-U3TA specification. The macros are listed in Snowberry-U3TA macro
 list.
 
-Layout and timing figures are those of the layout of release 1.5 (runs 35
-and 36), unless a table names another run. Sections 11 to 15 give what
-releases 1.3, 1.3.1, 1.3.2, 1.4 and 1.5 change. The make targets and files that
+Layout and timing figures are those of the layout of release 1.6 (runs 37
+and 38), unless a table names another run. Sections 11 to 16 give what
+releases 1.3, 1.3.1, 1.3.2, 1.4, 1.5 and 1.6 change. The make targets and files that
 sections 12 and 13 name are those of commit 2a8c160, from which ``make
 release-1.3.2`` builds both releases. The pin, macro
 and outline tables are refreshed from ``build/views_work/layout_figures.txt``,
@@ -148,11 +148,12 @@ and the top connects to nothing else inside the outline.
 ---------------------
 
 The static drop from the block's M9 pins to its cells, and the power, were
-measured by the sign-off command in run 35 (release 1.5 layout) and are
+measured by the sign-off command in run 37 (release 1.6 layout) and are
 given in the next table; the idle power comes from the project's idle power
-check of run 36. Release 1.4 gave the same drop, 61.8 mW and 2.52 mW (runs
-32 and 33), and releases 1.3 to 1.3.2 the same drop, 61.9 mW and 2.67 mW
-(runs 23, 24, 26 and 29).
+check of run 38. Release 1.5 gave the same drop, 60.9 mW and 2.36 mW (runs
+35 and 36), release 1.4 the same drop, 61.8 mW and 2.52 mW (runs 32 and
+33), and releases 1.3 to 1.3.2 the same drop, 61.9 mW and 2.67 mW (runs 23,
+24, 26 and 29).
 The drop of the top's grid to the pins adds to the block's own. With a limit
 of 3% of VDD from the bumps to the cells, the top has the remainder for its
 own drop to the block pins.
@@ -162,9 +163,9 @@ Figure                     ``VDD``  ``VSS`` Note
 ========================== ======== ======= =========================
 Block drop, % of VDD       0.81     0.74    estimate
 Left to the top, % of VDD  2.19     2.26    estimate
-Workload power at TT       60.9 mW          estimate
-Idle power, standard cells 2.36 mW          21.7 mW in the workload
-                                            (10.9%)
+Workload power at TT       61.0 mW          estimate
+Idle power, standard cells 2.46 mW          21.8 mW in the workload
+                                            (11.2%)
 ========================== ======== ======= =========================
 
 Both are estimates. The drop takes the macros' current from the power in the
@@ -207,19 +208,19 @@ clock net ends at the ``core_clk`` and ``ring_clk`` pins. The clock arrival at
 the registers behind the data ports is given in the next table, in ps from
 the clock pin, as midway between early and late arrival with the block's
 derates. It is written by ``make model-check`` for the routed layout of
-release 1.5 (95,030 placed cells, run 36).
+release 1.6 (94,546 placed cells, run 38).
 
 ============  =========  =======  ======  ======  =======  ======  ======
 Clock         Registers  SS mean  SS min  SS max  FF mean  FF min  FF max
 ============  =========  =======  ======  ======  =======  ======  ======
-``core_clk``  562        299.3    285.0   315.8   176.2    168.1   185.6
-``ring_clk``  67         143.8    142.1   144.9   90.2     87.2    91.1
+``core_clk``  562        287.4    268.5   302.1   169.9    161.8   179.0
+``ring_clk``  66         176.1    174.0   178.8   110.5    106.9   112.9
 ============  =========  =======  ======  ======  =======  ======  ======
 
 The timing models carry the insertion delay as the clock tree path of each
 clock pin, so each port arc holds the arrival of its own register.
 The top's clock tree must take the ``core_clk`` pin as a sink with that
-delay, so that the pin receives its edge about 299 ps (SS) ahead of the top's
+delay, so that the pin receives its edge about 287 ps (SS) ahead of the top's
 own registers. The top's registers that face the block are then clocked
 together with the block's port registers, and the port budgets of section 6
 hold as given.
@@ -259,51 +260,52 @@ compares the setup and hold that an input needs against the clock pin and
 the largest and smallest clock-to-output, for rising and falling data, and it
 fails where any difference exceeds 5 ps or a path is missing on one side. The
 next table gives the worst value of each interface, in ps, for the routed
-layout of release 1.5 (run 36).
+layout of release 1.6 (run 38).
 
 ===========  ====================  ========  ========  =======  ========  ========  =======
 Interface    Requirement           SS block  SS model  SS diff  FF block  FF model  FF diff
 ===========  ====================  ========  ========  =======  ========  ========  =======
-``hub_in``   input setup           149.1     149.1     0.0      32.2      32.2      0.0
-``hub_in``   input hold            226.7     226.7     0.0      139.9     139.9     0.0
-``hub_in``   clock to output, max  704.1     704.6     0.5      358.9     359.4     0.5
-``hub_in``   clock to output, min  555.3     555.1     -0.2     293.6     293.5     -0.1
-``hub_out``  input setup           200.0     200.0     0.0      81.0      81.0      0.0
-``hub_out``  input hold            186.9     186.9     0.0      125.0     125.0     0.0
-``hub_out``  clock to output, max  638.2     638.6     0.5      347.9     348.4     0.5
-``hub_out``  clock to output, min  398.7     398.6     -0.0     226.8     226.7     -0.1
-``tun_in``   input setup           47.2      47.2      -0.0     18.0      18.0      0.0
-``tun_in``   input hold            258.4     258.4     0.0      142.4     142.4     0.0
-``tun_in``   clock to output, max  660.5     661.0     0.6      340.0     340.5     0.5
-``tun_in``   clock to output, min  540.1     539.8     -0.2     287.6     287.5     -0.1
-``tun_out``  input setup           70.0      70.0      0.0      24.6      24.6      0.0
-``tun_out``  input hold            187.4     187.4     0.0      119.7     119.7     0.0
-``tun_out``  clock to output, max  634.5     635.0     0.5      329.5     330.1     0.5
-``tun_out``  clock to output, min  411.4     411.2     -0.2     231.3     231.2     -0.1
-``ring``     input setup           349.5     349.5     0.0      145.3     145.3     0.0
-``ring``     input hold            78.8      78.8      0.0      60.9      60.9      0.0
-``ring``     clock to output, max  473.4     473.9     0.6      245.2     245.5     0.4
-``ring``     clock to output, min  258.5     258.5     -0.0     143.6     143.5     -0.0
-``scan``     input setup           22.0      22.0      0.0      -11.5     -11.5     0.0
-``scan``     input hold            205.2     205.2     0.0      138.3     138.3     0.0
-``scan``     clock to output, max  770.8     771.3     0.5      394.8     395.2     0.5
-``scan``     clock to output, min  442.4     442.2     -0.2     222.7     222.6     -0.1
-``resets``   input setup           -9.8      -9.8      0.0      -36.6     -36.6     0.0
+``hub_in``   input setup           111.4     111.4     0.0      36.8      36.8      0.0
+``hub_in``   input hold            230.1     230.1     0.0      141.5     141.5     0.0
+``hub_in``   clock to output, max  659.3     659.7     0.4      345.7     346.2     0.5
+``hub_in``   clock to output, min  543.1     543.1     -0.0     288.6     288.4     -0.1
+``hub_out``  input setup           187.6     187.6     0.0      85.2      85.2      0.0
+``hub_out``  input hold            192.3     192.3     0.0      129.4     129.4     0.0
+``hub_out``  clock to output, max  584.7     585.1     0.4      313.8     313.9     0.2
+``hub_out``  clock to output, min  370.0     370.0     -0.0     214.0     213.9     -0.1
+``tun_in``   input setup           66.6      66.6      0.0      16.4      16.4      0.0
+``tun_in``   input hold            251.2     251.2     0.0      143.5     143.5     0.0
+``tun_in``   clock to output, max  602.0     602.5     0.6      314.6     314.7     0.1
+``tun_in``   clock to output, min  454.9     454.7     -0.2     255.3     255.2     -0.2
+``tun_out``  input setup           62.4      62.4      0.0      32.7      32.7      0.0
+``tun_out``  input hold            191.8     191.8     0.0      125.1     125.1     0.0
+``tun_out``  clock to output, max  633.9     634.3     0.4      339.2     339.6     0.4
+``tun_out``  clock to output, min  397.9     397.7     -0.2     223.7     223.6     -0.1
+``ring``     input setup           344.2     344.2     0.0      139.6     139.6     0.0
+``ring``     input hold            100.0     100.0     0.0      75.6      75.6      0.0
+``ring``     clock to output, max  779.1     780.1     1.1      398.0     398.4     0.4
+``ring``     clock to output, min  362.3     362.3     -0.0     197.6     197.6     -0.0
+``scan``     input setup           80.3      80.3      0.0      -7.2      -7.2      0.0
+``scan``     input hold            209.7     209.7     0.0      137.6     137.6     0.0
+``scan``     clock to output, max  713.2     713.9     0.7      368.2     368.7     0.5
+``scan``     clock to output, min  436.4     436.2     -0.2     233.8     233.7     -0.1
+``resets``   input setup           -2.4      -2.4      0.0      -26.5     -26.5     0.0
 ===========  ====================  ========  ========  =======  ========  ========  =======
 
-The largest difference over every port is +0.68 ps, at the falling
-clock-to-output of ``scan_out[7]`` at SS (0.72 ps for release 1.4, run 33,
-and 0.80 ps for releases 1.3 to 1.3.2, runs 24, 26 and 29). ``scan_en`` and
+The largest difference over every port is +1.08 ps, at the rising
+clock-to-output of ``ring_out_valid`` at SS (0.68 ps for release 1.5, run 36,
+0.72 ps for release 1.4, run 33, and 0.80 ps for releases 1.3 to 1.3.2, runs
+24, 26 and 29). ``scan_en`` and
 ``tun_in_bytes`` are untimed on both sides, since the first is held by case
 analysis and the second is not read. The ``hub_out`` interface includes the
 ``hub_out_ready`` input and the ``hub_in`` interface the ``hub_in_ready``
 output, and likewise for the transport streams.
 
 Because the internal tree is that deep, the inputs need hold of up to
-258.4 ps at SS and 142.4 ps at FF after the clock edge at the pin, and a
-setup of up to 200.0 ps at SS (``hub_out_ready``). The largest
-clock-to-output of ``hub_out`` is that of ``hub_out_adapter[0]``, 638.2 ps
-at SS.
+251.2 ps at SS and 143.5 ps at FF after the clock edge at the pin, and a
+setup of up to 187.6 ps at SS (``hub_out_ready``). The largest
+clock-to-output of ``hub_out`` is that of ``hub_out_valid``, 584.7 ps at
+SS.
 
 7 Resets
 ========
@@ -338,9 +340,9 @@ in the models.
 ======
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, given in
-the next table for the layout of release 1.5 (run 36). Release 1.4 had 2,890
-flops on each core chain and releases 1.2 to 1.3.2 had 2,888 or 2,889,
-22,023 and 22,013 in all. The tester shifts with ``scan_en``
+the next table for the layout of release 1.6 (run 38). Release 1.5 had 2,913
+or 2,914 flops on each core chain, release 1.4 2,890, and releases 1.2 to
+1.3.2 2,888 or 2,889, 22,189, 22,023 and 22,013 in all. The tester shifts with ``scan_en``
 high and both clocks at 100 MHz, and holds both reset pins high, because the
 reset synchronizers are not on the chains. In functional mode ``scan_en``
 must be low, and ``scan_out`` is then undefined.
@@ -348,7 +350,7 @@ must be low, and ``scan_out`` is then undefined.
 ====== ============ ============== ======
 Chains Clock        Flops each     Total
 ====== ============ ============== ======
-0 to 6 ``core_clk`` 2,913 or 2,914 20,396
+0 to 6 ``core_clk`` 2,912 or 2,913 20,387
 7      ``ring_clk`` 1,793          1,793
 ====== ============ ============== ======
 
@@ -609,4 +611,65 @@ Interface    Requirement            SS 1.4    SS 1.5    Change    FF 1.4    FF 1
 ``scan``     clock to output, max   704.3     770.8     +66.5     370.0     394.8     +24.8
 ``scan``     clock to output, min   327.3     442.4     +115.1    174.0     222.7     +48.7
 ``resets``   input setup            -54.7     -9.8      +44.9     -53.3     -36.6     +16.7
+===========  =====================  ========  ========  ========  ========  ========  ========
+
+16 Release 1.6
+==============
+
+Release 1.6 is a full-layer release with release 1.3's outline, pins, pin
+order and macro places, like releases 1.4 and 1.5, and the LEF is equal to
+release 1.3.2's, byte for byte. It changes which packets ``tun_out`` carries
+after a clear of an adapter: a packet of that adapter that was picked and
+has not started on the port by the cycle of the clear is dropped, where
+release 1.5 sent it after the clear and held the adapter's grants until it
+had left (Snowberry-U3TA interface, sections 3.5, 4.1 and 4.4). The ports,
+the register map and the reset values are unchanged, and a router top needs
+no change of its own logic. A far block of any release sees fewer packets of
+the cleared adapter, and a far adapter in REQUEST had discarded those
+packets before. A far adapter that is still running after a local disable
+can keep a payload open at its ``hub_out``, because a later segment of it
+was dropped, until it restarts after its own retries or the adapter is
+enabled again (interface, section 3.5).
+
+The timing model moves with the new layout. The next table gives the
+block's requirement of each interface (the worst port at the check's loads,
+in ps) from the model checks of release 1.5 (run 36) and of release 1.6
+(run 38). A larger setup or hold, a larger maximum and a smaller minimum
+clock-to-output leave the top less margin. The setup of ``tun_in`` rose by
+19.4 ps at SS, the hold of the ring inputs by 21.2 ps at SS, and the
+maximum clock-to-output of the ring outputs by 305.7 ps at SS to 779.1 ps,
+on the path from the ring reset synchronizer through the gate of
+``ring_out_valid``, against a budget of 5 ns. The minimum clock-to-output
+of ``tun_in_ready`` fell by 85.2 ps at SS. A top that closed against
+release 1.5's views with less margin than these changes must be timed
+again.
+
+===========  =====================  ========  ========  ========  ========  ========  ========
+Interface    Requirement            SS 1.5    SS 1.6    Change    FF 1.5    FF 1.6    Change
+===========  =====================  ========  ========  ========  ========  ========  ========
+``hub_in``   input setup            149.1     111.4     -37.7     32.2      36.8      +4.6
+``hub_in``   input hold             226.7     230.1     +3.4      139.9     141.5     +1.6
+``hub_in``   clock to output, max   704.1     659.3     -44.8     358.9     345.7     -13.2
+``hub_in``   clock to output, min   555.3     543.1     -12.2     293.6     288.6     -5.0
+``hub_out``  input setup            200.0     187.6     -12.4     81.0      85.2      +4.2
+``hub_out``  input hold             186.9     192.3     +5.4      125.0     129.4     +4.4
+``hub_out``  clock to output, max   638.2     584.7     -53.5     347.9     313.8     -34.1
+``hub_out``  clock to output, min   398.7     370.0     -28.7     226.8     214.0     -12.8
+``tun_in``   input setup            47.2      66.6      +19.4     18.0      16.4      -1.6
+``tun_in``   input hold             258.4     251.2     -7.2      142.4     143.5     +1.1
+``tun_in``   clock to output, max   660.5     602.0     -58.5     340.0     314.6     -25.4
+``tun_in``   clock to output, min   540.1     454.9     -85.2     287.6     255.3     -32.3
+``tun_out``  input setup            70.0      62.4      -7.6      24.6      32.7      +8.1
+``tun_out``  input hold             187.4     191.8     +4.4      119.7     125.1     +5.4
+``tun_out``  clock to output, max   634.5     633.9     -0.6      329.5     339.2     +9.7
+``tun_out``  clock to output, min   411.4     397.9     -13.5     231.3     223.7     -7.6
+``ring``     input setup            349.5     344.2     -5.3      145.3     139.6     -5.7
+``ring``     input hold             78.8      100.0     +21.2     60.9      75.6      +14.7
+``ring``     clock to output, max   473.4     779.1     +305.7    245.2     398.0     +152.8
+``ring``     clock to output, min   258.5     362.3     +103.8    143.6     197.6     +54.0
+``scan``     input setup            22.0      80.3      +58.3     -11.5     -7.2      +4.3
+``scan``     input hold             205.2     209.7     +4.5      138.3     137.6     -0.7
+``scan``     clock to output, max   770.8     713.2     -57.6     394.8     368.2     -26.6
+``scan``     clock to output, min   442.4     436.4     -6.0      222.7     233.8     +11.1
+``resets``   input setup            -9.8      -2.4      +7.4      -36.6     -26.5     +10.1
 ===========  =====================  ========  ========  ========  ========  ========  ========
