@@ -22,6 +22,10 @@ The releases are given in the next table, newest first.
 ======= ======= ================================================== ========
 Release Commit  Content                                            Runs
 ======= ======= ================================================== ========
+1.6     46c758c picked packets of a cleared adapter that have not   37, 38
+                started on ``tun_out`` are dropped, so its grants
+                wait for no picked packet, full layers with
+                release 1.3's pins
 1.5     0f5ed01 grants and replay requests ahead of picked          35, 36
                 segments that have not started on ``tun_out``,
                 full layers with release 1.3's pins
@@ -56,6 +60,73 @@ Releases 1.3.1 and 1.3.2 are built from commit 2a8c160 with ``make
 eco-gds`` and ``make eco2-gds``, which ``make release-1.3.2`` runs in a work
 tree under ``build/releases/1.3.2`` and checks against the checksums in
 ``eco/``.
+
+Release 1.6
+===========
+
+Release 1.6 is commit 46c758c. It changes the RTL of the transmit queue and
+the credit manager so that the grants of a cleared adapter no longer wait
+for its picked packets, and builds the layout again from synthesis with
+release 1.3's outline, pins, pin order and macro places. In release 1.5 a
+packet of the adapter that was picked before the clear still left after it,
+and the adapter's grants waited until it had. Behind another adapter's
+segment that waited for the hub this held an answer to a far restart
+request for the length of the hub pause, and the far adapter cleared the
+link again with each repeat of its request. A picked packet of the cleared
+adapter that has not started on ``tun_out`` by the cycle of the clear is now
+dropped from the queue, and the grant hold is gone, so every grant waits at
+most for the packet that has started (Snowberry-U3TA interface, sections
+3.5, 4.1 and 4.4). A segment that has started is still sent in full and
+marked. The exact cycles of interface section 7.1 are unchanged. The change
+was reviewed before the layout (Snowberry-U3TA design review, section 10,
+findings Q1 to Q6), and the review's fixes are in the release.
+
+The two-block bench (``make twin-restart``) gains the ``paused_restart``
+run: the hub pauses for 1,500 cycles inside a payload of adapter 2 while a
+header of adapter 1, sent again after its ``REWIND_TIMEOUT``, is picked
+behind that payload's first segment, and the far block restarts adapter 1.
+The answer leaves 7 cycles after the request is taken at ``tun_in``, before
+adapter 2's segment starts, and the far block delivers every packet once.
+The same run on the RTL of release 1.5 fails, with the answer 1,253 cycles
+after the request. The testbench checks at ``tun_out`` that no picked packet
+of a cleared adapter starts after the clear (``clear_drop``, in the clear
+sweep and the review run), and ``make drop-case`` and ``make
+twin-restart-case`` fail on a copy that still sends such packets.
+
+The layout is built again from synthesis in a clean clone (run 37), equal
+byte for byte to the work tree's layout of the same RTL. The next table
+compares release 1.6 with release 1.5.
+
+================================ ============== ==============
+Figure                           Release 1.5    Release 1.6
+================================ ============== ==============
+Setup slack at SS                +8.5 ps        +27.3 ps
+Hold slack at FF                 +10.2 ps       +10.6 ps
+Clock skew at SS, FF             42.6, 26.1 ps  45.4, 25.2 ps
+SLVT share                       1.7%           1.9%
+IR drop VDD, VSS                 0.81, 0.74%    0.81, 0.74%
+Idle against full load (TT)      2.361 mW,      2.455 mW,
+                                 10.9%          11.2%
+Workload power at TT             60.9 mW        61.0 mW
+Ingress, egress bits per cycle   122.4, 117.7   122.4, 117.7
+Synthesized cells                80,928         81,029
+Placed cells                     95,030         94,546
+Hold buffers                     3,716          3,602
+Spare groups, share              62, 1.37%      62, 1.37%
+Mutants caught                   22 of 30       22 of 30
+Runs                             35, 36         37, 38
+================================ ============== ==============
+
+Setup at SS rises to +27.3 ps, on the path from ``tun_out_ready`` to the
+read buffer's count in the transmit queue, so the low figure of release 1.5
+was the placement of the ready paths. Idle rises by 0.094 mW. In the power
+breakdown at TT the free-running branch's clock cells take 848.0 uW against
+737.2 uW in release 1.5 (run 34), and the change adds one register, on the
+gated ingress branch, so the rise comes with the placement of the clock
+tree. The sign-off command gave SIGNOFF OPEN with only the mutants row open
+(run 37), with the survivors of release 1.5, and the release bars SIGNOFF
+FAIL on the mutants alone, with 28 checks passed and the record check 55 of
+55 (run 38). Release 1.6 goes out not signed off.
 
 Release 1.5
 ===========
