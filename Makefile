@@ -521,30 +521,29 @@ twin-restart-case:
 # The cases of these runs, each of which must fail
 bench-cases: clear-case drop-case retry-case gate-case twin-restart-case
 
+# $(call CLEAR_RUN_CASE,folder,patch,check,shown,target) runs clear_cut on
+# the patched copy, which must fail on check within the 90 s of the sweep.
+define CLEAR_RUN_CASE
+$(call CASE_COPY,$(1),$(2))
+$(call CASE_BENCH,$(1),$(call CASE_FILES,$(1)))
+timeout 90 $(1)/obj/u3ta_tb +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(1)/run.log 2>&1 || true
+grep -E '$(4)' $(1)/run.log || true
+$(call VERDICT,$(1)/run.log) | grep -q '^BENCH FAIL' && \
+  grep -Eq '^CHECK $(3) +FAILED' $(1)/run.log && \
+  ! grep -q '^CHECK watchdog' $(1)/run.log || \
+  { echo "$(5): the clear_cut run did not fail on $(3), see $(1)/run.log"; exit 1; }
+endef
+
 # Without the cut mark on tun_out_error, the clear_cut run must fail on the
-# far-side segment check within the same 90 s as the sweep.
+# far-side segment check.
 clear-case:
-	$(call CASE_COPY,$(CLEAR_CASE_DIR),tests/cases/clear_mark_removed/tx_queue.patch)
-	$(call CASE_BENCH,$(CLEAR_CASE_DIR),$(call CASE_FILES,$(CLEAR_CASE_DIR)))
-	timeout 90 $(CLEAR_CASE_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(CLEAR_CASE_DIR)/run.log 2>&1 || true
-	grep -E '^(CHECK (far_|clear_cut_|tun_out_)|FIGURE far_)' $(CLEAR_CASE_DIR)/run.log || true
-	$(call VERDICT,$(CLEAR_CASE_DIR)/run.log) | grep -q '^BENCH FAIL' && \
-	  grep -Eq '^CHECK far_segment +FAILED' $(CLEAR_CASE_DIR)/run.log && \
-	  ! grep -q '^CHECK watchdog' $(CLEAR_CASE_DIR)/run.log || \
-	  { echo "clear-case: the clear_cut run did not fail on the far-side check, see $(CLEAR_CASE_DIR)/run.log"; exit 1; }
+	$(call CLEAR_RUN_CASE,$(CLEAR_CASE_DIR),tests/cases/clear_mark_removed/tx_queue.patch,far_segment,^(CHECK (far_|clear_cut_|tun_out_)|FIGURE far_),clear-case)
 	@echo "clear-case: the clear_cut run fails on far_segment without the cut mark"
 
 # On the copy that sends a cleared adapter's picked packets, the clear_cut run
-# must fail on the clear drop check at tun_out within the time of the sweep.
+# must fail on the clear drop check at tun_out.
 drop-case:
-	$(call CASE_COPY,$(DROP_CASE_DIR),tests/cases/twin_restart/stale_drop_removed.patch)
-	$(call CASE_BENCH,$(DROP_CASE_DIR),$(call CASE_FILES,$(DROP_CASE_DIR)))
-	timeout 90 $(DROP_CASE_DIR)/obj/u3ta_tb +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(DROP_CASE_DIR)/run.log 2>&1 || true
-	grep -E '^(CHECK (far_|clear_cut_|clear_drop)|FIGURE (far_|clear_drop_))' $(DROP_CASE_DIR)/run.log || true
-	$(call VERDICT,$(DROP_CASE_DIR)/run.log) | grep -q '^BENCH FAIL' && \
-	  grep -Eq '^CHECK clear_drop +FAILED' $(DROP_CASE_DIR)/run.log && \
-	  ! grep -q '^CHECK watchdog' $(DROP_CASE_DIR)/run.log || \
-	  { echo "drop-case: the clear_cut run did not fail on the clear drop check, see $(DROP_CASE_DIR)/run.log"; exit 1; }
+	$(call CLEAR_RUN_CASE,$(DROP_CASE_DIR),tests/cases/twin_restart/stale_drop_removed.patch,clear_drop,^(CHECK (far_|clear_cut_|clear_drop)|FIGURE (far_|clear_drop_)),drop-case)
 	@echo "drop-case: the clear_cut run fails on clear_drop when a cleared adapter's picked packets are sent"
 
 # With the restart at a RETRY_LIMIT of zero put back, the retry_zero run must
