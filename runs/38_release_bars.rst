@@ -105,6 +105,11 @@ them three at a time. The commits between 02d366c and 8c0fc59 change
 documents, records, the picture and the pending row's wording, so the
 checks are those of the release.
 
+Commit 04c11dd runs ``make clear-case`` and ``make drop-case`` from one
+canned recipe with the same commands (``make -n``). Both ran again in the
+work tree and failed as they must, and the recipe failed on a copy with
+only a comment added.
+
 ``make bench-entries`` on the RTL of 46c758c in the work tree gave 1.000
 beat and 0.250 packet per cycle at 32 and at 96 entries, with no credited
 drop. ``make entry-high-water`` there gave entry 7 as the highest allocated,
