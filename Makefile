@@ -49,7 +49,7 @@ help:
 	@echo "make gate-case     gate check on the RTL and on three copies that must fail it"
 	@echo "make twin-restart  two blocks linked back to back: far restart against a picked header, hub pause, far restart in a hub pause"
 	@echo "make twin-restart-case  both far restart runs on a copy that sends a cleared adapter's picked packets, which must fail"
-	@echo "make bench-cases   clear-case, drop-case, retry-case, gate-case and twin-restart-case"
+	@echo "make bench-cases   clear-case, drop-case, retry-case, gate-case, discard-case and twin-restart-case"
 	@echo "make model         the protocol models (needs rumur)"
 	@echo "make detail_place  synthesis, floorplan, placement, scan stitching"
 	@echo "make gds           clock trees, spare cells, routing, post-route ECO, threshold swap, fill and the merged GDS"
@@ -426,9 +426,11 @@ BENCH_RUNS_DIR  := build/bench_runs
 CLEAR_CASE_DIR  := build/tests/clear_mark_removed
 DROP_CASE_DIR   := build/tests/clear_drop_removed
 RETRY_CASE_DIR  := build/tests/retry_limit_zero_removed
+DISCARD_CASE_DIR := build/tests/discard_state_without_pop
 GATE_CASE_DIR   := build/tests/gate_close_mutants
 
-.PHONY: gate-check clear-sweep clear-case drop-case retry-case gate-case bench-cases twin-restart twin-restart-case
+.PHONY: gate-check clear-sweep clear-case drop-case retry-case gate-case discard-case bench-cases twin-restart \
+        twin-restart-case
 
 # One build serves the gate check and the clear sweep. Sign-off builds its
 # bench without any reach into the design, so the gate monitor is built
@@ -519,7 +521,7 @@ twin-restart-case:
 	@echo "twin-restart-case: both far restart runs fail when a cleared adapter's picked packets are sent"
 
 # The cases of these runs, each of which must fail
-bench-cases: clear-case drop-case retry-case gate-case twin-restart-case
+bench-cases: clear-case drop-case retry-case gate-case discard-case twin-restart-case
 
 # $(call CLEAR_RUN_CASE,folder,patch,check,shown,target) runs clear_cut on
 # the patched copy, which must fail on check within the 90 s of the sweep.
@@ -558,6 +560,21 @@ retry-case:
 	  grep -Eq '^CHECK retry_zero_status +FAILED' $(RETRY_CASE_DIR)/run.log || \
 	  { echo "retry-case: the retry_zero run did not fail on its checks, see $(RETRY_CASE_DIR)/run.log"; exit 1; }
 	@echo "retry-case: the retry_zero run fails with the restart at a limit of zero"
+
+# On a copy whose ingress loads its discard state from a header that stands
+# in an empty skid entry, the errors run must fail on the counts of the
+# discarded payloads around hub_in pauses.
+discard-case:
+	$(call CASE_COPY,$(DISCARD_CASE_DIR),tests/cases/discard_state_without_pop/ingress.patch)
+	$(call CASE_BENCH,$(DISCARD_CASE_DIR),$(call CASE_FILES,$(DISCARD_CASE_DIR)))
+	timeout 120 $(DISCARD_CASE_DIR)/obj/u3ta_tb +test=errors +period_ns=$(BENCH_PERIOD) > $(DISCARD_CASE_DIR)/run.log 2>&1 || true
+	grep -E '^(CHECK (ig_discard_|counter_ig_)|FIGURE ig_discard_)' $(DISCARD_CASE_DIR)/run.log || true
+	$(call VERDICT,$(DISCARD_CASE_DIR)/run.log) | grep -q '^BENCH FAIL' && \
+	  grep -Eq '^CHECK ig_discard_pause_counts +FAILED' $(DISCARD_CASE_DIR)/run.log && \
+	  grep -Eq '^CHECK ig_discard_pause_placed +passed' $(DISCARD_CASE_DIR)/run.log && \
+	  ! grep -q '^CHECK watchdog' $(DISCARD_CASE_DIR)/run.log || \
+	  { echo "discard-case: the errors run did not fail on ig_discard_pause_counts, see $(DISCARD_CASE_DIR)/run.log"; exit 1; }
+	@echo "discard-case: the errors run fails on the discard counts around hub_in pauses"
 
 # The gate check on rtl/ and on three changed copies, two builds at a time
 # with two jobs each
