@@ -97,7 +97,10 @@ Closed:
   transfers, and check the grants and the replay request while the hub
   pauses inside a payload (the review run fails on release 1.4's RTL), and
   check that no picked packet of a cleared adapter starts after the clear
-  (`make drop-case` fails on a copy that sends them); the gate check of quiet
+  (`make drop-case` fails on a copy that sends them), and count the
+  discarded payloads of every order of packets around `hub_in` pauses
+  exactly (`make discard-case` fails on a copy whose ingress loads its
+  discard state at every beat it takes); the gate check of quiet
   adapters, the whole clear sweep and the two-block bench of a far restart,
   whose paused restart run fails on release 1.5's RTL, run in the landing
   checks
@@ -192,6 +195,12 @@ signed off:
   regions as hard fences.
 * The exact-cycle checks skip every packet that meets contention, so the busy
   runs check few packets.
+* The end-of-run check of `IG_PACKETS` still accepts a count that includes
+  header packets dropped for their CRC-16, which Snowberry-U3TA interface,
+  section 5.3, excludes. Only the discard sweep of the `errors` run holds
+  `IG_PACKETS` exact. The sweep compares each counter's total over a group
+  of cases, sends type-1 packets only with `hub_out` always ready, and has
+  no discard under rule 6 (Snowberry-U3TA testbench runs, section 19).
 * Proof 23 shows that the mutant changes only read data while the read port is
   idle, not that the queue ignores those data. The proofs take the macros and
   gated clocks as free inputs shared by both copies, which rests on an
@@ -243,7 +252,7 @@ other make targets are given in the next table.
 | `make mutant-proofs` | unit-level proofs of surviving mutants |
 | `make gate-check`, `make clear-sweep` | idle run with the gate check of quiet adapters, and the whole clear sweep |
 | `make twin-restart` | two blocks linked back to back: a far restart against a picked header, the grants during a hub pause, and a far restart while a resent header waits behind a paused segment of another adapter |
-| `make bench-cases` | the clear sweep without the cut mark and with the picked packets of a cleared adapter sent, the retry case, the gate check on survivors 3 and 17, and both far restart runs with the picked packets sent, each of which must fail |
+| `make bench-cases` | the clear sweep without the cut mark and with the picked packets of a cleared adapter sent, the retry case, the gate check on survivors 3 and 17, the discard sweep on a copy whose ingress loads its discard state at every beat, and both far restart runs with the picked packets sent, each of which must fail |
 | `make macro-check`, `make macro-case` | macro places against release 1.3, and on a copy with one macro moved, which must fail |
 | `make metal-eco`, `make metal-case` | a metal-only change on the final layout's spare cells, and the case with no spare in reach, which must stop |
 | `make pin-places` | the floorplan's pin list, written again from release 1.3's final layout |
