@@ -43,6 +43,7 @@ Run Commit  Stage        WNS (ps) TNS (ps)  Hold     Overflow DRC   Cells   Cell
 34  5c66e66 vt swap      +8.5     0         +10.2    0        0     95,030  15,668
 35  0f5ed01 vt swap      +8.5     0         +10.2    0        0     95,030  15,668
 37  46c758c vt swap      +28.9    0         +10.6    0        0     94,546  15,621
+39  5b38bc9 vt swap      +28.9    0         +10.6    0        0     94,546  15,621
 === ======= ============ ======== ========= ======== ======== ===== ======= ===========================
 
 (a) Work tree before commit 6a8c16d, with 64 tracker entries and a clock gate
@@ -165,3 +166,6 @@ something.
   fixes, and its whole sign-off in a clean clone, with recording.
 * ``38_release_bars.rst``: the release bars, the own checks, the views, the
   model check, the proofs, the cases and the landing checks of release 1.6.
+* ``39_discard_sweep_record.rst``: the whole sign-off in a clean clone, with
+  recording, after the sweep of discarded payloads joined the testbench, on
+  release 1.6's RTL and layout.

@@ -28,6 +28,8 @@ u3ta,bench_far_segments_marked,0
 u3ta,bench_far_segments_taken,643
 u3ta,bench_idle_end_ns,12492.9
 u3ta,bench_idle_start_ns,2493.3
+u3ta,bench_ig_discard_pause_cases,1730
+u3ta,bench_ig_discard_pause_cycles,41533
 u3ta,bench_ingress_bits_per_cycle,122.42
 u3ta,bench_ingress_data_capacity_bytes,8192
 u3ta,bench_ingress_header_capacity,128

@@ -28,8 +28,12 @@ release 1.6 (commit 46c758c) and the run that gave it. Run 37 is the whole
 sign-off command with recording in a clean clone of the release commit with
 an empty HOME. Run 38 is the release bars, the own checks, the views, the
 model check, the proofs and the cases in the same clone, on commit 02d366c,
-which changes no input of the sign-off command. Every release with its commit, runs and earlier figures is
-in Snowberry-U3TA release notes, and every run in Snowberry-U3TA runs.
+which changes no input of the sign-off command. Run 39 is the whole
+sign-off command with recording in a clean clone of commit 5b38bc9, which
+adds the discard sweep to the testbench on the same RTL and layout. It gave
+the same verdict and every figure of run 37, the coverage and mutant counts
+included. Every release with its commit, runs and earlier figures is in
+Snowberry-U3TA release notes, and every run in Snowberry-U3TA runs.
 
 | Target | Limit | Release 1.6 | Run |
 |---|---|---|---|
@@ -118,8 +122,8 @@ Closed:
 * releases 1.3, 1.3.1 and 1.3.2 built again from commit 2a8c160 in a work
   tree, equal to their checksums (runs 30, 32 and 35)
 
-Run 37 passed every check of the sign-off command except mutants, and the
-release bars of run 38 failed on the mutants alone. The threshold swap keeps
+Runs 37 and 39 passed every check of the sign-off command except mutants,
+and the release bars of run 38 failed on the mutants alone. The threshold swap keeps
 30 ps of setup at SS and 10 ps of hold at FF in the flow. RTL freeze is
 declared at commit 472a54e. Its synthesized area at 53% and 1.6:1 gives a
 core of 234.576 um by 146.610 um inside a die of 238.896 um by 150.930 um,
@@ -131,8 +135,8 @@ control queue of release 1.5 and the stale drop.
 Open, as the row of [`signoff/pending`](signoff/pending), so the block is not
 signed off:
 
-* mutants: the sign-off bench catches 22 of 30 against 26 required (run 37),
-  the same survivors as in releases 1.3 to 1.5. At this size the command
+* mutants: the sign-off bench catches 22 of 30 against 26 required (runs 37
+  and 39), the same survivors as in releases 1.3 to 1.5. At this size the command
   skips its set-aside analysis and replaces no survivor by its own proof, so
   the row starts with "tool:" for four survivors that it would replace at a
   smaller size, and `make mutant-proofs` ends proven on each of them: 19 and
