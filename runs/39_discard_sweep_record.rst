@@ -85,7 +85,14 @@ all four adapters, with every other check passed (Snowberry-U3TA testbench
 runs, section 19). A build of all twelve runs on the patched copy, outside
 the tree, failed the ``errors`` run alone.
 
-4 Not run here
+4 Landing checks
+================
+
+``.ci/run`` passed in a second clean clone, of commit 5119761, with an empty
+HOME on an otherwise idle machine in 997 s (release 1.6, commit 8c0fc59:
+968 s). Its mutant check caught the same 22 of 30 and 18 of 20.
+
+5 Not run here
 ==============
 
 The project's own checks, the views, the model check, the proofs and the
