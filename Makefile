@@ -523,29 +523,29 @@ twin-restart-case:
 # The cases of these runs, each of which must fail
 bench-cases: clear-case drop-case retry-case gate-case discard-case twin-restart-case
 
-# $(call CLEAR_RUN_CASE,folder,patch,check,shown,target) runs clear_cut on
-# the patched copy, which must fail on check within the 90 s of the sweep.
-define CLEAR_RUN_CASE
+# $(call RUN_CASE,folder,patch,run,seconds,check,shown,target) runs one run
+# on the patched copy, which must fail on check within the given seconds.
+define RUN_CASE
 $(call CASE_COPY,$(1),$(2))
 $(call CASE_BENCH,$(1),$(call CASE_FILES,$(1)))
-timeout 90 $(1)/obj/u3ta_tb +test=clear_cut +period_ns=$(BENCH_PERIOD) > $(1)/run.log 2>&1 || true
-grep -E '$(4)' $(1)/run.log || true
+timeout $(4) $(1)/obj/u3ta_tb +test=$(3) +period_ns=$(BENCH_PERIOD) > $(1)/run.log 2>&1 || true
+grep -E '$(6)' $(1)/run.log || true
 $(call VERDICT,$(1)/run.log) | grep -q '^BENCH FAIL' && \
-  grep -Eq '^CHECK $(3) +FAILED' $(1)/run.log && \
+  grep -Eq '^CHECK $(5) +FAILED' $(1)/run.log && \
   ! grep -q '^CHECK watchdog' $(1)/run.log || \
-  { echo "$(5): the clear_cut run did not fail on $(3), see $(1)/run.log"; exit 1; }
+  { echo "$(7): the $(3) run did not fail on $(5), see $(1)/run.log"; exit 1; }
 endef
 
 # Without the cut mark on tun_out_error, the clear_cut run must fail on the
 # far-side segment check.
 clear-case:
-	$(call CLEAR_RUN_CASE,$(CLEAR_CASE_DIR),tests/cases/clear_mark_removed/tx_queue.patch,far_segment,^(CHECK (far_|clear_cut_|tun_out_)|FIGURE far_),clear-case)
+	$(call RUN_CASE,$(CLEAR_CASE_DIR),tests/cases/clear_mark_removed/tx_queue.patch,clear_cut,90,far_segment,^(CHECK (far_|clear_cut_|tun_out_)|FIGURE far_),clear-case)
 	@echo "clear-case: the clear_cut run fails on far_segment without the cut mark"
 
 # On the copy that sends a cleared adapter's picked packets, the clear_cut run
 # must fail on the clear drop check at tun_out.
 drop-case:
-	$(call CLEAR_RUN_CASE,$(DROP_CASE_DIR),tests/cases/twin_restart/stale_drop_removed.patch,clear_drop,^(CHECK (far_|clear_cut_|clear_drop)|FIGURE (far_|clear_drop_)),drop-case)
+	$(call RUN_CASE,$(DROP_CASE_DIR),tests/cases/twin_restart/stale_drop_removed.patch,clear_cut,90,clear_drop,^(CHECK (far_|clear_cut_|clear_drop)|FIGURE (far_|clear_drop_)),drop-case)
 	@echo "drop-case: the clear_cut run fails on clear_drop when a cleared adapter's picked packets are sent"
 
 # With the restart at a RETRY_LIMIT of zero put back, the retry_zero run must
@@ -561,19 +561,14 @@ retry-case:
 	  { echo "retry-case: the retry_zero run did not fail on its checks, see $(RETRY_CASE_DIR)/run.log"; exit 1; }
 	@echo "retry-case: the retry_zero run fails with the restart at a limit of zero"
 
-# On a copy whose ingress loads its discard state from a header that stands
-# in an empty skid entry, the errors run must fail on the counts of the
-# discarded payloads around hub_in pauses.
+# On a copy whose ingress loads its discard state at every beat it takes and
+# from a header left in an empty skid entry, the errors run must fail on the
+# counts of the discarded payloads around hub_in pauses, with every pause
+# placed.
 discard-case:
-	$(call CASE_COPY,$(DISCARD_CASE_DIR),tests/cases/discard_state_without_pop/ingress.patch)
-	$(call CASE_BENCH,$(DISCARD_CASE_DIR),$(call CASE_FILES,$(DISCARD_CASE_DIR)))
-	timeout 120 $(DISCARD_CASE_DIR)/obj/u3ta_tb +test=errors +period_ns=$(BENCH_PERIOD) > $(DISCARD_CASE_DIR)/run.log 2>&1 || true
-	grep -E '^(CHECK (ig_discard_|counter_ig_)|FIGURE ig_discard_)' $(DISCARD_CASE_DIR)/run.log || true
-	$(call VERDICT,$(DISCARD_CASE_DIR)/run.log) | grep -q '^BENCH FAIL' && \
-	  grep -Eq '^CHECK ig_discard_pause_counts +FAILED' $(DISCARD_CASE_DIR)/run.log && \
-	  grep -Eq '^CHECK ig_discard_pause_placed +passed' $(DISCARD_CASE_DIR)/run.log && \
-	  ! grep -q '^CHECK watchdog' $(DISCARD_CASE_DIR)/run.log || \
-	  { echo "discard-case: the errors run did not fail on ig_discard_pause_counts, see $(DISCARD_CASE_DIR)/run.log"; exit 1; }
+	$(call RUN_CASE,$(DISCARD_CASE_DIR),tests/cases/discard_state_without_pop/ingress.patch,errors,120,ig_discard_pause_counts,^(CHECK (ig_discard_|counter_ig_)|FIGURE ig_discard_),discard-case)
+	grep -Eq '^CHECK ig_discard_pause_placed +passed' $(DISCARD_CASE_DIR)/run.log || \
+	  { echo "discard-case: the errors run did not place every pause, see $(DISCARD_CASE_DIR)/run.log"; exit 1; }
 	@echo "discard-case: the errors run fails on the discard counts around hub_in pauses"
 
 # The gate check on rtl/ and on three changed copies, two builds at a time
