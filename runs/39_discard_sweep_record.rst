@@ -85,12 +85,19 @@ all four adapters, with every other check passed (Snowberry-U3TA testbench
 runs, section 19). A build of all twelve runs on the patched copy, outside
 the tree, failed the ``errors`` run alone.
 
+Commit 49b6cd2 runs the clear, drop and discard cases from one canned
+recipe. The three cases failed again as they must in the work tree, and the
+discard case's target failed, as it must, on a patch that changes only a
+comment.
+
 4 Landing checks
 ================
 
 ``.ci/run`` passed in a second clean clone, of commit 5119761, with an empty
 HOME on an otherwise idle machine in 997 s (release 1.6, commit 8c0fc59:
 968 s). Its mutant check caught the same 22 of 30 and 18 of 20.
+After the recipe change, ``.ci/run`` passed again in a clean clone of
+commit 49b6cd2 in 1,002 s.
 
 5 Not run here
 ==============

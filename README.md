@@ -64,7 +64,7 @@ Snowberry-U3TA release notes, and every run in Snowberry-U3TA runs.
 | Outline, frozen at RTL freeze | die 36,056 to 36,057 um2, 1.6:1 | core 234.576 x 146.610 um, die 238.896 x 150.930 um (36,056.6 um2), unchanged | 37 |
 | Hold buffers | none | 3,602 | 38 |
 | Timing model against the block | <= 5 ps | 1.08 ps; against release 1.5's models see the integration notes, section 16 | model check, 38 |
-| Landing checks | <= 1,200 s in a clean clone | 997 s, three checks at a time, on an otherwise idle machine (commit 5119761, with the discard sweep; commit 8c0fc59 of release 1.6: 968 s) | `.ci/run`, 39 |
+| Landing checks | <= 1,200 s in a clean clone | 1,002 s, three checks at a time, on an otherwise idle machine (commit 49b6cd2, with the discard sweep; commit 8c0fc59 of release 1.6: 968 s) | `.ci/run`, 39 |
 
 The specification's idle limit is 15%. Release 1.2 set itself 12%, because the
 0.4 points of margin in release 1.1 left no room for an error in the estimate,
@@ -230,8 +230,8 @@ checks, the flow through detailed placement, the placed-design check, the
 equivalence check of the placed netlist, the early sign-off, the tracker
 entry follow case, the adapter gate lockstep run, the write FIFO clear case,
 the gate check of quiet adapters, the clear sweep and the two-block bench,
-three at a time on four threads each, in 997 s through [`.ci/run`](.ci/run)
-in a clean clone of commit 5119761 with an empty HOME on an otherwise idle
+three at a time on four threads each, in 1,002 s through [`.ci/run`](.ci/run)
+in a clean clone of commit 49b6cd2 with an empty HOME on an otherwise idle
 machine (run 39).
 
 Earlier releases are built from their commit in a work tree (Snowberry-U3TA
